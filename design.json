@@ -1,0 +1,40 @@
+{
+  "top": "rdo_periphery",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_256x16.sv",
+    "rtl/region_arbiter.sv",
+    "rtl/cluster_builder.sv",
+    "rtl/region_buffer.sv",
+    "rtl/region_unit.sv",
+    "rtl/strobe_manager.sv",
+    "rtl/frame_builder.sv",
+    "rtl/reg_file.sv",
+    "rtl/reg_port.sv",
+    "rtl/rdo_periphery.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.518, "target_ns": 7.518},
+    {"port": "reg_clk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rdo_periphery_tb",
+    "files": ["tb/rdo_periphery_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rdo_model.py",
+  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "output_words_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
