@@ -193,7 +193,7 @@ not yet read, from 0 to 256. The region grants only while its fill level is
 below the stop level of 216 words. The margin of 40 words holds every word
 that can still be written after the last grant: one open and one closed
 cluster for each of the 16 columns, two reads in the grant and merge
-registers, and two cycles of the registered fill level, with two words to
+registers, and two cycles of the registered fill level, with four words to
 spare.
 
 A region's almost-full flag is set while its fill level is at or above the
@@ -298,7 +298,7 @@ Word           Code          Meaning
 strobe header  0x0FFD        starts a frame; the next word is the strobe ID
 strobe ID      any           the strobe's 16-bit ID
 region header  0xRFFE        region R (0 to 7) follows, R in bits 15:12
-trailer        0xFFFF flags  bits 15:12 hold the flags, bits 11:0 are 0xFFF
+trailer        0xnFFF        flags n in bits 15:12, bits 11:0 are 0xFFF
 truncation     0x0FFA        reserved for the truncation mode, never sent here
 =============  ============  ======================================================
 

@@ -1,0 +1,129 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+==================================
+rdo_periphery: Design Review
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed against the statement of work by reading concrete
+cases through it. Each finding below names the failing case, its severity,
+the fix and the test or run that covers it. Bench runs are named by their
+plusargs in design.json. A second reading of the plan gave findings R2-1 to
+R2-3.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The end-of-strobe advance pulse started no recovery, so a queued
+       strobe ended at once and a second pulse landed in recovery.
+     - high
+     - Every read pulse starts the same recovery, and the next strobe starts
+       only after it (specification 3.2, 3.7).
+     - bench run ``test=back_to_back``, matrix recovery check and the
+       six-cycle pulse assertion
+   * - DR-2
+     - A reset of clk alone dropped busy, lost a strobe and left the matrix
+       out of step. A read line could give a runt pulse.
+     - high
+     - busy is 1 in reset, the matrix is reset with rst_n, read-line
+       registers clear on an edge, masks are written again (2.3).
+     - bench run ``test=reset_core``, four-state check
+   * - DR-3
+     - The corridor under the region band could not hold the central units.
+     - high
+     - The central units get the column x = 1330 to 1843 um (10.3).
+     - sizing and placement runs under runs/
+   * - DR-4
+     - A 12 to 1 outline and 52% utilization could not both hold.
+     - high
+     - Utilization is defined over the core outside the notch, and the
+       height follows from the area (10.3, 10.4).
+     - floorplan check script on the placed design
+   * - DR-5
+     - A strobe launched inside the busy latency found no slot.
+     - high
+     - A spare slot, the trigger's reaction stated, and a sticky lost flag
+       (4.2, 4.4).
+     - bench run ``test=slots``
+   * - DR-6
+     - Frame words could not be told from cluster words without a side band.
+     - medium
+     - The 80 codes that no cluster can take carry the frame words (5.1).
+     - bench run ``test=clusters``, model tests
+   * - DR-7
+     - An open cluster closed only at the strobe end, which waited for it.
+     - medium
+     - A cluster closes when its column is first seen empty, and the end of
+       a strobe follows a fixed order (3.3, 3.7).
+     - bench run ``test=latency``, RTL assertions on done and write events
+   * - DR-8
+     - One side's reset corrupted the register port's held data.
+     - medium
+     - Holding registers belong to neither reset, reset states cross
+       through synchronizers, reg_ack is 0 in clk reset (7.2, 8.3).
+     - bench run ``test=reset_port``
+   * - DR-9
+     - A column with a stuck valid held the frame for ever.
+     - medium
+     - A read not above the previous one marks the column faulty (3.5).
+     - bench run ``test=stuck``
+   * - DR-10
+     - busy rose with one slot still free.
+     - low
+     - busy rises when STROBE_SLOTS strobes are held (4.4).
+     - bench run ``test=slots``
+   * - DR-11
+     - The header latency was counted from the sampling edge.
+     - low
+     - The header is on ser_data by the fifth edge after the launch edge
+       (5.3).
+     - bench run ``test=latency``, header latency assertion
+   * - DR-12
+     - The SRAM input hold and enable setup were misread.
+     - low
+     - Hold padding outside the halos, counted in the area.
+     - minimum-delay reports after the clock tree, sign-off hold items
+   * - DR-13
+     - STROBE_SLOTS was chosen by cell count.
+     - medium
+     - Not changed: the statement of work accepts 4 to 16 strobes and
+       names the cell count as the size to aim at.
+     - sizing table under runs/
+   * - DR-14
+     - The frame builder's loop length was understated.
+     - low
+     - The budget uses 0.6 mm.
+     - worst frame-builder path of the placed trial
+   * - R2-1
+     - A faulty column kept its valid high, so its region never ended the
+       strobe, and an advance pulse would then have cleared a hit.
+     - high
+     - A faulty column is excluded until rst_n from grants, advance pulses
+       and the end test, its open cluster is closed and the offending read
+       is discarded (3.5).
+     - bench run ``test=stuck``
+   * - R2-2
+     - Masking a column in mid-strobe left its open cluster open, so the
+       region never ended the strobe.
+     - medium
+     - Setting a mask bit closes the column's open cluster after any read
+       already granted has merged (3.5).
+     - bench run ``test=masks``
+   * - R2-3
+     - The spare slot had no word counts, so a ninth strobe's words joined
+       another strobe's frame.
+     - medium
+     - The strobe manager has STROBE_SLOTS + 1 complete slots, and the
+       matrix buffers as many strobes (4.2).
+     - bench run ``test=slots``
