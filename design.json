@@ -24,11 +24,24 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rdo_periphery_tb",
-    "files": ["tb/rdo_periphery_tb.sv"],
+    "files": ["tb/rdo_tb_pkg.sv", "tb/rdo_periphery_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=directed +seed=1",
+      "+test=random +seed=2 +recovery=random",
+      "+test=backtoback +seed=3",
+      "+test=backtoback +seed=4 +recovery=random",
+      "+test=latency +seed=5",
+      "+test=bufferfull +seed=6",
+      "+test=slots +seed=7",
+      "+test=masks +seed=8",
+      "+test=stuck +seed=9 +recovery=random",
+      "+test=reset +seed=10",
+      "+test=regreset +seed=11",
+      "+test=workload +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rdo_model.py",

@@ -356,8 +356,9 @@ Address    Name          Access  Reset      Contents
 0x10-0x17  FAULT0-7      RO      0x0000     bit c: double column 16r + c is faulty
 =========  ============  ======  =========  ==================================================
 
-A register write takes effect at the clk cycle in which the clk side
-performs it. Masks are written again after every rst_n, before the first
+A register write takes effect within two clk cycles of the cycle in which
+the clk side performs it, because the masks are registered again in each
+region. Masks are written again after every rst_n, before the first
 strobe.
 
 7 Register Port
@@ -403,7 +404,7 @@ next table.
 Case                                            Outcome
 ==============================================  ==============================================
 SRAM read and write on one address              cannot occur, reads wait for counted words
-register write during traffic                   takes effect from the next clk cycle
+register write during traffic                   takes effect within two clk cycles
 MASK write during a read of the same column     the granted read merges, then the cluster closes
 strobe while STROBE_SLOTS strobes are held      accepted into the spare slot
 strobe while all slots are held                 lost, counted and flagged
