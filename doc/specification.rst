@@ -468,17 +468,30 @@ reset_sync                     reset synchronizer with test bypass
 10 Sizes and Margins
 ====================
 
-10.1 Storage
+10.1 Strobe slots
+-----------------
+
+STROBE_SLOTS is 4. The first synthesis was run at 4, 8 and 16, and the
+value whose logic-cell count (cells without buffers and ties) came nearest
+31,000 was taken. The counts are given in the next table (runs/, run 01).
+
+=================================  ==========  ==========  ==========
+Figure                             4           8           16
+=================================  ==========  ==========  ==========
+logic cells                        34,834      38,033      44,680
+flops                              8,258       8,662       9,458
+central units with scan (um2)      119,943     170,562     278,160
+=================================  ==========  ==========  ==========
+
+The region units hold about four fifths of the cells and do not change with
+STROBE_SLOTS, so no value reaches 31,000. At 4 the central units fill 43% of
+the central column before the clock tree and repairs.
+
+10.2 Storage
 ------------
 
 The word counts hold 0 to 256 words, so they are 9 bits wide. With
-STROBE_SLOTS = 8 there are 9 slots of 8 counts, 648 count bits in all.
-
-10.2 Strobe slots
------------------
-
-STROBE_SLOTS is set from the first synthesis. The sizing runs are recorded
-under runs/.
+STROBE_SLOTS = 4 there are 5 slots of 8 counts, 360 count bits in all.
 
 10.3 Floorplan
 --------------

@@ -17,8 +17,8 @@ foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     lappend dont_use -dont_use $cell
 }
 
-# ABC's delay-oriented script from the installed flow (its "area" variant maps
-# with &nf and gave faster logic on IHP than the speed variant).
+# The installed flow's abc_area.script maps for delay with &nf, despite its
+# name.
 set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 set constraints $out/abc.constr
 set handle [open $constraints w]
@@ -60,10 +60,23 @@ tee -q -o $out/synth_units.json stat -json -liberty $cell_lib -liberty $sram_lib
 tee -o $out/synth_units.txt stat -liberty $cell_lib -liberty $sram_lib -top rdo_periphery
 
 # ---------------------------------------------------------------- flat netlist
+# The central units and the synchronizers stay whole through mapping, so that
+# their cells keep the instance name as a prefix and the floorplan can fence
+# them by query.
+set kept {strobe_manager frame_builder reg_file reg_port reset_sync sync_2ff}
 design -load elaborated
+foreach unit $kept {
+    setattr -mod -set keep_hierarchy 1 "$unit\$*"
+}
 synth -top rdo_periphery -flatten -run :fine
 synth -top rdo_periphery -run fine:check -noabc
 map_cells
+foreach unit $kept {
+    autoname "$unit\$*"
+}
+setattr -mod -unset keep_hierarchy *
+flatten
+opt_clean -purge
 
 chformal -remove
 check -assert -mapped

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rdo_periphery #(
-  parameter int STROBE_SLOTS = 8
+  parameter int STROBE_SLOTS = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -83,10 +83,21 @@ module rdo_periphery #(
   logic [REGIONS-1:0]  done_fault;
   logic [REGIONS-1:0]  almost_full;
 
+  // Each region releases its own reset, so that no reset net spans the die
+  // and the release reaches about a thousand flops from a local tree.
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
+    logic region_rst_n;
+
+    reset_sync u_rst_sync (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (region_rst_n)
+    );
+
     region_unit u_region (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (region_rst_n),
       .mtx_valid         (mtx_valid[16*r +: 16]),
       .mtx_addr          (mtx_addr[160*r +: 160]),
       .mtx_read          (mtx_read[16*r +: 16]),

@@ -25,7 +25,7 @@ sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and chains stitched after synthesis"
+reason = "scan flops are swapped and chains stitched after synthesis; both test inputs are 0 in functional mode"

@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# Makefile  Tests, flow stages and sign-off of rdo_periphery
+# ----------------------------------------------------------------------------
+
+.DEFAULT_GOAL  := ci
+SIGNOFF_CONFIG := signoff/rdo_periphery.toml
+
+# ---------------------------------------------------------------- flow stages
+include flow/flow.mk
+
+# ---------------------------------------------------------------- continuous integration
+.PHONY: ci test-model function early
+
+ci: test-model function flow-check early
+
+test-model:
+	python3 -m pytest -q tests
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early

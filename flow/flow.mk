@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan, placement and the placed-design gate
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- settings
+# The trial height comes from the first synthesis at STROBE_SLOTS = 8, with
+# scan flops, 20% for the tree and repairs and 52% utilization.
+DIE_HEIGHT   ?= 627.48
+STROBE_SLOTS ?= 4
+THREADS      ?= 8
+
+FLOW_DIR     := build/rdo_periphery
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD     := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PY  := openroad -python -exit -threads $(THREADS)
+SRAM_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+export PLATFORM_DIR THREADS DIE_HEIGHT STROBE_SLOTS RTL_FILES
+
+.PHONY: synth floorplan place flow-check flow-check-cases flow-early flow-image flow-force
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds their checksums and settings, and is rewritten only when they differ,
+# so an unchanged rebuild upstream leaves later stages alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+flow-force:
+
+# ---------------------------------------------------------------- synthesis
+$(FLOW_DIR)/stamps/synth: flow-force
+	$(call stamp,flow/synth.tcl flow/cell_report.py design.json $(RTL_FILES),STROBE_SLOTS=$(STROBE_SLOTS))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/synth
+	@mkdir -p $(FLOW_DIR)/reports
+	yosys -c flow/synth.tcl -l $(FLOW_DIR)/synth.log > /dev/null
+	python3 flow/cell_report.py --units $(FLOW_DIR)/synth_units.json --flat $(FLOW_DIR)/synth_flat.json \
+	    --liberty $(CELL_LIB) $(SRAM_LIB) --strobe-slots $(STROBE_SLOTS) --out $(FLOW_DIR)/reports/synth_cells.txt
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# ---------------------------------------------------------------- floorplan
+$(FLOW_DIR)/stamps/floorplan_die: flow-force $(FLOW_DIR)/1_synth.v
+	$(call stamp,$(FLOW_DIR)/1_synth.v flow/kit.tcl flow/floorplan.tcl constraints/func.sdc,DIE_HEIGHT=$(DIE_HEIGHT))
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/stamps/floorplan_die
+	$(OPENROAD) -log $(FLOW_DIR)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(FLOW_DIR)/stamps/floorplan_macros: flow-force $(FLOW_DIR)/2_1_floorplan.odb
+	$(call stamp,$(FLOW_DIR)/2_1_floorplan.odb flow/floorplan.py)
+
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/stamps/floorplan_macros
+	$(OPENROAD_PY) flow/floorplan.py $(FLOW_DIR)/2_1_floorplan.odb $@ > $(FLOW_DIR)/2_2_macros.log 2>&1
+
+$(FLOW_DIR)/stamps/floorplan_pins: flow-force $(FLOW_DIR)/2_2_macros.odb
+	$(call stamp,$(FLOW_DIR)/2_2_macros.odb flow/pins.py)
+
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/stamps/floorplan_pins
+	$(OPENROAD_PY) flow/pins.py $(FLOW_DIR)/2_2_macros.odb $@ > $(FLOW_DIR)/2_3_pins.log 2>&1
+
+$(FLOW_DIR)/stamps/floorplan_grid: flow-force $(FLOW_DIR)/2_3_pins.odb
+	$(call stamp,$(FLOW_DIR)/2_3_pins.odb flow/kit.tcl flow/pdn.tcl)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/stamps/floorplan_grid
+	$(OPENROAD) -log $(FLOW_DIR)/2_4_pdn.log flow/pdn.tcl > /dev/null
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# ---------------------------------------------------------------- placement
+$(FLOW_DIR)/stamps/place: flow-force $(FLOW_DIR)/2_floorplan.odb
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb flow/kit.tcl flow/place.tcl constraints/func.sdc)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place
+	$(OPENROAD) -log $(FLOW_DIR)/3_place.log flow/place.tcl > /dev/null
+
+$(FLOW_DIR)/stamps/place_report: flow-force $(FLOW_DIR)/3_place.odb
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/kit.tcl flow/place_report.tcl flow/place_density.py constraints/func.sdc)
+
+$(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/stamps/place_report
+	$(OPENROAD) -log $(FLOW_DIR)/place_report.log flow/place_report.tcl > /dev/null
+	$(OPENROAD_PY) flow/place_density.py $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/place_density.txt > $(FLOW_DIR)/place_density.log 2>&1
+
+$(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/3_place.odb flow/place_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/place_image.log flow/place_image.tcl > /dev/null
+
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/place_timing.rpt
+
+flow-image: $(FLOW_DIR)/reports/place.png
+
+# ---------------------------------------------------------------- gate
+# The utilization bound holds only once DIE_HEIGHT is frozen from a full pass.
+# Before that the trial height is reported, not judged.
+FLOORPLAN_TRIAL ?= --trial
+
+flow-check: $(FLOW_DIR)/3_place.odb flow-check-cases
+	@for case in unmatched_object lost_register_clock; do \
+	    if CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=func CHECK_SDC=tests/cases/flow/$$case.sdc \
+	        $(OPENROAD) -log $(FLOW_DIR)/flow_check_$$case.log flow/flow_check.tcl > /dev/null; then \
+	        echo "flow-check: tests/cases/flow/$$case.sdc passed, the gate is broken"; exit 1; fi; \
+	    grep -h "FAIL (" $(FLOW_DIR)/flow_check_$$case.log | sed "s|^|tests/cases/flow/$$case.sdc: |"; \
+	done
+	CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=func  $(OPENROAD) -log $(FLOW_DIR)/flow_check_func.log flow/flow_check.tcl > /dev/null
+	CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=shift $(OPENROAD) -log $(FLOW_DIR)/flow_check_shift.log flow/flow_check.tcl > /dev/null
+	@grep -h "^flow-check" $(FLOW_DIR)/flow_check_func.log $(FLOW_DIR)/flow_check_shift.log
+	$(OPENROAD_PY) flow/check_floorplan.py --odb $(FLOW_DIR)/3_place.odb \
+	    --json $(FLOW_DIR)/reports/floorplan_summary.json $(FLOORPLAN_TRIAL)
+
+# The bad floorplan must fail, each planted fault with its own message.
+flow-check-cases:
+	@mkdir -p $(FLOW_DIR)
+	@if python3 flow/check_floorplan.py --json tests/cases/flow/floorplan_bad.json > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
+	    echo "flow-check-cases: tests/cases/flow/floorplan_bad.json passed, the checker is broken"; exit 1; fi
+	@for rule in "utilization:" "notch: row" "notch: cell" "notch: VDD shape on Metal2" "notch: no hard placement" \
+	              "is R0, not MX" "are 20.00 um apart" "within 10 um of" "not on the top edge" \
+	              "outside its slot" "stands between clk and the notch" "signal routing reaches TopMetal2" \
+	              "shape on TopMetal2" "is a plain sg13g2_dfrbpq_1"; do \
+	    grep -q -- "$$rule" $(FLOW_DIR)/floorplan_bad.log || { echo "flow-check-cases: missed '$$rule'"; exit 1; }; \
+	done
+	@echo "flow-check-cases: tests/cases/flow/floorplan_bad.json fails on every planted fault"
+
+# ---------------------------------------------------------------- sign-off constraint check
+flow-early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/rdo_periphery.toml --early $(FLOW_DIR)/3_place.odb --out build/signoff-early-flow

@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct
+01_synthesis_sizing,2026-12-25,uncommitted,synth STROBE_SLOTS=4,n/a,n/a,n/a,n/a,n/a,664859,n/a
+01_synthesis_sizing,2026-12-25,uncommitted,synth STROBE_SLOTS=8,n/a,n/a,n/a,n/a,n/a,709590,n/a
+01_synthesis_sizing,2026-12-25,uncommitted,synth STROBE_SLOTS=16,n/a,n/a,n/a,n/a,n/a,800760,n/a
+02_trial_placement_failed,2026-12-25,uncommitted,detailed placement failed (DPL-0036),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+03_trial_placement,2026-12-25,uncommitted,place,-1.259,-255.569,-0.411,0.0996,n/a,875775,47.44
+04_trial_placement_region_resets,2026-12-25,uncommitted,place,-0.175,-0.350,-0.422,0.0985,n/a,877645,47.50
+05_trial_placement_slots4,2026-12-25,uncommitted,place STROBE_SLOTS=4 with setup repair,0.000,0.000,-0.400,0.193,n/a,828711,47.42
