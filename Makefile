@@ -5,6 +5,10 @@
 .DEFAULT_GOAL  := ci
 SIGNOFF_CONFIG := signoff/rdo_periphery.toml
 
+# installed tools
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 # ---------------------------------------------------------------- flow stages
 include flow/flow.mk
 

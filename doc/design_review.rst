@@ -11,7 +11,8 @@ rdo_periphery: Design Review
 
 The plan was reviewed against the statement of work by reading concrete
 cases through it. Each finding below names the failing case, its severity,
-the fix and the test or run that covers it. Bench runs are named by their
+the fix and the test or run that covers it. Sections are those of the
+rdo_periphery specification and interface specification. Bench runs are named by their
 plusargs in design.json. A second reading of the plan gave findings R2-1 to
 R2-3.
 
@@ -37,57 +38,61 @@ R2-3.
        out of step. A read line could give a runt pulse.
      - high
      - busy is 1 in reset, the matrix is reset with rst_n, read-line
-       registers clear on an edge, masks are written again (2.3).
+       registers clear on an edge, masks are written again (interface 6).
      - bench run ``test=reset_core``, four-state check
    * - DR-3
      - The corridor under the region band could not hold the central units.
      - high
-     - The central units get the column x = 1330 to 1843 um (10.3).
+     - The central units get the column x = 1330 to 1843 um
+       (specification 10.3).
      - sizing and placement runs under runs/
    * - DR-4
      - A 12 to 1 outline and 52% utilization could not both hold.
      - high
      - Utilization is defined over the core outside the notch, and the
-       height follows from the area (10.3, 10.4).
+       height follows from the area (specification 10.3, 10.4).
      - floorplan check script on the placed design
    * - DR-5
      - A strobe launched inside the busy latency found no slot.
      - high
      - A spare slot, the trigger's reaction stated, and a sticky lost flag
-       (4.2, 4.4).
+       (specification 4.1, interface 3).
      - bench run ``test=slots``
    * - DR-6
      - Frame words could not be told from cluster words without a side band.
      - medium
-     - The 80 codes that no cluster can take carry the frame words (5.1).
+     - The 80 codes that no cluster can take carry the frame words
+       (interface 4.2).
      - bench run ``test=clusters``, model tests
    * - DR-7
      - An open cluster closed only at the strobe end, which waited for it.
      - medium
      - A cluster closes when its column is first seen empty, and the end of
-       a strobe follows a fixed order (3.3, 3.7).
+       a strobe follows a fixed order (specification 3.3, 3.7).
      - bench run ``test=latency``, RTL assertions on done and write events
    * - DR-8
      - One side's reset corrupted the register port's held data.
      - medium
      - Holding registers belong to neither reset, reset states cross
-       through synchronizers, reg_ack is 0 in clk reset (7.2, 8.3).
+       through synchronizers, reg_ack is 0 in clk reset (specification 7,
+       interface 6.2).
      - bench run ``test=reset_port``
    * - DR-9
      - A column with a stuck valid held the frame for ever.
      - medium
-     - A read not above the previous one marks the column faulty (3.5).
+     - A read not above the previous one marks the column faulty
+       (specification 3.5).
      - bench run ``test=stuck``
    * - DR-10
      - busy rose with one slot still free.
      - low
-     - busy rises when STROBE_SLOTS strobes are held (4.4).
+     - busy rises when STROBE_SLOTS strobes are held (specification 4.3).
      - bench run ``test=slots``
    * - DR-11
      - The header latency was counted from the sampling edge.
      - low
      - The header is on ser_data by the fifth edge after the launch edge
-       (5.3).
+       (interface 4.4).
      - bench run ``test=latency``, header latency assertion
    * - DR-12
      - The SRAM input hold and enable setup were misread.
@@ -111,19 +116,19 @@ R2-3.
      - high
      - A faulty column is excluded until rst_n from grants, advance pulses
        and the end test, its open cluster is closed and the offending read
-       is discarded (3.5).
+       is discarded (specification 3.5).
      - bench run ``test=stuck``
    * - R2-2
      - Masking a column in mid-strobe left its open cluster open, so the
        region never ended the strobe.
      - medium
      - Setting a mask bit closes the column's open cluster after any read
-       already granted has merged (3.5).
+       already granted has merged (specification 3.5).
      - bench run ``test=masks``
    * - R2-3
      - The spare slot had no word counts, so a ninth strobe's words joined
        another strobe's frame.
      - medium
      - The strobe manager has STROBE_SLOTS + 1 complete slots, and the
-       matrix buffers as many strobes (4.2).
+       matrix buffers as many strobes (specification 4.1).
      - bench run ``test=slots``

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================
-rdo_periphery: Column-Drain Readout Periphery
+rdo_periphery: Specification
 ==========================================
 
 1 Design
@@ -61,29 +61,12 @@ flow stitches the chains.
 ----------
 
 Each clock has its own active-low reset. A reset is asserted asynchronously
-and released through a two-stage synchronizer in its own domain.
-
-=========  =========  ====================  ===============================
-Reset      Domain     Minimum length        Clears
-=========  =========  ====================  ===============================
-rst_n      clk        8 clk cycles          all clk registers and the matrix
-reg_rst_n  reg_clk    3 reg_clk cycles      the register-port front end
-=========  =========  ====================  ===============================
-
-While rst_n is asserted, busy is 1, ser_valid is 0, mtx_read is 0 from the
-first clk edge on, and reg_ack is 0. The read-line registers clear on a
-clock edge, so mtx_read never changes within a cycle. All registers of the
-register map return to their reset values. The sensor resets the matrix
-together with rst_n, so a reset of clk alone restarts the whole readout at
-strobe 0. Busy stays 1 for three clk edges after rst_n is released.
-
-A reset of reg_clk alone clears only the register-port front end. The
-request and reply holding registers of the crossing belong to neither
-reset. They are loaded only when a transfer starts, so a reset cannot
-corrupt a transfer that has already crossed. The minimum length of
-reg_rst_n covers the clk side's release of its acknowledge (three clk
-cycles) and two reg_clk cycles for that release to reach the front end.
-Section 8.3 gives the outcome of each reset in each handshake phase.
+and released through a two-stage synchronizer in its own domain. The core
+has one synchronizer for the central units and one in each region, all fed
+from the rst_n pin, so that no reset net spans the die. The reset state of
+the clk domain also reaches reg_clk through a synchronizer, which holds
+reg_ack low while the core is in reset. The minimum lengths and what each
+reset does at the ports are given in the interface specification, section 6.
 
 3 Data Path
 ===========
@@ -105,20 +88,8 @@ later  Drain         the frame builder reads SRAM port B, the word is sent
 3.1 Matrix contract
 -------------------
 
-Double column c presents mtx_valid[c] and mtx_addr[10c+9:10c], launched on
-the rising edge of clk. It presents the hits of one strobe, lowest address
-first. The matrix samples mtx_read[c] on each rising edge.
-
-* A read pulse is mtx_read[c] high for one cycle.
-* A read pulse sampled while the column shows a hit clears that hit.
-* A read pulse sampled while the column shows no hit moves the column to its
-  next strobe.
-* After a read pulse the column recovers for up to three cycles. During
-  recovery its outputs are undefined. From the third edge after the sampling
-  edge on, it presents its new state.
-* A read pulse sampled during recovery is a protocol error.
-* A column that has moved to a strobe that has not yet been latched, or
-  whose settle time has not passed, shows no hit.
+The matrix contract (read pulse, hit clear, strobe advance and three cycles
+of recovery) is given in the interface specification, section 2.
 
 3.2 Recovery count
 ------------------
@@ -154,20 +125,8 @@ closed cluster waits in a per-column register until the region's writer
 takes it. The writer takes one closed cluster per cycle, lowest column
 first, and writes it through SRAM port A.
 
-The cluster word is shown in the next table.
-
-=======  ===========  ======================================================
-Bits     Field        Meaning
-=======  ===========  ======================================================
-15:12    column       double column within the region (0 to 15)
-11:2     address      the cluster's first (lowest) hit address
-1        map bit 1    a hit at address + 2
-0        map bit 0    a hit at address + 1
-=======  ===========  ======================================================
-
-The order of the words of one strobe within a region is free. The set of
-words is fixed by the hits, because each column's hits arrive in rising
-address order.
+The cluster word and its fields are given in the interface specification,
+section 4.1.
 
 3.5 Faulty columns
 ------------------
@@ -236,15 +195,11 @@ the SRAM does not resolve.
 4 Strobes, Slots and Busy
 =========================
 
-4.1 Strobe input
-----------------
+The strobe input and the trigger's reaction to busy are given in the
+interface specification, section 3. The edge that launches a strobe is its
+launch edge E.
 
-strobe is high for exactly one clk cycle for each strobe. Strobes must be at
-least four cycles apart. The trigger launches the strobe at the same time as
-it strobes the matrix, and the edge that launches it is the strobe's launch
-edge E.
-
-4.2 Slots
+4.1 Slots
 ---------
 
 The strobe manager has STROBE_SLOTS + 1 slots. Each holds the strobe's
@@ -260,7 +215,7 @@ rst_n. The matrix has latched the lost strobe, so the regions are out of
 step after a loss and the contents of later frames are not defined. Frames
 stay well formed.
 
-4.3 Settle delay
+4.2 Settle delay
 ----------------
 
 The matrix needs time after a strobe before its encoders present the new
@@ -268,121 +223,38 @@ hits. The SETTLE register gives that time in clk cycles from the launch
 edge. The strobe manager announces strobe k to the regions as ready so that
 no capture older than edge E_k + SETTLE + 1 is used for strobe k.
 
-4.4 Busy
+4.3 Busy
 --------
 
-busy is a register at the bottom edge. It is 1 while rst_n is asserted,
-while STROBE_SLOTS or more strobes are held, and while any region's
-almost-full flag is set. A strobe sampled at edge E + 1 that fills the
-STROBE_SLOTS-th slot sets busy at edge E + 3.
-
-The trigger samples busy on every edge and stops launching strobes within
-one cycle of sampling it high. A strobe launched at the edge at which busy
-is first sampled high is accepted into the spare slot. The matrix must
-buffer STROBE_SLOTS + 1 strobes.
+busy is a register at the bottom edge. It is set asynchronously while rst_n
+is asserted, and otherwise loads the OR of two terms: STROBE_SLOTS or more
+strobes held, and any region's almost-full flag after its hop. The strobe
+is registered at E + 1 and takes its slot at E + 2, so busy rises at E + 3.
+The spare slot takes a strobe launched while busy travels to the trigger.
 
 5 Frames
 ========
 
-5.1 Frame words
----------------
-
-A cluster cannot have address 1023 with a nonzero map, or address 1022 with
-map bit 1 set. The 80 words with these codes in bits 11:0 carry the frame's
-own words, so the stream describes itself in 16 bits. The codes in use are
-given in the next table. Every other code of the 80 is reserved.
-
-=============  ============  ======================================================
-Word           Code          Meaning
-=============  ============  ======================================================
-strobe header  0x0FFD        starts a frame; the next word is the strobe ID
-strobe ID      any           the strobe's 16-bit ID
-region header  0xRFFE        region R (0 to 7) follows, R in bits 15:12
-trailer        0xnFFF        flags n in bits 15:12, bits 11:0 are 0xFFF
-truncation     0x0FFA        reserved for the truncation mode, never sent here
-=============  ============  ======================================================
-
-The trailer flags are given in the next table.
-
-=====  =============  ===========================================================
-Bit    Flag           Set when
-=====  =============  ===========================================================
-12     lost           a strobe has been lost since rst_n (sticky)
-13     fault          a column was marked faulty during this strobe
-14     truncated      reserved for the truncation mode, 0 here
-15     reserved       0
-=====  =============  ===========================================================
-
-5.2 Frame order
----------------
-
-A frame is the strobe header, the ID, then for each region in order 0 to 7
-that holds at least one word of the strobe a region header and the region's
-words, then the trailer. An empty strobe gives the strobe header, the ID and
-the trailer. Frames are sent in ID order. ser_valid is 1 in every cycle that
-carries a word, and ser_data is 0 when ser_valid is 0.
-
-5.3 Frame timing
-----------------
-
-The strobe header enters the output register as soon as the strobe has a
-slot and no other frame is being sent. It is on ser_data by the fifth edge
-after the strobe's launch edge.
-
-The frame builder picks the next region in one cycle: the lowest region at
-or after the current one that has a counted word or has not yet sent its
-done event. A region change costs no output cycle beyond the region header.
-While every region holds a complete strobe, the output carries one word per
-cycle, and a frame follows the previous trailer without a gap.
+The frame words, their codes, the frame order and the frame timing are
+given in the interface specification, section 4. The frame builder picks the
+next region in one cycle: the lowest region at or after the current one that
+has a counted word or has not yet sent its done event. Generated words
+(headers, ID and trailer) enter an ordered completion buffer at once, and a
+read reserves an entry that its data fills four edges later, so the output
+carries one word per cycle while the counts allow it.
 
 6 Register Map
 ==============
 
-The register port reaches 64 addresses of 16 bits. Reserved bits read 0 and
-ignore writes. Unused addresses read 0 and ignore writes.
+The register map is given in the interface specification, section 5.2. The
+configuration registers are clocked through clock gates that open on a
+write to their group.
 
-=========  ============  ======  =========  ==================================================
-Address    Name          Access  Reset      Contents
-=========  ============  ======  =========  ==================================================
-0x00-0x07  MASK0-7       RW      0x0000     bit c masks double column 16r + c of region r
-0x08       SETTLE        RW      0x0010     bits 7:0, settle delay in clk cycles
-0x09       ALMOST_FULL   RW      0x00C0     bits 8:0, almost-full level in words
-0x0A       CONTROL       RW      0x0000     bit 0 reserved for the truncation mode, reads 0
-0x0B       STATUS        RO      0x0002     bit 0 lost flag, bit 1 busy, bit 2 any faulty
-                                            column, bits 8:4 slots held
-0x0C       STROBE_COUNT  RO      0x0000     accepted strobes, wraps at 2^16
-0x0D       LOST_COUNT    RO      0x0000     lost strobes, stops at 0xFFFF
-0x0E       FRAME_COUNT   RO      0x0000     trailers sent, wraps at 2^16
-0x10-0x17  FAULT0-7      RO      0x0000     bit c: double column 16r + c is faulty
-=========  ============  ======  =========  ==================================================
+7 Register Port Crossing
+========================
 
-A register write takes effect within two clk cycles of the cycle in which
-the clk side performs it, because the masks are registered again in each
-region. Masks are written again after every rst_n, before the first
-strobe.
-
-7 Register Port
-===============
-
-7.1 Handshake
--------------
-
-The port is a four-phase request and acknowledge handshake on reg_clk. All
-inputs are launched and all outputs are registered on the rising edge of
-reg_clk.
-
-1. The master drives reg_addr, reg_we and reg_wdata and raises reg_req.
-2. The port performs the access in the clk domain and raises reg_ack. For a
-   read, reg_rdata is valid while reg_ack is 1.
-3. The master lowers reg_req.
-4. The port lowers reg_ack. The master may raise reg_req again once it has
-   seen reg_ack low.
-
-The master holds reg_addr, reg_we and reg_wdata from the rise of reg_req to
-the rise of reg_ack.
-
-7.2 Crossing
-------------
+The four-phase handshake at the ports is given in the interface
+specification, section 5.1.
 
 The front end copies the address, write flag and write data into holding
 registers when a request starts, and passes the request level to the clk
@@ -394,52 +266,9 @@ of the crossing is bounded by one clk period.
 8 Special Cases
 ===============
 
-8.1 Requests that meet
-----------------------
-
-The outcome where two requests can meet on one resource is given in the
-next table.
-
-==============================================  ==============================================
-Case                                            Outcome
-==============================================  ==============================================
-SRAM read and write on one address              cannot occur, reads wait for counted words
-register write during traffic                   takes effect within two clk cycles
-MASK write during a read of the same column     the granted read merges, then the cluster closes
-strobe while STROBE_SLOTS strobes are held      accepted into the spare slot
-strobe while all slots are held                 lost, counted and flagged
-strobe while rst_n is asserted                  ignored, busy is 1
-reg_req while reg_rst_n is asserted             served after the reset ends
-reg_req while rst_n is asserted                 served after the reset ends, reg_ack stays 0
-==============================================  ==============================================
-
-8.2 Reset of clk alone
-----------------------
-
-rst_n restarts the readout. Frames in progress are cut, the slot FIFO is
-emptied, strobe IDs restart at 0 and the matrix is reset with it. A register
-transfer waiting in the clk domain is served after the reset ends, with its
-own address and data.
-
-8.3 Resets and the register handshake
--------------------------------------
-
-The outcome of each reset in each handshake phase is given in the next
-table.
-
-===============================  ==========================  ============================================
-Phase                            reg_rst_n alone             rst_n alone
-===============================  ==========================  ============================================
-request crossing to clk          request dropped, master     access performed after rst_n, then acknowledged
-                                 restarts after the reset
-access performed, ack crossing   ack dropped, master         ack withheld until rst_n ends, then given
-                                 restarts after the reset    (a write is then performed again)
-reg_ack high                     reg_ack falls at once       reg_ack falls at once, master sees completion
-reg_req low, ack falling         ack falls, transfer done    ack falls, transfer done
-===============================  ==========================  ============================================
-
-A write repeated after rst_n writes the same data to the same register,
-so the outcome is the same as one write after the reset.
+The outcome where requests meet on one address or resource, and the outcome
+of each reset in each handshake phase, are given in the interface
+specification, sections 6 and 7.
 
 9 Units
 =======
