@@ -9,13 +9,14 @@ SIGNOFF_CONFIG := signoff/rdo_periphery.toml
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-# ---------------------------------------------------------------- flow stages
+# ---------------------------------------------------------------- flow stages and own checks
 include flow/flow.mk
+include checks/checks.mk
 
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci test-model function early
 
-ci: test-model function flow-check early
+ci: test-model function check-xprop check-xprop-bad check-topmetal-bad flow-check early
 
 test-model:
 	python3 -m pytest -q tests

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Project checks beside the sign-off command
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- settings
+FLOW_DIR        ?= build/rdo_periphery
+CHECKS_DIR      := build/checks
+FINAL_ODB       ?= $(FLOW_DIR)/6_final.odb
+FINAL_GDS       ?= $(FLOW_DIR)/6_final.gds
+SCAN_CHAINS     ?= $(FLOW_DIR)/scan_chains.json
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+CHECK_CPUS      ?=
+CHECK_PIN       := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
+CHECK_OPENROAD  := $(CHECK_PIN) openroad -no_init -exit -threads 1
+CHECK_PYTHON_OR := $(CHECK_PIN) openroad -python -exit -threads 1
+KLAYOUT_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export PLATFORM_DIR
+
+TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins
+BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad
+
+.PHONY: check-all $(CHECKS) $(BAD_CHECKS)
+
+# ---------------------------------------------------------------- scan shift
+# The netlist is written from the final database, so that the chains are
+# simulated exactly as they were placed and routed.
+define write_final_netlist
+	@test -f $(FINAL_ODB) || { echo "CHECK $(1) FAIL: missing $(FINAL_ODB)"; exit 1; }
+	@mkdir -p $(2)
+	@CHECK_DB=$(FINAL_ODB) CHECK_NETLIST=$(2)/rdo_periphery_final.v \
+	    $(CHECK_OPENROAD) checks/write_netlist.tcl > $(2)/write_netlist.log 2>&1 || \
+	    { echo "CHECK $(1) FAIL: no netlist from $(FINAL_ODB) (see $(2)/write_netlist.log)"; exit 1; }
+endef
+
+check-scan:
+	$(call write_final_netlist,scan,$(CHECKS_DIR)/scan)
+	$(CHECK_PIN) python3 checks/scan_shift.py --chains $(SCAN_CHAINS) \
+	    --netlist $(CHECKS_DIR)/scan/rdo_periphery_final.v --out $(CHECKS_DIR)/scan/run
+
+# The cut netlist must fail, on the chain that was cut.
+check-scan-bad:
+	$(call write_final_netlist,scan-bad,$(CHECKS_DIR)/scan_bad)
+	@test -f $(SCAN_CHAINS) || { echo "CHECK scan-bad FAIL: missing $(SCAN_CHAINS)"; exit 1; }
+	python3 tests/cases/checks/cut_chain.py --netlist $(CHECKS_DIR)/scan_bad/rdo_periphery_final.v \
+	    --chains $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan_bad/rdo_periphery_cut.v
+	$(CHECK_PIN) python3 checks/scan_shift.py --chains $(SCAN_CHAINS) \
+	    --netlist $(CHECKS_DIR)/scan_bad/rdo_periphery_cut.v --out $(CHECKS_DIR)/scan_bad/run \
+	    --expect-fail "$$(cat $(CHECKS_DIR)/scan_bad/rdo_periphery_cut.v.expect)"
+
+# ---------------------------------------------------------------- four-state reset
+check-xprop:
+	$(CHECK_PIN) python3 checks/xprop.py $(if $(STROBE_SLOTS),--strobe-slots $(STROBE_SLOTS)) --out $(CHECKS_DIR)/xprop
+
+check-xprop-bad:
+	$(CHECK_PIN) python3 checks/xprop.py $(if $(STROBE_SLOTS),--strobe-slots $(STROBE_SLOTS)) --out $(CHECKS_DIR)/xprop_bad \
+	    --patch tests/cases/checks/busy_without_reset.patch --expect-fail "unknown busy"
+
+# ---------------------------------------------------------------- clock trees
+check-clock:
+	$(CHECK_PIN) python3 checks/clock_skew.py --odb $(FINAL_ODB) --out $(CHECKS_DIR)/clock \
+	    --report $(CHECKS_DIR)/clock.txt --spef-slow "$(CLOCK_SPEF_SLOW)" --spef-fast "$(CLOCK_SPEF_FAST)"
+
+# ---------------------------------------------------------------- top metal and notch
+check-topmetal:
+	$(CHECK_PIN) $(KLAYOUT_PYTHON) checks/topmetal.py --gds $(FINAL_GDS) $(if $(DIE_HEIGHT),--die-height $(DIE_HEIGHT))
+
+check-topmetal-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/checks/topmetal_bad.py $(CHECKS_DIR)/topmetal_bad.gds
+	$(KLAYOUT_PYTHON) checks/topmetal.py --gds $(CHECKS_DIR)/topmetal_bad.gds \
+	    --expect-fail "TopMetal2 shapes" --expect-fail "TM2.bR" --expect-fail "Metal2 shapes in the notch"
+
+# ---------------------------------------------------------------- pins
+check-pins:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON_OR) checks/check_pins.py --odb $(FINAL_ODB) \
+	    --json $(CHECKS_DIR)/pins_summary.json
+
+# ---------------------------------------------------------------- all
+check-all:
+	@failed=""; \
+	for target in $(CHECKS) $(BAD_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK all FAIL:$$failed"; exit 1; fi; \
+	echo "CHECK all PASS"

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# clock_arrivals.tcl  Clock arrival at every sink, one corner
+# ----------------------------------------------------------------------------
+set corner   $::env(CHECK_CORNER)
+set platform $::env(PLATFORM_DIR)
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist
+array set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+}
+
+read_db $::env(CHECK_DB)
+read_liberty $platform/lib/[lindex $views($corner) 0].lib
+read_liberty $sram[lindex $views($corner) 1].lib
+
+# ---------------------------------------------------------------- constraints
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+
+# Insertion delay and skew are nominal figures, so the 5% OCV of the
+# constraints is taken off again.
+unset_timing_derate
+
+# ---------------------------------------------------------------- parasitics
+set block  [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "read from $::env(CHECK_SPEF)"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(CHECK_OUT).spef
+    read_spef $::env(CHECK_OUT).spef
+    set parasitics "extracted with the platform's rcx_patterns.rules"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (no routing in the database)"
+}
+
+# ---------------------------------------------------------------- sinks
+set gates [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == CLK"]
+set handle [open $::env(CHECK_OUT) w]
+puts $handle "# corner $corner"
+puts $handle "# parasitics $parasitics"
+foreach clock $::env(CHECK_CLOCKS) {
+    set sinks [concat [all_registers -clock $clock -clock_pins] $gates]
+    foreach pin $sinks {
+        set names {}
+        foreach found [get_property $pin clocks] {
+            lappend names [get_name $found]
+        }
+        if {$clock ni $names} {
+            continue
+        }
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        set cell     [get_cells -of_objects $pin]
+        set instance [sta::sta_to_db_inst $cell]
+        set box      [$instance getBBox]
+        set x        [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y        [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        puts $handle [join [list $clock [get_full_name $pin] [get_property $cell ref_name] \
+                                [format %.2f $x] [format %.2f $y] $late $early] "\t"]
+    }
+}
+close $handle
