@@ -26,3 +26,13 @@ function:
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early
+
+# ---------------------------------------------------------------- sign-off
+# The whole run rebuilds every stage to the GDS, runs the sign-off command
+# and then the project's own checks, and fails if either fails.
+.PHONY: signoff
+
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory check-all || status=1; \
+	exit $$status

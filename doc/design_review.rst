@@ -31,7 +31,7 @@ R2-3.
      - high
      - Every read pulse starts the same recovery, and the next strobe starts
        only after it (specification 3.2, 3.7).
-     - bench run ``test=back_to_back``, matrix recovery check and the
+     - bench run ``test=backtoback``, matrix recovery check and the
        six-cycle pulse assertion
    * - DR-2
      - A reset of clk alone dropped busy, lost a strobe and left the matrix
@@ -39,7 +39,7 @@ R2-3.
      - high
      - busy is 1 in reset, the matrix is reset with rst_n, read-line
        registers clear on an edge, masks are written again (interface 6).
-     - bench run ``test=reset_core``, four-state check
+     - bench run ``test=reset``, four-state check
    * - DR-3
      - The corridor under the region band could not hold the central units.
      - high
@@ -63,20 +63,20 @@ R2-3.
      - medium
      - The 80 codes that no cluster can take carry the frame words
        (interface 4.2).
-     - bench run ``test=clusters``, model tests
+     - bench run ``test=directed``, model tests
    * - DR-7
      - An open cluster closed only at the strobe end, which waited for it.
      - medium
      - A cluster closes when its column is first seen empty, and the end of
        a strobe follows a fixed order (specification 3.3, 3.7).
-     - bench run ``test=latency``, RTL assertions on done and write events
+     - bench run ``test=directed``, RTL assertions on done and write events
    * - DR-8
      - One side's reset corrupted the register port's held data.
      - medium
      - Holding registers belong to neither reset, reset states cross
        through synchronizers, reg_ack is 0 in clk reset (specification 7,
        interface 6.2).
-     - bench run ``test=reset_port``
+     - bench run ``test=regreset``
    * - DR-9
      - A column with a stuck valid held the frame for ever.
      - medium

@@ -257,6 +257,13 @@ reg_req low, ack falling         ack falls, transfer done    ack falls, transfer
 A write repeated after rst_n writes the same data to the same register,
 so the outcome is the same as one write after the reset.
 
+If rst_n is asserted while reg_ack is high and reg_req is still high, the
+port cannot tell whether the master has seen reg_ack. reg_ack falls at once,
+the request stays up, and the access is performed again after the reset
+for as long as reg_req stays high, after which reg_ack rises again. A write
+cut so may therefore leave either the register's reset value or the written
+value, and the master must write it again if it needs the value.
+
 7 Requests That Meet
 ====================
 

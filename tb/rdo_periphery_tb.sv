@@ -214,6 +214,19 @@ module rdo_periphery_tb;
   bit          restart_cut    = 1'b1;
   bit          transfer_cut   = 1'b0;
   logic [15:0] shadow_at_ack  = '0;
+  int          ack_hold       = 0;
+  longint      ack_edge_cycle = 0;
+  bit          held_write     = 1'b0;
+  logic [5:0]  held_address   = '0;
+  logic [15:0] held_value     = '0;
+  bit          repeat_pending [64];
+  logic [15:0] repeat_value   [64];
+
+  // ---------------------------------------------------------------- edge times and watched column
+  real    clk_edge_time = 0.0;
+  real    reg_edge_time = 0.0;
+  int     watch_column  = -1;
+  longint watch_pulses[$];
 
   // ---------------------------------------------------------------- clocks and steps
 
@@ -263,11 +276,14 @@ module rdo_periphery_tb;
   endtask
 
   task automatic clk_step_loop();
+    real edge_time;
     forever begin
       @(posedge clk);
       rst_at_edge = rst_n;
+      edge_time   = $realtime;
       #(clk_drive);
       clk_step();
+      clk_edge_time = edge_time;
       -> clk_stepped;
     end
   endtask
@@ -277,6 +293,7 @@ module rdo_periphery_tb;
       @(posedge reg_clk);
       rst_at_reg_edge = rst_n;
       reg_rst_at_edge = reg_rst_n;
+      reg_edge_time   = $realtime;
       #(reg_drive);
       reg_step();
       -> reg_stepped;
@@ -290,6 +307,11 @@ module rdo_periphery_tb;
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
     finish_run();
   endtask
+
+  // clk cycle in which time t falls, counted like cycle from the clk edge that opens it
+  function automatic longint cycle_at(real t);
+    return cycle + longint'($floor((t - clk_edge_time) / clk_period + 1.0e-6));
+  endfunction
 
   // ---------------------------------------------------------------- epoch
 
@@ -341,8 +363,10 @@ module rdo_periphery_tb;
       out_words[r]       = 0;
       almost_full_run[r] = 0;
     end
-    for (int a = 0; a < 64; a++)
-      shadow[a] = register_reset(6'(a));
+    for (int a = 0; a < 64; a++) begin
+      shadow[a]         = register_reset(6'(a));
+      repeat_pending[a] = 1'b0;
+    end
   endfunction
 
   function automatic bit content_checked(int index);
@@ -412,6 +436,12 @@ module rdo_periphery_tb;
         resets_applied++;
       in_reset = 1'b1;
       clear_epoch();
+      // rst_n met a write whose reg_req is still high after its acknowledge. The port may
+      // perform it again after the reset, so either value is accepted at the next read.
+      if (held_write) begin
+        repeat_pending[held_address] = 1'b1;
+        repeat_value[held_address]   = held_value & register_field(held_address);
+      end
     end
     checks_on = 1'b1;
 
@@ -620,6 +650,8 @@ module rdo_periphery_tb;
     else if (cycle < column_ready[c])
       fail($sformatf("column %0d read pulse sampled during recovery", c));
     column_last_pulse[c] = cycle;
+    if (c == watch_column)
+      watch_pulses.push_back(cycle);
 
     if (stuck_mode[c] != 0) begin
       if (view[10])
@@ -896,6 +928,8 @@ module rdo_periphery_tb;
     ack_previous = ack_sample;
     ack_sample   = reg_ack;
     rdata_sample = reg_rdata;
+    if (ack_sample === 1'b1 && ack_previous !== 1'b1)
+      ack_edge_cycle = cycle_at(reg_edge_time);
 
     if (checks_on) begin
       if ($isunknown(ack_sample))
@@ -937,6 +971,7 @@ module rdo_periphery_tb;
 
   function automatic void note_write_done(logic [5:0] address, logic [15:0] data);
     shadow[address] = data & register_field(address);
+    repeat_pending[address] = 1'b0;
     if (address <= 6'h07)
       for (int b = 0; b < REGION_COLUMNS; b++)
         if (data[b])
@@ -996,6 +1031,15 @@ module rdo_periphery_tb;
       end
     end
 
+    // a master may keep reg_req high after the acknowledge
+    held_write   = write;
+    held_address = address;
+    held_value   = data;
+    repeat (ack_hold) begin
+      @(reg_stepped);
+      access_steps++;
+    end
+
     reg_req   = 1'b0;
     reg_addr  = 6'(random_word());
     reg_wdata = 16'(random_word());
@@ -1003,6 +1047,7 @@ module rdo_periphery_tb;
     waited    = 0;
     forever begin
       @(reg_stepped);
+      held_write = 1'b0;
       access_steps++;
       if (ack_sample !== 1'b1)
         break;
@@ -1034,10 +1079,16 @@ module rdo_periphery_tb;
   // a writable register reads what the bench holds for it at the acknowledge
   task automatic register_check(logic [5:0] address);
     logic [15:0] data;
+    logic [15:0] expected;
     register_read(address, data);
-    if (data !== (shadow_at_ack & register_field(address)))
-      fail($sformatf("register %02h reads %04h, expected %04h", address, data,
-                     shadow_at_ack & register_field(address)));
+    expected = shadow_at_ack & register_field(address);
+    if (repeat_pending[address] && data === repeat_value[address]) begin
+      shadow[address] = data;
+      expected        = data;
+    end
+    repeat_pending[address] = 1'b0;
+    if (data !== expected)
+      fail($sformatf("register %02h reads %04h, expected %04h", address, data, expected));
   endtask
 
   task automatic write_mask_bits(int column_list[$]);
@@ -1599,8 +1650,89 @@ module rdo_periphery_tb;
     if (mid_strobe < 12)
       fail($sformatf("only %0d mask writes landed mid-strobe", mid_strobe));
 
+    mask_sweep();
+
     for (int i = 0; i < 3; i++)
       request_strobe(PATTERN_RANDOM);
+  endtask
+
+  // clk cycle in which the port samples a request that the master starts now
+  function automatic longint next_request_cycle();
+    return cycle_at(reg_edge_time + 2.0 * reg_period);
+  endfunction
+
+  // One column is read every sixth cycle. In each strobe its mask is written so that the
+  // request reaches the port a given number of cycles after a read pulse.
+  task automatic mask_sweep();
+    int     target;
+    int     stage;
+    int     offset;
+    int     waited;
+    int     column_list[$];
+    longint request_cycle;
+    longint pulse_before;
+    longint deadline;
+    bit     reached [MIN_PULSE_SPACE];
+    int     distinct;
+
+    target = random_range(0, COLUMNS - 1);
+    watch_column = target;
+    foreach (reached[i])
+      reached[i] = 1'b0;
+
+    for (int point = 0; point < 3 * MIN_PULSE_SPACE; point++) begin
+      apply_rst(RST_MIN_CYCLES);
+      settle_matrix = int'(RESET_SETTLE);
+      stage = new_stage();
+      stage_run(stage, target, random_range(0, 900), 40, 1);
+      request_strobe(PATTERN_STAGED, stage);
+      wait_launched();
+      watch_pulses.delete();
+
+      offset = point % MIN_PULSE_SPACE;
+      waited = 0;
+      do begin
+        @(reg_stepped);
+        waited++;
+      end while (waited < 80
+                 && !(column_read_count[target] >= 1 + point / MIN_PULSE_SPACE
+                      && (next_request_cycle() - column_last_pulse[target]) % MIN_PULSE_SPACE == offset));
+      if (waited >= 80) begin
+        fail($sformatf("mask sweep: column %0d not read before offset %0d could be set", target, offset));
+        continue;
+      end
+
+      request_cycle = next_request_cycle();
+      column_list = {target};
+      write_mask_bits(column_list);
+      deadline = ack_edge_cycle + 2;
+      for (int i = 1; i < watch_pulses.size(); i++)
+        if (watch_pulses[i] - watch_pulses[i-1] != MIN_PULSE_SPACE)
+          fail($sformatf("mask sweep: column %0d read pulses %0d cycles apart while alone in its region",
+                         target, watch_pulses[i] - watch_pulses[i-1]));
+
+      pulse_before = -1;
+      foreach (watch_pulses[i])
+        if (watch_pulses[i] <= request_cycle)
+          pulse_before = watch_pulses[i];
+      if (watch_pulses[$] > deadline)
+        fail($sformatf("mask sweep: column %0d pulsed at cycle %0d, after its mask write took effect at %0d",
+                       target, watch_pulses[$], deadline));
+      if (pulse_before >= 0 && request_cycle - pulse_before < MIN_PULSE_SPACE)
+        reached[request_cycle - pulse_before] = 1'b1;
+      $display("mask sweep: request %0d cycles after a read pulse, last pulse at %0d, acknowledge at %0d",
+               request_cycle - pulse_before, watch_pulses[$] - request_cycle, ack_edge_cycle - request_cycle);
+      drain();
+    end
+    watch_column = -1;
+
+    distinct = 0;
+    foreach (reached[i])
+      if (reached[i])
+        distinct++;
+    $display("mask sweep: %0d of %0d offsets against a read pulse reached", distinct, MIN_PULSE_SPACE);
+    if (distinct < MIN_PULSE_SPACE)
+      fail($sformatf("mask sweep reached %0d of %0d offsets", distinct, MIN_PULSE_SPACE));
   endtask
 
   // ---------------------------------------------------------------- test: stuck column
@@ -1759,6 +1891,8 @@ module rdo_periphery_tb;
     int          read_steps;
     bit          given_up;
     int          writes_cut;
+    int          span;
+    int          held_points;
 
     watchdog_us = 3000.0;
 
@@ -1831,7 +1965,8 @@ module rdo_periphery_tb;
     register_write(ADDR_SETTLE, 16'h005A);
     register_read(ADDR_SETTLE, data);
     read_steps = access_steps;
-    $display("register resets: a read takes %0d reg_clk cycles", read_steps);
+    $display("register resets: a read takes %0d reg_clk cycles, rst_n placed at %0d of them",
+             read_steps, read_steps + 2);
     for (int k = 0; k <= read_steps + 1; k++) begin
       for (int variant = 0; variant < 4; variant++) begin
         if (shadow[ADDR_SETTLE] != 16'h005A)
@@ -1858,6 +1993,42 @@ module rdo_periphery_tb;
         register_check(ADDR_MASK0);
       end
     end
+
+    // rst_n alone at each clk cycle of an access whose master keeps reg_req high after reg_ack
+    held_points = 0;
+    for (int hold = 1; hold <= 3; hold++) begin
+      ack_hold = hold;
+      start_cycle = cycle;
+      register_check(ADDR_ALMOST_FULL);
+      span = int'(cycle - start_cycle) + 2;
+      for (int write = 0; write < 2; write++) begin
+        for (int k = 0; k <= span; k++) begin
+          value = 16'h0100 | 16'(k);
+          ack_hold = hold;
+          fork
+            if (write == 1)
+              register_write(ADDR_ALMOST_FULL, value);
+            else
+              register_check(ADDR_ALMOST_FULL);
+            begin
+              while (!reg_req)
+                @(clk_stepped);
+              wait_cycles(k);
+              rst_assert_time = $realtime;
+              rst_hold        = RST_MIN_CYCLES;
+              rst_n           = 1'b0;
+            end
+          join
+          ack_hold = 0;
+          wait_rst_release();
+          register_check(ADDR_ALMOST_FULL);
+          register_check(ADDR_SETTLE);
+          held_points++;
+        end
+      end
+    end
+    ack_hold = 0;
+    $display("register resets: rst_n at %0d clk cycles of accesses held after reg_ack", held_points);
 
     // both resets in traffic with a read in flight, from the state left above
     for (int i = 0; i < 3; i++) begin
