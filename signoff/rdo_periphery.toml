@@ -29,3 +29,31 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis; both test inputs are 0 in functional mode"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.xfer_req", "u_reg_file.xfer_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.xfer_addr", "u_reg_port.xfer_we", "u_reg_port.xfer_wdata"]
+reason = "held by the front end from the start of a transfer to its acknowledge; the clk side uses them only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.xfer_rdata"]
+reason = "held by the register file while its acknowledge is high; the front end loads reg_rdata only once its acknowledge synchronizer shows it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, into the reset synchronizers of the centre and of each region, and into the clk reset state seen on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+modes  = ["func"]
+reason = "register-port reset pin, into its reset synchronizer"
