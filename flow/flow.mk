@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan, placement and the placed-design gate
+# flow.mk  Flow stages from synthesis to GDS and hand-off views
 # ----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- settings
@@ -19,7 +19,7 @@ CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 export PLATFORM_DIR THREADS DIE_HEIGHT STROBE_SLOTS RTL_FILES
 
-.PHONY: synth floorplan place flow-check flow-check-cases flow-early flow-image flow-force
+.PHONY: synth floorplan place scan cts route final views final-image scan-check flow-check flow-check-cases flow-early flow-image flow-force
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksums and settings, and is rewritten only when they differ,
@@ -126,3 +126,91 @@ flow-check-cases:
 # ---------------------------------------------------------------- sign-off constraint check
 flow-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/rdo_periphery.toml --early $(FLOW_DIR)/3_place.odb --out build/signoff-early-flow
+
+# ---------------------------------------------------------------- scan chains
+$(FLOW_DIR)/stamps/scan: flow-force $(FLOW_DIR)/3_place.odb
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/kit.tcl flow/fence.tcl flow/scan_chains.py flow/scan.tcl constraints/func.sdc)
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/stamps/scan
+	$(OPENROAD_PY) flow/scan_chains.py $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_1_scan_stitched.odb \
+	    $(FLOW_DIR)/scan_chains.json > $(FLOW_DIR)/3_1_scan_chains.log 2>&1
+	$(OPENROAD) -log $(FLOW_DIR)/3_2_scan.log flow/scan.tcl > /dev/null
+
+scan: $(FLOW_DIR)/3_scan.odb
+
+# ---------------------------------------------------------------- clock tree
+# 22 buffers at the reg_clk pin bring its registers to the clk registers'
+# latency at slow, which shift mode needs (run 06).
+REG_CLOCK_DELAY_BUFFERS ?= 22
+export REG_CLOCK_DELAY_BUFFERS
+
+$(FLOW_DIR)/stamps/cts: flow-force $(FLOW_DIR)/3_scan.odb
+	$(call stamp,$(FLOW_DIR)/3_scan.odb flow/kit.tcl flow/fence.tcl flow/cts.tcl flow/cts_shift.tcl \
+	    constraints/func.sdc constraints/shift.sdc,DIE_HEIGHT=$(DIE_HEIGHT) REG_CLOCK_DELAY_BUFFERS=$(REG_CLOCK_DELAY_BUFFERS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts
+	$(OPENROAD) -log $(FLOW_DIR)/4_1_cts.log flow/cts.tcl > /dev/null
+	$(OPENROAD) -log $(FLOW_DIR)/4_2_cts_shift.log flow/cts_shift.tcl > /dev/null
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+# ---------------------------------------------------------------- routing
+$(FLOW_DIR)/stamps/route: flow-force $(FLOW_DIR)/4_cts.odb
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/kit.tcl flow/fence.tcl flow/route.tcl constraints/func.sdc)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route
+	$(OPENROAD) -log $(FLOW_DIR)/5_route.log flow/route.tcl > /dev/null
+
+route: $(FLOW_DIR)/5_route.odb
+
+# ---------------------------------------------------------------- final database and GDS
+KLAYOUT_DIR := $(FLOW_DIR)/klayout
+SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME   := RM_IHPSG13_2P_256x16_c2_bm_bist
+
+$(FLOW_DIR)/stamps/final: flow-force $(FLOW_DIR)/5_route.odb
+	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl \
+	    constraints/func.sdc constraints/shift.sdc)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final
+	$(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl > /dev/null
+	for mode in func shift; do \
+	    REPORT_STAGE=6_final REPORT_MODE=$$mode REPORT_SPEF=1 $(OPENROAD) -log $(FLOW_DIR)/6_report_$$mode.log flow/timing_report.tcl > /dev/null; \
+	    REPORT_STAGE=6_final REPORT_MODE=$$mode REPORT_SPEF=1 $(OPENROAD) -log $(FLOW_DIR)/6_clock_$$mode.log flow/clock_report.tcl > /dev/null; \
+	done
+
+# The technology file lists its LEFs by absolute path, because KLayout reads
+# relative ones from the DEF's folder and would drop the vias silently.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(KLAYOUT_DIR)
+	sed -e 's|<lef-files></lef-files>|<lef-files>$(PLATFORM_DIR)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef</lef-files><lef-files>$(SRAM_VIEWS)/lef/$(SRAM_NAME).lef</lef-files>|' \
+	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
+	    $(PLATFORM_DIR)/sg13g2.lyt > $(KLAYOUT_DIR)/sg13g2.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=rdo_periphery -rd in_def=$(abspath $(FLOW_DIR))/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds" \
+	    -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(KLAYOUT_DIR))/sg13g2.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_gds.log 2>&1
+	@if grep -q "Invalid via name" $(FLOW_DIR)/6_gds.log; then \
+	    echo "gds: vias lost while streaming, see $(FLOW_DIR)/6_gds.log"; rm -f $@; exit 1; fi
+
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+
+# ---------------------------------------------------------------- hand-off views
+$(FLOW_DIR)/stamps/views: flow-force $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(FLOW_DIR)/views/rdo_periphery_fast.lib: $(FLOW_DIR)/stamps/views
+	VIEW_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/views_slow.log flow/views.tcl > /dev/null
+	VIEW_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/views_fast.log flow/views.tcl > /dev/null
+
+views: $(FLOW_DIR)/views/rdo_periphery_fast.lib
+
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/final_image.log flow/final_image.tcl > /dev/null
+
+final-image: $(FLOW_DIR)/reports/final.png
+
+# ---------------------------------------------------------------- scan check
+scan-check: $(FLOW_DIR)/6_final.odb
+	$(OPENROAD_PY) flow/check_scan.py $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.json

@@ -6,3 +6,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 03_trial_placement,2026-12-25,uncommitted,place,-1.259,-255.569,-0.411,0.0996,n/a,875775,47.44
 04_trial_placement_region_resets,2026-12-25,uncommitted,place,-0.175,-0.350,-0.422,0.0985,n/a,877645,47.50
 05_trial_placement_slots4,2026-12-25,uncommitted,place STROBE_SLOTS=4 with setup repair,0.000,0.000,-0.400,0.193,n/a,828711,47.42
+06_scan_and_clock_tree,2026-12-25,uncommitted,cts with hold repair (func and shift),0.000,0.000,0.029,n/a,n/a,895826,n/a
+07_route_and_signoff,2026-12-25,uncommitted,route run A (signoff),0.000,0.000,0.015,0,0,896500,n/a
+07_route_and_signoff,2026-12-25,uncommitted,route run B (signoff timing),0.000,0.000,0.016,0,n/a,896912,49.93
+07_route_and_signoff,2026-12-25,uncommitted,route run C (signoff),0.000,0.000,0.015,0,0,898162,49.98

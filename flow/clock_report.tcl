@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl  Clock arrival by tap and corner
+# ----------------------------------------------------------------------------
+set stage $::env(REPORT_STAGE)
+set mode  $::env(REPORT_MODE)
+read_db build/rdo_periphery/$stage.odb
+source flow/kit.tcl
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef -corner slow build/rdo_periphery/6_final_slow.spef
+    read_spef -corner fast build/rdo_periphery/6_final_fast.spef
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- arrivals
+# Registers are grouped as the tree hangs them: the central fence, the
+# region span by location, and reg_clk on its own.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set arrivals [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst getGroup] ne "NULL"} {
+            set key central
+        } else {
+            lassign [$inst getLocation] x y
+            set key region[expr {min(7, int($x / $dbu / 576.0))}]
+        }
+        if {[string match u_reg_port* [get_full_name [$pin instance]]] || [string match u_reg_rst* [get_full_name [$pin instance]]]
+            || [string match u_core_state* [get_full_name [$pin instance]]]} {
+            set key reg_port
+        }
+        if {[[[$pin instance] cell] name] eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
+            set key sram_[lindex [split [get_full_name $pin] /] end]
+        }
+        dict for {corner time} $corners {
+            dict lappend arrivals "$clock $corner $key" $time
+        }
+    }
+}
+
+set report build/rdo_periphery/reports/${stage}_${mode}_clock.rpt
+set handle [open $report w]
+puts $handle [format "%-10s %-6s %-10s %6s %8s %8s %8s" clock corner group sinks min_ns mean_ns max_ns]
+foreach key [lsort [dict keys $arrivals]] {
+    set times [dict get $arrivals $key]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
+    puts $handle [format "%-10s %-6s %-10s %6d %8.3f %8.3f %8.3f" {*}$key [llength $times] \
+        [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {$mean * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+}
+close $handle
+puts [exec cat $report]

@@ -1,0 +1,225 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trunk, fishbone taps, leaf trees and repair
+# ----------------------------------------------------------------------------
+read_db build/rdo_periphery/3_scan.odb
+source flow/kit.tcl
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+source flow/fence.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set central [$block findGroup central]
+set fence   [lindex [[$central getRegion] getBoundaries] 0]
+
+# Scan enable is left free, so that shift paths get hold repair as well.
+unset_case_analysis [get_ports scan_en]
+# Scan enable setup only matters at the 40 ns shift period, where it has
+# over 20 ns to spare, so the functional clocks do not time it in repair.
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+              sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ---------------------------------------------------------------- geometry
+set die_width     4608.0
+set die_height    $::env(DIE_HEIGHT)
+set region_span   576.0
+set die_centre    [expr {$die_width / 2}]
+set spine_y       [expr {0.75 * $die_height}]
+set segment_limit 400.0
+
+# One buffer of the hand-built tree, placed at x, y um and driving a new net.
+# Inside the central column it joins the fence, and it is kept from repair so
+# that the fishbone stays balanced.
+proc tree_buffer {name master x y input} {
+    global block dbu central fence
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $central addInst $inst
+    }
+    return $output
+}
+
+# A straight run from one node to the next, with repeaters no more than
+# segment_limit apart. Returns the net at the far end.
+proc tree_run {name x0 y0 x1 y1 input master} {
+    global segment_limit
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps  [expr {max(1, int(ceil($length / $segment_limit)))}]
+    set net $input
+    for {set step 1} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+        set net [tree_buffer ${name}_$step $master $x $y $net]
+    }
+    return $net
+}
+
+# ---------------------------------------------------------------- trunk
+# The clk pin is at the foot of the central column next to the notch. The
+# trunk climbs beside the notch to the spine height and turns to the die
+# centre above the notch.
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box   [[$block findBTerm clk] getBBox]
+set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set sinks     [$clock_net getITerms]
+
+set trunk [tree_buffer clock_root sg13g2_buf_16 $pin_x 4.0 $clock_net]
+set trunk [tree_run clock_trunk_up $pin_x 4.0 $pin_x $spine_y $trunk sg13g2_buf_16]
+set trunk [tree_run clock_trunk_across $pin_x $spine_y $die_centre $spine_y $trunk sg13g2_buf_16]
+
+# ---------------------------------------------------------------- fishbone
+# Three binary levels from the centre reach the eight region centres, every
+# tap through the same number of buffers and the same wire length.
+set level_nets [list [list $die_centre $trunk]]
+foreach {level offset} {1 1152.0 2 576.0 3 288.0} {
+    set next {}
+    foreach node $level_nets {
+        lassign $node x net
+        foreach side {-1 1} {
+            set target [expr {$x + $side * $offset}]
+            set master [expr {$level == 3 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+            set end [tree_run clock_level${level}_[expr {int($target)}] $x $spine_y $target $spine_y $net $master]
+            set node_net($level,[expr {int($target)}]) $end
+            lappend next [list $target $end]
+        }
+    }
+    set level_nets $next
+}
+set tap_net [dict create]
+foreach node $level_nets {
+    lassign $node x net
+    dict set tap_net [expr {int($x / $region_span)}] $net
+}
+
+# The central units get their own tap, from the level-2 node above the
+# central column, so that they are as deep as the regions.
+set central_x [expr {([$fence xMin] + [$fence xMax]) / 2.0 / $dbu}]
+set central_y [expr {[$fence yMax] / 2.0 / $dbu}]
+set level2_x  [expr {$die_centre - 1152.0 + 576.0}]
+set central_tap [tree_run clock_central $level2_x $spine_y $central_x $central_y $node_net(2,[expr {int($level2_x)}]) sg13g2_buf_8]
+
+# ---------------------------------------------------------------- sinks to taps
+# Central cells hang on the central tap, every other sink on the tap of the
+# region span it stands in. An SRAM's clock pins go with the read-data
+# registers at its pin edge. The tree builder gives the macros a shallower
+# tree, about 0.7 ns early at slow, which helps the write port's 0.73 ns hold
+# and the read data's setup alike.
+set counts [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[$inst getGroup] ne "NULL"} {
+        set key central
+        $iterm connect $central_tap
+    } else {
+        lassign [$inst getLocation] x y
+        set key [expr {min(7, max(0, int($x / $dbu / $region_span)))}]
+        $iterm connect [dict get $tap_net $key]
+    }
+    dict incr counts $key
+}
+foreach key [lsort [dict keys $counts]] {
+    puts "clock tap $key: [dict get $counts $key] sinks"
+}
+
+# ---------------------------------------------------------------- reg_clk delay
+# In shift both clock ports carry the scan clock, so the reg_clk registers
+# must see about the same latency as the clk registers, or the crossings and
+# the register-port outputs miss hold. A chain of buffers at the reg_clk pin
+# adds the clk trunk and fishbone delay (about 2.1 ns at slow) ahead of its
+# own small tree.
+set register_net  [[$block findBTerm reg_clk] getNet]
+set register_box  [[$block findBTerm reg_clk] getBBox]
+set register_x    [expr {([$register_box xMin] + [$register_box xMax]) / 2.0 / $dbu}]
+set register_sinks [$register_net getITerms]
+set delayed $register_net
+for {set index 0} {$index < $::env(REG_CLOCK_DELAY_BUFFERS)} {incr index} {
+    set delayed [tree_buffer clock_register_delay_$index sg13g2_buf_2 $register_x [expr {8.0 + 4.0 * $index}] $delayed]
+}
+foreach iterm $register_sinks {
+    $iterm disconnect
+    $iterm connect $delayed
+}
+
+# ---------------------------------------------------------------- leaf trees
+# Leaves hold at most six sinks, below the fanout limit of 8, so that later
+# flops can join them. The gated clocks of the register file and reg_clk get
+# trees of their own.
+set root_nets {}
+foreach net [concat [dict values $tap_net] [list $central_tap]] {
+    lappend root_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend root_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend root_nets [$delayed getName]
+
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# Net names keep their escaped brackets, so the list is passed as plain text.
+clock_tree_synthesis -clk_nets [join $root_nets " "] \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_8 \
+    -sink_clustering_enable \
+    -sink_clustering_size 6 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -apply_ndr none \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# ---------------------------------------------------------------- legalize
+join_central_fence
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+
+# ---------------------------------------------------------------- timing repair
+# Port budgets follow the built tree, so the constraints are read again now.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# Scan enable is left free, so that shift paths get hold repair as well.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+
+join_central_fence
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+
+# global_connect skips cells marked dont_touch, so the mark comes off the
+# hand-built tree before the supplies are connected.
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+}
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+write_db build/rdo_periphery/4_1_cts.odb

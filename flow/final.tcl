@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# final.tcl  Final database, DEF, netlist and extracted parasitics
+# ----------------------------------------------------------------------------
+read_db build/rdo_periphery/5_route.odb
+source flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# ---------------------------------------------------------------- database
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+set out build/rdo_periphery
+global_connect
+write_db  $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_sdc $out/6_final.sdc
+
+# ---------------------------------------------------------------- parasitics
+# The platform has one set of extraction rules, so both corners read the
+# same nominal parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final_slow.spef
+file copy -force $out/6_final_slow.spef $out/6_final_fast.spef

@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global route, repair, fill, detailed route, antennas
+# ----------------------------------------------------------------------------
+read_db build/rdo_periphery/4_cts.odb
+source flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+source flow/fence.tcl
+
+# Scan enable stays free for hold repair, as in the tree stage.
+unset_case_analysis [get_ports scan_en]
+# Scan enable setup only matters at the 40 ns shift period, where it has
+# over 20 ns to spare, so the functional clocks do not time it in repair.
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set reports build/rdo_periphery/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------- SRAM outputs
+# An SRAM output may drive at most 64 fF, and read-data wires of up to
+# 350 um from the pin edge reached 74 fF at sign-off's slow parasitics
+# (run 07). Each output whose loads lie more than 40 um away gets a buffer
+# just above the halo, so the macro pin drives a short stub only.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set inserted 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set top [expr {[[$inst getBBox] yMax] + 14 * $dbu}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set far 0
+        foreach load [$net getITerms] {
+            lassign [[$load getInst] getLocation] load_x load_y
+            if {[$load getInst] ne $inst && abs($load_x - $x) + abs($load_y - [$pin_box yMax]) > 40 * $dbu} {
+                set far 1
+            }
+        }
+        if {$far} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$top / double($dbu)}]] \
+                -buffer_name sram_output_buffer_$inserted -net_name sram_output_$inserted
+            incr inserted
+        }
+    }
+}
+puts "SRAM output buffers: $inserted"
+join_central_fence
+detailed_placement -max_displacement {1000 200}
+
+# ---------------------------------------------------------------- global route
+# Metal1 carries the rails only. Crowding Metal2 slows the detailed router,
+# so its global capacity is cut most.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# ---------------------------------------------------------------- repair on routed estimates
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Sign-off reads slow-corner wires with 12% more capacitance than the
+# extraction rules, and the SRAM outputs' 64 fF limit was missed by up to
+# 16 fF on long read-data wires (run 07), so capacitance is repaired with a
+# margin.
+global_route -start_incremental
+repair_design -cap_margin 30 -slew_margin 20
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+join_central_fence
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ---------------------------------------------------------------- antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# ---------------------------------------------------------------- fill
+# Plain fill only: the kit's decap cells break M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+write_db build/rdo_periphery/5_1_grt.odb
+
+# ---------------------------------------------------------------- detailed route
+set route_args [list -output_drc $reports/route_drc.rpt -output_maze build/rdo_periphery/maze.log -verbose 1]
+detailed_route {*}$route_args
+
+# Each repair of antennas reroutes, so it is repeated until clean or three
+# rounds have passed. The fill steps aside to make room for the diodes.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/antennas.rpt
+report_design_area
+write_db build/rdo_periphery/5_route.odb
