@@ -350,6 +350,34 @@ bottom-edge pins                     foot of the central column, clk by the notc
 10.4 Height
 -----------
 
-The trial height is set from the first synthesis, with scan flops and 20%
-for the clock tree and repairs. At RTL freeze it is set again from the first
-full pass's final cell area. The runs record gives both.
+The trial height was set from the first synthesis, with scan flops and 20%
+for the clock tree and repairs, and rounded to whole rows of 3.78 um. At
+RTL freeze it was set again from the first full pass's final cell area, as
+the next table shows (runs/, run 07 for the area).
+
+===================================  ===============  ===============
+Figure                               Trial            Frozen
+===================================  ===============  ===============
+height (um)                          627.48           604.80
+rows                                 166              160
+die area (um2)                       2,891,428        2,786,918
+core outside the notch (um2)         2,717,942        2,619,705
+standard cells without fill (um2)    898,162          898,162
+SRAMs (um2)                          460,164          460,164
+utilization                          49.98%           51.85%
+aspect ratio                         7.3 to 1         7.6 to 1
+===================================  ===============  ===============
+
+The height that gives exactly 52% is 602.59 um. It is rounded up to 160
+rows, which leaves room for the cells that a denser placement adds. The
+aspect ratio is 7.6 to 1 against the requested 12 to 1, because the cell
+area is larger than the plan's estimate (section 10.1).
+
+10.5 RTL freeze
+---------------
+
+The RTL is frozen at commit 45a8bda (tag rtl-freeze). A later change to the
+RTL needs a reason from a report, a review or a failing test, and each
+changed unit is then checked against the frozen RTL by a bounded sequential
+equivalence check, as the reference document "Language-driven Validation of
+Pipelined Processors using Satisfiability Solvers" describes in section 4.2.

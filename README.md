@@ -9,49 +9,87 @@ strip 4608 um wide under the matrix, with eight region units, a central
 column for the strobe manager, frame builder and register file, and a notch
 in the bottom edge kept for the serializer's PLL.
 
-![Placed trial (run 04)](doc/layout.png)
+![Routed layout at the trial height (run 07)](doc/layout.png)
 
-The block is **not signed off**. The RTL and testbench pass their sign-off
-checks, and the design is placed with setup met; the clock tree, routing and
-the full sign-off run are open.
+The routed layout at the trial height of 627.48 um gave **SIGNOFF PASS**
+from `signoff run signoff/rdo_periphery.toml` (run 07, run C) and the
+project's own checks pass on it. Its utilization, 49.98%, is under the
+51 to 53% that the floorplan targets, so the block is not yet handed off as
+signed off: the RTL is frozen, and the next full pass is at the frozen
+height of 604.80 um (doc/specification.rst, section 10.4).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that gave it.
+Each figure names the run in `runs/` that gave it. Run 07 is the routed
+layout of commit 48c8dd4 at the trial height, judged by the sign-off
+command.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (setup) | 7.518 ns, WNS >= 0 | WNS 0.000 ns at placement, ideal clock | 05 |
-| Hold, slow and fast | >= 0 | -0.400 ns at placement (SRAM inputs, not yet repaired) | 05 |
-| Register port clock | 50 ns | met at placement | 05 |
-| Port budgets | locked limits | sdc, constrained, exceptions pass (early sign-off) | 05 |
+| Core clock, setup at slow | 7.518 ns | slack 0.229 ns (func), 18.83 ns (shift) | 07 |
+| Hold at fast and slow | slack >= 0 | 0.015 ns (shift, fast), 0.015 ns (func, fast) | 07 |
+| Register port clock | 50 ns | met (sign-off slack check) | 07 |
+| Port budgets and skew at port registers | locked limits | pass, port skew 0.391 ns | 07 |
+| Clock slew at typical | <= 150 ps | 71 ps | 07 |
 | Output throughput | >= 0.99 words per cycle | 1.00 | bench `test=workload` |
 | Header latency | <= 5 edges after launch | 4 edges | bench `test=latency` |
-| Cell count (logic cells) | about 31,000 | 34,834 at STROBE_SLOTS = 4 | 01 |
-| Utilization | 51 to 53% | 47.4% at the trial height 627.48 um | 05 |
-| Aspect ratio | about 12 to 1 | 7.3 to 1 (trial) | 05 |
-| Static IR drop | <= 3% per rail | 0.37% VDD, 1.46% VSS (early estimate at 8 slots) | 03 |
-| Signal layers | Metal1 to Metal5 | routing not yet run | |
-| DRC, LVS | clean | not yet run | |
+| Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 07 |
+| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 49.98% at 627.48 um | 07 |
+| Aspect ratio | about 12 to 1 | 7.3 to 1 (7.6 to 1 at the frozen height) | 07 |
+| Static IR drop | <= 3% per rail | 0.81% | 07 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | 07 |
+| Notch | no cells, no Metal1 to Metal3 | clean (`make check-topmetal`) | 07 |
+| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 07 |
+| Coverage | 90% lines and branches | 100% lines, 98.98% branches | 07 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 07 |
+| Power on the workload | | 84.0 mW at typical | 07 |
+
+## Open items
+
+- Utilization is 49.98% at the trial height. The frozen height of 604.80 um
+  (160 rows) gives 51.85% with the same cell area. `signoff/pending` lists
+  the item.
+- Four mutants survive that no input the interface specification allows
+  can expose (a test-enable pin held at 0 in operation, two resets whose
+  loss no legal reset shows, and a counter bit that four slots never set).
+  One more (`u_reg_port.retry` stuck at 0) has no test and no proof; 20,000
+  random transfers with resets did not expose it.
+- The aspect ratio is 7.6 to 1 at the frozen height, not 12 to 1, because
+  the cell area is larger than the plan's estimate.
 
 ## Running
 
 The test command is `make ci`. It runs the model tests, the function
-checks of `signoff` (lock, design, bench, coverage, mutants), the flow
-through placement with its gate and floorplan check, and the early
-sign-off run on the placed database.
+checks of `signoff` (lock, design, bench, coverage, mutants), the four-state
+check and the bad cases of the project's own checks, the flow through
+placement with its gate and floorplan check, and the early sign-off run on
+the placed database. It takes about 10 minutes.
 
 | Target | What it does |
 |---|---|
 | `make ci` | everything that CI runs |
-| `make synth` | Yosys synthesis to `build/rdo_periphery/1_synth.v` |
-| `make floorplan` | floorplan, SRAMs, pins and power grid |
-| `make place` | placement with setup repair and timing reports |
-| `make flow-check` | the placed-design gate and the floorplan check |
+| `make signoff` | every stage to the GDS, the sign-off command and the project's checks |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/` |
+| `make views` | hand-off views: LEF, Liberty at slow and fast, netlist, SPEF, SDC |
+| `make check-all` | the project's own checks and their bad cases |
 
 Every stage writes its database under `build/rdo_periphery/` and is redone
 only when the content of its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`
-and `THREADS` can be set on the make command line.
+and `THREADS` can be set on the make command line. A whole `make signoff`
+takes about an hour and a half on 8 threads, most of it in the DRC deck.
+
+The project's own checks cover what the sign-off command does not judge:
+
+| Check | Target |
+|---|---|
+| scan shift through all nine chains on the final netlist | `check-scan` |
+| no unknown control output after reset (Icarus, four-state) | `check-xprop` |
+| clock insertion delay and skew at slow and fast | `check-clock` |
+| no TopMetal2 shape, TM2.bR spacing, notch keep-out on the GDS | `check-topmetal` |
+| pin sides and order on the final database | `check-pins` |
+| floorplan, utilization, macro orientation and scan targets | `flow-check` |
+
+The block is flat, so no flat-timing script across a hierarchy applies.
 
 ## Tools
 
@@ -70,6 +108,7 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 PDK with its SRAM macros.
 | `model/` | Python reference model |
 | `constraints/` | one SDC for each mode (`func`, `shift`) |
 | `flow/` | OpenROAD and Yosys stages, OpenDB scripts, make fragment |
-| `signoff/` | sign-off configuration and locked limits |
-| `runs/` | run table and run records |
+| `checks/` | the project's own checks beside the sign-off command |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table, run records and `signoff.csv` |
 | `tests/` | model tests and hand-written cases |
