@@ -132,3 +132,40 @@ R2-3.
      - The strobe manager has STROBE_SLOTS + 1 complete slots, and the
        matrix buffers as many strobes (specification 4.1).
      - bench run ``test=slots``
+
+2 Changes After the Plan
+========================
+
+Three changes to the plan's architecture were made during implementation.
+Each was read through the same kind of concrete case, as the next table
+shows.
+
+.. list-table:: Changes and their review
+   :header-rows: 1
+   :widths: 18 36 26 20
+
+   * - Change
+     - Case worked through
+     - Outcome
+     - Covered by
+   * - One reset synchronizer in each region and one in the centre, all
+       from the rst_n pin
+     - rst_n is released and one region leaves reset one edge before the
+       strobe manager. The region waits for a strobe_ready pulse, which
+       needs busy low, a strobe and the settle delay, so it can do nothing
+       in that edge.
+     - no visible difference; reset release slack went from -1.26 ns to
+       met (runs/04)
+     - bench run ``test=reset``, gate-level runs from random starts
+   * - Masks registered again in each region
+     - A MASK write is performed while the column's read is in the grant
+       register. The region sees the mask one edge later, the read merges,
+       and the cluster closes after it.
+     - a write takes effect within two clk cycles (interface 7)
+     - bench run ``test=masks`` (sweep of six offsets)
+   * - STROBE_SLOTS set to 4
+     - Four strobes held and a fifth launched in the busy latency: the
+       fifth takes the spare slot, a sixth is lost and flagged.
+     - the sensor buffers 4 strobes before busy, the lowest value the
+       statement of work accepts
+     - bench run ``test=slots``
