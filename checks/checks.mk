@@ -20,7 +20,7 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins
+CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan
 BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad
 
 .PHONY: check-all $(CHECKS) $(BAD_CHECKS)
@@ -79,6 +79,16 @@ check-pins:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_PYTHON_OR) checks/check_pins.py --odb $(FINAL_ODB) \
 	    --json $(CHECKS_DIR)/pins_summary.json
+
+# ---------------------------------------------------------------- floorplan targets
+# The final database is held to every floorplan target, utilization
+# included, which the placed trial only reports.
+check-floorplan:
+	@test -f $(FINAL_ODB) || { echo "CHECK floorplan FAIL: missing $(FINAL_ODB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) \
+	    --json $(CHECKS_DIR)/floorplan_final.json \
+	    && echo "CHECK floorplan PASS" || { echo "CHECK floorplan FAIL: see the lines above"; exit 1; }
 
 # ---------------------------------------------------------------- all
 check-all:

@@ -87,7 +87,7 @@ The project's own checks cover what the sign-off command does not judge:
 | clock insertion delay and skew at slow and fast | `check-clock` |
 | no TopMetal2 shape, TM2.bR spacing, notch keep-out on the GDS | `check-topmetal` |
 | pin sides and order on the final database | `check-pins` |
-| floorplan, utilization, macro orientation and scan targets | `flow-check` |
+| floorplan, utilization, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
 
 The block is flat, so no flat-timing script across a hierarchy applies.
 
