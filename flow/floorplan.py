@@ -136,11 +136,17 @@ for name in ROUTING_KEEP_OUT:
 for row in list(block.getRows()):
     odb.dbRow_destroy(row)
 
+# The Metal1 rails straddle the row edges, so a row may start no nearer the
+# notch top than half a rail, or its rail would reach into the notch.
+rail_half_width = to_dbu(0.22)
+row_keep_outs = [(x_low, y_low, x_high, y_high + rail_half_width) for x_low, y_low, x_high, y_high in keep_outs[:1]]
+row_keep_outs += keep_outs[1:]
+
 row_count = (core.yMax() - core.yMin()) // row_height
 for index in range(row_count):
     y_low = core.yMin() + index * row_height
     y_high = y_low + row_height
-    blocked = sorted((x_low, x_high) for x_low, b_low, x_high, b_high in keep_outs
+    blocked = sorted((x_low, x_high) for x_low, b_low, x_high, b_high in row_keep_outs
                      if b_low < y_high and b_high > y_low)
     free = []
     start = core.xMin()
