@@ -169,7 +169,7 @@ SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAME   := RM_IHPSG13_2P_256x16_c2_bm_bist
 
 $(FLOW_DIR)/stamps/final: flow-force $(FLOW_DIR)/5_route.odb
-	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl \
+	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl flow/report_setup.tcl \
 	    constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final

@@ -1,23 +1,7 @@
 # ----------------------------------------------------------------------------
 # timing_report.tcl  Slack, skew and worst paths of one stage
 # ----------------------------------------------------------------------------
-set stage   $::env(REPORT_STAGE)
-set mode    $::env(REPORT_MODE)
-read_db build/rdo_periphery/$stage.odb
-source flow/kit.tcl
-source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
-# ---------------------------------------------------------------- parasitics
-if {[info exists ::env(REPORT_SPEF)]} {
-    read_spef -corner slow build/rdo_periphery/6_final_slow.spef
-    read_spef -corner fast build/rdo_periphery/6_final_fast.spef
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
+source flow/report_setup.tcl
 
 # ---------------------------------------------------------------- report
 file mkdir build/rdo_periphery/reports
