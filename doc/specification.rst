@@ -368,7 +368,8 @@ utilization                          49.98%           51.85%
 aspect ratio                         7.3 to 1         7.6 to 1
 ===================================  ===============  ===============
 
-The height that gives exactly 52% is 602.59 um. It is rounded up to 160
+The full pass at the frozen height (runs/, run 08) measured 51.86%. The
+height that gives exactly 52% is 602.59 um. It is rounded up to 160
 rows, which leaves room for the cells that a denser placement adds. The
 aspect ratio is 7.6 to 1 against the requested 12 to 1, because the cell
 area is larger than the plan's estimate (section 10.1).

@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------- settings
 # The trial height comes from the first synthesis at STROBE_SLOTS = 8, with
 # scan flops, 20% for the tree and repairs and 52% utilization.
-DIE_HEIGHT   ?= 627.48
+DIE_HEIGHT   ?= 604.80
 STROBE_SLOTS ?= 4
 THREADS      ?= 8
 

@@ -9,53 +9,53 @@ strip 4608 um wide under the matrix, with eight region units, a central
 column for the strobe manager, frame builder and register file, and a notch
 in the bottom edge kept for the serializer's PLL.
 
-![Routed layout at the trial height (run 07)](doc/layout.png)
+![Routed layout at the frozen height (run 08)](doc/layout.png)
 
-The routed layout at the trial height of 627.48 um gave **SIGNOFF PASS**
-from `signoff run signoff/rdo_periphery.toml` (run 07, run C) and the
-project's own checks pass on it. Its utilization, 49.98%, is under the
-51 to 53% that the floorplan targets, so the block is not yet handed off as
-signed off: the RTL is frozen, and the next full pass is at the frozen
-height of 604.80 um (doc/specification.rst, section 10.4).
+The routed layout at the frozen height of 604.80 um gives **SIGNOFF PASS**
+from `signoff run signoff/rdo_periphery.toml` (run 08), and the project's
+own checks pass on it (`make check-all`). The RTL is frozen at commit
+45a8bda (tag `rtl-freeze`).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that gave it. Run 07 is the routed
-layout of commit 48c8dd4 at the trial height, judged by the sign-off
-command.
+Each figure names the run in `runs/` that gave it. Run 08 is the full pass
+at the frozen height, from the committed flow with `DIE_HEIGHT=604.80`,
+judged by the sign-off command and the project's checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow | 7.518 ns | slack 0.229 ns (func), 18.83 ns (shift) | 07 |
-| Hold at fast and slow | slack >= 0 | 0.015 ns (shift, fast), 0.015 ns (func, fast) | 07 |
-| Register port clock | 50 ns | met (sign-off slack check) | 07 |
-| Port budgets and skew at port registers | locked limits | pass, port skew 0.391 ns | 07 |
-| Clock slew at typical | <= 150 ps | 71 ps | 07 |
-| Output throughput | >= 0.99 words per cycle | 1.00 | bench `test=workload` |
+| Core clock, setup at slow | 7.518 ns | slack 0.403 ns (func), 19.13 ns (shift) | 08 |
+| Hold at fast and slow | slack >= 0 | 0.002 ns (func, fast), 0.006 ns (shift, fast) | 08 |
+| Register port clock | 50 ns | met (sign-off slack check) | 08 |
+| Port budgets and skew at port registers | locked limits | pass, port skew 0.327 ns | 08 |
+| Clock slew at typical | <= 150 ps | 81 ps | 08 |
+| Output throughput | >= 0.99 words per cycle | 1.00 | 08, bench `test=workload` |
 | Header latency | <= 5 edges after launch | 4 edges | bench `test=latency` |
-| Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 07 |
-| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 49.98% at 627.48 um | 07 |
-| Aspect ratio | about 12 to 1 | 7.3 to 1 (7.6 to 1 at the frozen height) | 07 |
-| Static IR drop | <= 3% per rail | 0.81% | 07 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | 07 |
-| Notch | no cells, no Metal1 to Metal3 | clean (`make check-topmetal`) | 07 |
-| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 07 |
-| Coverage | 90% lines and branches | 100% lines, 98.98% branches | 07 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 07 |
-| Power on the workload | | 84.0 mW at typical | 07 |
+| Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 08 |
+| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 51.86% | 08 |
+| Outline | 4608 um wide, about 12 to 1 | 4608 x 604.80 um, 7.6 to 1 | 08 |
+| Static IR drop | <= 3% per rail | 0.78% | 08 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | 08 |
+| Notch | no cells, no Metal1 to Metal3 | clean (`make check-topmetal`) | 08 |
+| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 08 |
+| Coverage | 90% lines and branches | 100% lines, 98.98% branches | 08 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 08 |
+| Power on the workload | | 84.1 mW at typical | 08 |
 
 ## Open items
 
-- Utilization is 49.98% at the trial height. The frozen height of 604.80 um
-  (160 rows) gives 51.85% with the same cell area. `signoff/pending` lists
-  the item.
+- Hold at the fast corner passes by 1.6 ps in func mode, which leaves no
+  margin for the ECO. Most of the 1,159 hold buffers sit at the matrix
+  inputs, whose minimum input delay is 0.
 - Four mutants survive that no input the interface specification allows
   can expose (a test-enable pin held at 0 in operation, two resets whose
   loss no legal reset shows, and a counter bit that four slots never set).
   One more (`u_reg_port.retry` stuck at 0) has no test and no proof; 20,000
   random transfers with resets did not expose it.
-- The aspect ratio is 7.6 to 1 at the frozen height, not 12 to 1, because
-  the cell area is larger than the plan's estimate.
+- The aspect ratio is 7.6 to 1, not 12 to 1, because the cell area is
+  larger than the plan's estimate; the height follows from 52% utilization.
+- The TopMetal1 straps reach up to 0.63 um past the die edge, which chip
+  integration must allow for. DRC density was not checked.
 
 ## Running
 
