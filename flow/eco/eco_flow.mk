@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# eco_flow.mk  Truncation-mode layout ECO on the routed base
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- settings
+# The ECO starts from the base's final database, which its own rules build.
+ECO_FLOW_DIR  := build/rdo_periphery_eco
+ECO_SRC_DIR   := build/eco/src
+ECO_SYNTH_DIR := build/eco/synth
+ECO_THREADS   ?= 3
+ECO_CPUS      ?=
+ECO_PIN       := $(if $(ECO_CPUS),taskset -c $(ECO_CPUS))
+ECO_OPENROAD  := $(ECO_PIN) openroad -no_init -exit -threads $(ECO_THREADS)
+ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
+ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
+
+.PHONY: eco-synth eco-netlist eco-place eco-route eco-final eco-report
+
+# ---------------------------------------------------------------- synthesis
+# The base's synth.tcl runs unchanged from a scratch folder, whose
+# build/rdo_periphery points at the ECO folder, with the patched file list.
+$(ECO_FLOW_DIR)/1_synth.v: eco-sources flow/synth.tcl
+	@mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_SYNTH_DIR)/build
+	ln -sfn $(abspath $(ECO_FLOW_DIR)) $(ECO_SYNTH_DIR)/build/rdo_periphery
+	cd $(ECO_SYNTH_DIR) && RTL_FILES="$$(python3 -c 'import json, os; print(" ".join(os.path.abspath("$(CURDIR)/$(ECO_SRC_DIR)/" + f) for f in json.load(open("$(CURDIR)/$(ECO_SRC_DIR)/design.json"))["files"]))')" \
+	    $(ECO_PIN) yosys -c $(CURDIR)/flow/synth.tcl -l $(CURDIR)/$(ECO_FLOW_DIR)/synth.log > /dev/null
+
+eco-synth: $(ECO_FLOW_DIR)/1_synth.v
+
+# ---------------------------------------------------------------- functional patch
+$(ECO_FLOW_DIR)/eco_1_patch.odb: $(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb flow/eco/eco_patch.py flow/eco/netlist.py
+	$(ECO_PYTHON_OR) flow/eco/eco_patch.py --odb $(FLOW_DIR)/6_final.odb --synth $(ECO_FLOW_DIR)/1_synth.v \
+	    --chains $(FLOW_DIR)/scan_chains.json --liberty $(CELL_LIB) \
+	    --out-odb $@ --out-chains $(ECO_FLOW_DIR)/scan_chains.json --report $(ECO_FLOW_DIR)/eco_patch.json \
+	    > $(ECO_FLOW_DIR)/eco_1_patch.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_1_patch.log; exit 1; }
+	@grep "^eco:" $(ECO_FLOW_DIR)/eco_1_patch.log | grep -v " on clk"
+
+eco-netlist: $(ECO_FLOW_DIR)/eco_1_patch.odb
+
+# ---------------------------------------------------------------- placement and repair
+$(ECO_FLOW_DIR)/eco_2_place.odb: $(ECO_FLOW_DIR)/eco_1_patch.odb flow/eco/eco_place.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_2_place.log flow/eco/eco_place.tcl > /dev/null
+	@grep "^eco:\|^worst slack\|^tns" $(ECO_FLOW_DIR)/eco_2_place.log
+
+eco-place: $(ECO_FLOW_DIR)/eco_2_place.odb
+
+# ---------------------------------------------------------------- routing
+$(ECO_FLOW_DIR)/eco_3_route.odb: $(ECO_FLOW_DIR)/eco_2_place.odb flow/eco/eco_route.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_3_route.log flow/eco/eco_route.tcl > /dev/null
+
+eco-route: $(ECO_FLOW_DIR)/eco_3_route.odb
+
+# ---------------------------------------------------------------- final database, reports and GDS
+$(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_final.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_final.log flow/eco/eco_final.tcl > /dev/null
+
+eco-report: $(ECO_FLOW_DIR)/6_final.odb flow/eco/eco_report.tcl
+	@mkdir -p $(ECO_FLOW_DIR)/reports
+	for folder in $(FLOW_DIR) $(ECO_FLOW_DIR); do for mode in func shift; do \
+	    REPORT_DIR=$$folder REPORT_MODE=$$mode REPORT_FILE=$(ECO_FLOW_DIR)/reports/$$(basename $$folder)_$${mode}_timing.rpt \
+	        $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/report_$$(basename $$folder)_$$mode.log flow/eco/eco_report.tcl > /dev/null || exit 1; \
+	done; done
+
+# Streamed as the base's GDS is, with the technology file's LEFs by
+# absolute path so that KLayout keeps the vias.
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
+	@mkdir -p $(ECO_FLOW_DIR)/klayout
+	sed -e 's|<lef-files></lef-files>|<lef-files>$(PLATFORM_DIR)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef</lef-files><lef-files>$(SRAM_VIEWS)/lef/$(SRAM_NAME).lef</lef-files>|' \
+	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
+	    $(PLATFORM_DIR)/sg13g2.lyt > $(ECO_FLOW_DIR)/klayout/sg13g2.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' $(ECO_PIN) klayout -zz -rd design_name=rdo_periphery \
+	    -rd in_def=$(abspath $(ECO_FLOW_DIR))/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds" \
+	    -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(ECO_FLOW_DIR))/klayout/sg13g2.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW_DIR)/6_gds.log 2>&1
+	@if grep -q "Invalid via name" $(ECO_FLOW_DIR)/6_gds.log; then \
+	    echo "eco gds: vias lost while streaming, see $(ECO_FLOW_DIR)/6_gds.log"; rm -f $@; exit 1; fi
+
+eco-final: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds eco-report

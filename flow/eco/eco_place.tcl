@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# eco_place.tcl  Legalization and repair of the patch cells
+# ----------------------------------------------------------------------------
+set eco $::env(ECO_DIR)
+read_db $eco/eco_1_patch.odb
+source flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# Scan enable stays free for hold repair, as in the base's route stage.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+              sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set block [ord::get_db_block]
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] 1
+}
+set patch_cells {}
+foreach name [split [string trim [read [open $eco/eco_cells.txt]]] "\n"] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    lappend patch_cells $inst
+    dict unset base_cells [$inst getName]
+}
+
+# Patch and repair cells inside the central column join its fence. The
+# base's own proc would also take in the fill there.
+proc join_patch_fence {block base_cells} {
+    set central [$block findGroup central]
+    set fence   [lindex [[$central getRegion] getBoundaries] 0]
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+            $central addInst $inst
+        }
+    }
+}
+
+# Every cell of the base is locked while the placer runs, so that only
+# the patch cells move, and is set back to placed afterwards.
+proc place_patch {block base_cells} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    join_patch_fence $block $base_cells
+    detailed_placement -max_displacement {300 60}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# ---------------------------------------------------------------- placement
+place_patch $block $base_cells
+estimate_parasitics -placement
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ---------------------------------------------------------------- repair
+# Repair may change only the patch cells and the nets whose pins changed.
+# Clock nets stay as the tree left them.
+set touched [dict create]
+foreach name [split [string trim [read [open $eco/eco_nets.txt]]] "\n"] {
+    dict set touched [string map {[ \\[ ] \\]} $name] 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            $net setDoNotTouch 1
+            break
+        }
+    }
+}
+
+# Buffering in front of the loads of a net whose loads are all locked
+# stops repair_design (RSZ-3006), so a failure there is reported and the
+# timing repair goes on.
+if {[catch {repair_design -cap_margin 30 -slew_margin 20} message]} {
+    puts "eco: repair_design stopped: $message"
+}
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+# ---------------------------------------------------------------- legalize repair cells
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [$inst getName]]} {
+        lappend repair_cells [$inst getName]
+    }
+}
+place_patch $block $base_cells
+estimate_parasitics -placement
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+set handle [open $eco/eco_cells_placed.txt w]
+puts $handle [join $repair_cells "\n"]
+close $handle
+puts "eco: [llength $repair_cells] cells added after repair"
+write_db $eco/eco_2_place.odb
