@@ -84,3 +84,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_output_words_per_cycle"
 min    = 0.99
+
+# ---------------------------------------------------------------- outline, from RTL freeze
+# 4608 um (the matrix width) by 604.80 um (160 rows): the height at which the
+# frozen design's cells and SRAMs fill 52% of the core outside the notch.
+[[goal]]
+figure = "die_area_um2"
+max    = 2786919.0
