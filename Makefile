@@ -16,7 +16,7 @@ include checks/checks.mk
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci test-model function early
 
-ci: test-model function check-xprop check-xprop-bad check-topmetal-bad flow-check early
+ci: test-model function check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad flow-check early
 
 test-model:
 	python3 -m pytest -q tests

@@ -21,7 +21,7 @@ export PLATFORM_DIR
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan
-BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad
+BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad check-die-edge-bad
 
 .PHONY: check-all $(CHECKS) $(BAD_CHECKS)
 
@@ -64,7 +64,7 @@ check-clock:
 	$(CHECK_PIN) python3 checks/clock_skew.py --odb $(FINAL_ODB) --out $(CHECKS_DIR)/clock \
 	    --report $(CHECKS_DIR)/clock.txt --spef-slow "$(CLOCK_SPEF_SLOW)" --spef-fast "$(CLOCK_SPEF_FAST)"
 
-# ---------------------------------------------------------------- top metal and notch
+# ---------------------------------------------------------------- top metal, notch and die edge
 check-topmetal:
 	$(CHECK_PIN) $(KLAYOUT_PYTHON) checks/topmetal.py --gds $(FINAL_GDS) $(if $(DIE_HEIGHT),--die-height $(DIE_HEIGHT))
 
@@ -73,6 +73,15 @@ check-topmetal-bad:
 	$(KLAYOUT_PYTHON) tests/cases/checks/topmetal_bad.py $(CHECKS_DIR)/topmetal_bad.gds
 	$(KLAYOUT_PYTHON) checks/topmetal.py --gds $(CHECKS_DIR)/topmetal_bad.gds \
 	    --expect-fail "TopMetal2 shapes" --expect-fail "TM2.bR" --expect-fail "Metal2 shapes in the notch"
+
+# Shapes, pins and labels that end on the die edge pass, so only the four
+# planted beyond it may fail.
+check-die-edge-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/checks/die_edge_bad.py $(CHECKS_DIR)/die_edge_bad.gds
+	$(KLAYOUT_PYTHON) checks/topmetal.py --gds $(CHECKS_DIR)/die_edge_bad.gds \
+	    --expect-fail "^1 TopMetal1 drawing shapes .* up to 0.630 um" --expect-fail "^1 TopMetal1 pin shapes" \
+	    --expect-fail "^1 Metal2 label shapes .* up to 0.100 um" --expect-fail "^1 NWell drawing shapes .* up to 0.240 um"
 
 # ---------------------------------------------------------------- pins
 check-pins:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# topmetal.py  TopMetal2, TM2.bR and notch layers on the final GDS
+# topmetal.py  TopMetal2, TM2.bR, notch and die edge on the GDS
 # ----------------------------------------------------------------------------
 import argparse
 import re
@@ -20,6 +20,11 @@ NOTCH_DEPTH   = 0.6
 WIDE_LINE     = 5.0
 WIDE_SPACE    = 5.0
 PARALLEL_RUN  = 50.0
+DIE_WIDTH     = 4608.0
+LAYER_NAMES   = {1: "Activ", 5: "GatPoly", 6: "Cont", 8: "Metal1", 10: "Metal2", 14: "pSD", 19: "Via1",
+                 29: "Via2", 30: "Metal3", 31: "NWell", 49: "Via3", 50: "Metal4", 66: "Via4", 67: "Metal5",
+                 125: "TopVia1", 126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2"}
+PURPOSES      = {0: "drawing", 2: "pin", 25: "label"}
 
 
 def layers_of(layout, number):
@@ -35,6 +40,47 @@ def region(layout, cell, indexes, box=None):
         else:
             shapes.insert(cell.begin_shapes_rec_overlapping(index, box))
     return shapes
+
+
+def outside_die(layout, top, die):
+    problems = []
+    dbu = layout.dbu
+    for index in sorted(layout.layer_indexes(), key=lambda index: (layout.get_info(index).layer,
+                                                                    layout.get_info(index).datatype)):
+        reach = top.bbox(index)
+        if reach.empty() or die.contains(reach.p1) and die.contains(reach.p2):
+            continue
+
+        # Only the strips between the die and the layer's extent are searched,
+        # and every shape that touches one is judged by its own box, so that a
+        # label's point on the edge passes and one beyond it fails.
+        strips = [kdb.Box(reach.left, reach.bottom, die.left, reach.top),
+                  kdb.Box(die.right, reach.bottom, reach.right, reach.top),
+                  kdb.Box(reach.left, reach.bottom, reach.right, die.bottom),
+                  kdb.Box(reach.left, die.top, reach.right, reach.top)]
+        count, overhang, first, seen = 0, 0, None, set()
+        for strip in strips:
+            if strip.width() < 0 or strip.height() < 0:
+                continue
+            shapes = top.begin_shapes_rec_touching(index, strip)
+            while not shapes.at_end():
+                box = shapes.shape().bbox().transformed(shapes.trans())
+                past = max(die.left - box.left, box.right - die.right, die.bottom - box.bottom, box.top - die.top)
+                key = (box.left, box.bottom, box.right, box.top, shapes.shape().is_text())
+                if past > 0 and key not in seen:
+                    seen.add(key)
+                    count += 1
+                    if past > overhang:
+                        overhang, first = past, box
+                shapes.next()
+        if count:
+            info = layout.get_info(index)
+            name = LAYER_NAMES.get(info.layer, "layer")
+            purpose = PURPOSES.get(info.datatype, "datatype")
+            problems.append(f"{count} {name} {purpose} shapes ({info.layer}/{info.datatype}) outside the die, "
+                            f"up to {overhang * dbu:.3f} um past its edge at ({first.left * dbu:.2f}, "
+                            f"{first.bottom * dbu:.2f}) to ({first.right * dbu:.2f}, {first.top * dbu:.2f})")
+    return problems
 
 
 def check(arguments):
@@ -86,21 +132,29 @@ def check(arguments):
         notes.append(f"TM2.bR measured on {metal.count()} TopMetal2 shapes ({wide.count()} wide): "
                      f"{spacing.count()} violations")
 
-    # ---------------------------------------------------------------- notch
+    # ---------------------------------------------------------------- die box
     die_layers = [index for index in layout.layer_indexes()
                   if (layout.get_info(index).layer, layout.get_info(index).datatype) == DIE_AREA]
-    die = kdb.Region()
+    die_shapes = kdb.Region()
     for index in die_layers:
-        die.insert(top.shapes(index))
-    if not die.is_empty():
-        bottom, height = die.bbox().bottom * dbu, die.bbox().height() * dbu
+        die_shapes.insert(top.shapes(index))
+    if not die_shapes.is_empty():
+        die = die_shapes.bbox()
         source = "the GDS die area (189/4)"
     elif arguments.die_height:
-        bottom, height = 0.0, arguments.die_height
+        die = kdb.Box(0, 0, int(round(DIE_WIDTH / dbu)), int(round(arguments.die_height / dbu)))
         source = "the flow's DIE_HEIGHT"
     else:
         problems.append("no die area in the GDS and no --die-height")
         return problems, notes
+    bottom, height = die.bottom * dbu, die.height() * dbu
+
+    # ---------------------------------------------------------------- die edge
+    notes.append(f"die ({die.left * dbu:.2f}, {die.bottom * dbu:.2f}) to ({die.right * dbu:.2f}, "
+                 f"{die.top * dbu:.2f}) um from {source}")
+    problems += outside_die(layout, top, die)
+
+    # ---------------------------------------------------------------- notch
     notch = kdb.Box(int(round(NOTCH_X[0] / dbu)), int(round(bottom / dbu)),
                     int(round(NOTCH_X[1] / dbu)), int(round((bottom + NOTCH_DEPTH * height) / dbu)))
     notes.append(f"notch x {NOTCH_X[0]}..{NOTCH_X[1]} um, y {bottom:.2f}..{bottom + NOTCH_DEPTH * height:.2f} um "
@@ -121,7 +175,7 @@ def main():
     parser.add_argument("--top", default="rdo_periphery")
     parser.add_argument("--die-height", type=float, help="used only when the GDS has no die area")
     parser.add_argument("--expect-fail", metavar="REGEX", action="append",
-                        help="pass only if the check fails with every such reason")
+                        help="pass only if the check fails with every such reason and no other")
     arguments = parser.parse_args()
 
     problems, notes = check(arguments)
@@ -131,12 +185,15 @@ def main():
         print(f"topmetal: FAIL {problem}")
     reason = "; ".join(problems)
     if arguments.expect_fail:
-        missed = [pattern for pattern in arguments.expect_fail if not re.search(pattern, reason)]
-        if problems and not missed:
+        missed = [pattern for pattern in arguments.expect_fail
+                  if not any(re.search(pattern, problem) for problem in problems)]
+        stray = [problem for problem in problems
+                 if not any(re.search(pattern, problem) for pattern in arguments.expect_fail)]
+        if problems and not missed and not stray:
             print(f"CHECK topmetal-bad PASS: {arguments.gds} fails the check ({reason})")
             return 0
         print(f"CHECK topmetal-bad FAIL: {arguments.gds} gave '{reason or 'PASS'}', "
-              f"missing {', '.join(missed)}")
+              f"missing {', '.join(missed) or 'nothing'}, unexpected {'; '.join(stray) or 'nothing'}")
         return 1
     print("CHECK topmetal PASS" if not problems else f"CHECK topmetal FAIL: {reason}")
     return 1 if problems else 0
