@@ -90,12 +90,12 @@ check-pins:
 	    --json $(CHECKS_DIR)/pins_summary.json
 
 # ---------------------------------------------------------------- floorplan targets
-# The final database is held to every floorplan target, utilization
-# included, which the placed trial only reports.
+# The final database is held to every floorplan target, utilization and
+# aspect ratio included, which the placed trial only reports.
 check-floorplan:
 	@test -f $(FINAL_ODB) || { echo "CHECK floorplan FAIL: missing $(FINAL_ODB)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) \
+	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) --hold-aspect \
 	    --json $(CHECKS_DIR)/floorplan_final.json \
 	    && echo "CHECK floorplan PASS" || { echo "CHECK floorplan FAIL: see the lines above"; exit 1; }
 

@@ -7,7 +7,6 @@ import json
 import re
 import sys
 
-DIE_WIDTH       = 4608.0
 NOTCH           = (1843.2, 2304.0)
 NOTCH_DEPTH     = 0.6
 KEEP_OUT_LAYERS = ("Metal1", "Metal2", "Metal3")
@@ -19,6 +18,8 @@ SRAM_GAP        = 30.0
 SLOT            = 36.0
 FOOT            = (1330.0, 1843.2)
 UTILIZATION     = (51.0, 53.0)
+ASPECT          = 12.0
+ASPECT_MARGIN   = 0.10
 PHYSICAL_ONLY   = re.compile(r"sg13g2_(fill|decap|antennanp)")
 FLOP            = re.compile(r"sg13g2_s?df")
 SCAN_FLOP       = re.compile(r"sg13g2_sdf")
@@ -102,12 +103,14 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def check(summary, trial):
+def check(summary, trial, hold_aspect):
     failures = []
     notes = []
+    misses = []
     die = summary["die"]
     core = summary["core"]
     height = die[3] - die[1]
+    aspect = (die[2] - die[0]) / height
     notch = [NOTCH[0], die[1], NOTCH[1], die[1] + NOTCH_DEPTH * height]
 
     # Utilization
@@ -118,9 +121,18 @@ def check(summary, trial):
     core_area = area(core) - area(notch)
     utilization = 100.0 * (cell_area + macro_area) / core_area
     notes.append(f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                 f"core outside the notch {core_area:.0f} um2, height {height:.2f} um, aspect {DIE_WIDTH / height:.1f} to 1)")
+                 f"core outside the notch {core_area:.0f} um2, height {height:.2f} um, aspect {aspect:.2f} to 1)")
     if not trial and not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         failures.append(f"utilization: {utilization:.2f}% outside {UTILIZATION[0]}..{UTILIZATION[1]}%")
+
+    # Aspect ratio
+    # The frozen outline misses 12 to 1, so the miss is only listed unless
+    # --hold-aspect asks for it to fail.
+    lowest, highest = ASPECT * (1.0 - ASPECT_MARGIN), ASPECT * (1.0 + ASPECT_MARGIN)
+    if not lowest <= aspect <= highest:
+        verdict = (f"aspect: {aspect:.2f} to 1 ({die[2] - die[0]:.2f} x {height:.2f} um) outside "
+                   f"{lowest:.1f}..{highest:.1f} to 1, which is {ASPECT:.0f} to 1 within {100 * ASPECT_MARGIN:.0f}%")
+        (failures if hold_aspect else misses).append(verdict)
 
     # Notch keep-out
     for row in summary["rows"]:
@@ -235,7 +247,7 @@ def check(summary, trial):
     for cell in plain[:20]:
         failures.append(f"scan: {cell[0]} is a plain {cell[1]}")
 
-    return failures, notes
+    return failures, notes, misses
 
 
 def main():
@@ -243,6 +255,7 @@ def main():
     parser.add_argument("--odb", help="database to summarise first (under openroad -python)")
     parser.add_argument("--json", required=True, help="summary to write, or to read without --odb")
     parser.add_argument("--trial", action="store_true", help="report utilization without holding it")
+    parser.add_argument("--hold-aspect", action="store_true", help="fail on the aspect ratio instead of listing it")
     arguments = parser.parse_args()
 
     if arguments.odb:
@@ -253,12 +266,15 @@ def main():
         with open(arguments.json) as handle:
             summary = json.load(handle)
 
-    failures, notes = check(summary, arguments.trial)
+    failures, notes, misses = check(summary, arguments.trial, arguments.hold_aspect)
     for note in notes:
         print(f"check_floorplan: {note}")
+    for miss in misses:
+        print(f"check_floorplan: MISS {miss}")
     for failure in failures:
         print(f"check_floorplan: FAIL {failure}")
-    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} problems)")
+    listed = f", {len(misses)} listed misses not held" if misses else ""
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} problems{listed})")
     sys.exit(1 if failures else 0)
 
 

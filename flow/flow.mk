@@ -19,7 +19,7 @@ CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 export PLATFORM_DIR THREADS DIE_HEIGHT STROBE_SLOTS RTL_FILES
 
-.PHONY: synth floorplan place scan cts route final views final-image scan-check flow-check flow-check-cases flow-early flow-image flow-force
+.PHONY: synth floorplan place scan cts route final views final-image scan-check flow-check flow-check-cases flow-early flow-image flow-force cell-area
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksums and settings, and is rewritten only when they differ,
@@ -94,7 +94,8 @@ flow-image: $(FLOW_DIR)/reports/place.png
 
 # ---------------------------------------------------------------- gate
 # The utilization bound holds only once DIE_HEIGHT is frozen from a full pass.
-# Before that the trial height is reported, not judged.
+# Before that the trial height is reported, not judged. The aspect ratio is
+# listed here as a miss and held by check-floorplan on the final database.
 FLOORPLAN_TRIAL ?= --trial
 
 flow-check: $(FLOW_DIR)/3_place.odb flow-check-cases
@@ -110,17 +111,23 @@ flow-check: $(FLOW_DIR)/3_place.odb flow-check-cases
 	$(OPENROAD_PY) flow/check_floorplan.py --odb $(FLOW_DIR)/3_place.odb \
 	    --json $(FLOW_DIR)/reports/floorplan_summary.json $(FLOORPLAN_TRIAL)
 
-# The bad floorplan must fail, each planted fault with its own message.
+# The bad floorplan must fail, each planted fault with its own message. Its
+# die of 4608 x 470 um is 9.8 to 1, so the aspect rule fails when held and
+# is listed apart when not.
 flow-check-cases:
 	@mkdir -p $(FLOW_DIR)
-	@if python3 flow/check_floorplan.py --json tests/cases/flow/floorplan_bad.json > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
+	@if python3 flow/check_floorplan.py --json tests/cases/flow/floorplan_bad.json --hold-aspect \
+	    > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
 	    echo "flow-check-cases: tests/cases/flow/floorplan_bad.json passed, the checker is broken"; exit 1; fi
 	@for rule in "utilization:" "notch: row" "notch: cell" "notch: VDD shape on Metal2" "notch: no hard placement" \
 	              "is R0, not MX" "are 20.00 um apart" "within 10 um of" "not on the top edge" \
 	              "outside its slot" "stands between clk and the notch" "signal routing reaches TopMetal2" \
-	              "shape on TopMetal2" "is a plain sg13g2_dfrbpq_1"; do \
+	              "shape on TopMetal2" "is a plain sg13g2_dfrbpq_1" "FAIL aspect: 9.80 to 1"; do \
 	    grep -q -- "$$rule" $(FLOW_DIR)/floorplan_bad.log || { echo "flow-check-cases: missed '$$rule'"; exit 1; }; \
 	done
+	@python3 flow/check_floorplan.py --json tests/cases/flow/floorplan_bad.json > $(FLOW_DIR)/floorplan_bad_listed.log 2>&1; \
+	grep -q "MISS aspect: 9.80 to 1" $(FLOW_DIR)/floorplan_bad_listed.log && ! grep -q "FAIL aspect" $(FLOW_DIR)/floorplan_bad_listed.log || \
+	    { echo "flow-check-cases: the aspect ratio is not listed apart without --hold-aspect"; exit 1; }
 	@echo "flow-check-cases: tests/cases/flow/floorplan_bad.json fails on every planted fault"
 
 # ---------------------------------------------------------------- sign-off constraint check
@@ -210,6 +217,13 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/final_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/final_image.log flow/final_image.tcl > /dev/null
 
 final-image: $(FLOW_DIR)/reports/final.png
+
+# ---------------------------------------------------------------- cell area and height
+$(FLOW_DIR)/reports/cell_area.txt: $(FLOW_DIR)/6_final.odb flow/cell_area.py
+	@mkdir -p $(@D)
+	$(OPENROAD_PY) flow/cell_area.py $(FLOW_DIR)/6_final.odb $@ > $(FLOW_DIR)/cell_area.log 2>&1
+
+cell-area: $(FLOW_DIR)/reports/cell_area.txt
 
 # ---------------------------------------------------------------- scan check
 scan-check: $(FLOW_DIR)/6_final.odb
