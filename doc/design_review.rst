@@ -50,8 +50,8 @@ R2-3.
      - A 12 to 1 outline and 52% utilization could not both hold.
      - high
      - Utilization is defined over the core outside the notch, and the
-       height follows from the area (specification 10.3, 10.4).
-     - floorplan check script on the placed design
+       height follows from the area (specification 10.3, 10.4, 10.5).
+     - floorplan check script, which fails on the final aspect ratio
    * - DR-5
      - A strobe launched inside the busy latency found no slot.
      - high

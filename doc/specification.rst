@@ -329,7 +329,8 @@ The die is 4608 um wide, as wide as the matrix (128 double columns at
 36 um). The notch spans x = 1843.2 to 2304.0 um (40% to 50% of the width)
 and 60% of the height from the bottom edge. It holds no rows, no cells and
 no Metal1 to Metal3 shapes, and signals cross it on Metal4 and Metal5
-without repeaters. Utilization is the final standard-cell area without fill,
+without repeaters. Every shape of the GDS, pins and labels included, must lie
+inside the die. Utilization is the final standard-cell area without fill,
 plus the macro area, over the core area outside the notch. It must lie
 between 51% and 53%. The height follows from that area (section 10.4).
 
@@ -368,13 +369,84 @@ utilization                          49.98%           51.85%
 aspect ratio                         7.3 to 1         7.6 to 1
 ===================================  ===============  ===============
 
-The full pass at the frozen height (runs/, run 08) measured 51.86%. The
-height that gives exactly 52% is 602.59 um. It is rounded up to 160
-rows, which leaves room for the cells that a denser placement adds. The
-aspect ratio is 7.6 to 1 against the requested 12 to 1, because the cell
-area is larger than the plan's estimate (section 10.1).
+The full pass at the frozen height (runs/, run 08) measured 51.86%. Its
+cell area gives exactly 52% at 603.19 um, which is rounded up to 160 rows
+and leaves room for the cells that a denser placement adds.
 
-10.5 RTL freeze
+10.5 Aspect ratio
+-----------------
+
+The requested outline is about 12 to 1, a height of 384 um. The floorplan
+check on the final database holds the aspect ratio between 10.8 and 13.2 to
+1 (12 to 1 within 10%), which is a height of 349.09 to 426.67 um. The frozen
+outline is 7.62 to 1 and fails that check, and the miss is listed in
+signoff/pending as rdo_periphery-aspect-ratio.
+
+The miss follows from the area of the frozen function. The next table gives
+the standard-cell area of run 08's final database by class. The clock tree,
+port, repair and hold classes are taken from the names that their flow
+steps give the inserted cells, and the rest by master. The tables of this
+section are the output of flow/cell_area.py on that database (make
+cell-area).
+
+==============================  ==========  ==============
+Class                                Cells      Area (um2)
+==============================  ==========  ==============
+scan flops                           8,281         525,902
+logic                               26,747         232,646
+ties                                 2,179          15,814
+clock tree                           2,055          48,566
+port buffers                         1,618          11,801
+repair buffers                       5,550          44,429
+hold buffers                         1,181          19,285
+standard cells without fill         47,611         898,444
+SRAMs                                              460,164
+==============================  ==========  ==============
+
+Every flop is a scan flop of 63.5 um2 (sg13g2_sdfrbpq_1), except a few that
+repair sized up to 65.3 um2. The next table splits them by the unit prefix
+of the instance name. The 992 flops without a prefix are listed apart. The
+names of 256 of them show the read-line and faulty-column registers of the
+region arbiters, and the other 736 have names that synthesis generated.
+
+==============================  ==========  ==============
+Unit                            Scan flops     Flops (um2)
+==============================  ==========  ==============
+region units                         6,248         396,777
+strobe manager                         594          37,723
+frame builder                          232          14,735
+register file                          165          10,478
+register port                           44           2,794
+synchronizers                            6             381
+no unit prefix                         992          63,014
+total                                8,281         525,902
+==============================  ==========  ==============
+
+At 52% every micrometre of height holds 2,252.4 um2 of cells and SRAMs,
+because the notch takes 6% of the core at any height. The next table sets
+the height that run 08's area needs against the room that the requested
+outline leaves.
+
+============================================  ============
+Height at 52%                                       Figure
+============================================  ============
+height needed (um)                                  603.19
+aspect at that height                            7.64 to 1
+height at 12 to 1 (um)                              384.00
+cell room at 384.00 um (um2)                       404,754
+height at 10.8 to 1 (um)                            426.67
+cell room at 426.67 um (um2)                       500,855
+============================================  ============
+
+A height of 384 um leaves 404,754 um2 for standard cells, which is less
+than the scan flops alone and 45% of the area that run 08 placed. The same
+cells and SRAMs at 384 um would fill 81.7% of the core outside the notch.
+Even at the edge of the tolerance the room stays below the flop area, and
+10.8 to 1 would need 44% less standard-cell area. STROBE_SLOTS is already
+at the smallest accepted value (section 10.1), and the region units, which
+do not change with it, hold three quarters of the flops.
+
+10.6 RTL freeze
 ---------------
 
 The RTL is frozen at commit 45a8bda (tag rtl-freeze). A later change to the

@@ -12,9 +12,11 @@ in the bottom edge kept for the serializer's PLL.
 ![Routed layout at the frozen height (run 08)](doc/layout.png)
 
 The routed layout at the frozen height of 604.80 um gives **SIGNOFF PASS**
-from `signoff run signoff/rdo_periphery.toml` (run 08), and the project's
-own checks pass on it (`make check-all`). The RTL is frozen at commit
-45a8bda (tag `rtl-freeze`).
+from `signoff run signoff/rdo_periphery.toml` (run 08). Two of the
+project's own checks fail on it, so `make check-all` fails: the aspect ratio
+(`check-floorplan`) and shapes past the die edge (`check-topmetal`). Both
+are listed in `signoff/pending`. The RTL is frozen at commit 45a8bda (tag
+`rtl-freeze`).
 
 ## Targets and results
 
@@ -33,7 +35,7 @@ judged by the sign-off command and the project's checks.
 | Header latency | <= 5 edges after launch | 4 edges | bench `test=latency` |
 | Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 08 |
 | Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 51.86% | 08 |
-| Outline | 4608 um wide, about 12 to 1 | 4608 x 604.80 um, 7.6 to 1 | 08 |
+| Outline | 4608 um wide, 12 to 1 within 10% | 4608 x 604.80 um, 7.62 to 1 (missed) | 08 |
 | Static IR drop | <= 3% per rail | 0.78% | 08 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | 08 |
 | Notch | no cells, no Metal1 to Metal3 | clean (`make check-topmetal`) | 08 |
@@ -52,10 +54,15 @@ judged by the sign-off command and the project's checks.
   loss no legal reset shows, and a counter bit that four slots never set).
   One more (`u_reg_port.retry` stuck at 0) has no test and no proof; 20,000
   random transfers with resets did not expose it.
-- The aspect ratio is 7.6 to 1, not 12 to 1, because the cell area is
-  larger than the plan's estimate; the height follows from 52% utilization.
-- The TopMetal1 straps reach up to 0.63 um past the die edge, which chip
-  integration must allow for. DRC density was not checked.
+- The aspect ratio is 7.62 to 1, not 12 to 1 within 10%. At 52%
+  utilization the 898,444 um2 of standard cells need a height of 603.19 um.
+  A height of 384 um leaves 404,754 um2, which is less than the 525,902 um2
+  of the scan flops alone (specification, section 10.5).
+- Shapes on 15 layers of the GDS lie past the die edge. The TopMetal1
+  straps reach up to 0.63 um beyond it and their via stacks 0.31 um. The
+  rails, wells and implants of the cells in the edge rows and columns reach
+  0.24 um beyond it, because the core coincides with the die.
+- DRC density was not checked.
 
 ## Running
 
@@ -85,9 +92,14 @@ The project's own checks cover what the sign-off command does not judge:
 | scan shift through all nine chains on the final netlist | `check-scan` |
 | no unknown control output after reset (Icarus, four-state) | `check-xprop` |
 | clock insertion delay and skew at slow and fast | `check-clock` |
-| no TopMetal2 shape, TM2.bR spacing, notch keep-out on the GDS | `check-topmetal` |
+| no TopMetal2 shape, TM2.bR spacing, notch keep-out, every shape inside the die, on the GDS | `check-topmetal` |
 | pin sides and order on the final database | `check-pins` |
-| floorplan, utilization, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
+| floorplan, utilization, aspect ratio, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
+
+The placed check in CI lists the aspect ratio as a miss without failing on
+it, and `check-floorplan` fails on it (`--hold-aspect`). The standard-cell
+area of the final database by class and unit, and the height that 52%
+needs, come from `make cell-area`.
 
 The block is flat, so no flat-timing script across a hierarchy applies.
 
