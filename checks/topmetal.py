@@ -54,14 +54,17 @@ def outside_die(layout, top, die):
         # Only the strips between the die and the layer's extent are searched,
         # and every shape that touches one is judged by its own box, so that a
         # label's point on the edge passes and one beyond it fails.
-        strips = [kdb.Box(reach.left, reach.bottom, die.left, reach.top),
-                  kdb.Box(die.right, reach.bottom, reach.right, reach.top),
-                  kdb.Box(reach.left, reach.bottom, reach.right, die.bottom),
-                  kdb.Box(reach.left, die.top, reach.right, reach.top)]
+        strips = []
+        if reach.left < die.left:
+            strips.append(kdb.Box(reach.left, reach.bottom, die.left, reach.top))
+        if reach.right > die.right:
+            strips.append(kdb.Box(die.right, reach.bottom, reach.right, reach.top))
+        if reach.bottom < die.bottom:
+            strips.append(kdb.Box(reach.left, reach.bottom, reach.right, die.bottom))
+        if reach.top > die.top:
+            strips.append(kdb.Box(reach.left, die.top, reach.right, reach.top))
         count, overhang, first, seen = 0, 0, None, set()
         for strip in strips:
-            if strip.width() < 0 or strip.height() < 0:
-                continue
             shapes = top.begin_shapes_rec_touching(index, strip)
             while not shapes.at_end():
                 box = shapes.shape().bbox().transformed(shapes.trans())
