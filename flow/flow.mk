@@ -197,14 +197,54 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
 # ---------------------------------------------------------------- hand-off views
-$(FLOW_DIR)/stamps/views: flow-force $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+# Every view is written from a routed database folder: 6_final.odb,
+# 6_final.gds and 6_final_{slow,fast}.spef. VIEWS_DB_DIR names the folder of
+# another revision, whose own rules build its database. To write the views
+# of a copied database without rebuilding it, mark it old:
+#   make views -o build/rdo_periphery/6_final.odb -o build/rdo_periphery/6_final.gds
+VIEWS_DB_DIR ?= $(FLOW_DIR)
+VIEWS_DIR    := $(VIEWS_DB_DIR)/views
+VIEWS_WORK   := $(VIEWS_DB_DIR)/views_work
+VIEW         := $(VIEWS_DIR)/rdo_periphery
+VIEW_FILES   := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_pins.txt \
+                $(VIEW)_slow.lib $(VIEW)_fast.lib $(VIEW)_slow.spef $(VIEW)_fast.spef \
+                $(foreach mode,func shift,$(VIEW)_$(mode)_slow.sdc $(VIEW)_$(mode)_fast.sdc)
+VIEWS_ENV    := VIEWS_DB_DIR=$(VIEWS_DB_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
-$(FLOW_DIR)/views/rdo_periphery_fast.lib: $(FLOW_DIR)/stamps/views
-	VIEW_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/views_slow.log flow/views.tcl > /dev/null
-	VIEW_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/views_fast.log flow/views.tcl > /dev/null
+$(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef: $(FLOW_DIR)/6_final.odb ;
 
-views: $(FLOW_DIR)/views/rdo_periphery_fast.lib
+$(VIEW).gds: $(VIEWS_DB_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW)_%.spef: $(VIEWS_DB_DIR)/6_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW).v: $(VIEWS_DB_DIR)/6_final.odb flow/netlist.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(VIEWS_ENV) $(OPENROAD) -log $(VIEWS_WORK)/netlist.log flow/netlist.tcl > /dev/null
+
+$(VIEW).lef: $(VIEWS_DB_DIR)/6_final.odb flow/abstract.py
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(OPENROAD_PY) flow/abstract.py $< $@ > $(VIEWS_WORK)/abstract.log 2>&1
+
+$(VIEW)_pins.txt: $(VIEWS_DB_DIR)/6_final.odb flow/pin_table.py
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(OPENROAD_PY) flow/pin_table.py $< $@ > $(VIEWS_WORK)/pin_table.log 2>&1
+
+# One session resolves a mode's clock arrivals at both corners.
+$(VIEW)_%_slow.sdc $(VIEW)_%_fast.sdc: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_DB_DIR)/6_final_slow.spef \
+        $(VIEWS_DB_DIR)/6_final_fast.spef constraints/%.sdc flow/handoff_sdc.tcl flow/kit.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEW_MODE=$* $(OPENROAD) -log $(VIEWS_WORK)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null
+
+# Each corner's model is written in a session of its own.
+$(VIEW)_%.lib: $(VIEW)_func_%.sdc $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_DB_DIR)/6_final_%.spef flow/timing_model.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS_WORK)/timing_model_$*.log flow/timing_model.tcl > /dev/null
+
+views: $(VIEW_FILES)
 
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/final_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/final_image.log flow/final_image.tcl > /dev/null
