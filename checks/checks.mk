@@ -20,8 +20,8 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan
-BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad
+CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan check-views
+BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad check-views-bad
 
 .PHONY: check-all $(CHECKS) $(BAD_CHECKS)
 
@@ -89,6 +89,34 @@ check-floorplan:
 	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) \
 	    --json $(CHECKS_DIR)/floorplan_final.json \
 	    && echo "CHECK floorplan PASS" || { echo "CHECK floorplan FAIL: see the lines above"; exit 1; }
+
+# ---------------------------------------------------------------- hand-off views
+# The views are read back by the tools that the chip will use: the abstract
+# with the kit's technology LEF in OpenROAD, the models and the constraints
+# in OpenSTA against the hand-off netlist.
+VIEWS_DB_DIR ?= $(FLOW_DIR)
+CHECK_VIEW   := $(VIEWS_DB_DIR)/views/rdo_periphery
+CHECK_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist
+VIEWS_LIBS   := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                --libs-slow $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM)_slow_1p08V_125C.lib \
+                --libs-fast $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
+
+check-views:
+	$(CHECK_PIN) python3 checks/check_views.py $(VIEWS_LIBS) --netlist $(CHECK_VIEW).v --lef $(CHECK_VIEW).lef \
+	    --liberty-slow $(CHECK_VIEW)_slow.lib --liberty-fast $(CHECK_VIEW)_fast.lib \
+	    $(foreach mode,func shift,$(foreach corner,slow fast,--sdc $(mode):$(corner):$(CHECK_VIEW)_$(mode)_$(corner).sdc)) \
+	    --spef-slow $(CHECK_VIEW)_slow.spef --spef-fast $(CHECK_VIEW)_fast.spef --work $(CHECKS_DIR)/views
+
+# The planted abstract, the two models swapped and an SDC with absent
+# objects must each fail on their own rule.
+check-views-bad:
+	$(CHECK_PIN) python3 checks/check_views.py $(VIEWS_LIBS) --netlist $(CHECK_VIEW).v \
+	    --lef tests/cases/views/bad_abstract.lef \
+	    --liberty-slow $(CHECK_VIEW)_fast.lib --liberty-fast $(CHECK_VIEW)_slow.lib \
+	    --sdc func:slow:tests/cases/views/unmatched_object.sdc --work $(CHECKS_DIR)/views_bad \
+	    --expect-fail "shapes outside the die" --expect-fail "in the notch" --expect-fail "expected one POWER and one GROUND" \
+	    --expect-fail "supply pin VDD on Metal5" --expect-fail "pins without a shape" \
+	    --expect-fail "not faster at fast" --expect-fail "unmatched or refused"
 
 # ---------------------------------------------------------------- all
 check-all:
