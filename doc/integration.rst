@@ -9,54 +9,273 @@ rdo_periphery: Integration Notes
 1 Placement in the Chip
 =======================
 
-The block is a strip 4608 um wide that abuts the matrix along its top edge.
-Double column c of the matrix meets the block's pins in the 36 um slot from
-x = 36c to 36c + 36. The serializer, the trigger interface, the register
-port, the clocks, the resets and the test pins meet the block at the bottom
-edge, at the foot of the central column between x = 1330 and 1843 um, with
-clk next to the notch.
+The block is a strip 4608 um wide and 604.80 um high that abuts the matrix
+along its top edge. Double column c of the matrix meets the block's pins in
+the 36 um slot from x = 36c to 36c + 36. The serializer, the trigger
+interface, the register port, the clocks, the resets and the test pins meet
+the block at the bottom edge, at the foot of the central column between
+x = 1330 and 1843 um, with clk next to the notch. Every signal pin is a
+Metal2 shape 0.20 um wide and 1.00 um deep on the die edge. The pin order
+table (section 8) gives each pin's edge, order, position and layer.
 
-The notch in the bottom edge (x = 1843.2 to 2304.0 um, 60% of the block's
-height) is kept for the serializer's PLL. The block places no cell and no
-Metal1 to Metal3 shape in it. Its own signals cross the notch on Metal4 and
-Metal5, so the PLL must keep those layers free above its own area, or the
-two teams must agree on a channel.
+1.1 Notch
+---------
+
+The notch in the bottom edge spans x = 1843.2 to 2304.0 um and y = 0 to
+362.88 um (60% of the height). It is kept for the serializer's PLL. The
+block places no cell and no Metal1 to Metal3 shape in it, and the LEF
+abstract leaves Metal1 to Metal3 free there. The block's own signals cross
+the notch on Metal4 and Metal5 and its TopMetal1 straps cross it too, so
+these layers are obstructed over the notch. The PLL must be built on
+Metal1 to Metal3, or the two teams must agree on a channel.
+
+1.2 TopMetal2
+-------------
+
+The block has no TopMetal2 shape. TopMetal2 over the block belongs to the
+chip, which must keep the kit's TM2.bR rule in its own straps: 5 um between
+TopMetal2 lines where one is wider than 5 um and they run side by side for
+more than 50 um.
 
 2 Supplies
 ==========
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), which run
-across the whole die. The chip grid joins them from TopMetal2, which the
-block leaves free. The SRAMs' array supply VDDARRAY! is joined to VDD inside
-the block.
+The block's supply pins are its TopMetal1 straps, which run across the
+whole height of the die. The chip grid joins them from TopMetal2 through
+TopVia2. The SRAMs' array supply VDDARRAY! is joined to VDD inside the
+block. The straps are given in the next table (run 08).
 
-3 Matrix
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+layer                          TopMetal1
+width                          2.20 um
+pitch of one net               75.6 um, VDD and VSS alternating
+first VSS strap                x = 12.5 to 14.7 um
+first VDD strap                x = 50.3 to 52.5 um
+straps                         61 VDD, 61 VSS
+static IR drop in the block    0.78%
+=============================  ==========================================
+
+The requirement allows 3% of static drop per rail, and the drops of the chip
+grid and of the block add. With 0.78% used inside the block, the chip grid
+may drop at most 2.2% at the block's TopMetal1 pins.
+
+Note that the straps of run 08 reach past the die edge, by 0.22 um at the
+strap ends and by up to 0.63 um at others.
+The LEF abstract shows them as they are, and the abstract check fails on
+them (section 8.2). The chip must keep its own TopMetal1 clear of the
+block's top and bottom edges by that much until a revision without the
+overhang is released.
+
+3 Clocks and Port Timing
+========================
+
+3.1 Clock latency
+-----------------
+
+The port budgets of the interface specification count from the mean clock
+arrival at the block's registers. The chip sees the clock at the clk and
+reg_clk pins, so the latency from these pins to the registers enters every
+port figure. The arrivals in the next table were measured on the routed
+database of run 08 with the flow's extracted parasitics. Early and late
+carry the 5% derates of the block's SDC.
+
+=========  ======  =======  =======  =======  =====================================
+Clock      Corner  Early    Mean     Late     Liberty clock tree path, min to max
+=========  ======  =======  =======  =======  =====================================
+clk        slow    2.399    2.525    2.652    1.696 to 2.539 ns (rise)
+clk        fast    1.102    1.160    1.218    0.805 to 1.185 ns (rise)
+reg_clk    slow    2.396    2.522    2.648    2.492 to 2.501 ns (rise)
+reg_clk    fast    1.027    1.081    1.135    1.069 to 1.077 ns (rise)
+scan_clk   slow    2.399    2.525    2.652    (shift mode, both clock pins)
+scan_clk   fast    1.101    1.159    1.217
+=========  ======  =======  =======  =======  =====================================
+
+All arrivals are in ns. The Liberty clock tree path of clk starts lower
+than the registers' arrivals because the SRAM clock pins, which hang on
+their region's tap, are reached earlier (0.837 to 0.866 ns at fast in the
+clock report of run 08). The reg_clk tree carries a delay chain at its pin,
+so its registers reach the latency of the clk registers and the two clocks
+can share the scan clock in shift mode.
+
+3.2 Port timing
+---------------
+
+The next table gives the timing that the Liberty models of run 08 show at
+the block's pins, against the clock edge at the clock pin. Setup and hold
+are the worst over the bits of a port and over rise and fall. Clock-to-output
+is the range over the bits, read in OpenSTA with no load beyond the pin's
+own capacitance. The models hold the nominal delays of their corner,
+without the block's 5% derates and without clock uncertainty, so the chip's
+own derates and uncertainty apply to the block as to any cell.
+
+===============  =======  ========================  ========================
+Port             Clock    Slow                      Fast
+===============  =======  ========================  ========================
+mtx_valid        clk      setup -1.250, hold 1.967  setup -0.646, hold 0.927
+mtx_addr         clk      setup -1.114, hold 2.016  setup -0.585, hold 0.954
+strobe           clk      setup -1.394, hold 1.515  setup -0.701, hold 0.737
+reg_req          reg_clk  setup -0.480, hold 1.886  setup -0.248, hold 0.818
+reg_we, addr     reg_clk  setup -1.693, hold 1.918  setup -0.746, hold 0.836
+reg_wdata        reg_clk  setup -1.708, hold 2.043  setup -0.749, hold 0.880
+mtx_read         clk      2.779 to 3.189            1.264 to 1.429
+ser_data         clk      2.921 to 2.974            1.326 to 1.345
+ser_valid        clk      2.950                     1.337
+busy             clk      3.253                     1.458
+reg_ack          reg_clk  3.938                     1.676
+reg_rdata        reg_clk  3.239 to 3.764            1.374 to 1.598
+===============  =======  ========================  ========================
+
+All figures are in ns. A negative setup means that the data may arrive
+after the clock edge at the pin, because the registers see that edge later.
+The hold figures are the other side of the same latency. Data at the matrix
+inputs must stay stable for 2.02 ns (slow) after clk reaches the block, so a
+matrix clocked from an earlier tap of the chip's clock must be delayed or
+padded at the chip level.
+
+The stand-alone SDC of each mode and corner (section 8) states the same
+budgets as plain numbers against the clock pin. A maximum input delay is the
+budget plus the late arrival of table 3.1 and a minimum input delay the
+budget plus the early arrival. An output delay is the budget minus the same
+arrivals. At the slow corner in func mode, for example, mtx_addr has a
+maximum input delay of 4.1 + 2.6515 = 6.7515 ns and mtx_read a maximum output
+delay of 3.8 - 2.6515 = 1.1485 ns.
+
+3.3 Resets
+----------
+
+rst_n and reg_rst_n are asserted asynchronously and released through a
+two-stage synchronizer in their own domain, so the chip needs no timing on
+their release. The block's SDC bounds their wires inside the block by one
+clk period, and the Liberty model carries that bound as a setup arc to the
+clock. rst_n must be held for at least 8 clk cycles and reg_rst_n for at
+least 3 reg_clk cycles. busy is 1 while rst_n is asserted and for three clk
+edges after its release.
+
+4 Matrix
 ========
 
 The matrix must be reset together with rst_n, because a reset of clk alone
 restarts the readout at strobe 0 and clears the masks. The matrix must
 buffer STROBE_SLOTS + 1 strobes, one more than the strobes held before busy
 is asserted, so that a strobe launched in the busy latency is kept. The
-SETTLE register must be at least the matrix's settle time after a strobe.
-A column is unmasked only together with a matrix reset.
+base revision has STROBE_SLOTS = 4, so the matrix must buffer 5 strobes.
+The SETTLE register must be at least the matrix's settle time after a
+strobe. A column is unmasked only together with a matrix reset.
 
-4 Trigger
+5 Trigger
 =========
 
 The trigger sends each strobe to the matrix and to the block's strobe pin
 as a pulse of one clk cycle, at least four cycles apart. It samples busy on
 every edge and stops launching strobes within one cycle of sampling it high.
 
-5 Software
+6 Software
 ==========
 
 After every rst_n, software writes the masks, SETTLE and ALMOST_FULL before
 the first strobe. A lost strobe leaves the regions out of step with the
 matrix. Software must then reset the readout with rst_n.
 
-6 Test
+7 Test
 ======
 
 Scan shift runs at 25 MHz on both clock ports with test_mode and scan_en at
 1. Chains 0 to 7 hold clk registers and chain 8 holds reg_clk registers.
-In test mode the reset pins act directly on the registers.
+In test mode the reset pins act directly on the registers. The Liberty
+models are written in func mode, with test_mode and scan_en at 0, so they
+do not time the scan paths. Shift mode is covered by its own stand-alone
+SDC with the netlist and SPEF.
+
+8 Hand-off Views
+================
+
+8.1 Files
+---------
+
+Every view is built by ``make views`` from the routed database folder of a
+revision (6_final.odb, 6_final.gds and 6_final_{slow,fast}.spef) and written
+to its views/ subfolder, build/rdo_periphery/views/ for the base revision.
+The views are listed in the next table.
+
+====================================  ==================================================
+File                                  Contents
+====================================  ==================================================
+rdo_periphery.gds                     layout, streamed from the final DEF
+rdo_periphery.lef                     abstract with pins, supply pins and obstructions
+rdo_periphery.v                       netlist of the routed database
+rdo_periphery_slow.lib                timing model at slow, 1.08 V, 125 C
+rdo_periphery_fast.lib                timing model at fast, 1.32 V, -40 C (SRAM -55 C)
+rdo_periphery_{slow,fast}.spef        parasitics of the routed database
+rdo_periphery_func_{slow,fast}.sdc    func mode constraints, stand-alone
+rdo_periphery_shift_{slow,fast}.sdc   shift mode constraints, stand-alone
+rdo_periphery_pins.txt                pin order with edge, order, position and layer
+====================================  ==================================================
+
+The abstract obstructs each layer from Metal1 to TopMetal1 over the die,
+except the notch on Metal1 to Metal3 and a margin of the layer's spacing
+around every pin, so that the chip reaches the signal pins on Metal2 from
+outside the die and the supply pins from TopMetal2. It carries no antenna
+data.
+
+Each Liberty model is written in an OpenROAD session that holds only its own
+corner, because with several corners loaded the fast model takes the slow
+clock-to-output. It is written from that corner's func SDC without its
+set_driving_cell lines, because write_timing_model would add the clock
+pin's driver into every arc. A model written with and without the SDC's
+derates and clock uncertainty gives the same tables, so neither is in it.
+
+The SDC files stand alone. They are written by flow/handoff_sdc.tcl from the
+routed database and the committed constraints, with every variable,
+expression and collection resolved and the reference pins of the port
+delays replaced by the numbers of table 3.1, so they source no other file.
+They must be read with the netlist of the same revision. Because the
+arrivals differ between the corners, each mode has one SDC per corner.
+
+8.2 Checks
+----------
+
+``make check-views`` reads every view back once: the abstract with the kit's
+technology LEF in OpenROAD, the two models in OpenSTA under a one-instance
+stub, and each SDC in OpenSTA against the hand-off netlist with the SPEF of
+its corner. ``make check-views-bad`` must fail on a planted abstract, on the
+two models swapped and on an SDC that names absent objects. The results on
+run 08 are given in the next table.
+
+=====================================  ============================================
+Check                                  Result (run 08)
+=====================================  ============================================
+LEF parses with the technology LEF     yes, 1622 pins (VDD and VSS on TopMetal1)
+no shape outside the die               fails, 122 TopMetal1 strap shapes, 0.63 um
+no Metal1 to Metal3 in the notch       passes
+every output faster at fast            passes, 172 outputs
+SDC read back, unmatched objects       0 in each of the four files
+func setup and hold, slow              0.714 ns and 0.105 ns
+func setup and hold, fast              2.508 ns and 0.005 ns
+shift setup and hold, slow             19.147 ns and 0.107 ns
+shift setup and hold, fast             19.514 ns and 0.009 ns
+check-views-bad                        fails on all 7 planted faults, as it must
+=====================================  ============================================
+
+The committed SDC, read with the same database and SPEF at both corners,
+gives a setup slack of 0.714 ns and a hold slack of 0.004 ns in func mode,
+and 19.147 ns and 0.010 ns in shift mode. The stand-alone files agree
+within 1 ps, which is the offset of the committed SDC's reference register
+from the mean arrival.
+
+Note that the flow extracts one set of nominal parasitics and uses it at
+both corners, so the SPEF files are equal and the Liberty models rest on
+nominal wires. Sign-off extracts its own parasitics for each corner and
+gives less margin (setup 0.403 ns at slow and hold 0.002 ns at fast in func
+mode, run 08). The port figures of section 3 are therefore slightly
+optimistic at the slow corner.
+
+9 Revisions
+===========
+
+The base revision (run 08, RTL frozen at commit 45a8bda) is the one to
+integrate now. The ECO revision adds the truncation mode and ships beside
+the base. Its views are written by the same targets with VIEWS_DB_DIR set
+to its own database folder, and the chip selects which revision it
+instantiates.

@@ -13,7 +13,8 @@ in the bottom edge kept for the serializer's PLL.
 
 The routed layout at the frozen height of 604.80 um gives **SIGNOFF PASS**
 from `signoff run signoff/rdo_periphery.toml` (run 08), and the project's
-own checks pass on it (`make check-all`). The RTL is frozen at commit
+own checks pass on it (`make check-all`) except the hand-off view check,
+which fails on the TopMetal1 straps that reach past the die edge. The RTL is frozen at commit
 45a8bda (tag `rtl-freeze`).
 
 ## Targets and results
@@ -55,7 +56,12 @@ judged by the sign-off command and the project's checks.
 - The aspect ratio is 7.6 to 1, not 12 to 1, because the cell area is
   larger than the plan's estimate; the height follows from 52% utilization.
 - The TopMetal1 straps reach up to 0.63 um past the die edge, which chip
-  integration must allow for. DRC density was not checked.
+  integration must allow for. The LEF abstract shows them as they are, so
+  `make check-views` fails on run 08 (122 shapes outside the die). DRC
+  density was not checked.
+- The flow's SPEF is one nominal extraction used at both corners, so the
+  Liberty models and the stand-alone SDC figures rest on nominal wires and
+  show more margin than sign-off's own extraction.
 
 ## Running
 
@@ -70,7 +76,7 @@ the placed database. It takes about 10 minutes.
 | `make ci` | everything that CI runs |
 | `make signoff` | every stage to the GDS, the sign-off command and the project's checks |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/` |
-| `make views` | hand-off views: LEF, Liberty at slow and fast, netlist, SPEF, SDC |
+| `make views` | hand-off views under `build/rdo_periphery/views/`: GDS, LEF, Liberty and SPEF at slow and fast, netlist, stand-alone SDC per mode and corner, pin order (`VIEWS_DB_DIR` selects another revision's database) |
 | `make check-all` | the project's own checks and their bad cases |
 
 Every stage writes its database under `build/rdo_periphery/` and is redone
@@ -88,6 +94,7 @@ The project's own checks cover what the sign-off command does not judge:
 | no TopMetal2 shape, TM2.bR spacing, notch keep-out on the GDS | `check-topmetal` |
 | pin sides and order on the final database | `check-pins` |
 | floorplan, utilization, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
+| hand-off views read back (LEF, Liberty, SDC) | `check-views` |
 
 The block is flat, so no flat-timing script across a hierarchy applies.
 
