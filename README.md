@@ -63,6 +63,9 @@ judged by the sign-off command and the project's checks.
   rails, wells and implants of the cells in the edge rows and columns reach
   0.24 um beyond it, because the core coincides with the die.
 - DRC density was not checked.
+- The flow's SPEF is one nominal extraction used at both corners, so the
+  Liberty models and the stand-alone SDC figures rest on nominal wires and
+  show more margin than sign-off's own extraction.
 
 ## Running
 
@@ -77,7 +80,7 @@ the placed database. It takes about 10 minutes.
 | `make ci` | everything that CI runs |
 | `make signoff` | every stage to the GDS, the sign-off command and the project's checks |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/` |
-| `make views` | hand-off views: LEF, Liberty at slow and fast, netlist, SPEF, SDC |
+| `make views` | hand-off views under `build/rdo_periphery/views/`: GDS, LEF, Liberty and SPEF at slow and fast, netlist, stand-alone SDC per mode and corner, pin order (`VIEWS_DB_DIR` selects another revision's database) |
 | `make check-all` | the project's own checks and their bad cases |
 
 Every stage writes its database under `build/rdo_periphery/` and is redone
@@ -95,6 +98,7 @@ The project's own checks cover what the sign-off command does not judge:
 | no TopMetal2 shape, TM2.bR spacing, notch keep-out, every shape inside the die, on the GDS | `check-topmetal` |
 | pin sides and order on the final database | `check-pins` |
 | floorplan, utilization, aspect ratio, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
+| hand-off views read back (LEF, Liberty, SDC) | `check-views` |
 
 The placed check in CI lists the aspect ratio as a miss without failing on
 it, and `check-floorplan` fails on it (`--hold-aspect`). The standard-cell
