@@ -16,7 +16,7 @@ SRAM_MASTER     = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 HALO            = 10.0
 SRAM_GAP        = 30.0
 SLOT            = 36.0
-FOOT            = (1330.0, 1843.2)
+FOOT            = (1330.56, 1843.2)
 UTILIZATION     = (51.0, 53.0)
 ASPECT          = 12.0
 ASPECT_MARGIN   = 0.10
@@ -64,6 +64,12 @@ def summarise(path):
         summary["obstructions"].append([box.getTechLayer().getName()] + rect(box))
     for blockage in block.getBlockages():
         summary["blockages"].append(rect(blockage.getBBox()) + [blockage.isSoft()])
+    summary["keep_outs"] = []
+    for region in block.getRegions():
+        members = sum(len(group.getInsts()) for group in region.getGroups())
+        if region.getRegionType() == "EXCLUSIVE" and not members:
+            for box in region.getBoundaries():
+                summary["keep_outs"].append([region.getName()] + rect(box))
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             for wire in net.getSWires():
@@ -155,10 +161,10 @@ def check(summary, trial, hold_aspect):
                    if name == layer and box[0] <= notch[0] and box[2] >= notch[2] and box[1] <= notch[1] and box[3] >= notch[3]]
         if not covered:
             failures.append(f"notch: no routing obstruction on {layer} covers it")
-    hard = [box for *box, soft in summary["blockages"]
-            if not soft and box[0] <= notch[0] and box[2] >= notch[2] and box[1] <= notch[1] and box[3] >= notch[3]]
-    if not hard:
-        failures.append("notch: no hard placement blockage covers it")
+    hard = [box for *box, soft in summary["blockages"] if not soft]
+    hard += [box for name, *box in summary.get("keep_outs", [])]
+    if not any(box[0] <= notch[0] and box[2] >= notch[2] and box[1] <= notch[1] and box[3] >= notch[3] for box in hard):
+        failures.append("notch: no hard placement blockage or keep-out region covers it")
 
     # Macros
     srams = sorted((macro for macro in macros if macro[1] == SRAM_MASTER), key=lambda macro: macro[2])

@@ -13,7 +13,7 @@ NOTCH_RIGHT      = 2304.0
 NOTCH_DEPTH      = 0.6
 HALO             = 10.0
 SRAM_GAP         = 30.0
-CENTRAL_LEFT     = 1330.0
+CENTRAL_LEFT     = 1330.56
 CENTRAL_UNITS    = re.compile(r"(u_strobe_manager|u_frame_builder|u_reg_file|u_reg_port|u_\w+_sync)\.")
 ROUTING_KEEP_OUT = ("Metal1", "Metal2", "Metal3")
 
@@ -46,8 +46,9 @@ def plain_name(inst):
     return inst.getName().replace("\\", "")
 
 
-height = microns(core.yMax() - core.yMin())
-notch_top = NOTCH_DEPTH * height
+die = block.getDieArea()
+height = microns(die.yMax() - die.yMin())
+notch_top = microns(die.yMin()) + NOTCH_DEPTH * height
 central_top = microns(core.yMax()) - CAPTURE_STRIP
 
 
@@ -119,17 +120,23 @@ for regions, lower, upper in sides.values():
 # ---------------------------------------------------------------- keep-outs
 # A group of SRAMs keeps out cells from its outline plus the halo, which also
 # covers the channels between neighbours.
-keep_outs = [(to_dbu(NOTCH_LEFT), core.yMin(), to_dbu(NOTCH_RIGHT), to_dbu(notch_top))]
+keep_outs = [(to_dbu(NOTCH_LEFT), die.yMin(), to_dbu(NOTCH_RIGHT), to_dbu(notch_top))]
 for regions, _, _ in sides.values():
     boxes = [srams[region].getBBox() for region in regions]
     keep_outs.append((min(box.xMin() for box in boxes) - to_dbu(HALO), core.yMin(),
                       max(box.xMax() for box in boxes) + to_dbu(HALO),
                       max(box.yMax() for box in boxes) + to_dbu(HALO)))
-for x_low, y_low, x_high, y_high in keep_outs:
-    odb.dbBlockage_create(block, max(x_low, core.xMin()), y_low, min(x_high, core.xMax()), y_high)
+
+# Each keep-out is an exclusive region with no members rather than a
+# placement blockage, because the global placer counts every blockage in the
+# die against the central fence's free area (GPL-0302, GPL-0305).
+for name, (x_low, y_low, x_high, y_high) in zip(("notch", "left_srams", "right_srams"), keep_outs):
+    keep_out = odb.dbRegion_create(block, f"keep_out_{name}")
+    keep_out.setRegionType("EXCLUSIVE")
+    odb.dbBox_create(keep_out, max(x_low, core.xMin()), y_low, min(x_high, core.xMax()), y_high)
 
 for name in ROUTING_KEEP_OUT:
-    odb.dbObstruction_create(block, tech.findLayer(name), to_dbu(NOTCH_LEFT), core.yMin(),
+    odb.dbObstruction_create(block, tech.findLayer(name), to_dbu(NOTCH_LEFT), die.yMin(),
                              to_dbu(NOTCH_RIGHT), to_dbu(notch_top))
 
 # ---------------------------------------------------------------- rows

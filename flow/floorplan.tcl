@@ -41,11 +41,16 @@ foreach inst [$block getInsts] {
 puts "scan flops: $scan_flops"
 
 # ---------------------------------------------------------------- die
-set die_width  4608.0
-set die_height $::env(DIE_HEIGHT)
+# The core stands one site in from the sides and one row in from the top and
+# bottom, so that the edge cells' wells and implants and the Metal1 rails
+# stay inside the die.
+set die_width   4608.0
+set die_height  $::env(DIE_HEIGHT)
+set core_side   0.48
+set core_edge   3.78
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list $core_side $core_edge [expr {$die_width - $core_side}] [expr {$die_height - $core_edge}]]
 
 # The platform's tracks miss the cell grid, so Metal1 to Metal5 take the site
 # width of 0.48 um across and the 0.42 um horizontal pitch up (nine to a row).

@@ -105,6 +105,12 @@ flow-check: $(FLOW_DIR)/3_place.odb flow-check-cases
 	        echo "flow-check: tests/cases/flow/$$case.sdc passed, the gate is broken"; exit 1; fi; \
 	    grep -h "FAIL (" $(FLOW_DIR)/flow_check_$$case.log | sed "s|^|tests/cases/flow/$$case.sdc: |"; \
 	done
+	@if CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=func CHECK_LEGALIZATION=tests/cases/flow/legalization_bad.txt \
+	    $(OPENROAD) -log $(FLOW_DIR)/flow_check_legalization.log flow/flow_check.tcl > /dev/null; then \
+	    echo "flow-check: tests/cases/flow/legalization_bad.txt passed, the gate is broken"; exit 1; fi
+	@grep -q "legalization moved a cell 48.400 um" $(FLOW_DIR)/flow_check_legalization.log || \
+	    { echo "flow-check: tests/cases/flow/legalization_bad.txt failed for another reason"; exit 1; }
+	@grep -h "FAIL (" $(FLOW_DIR)/flow_check_legalization.log | sed "s|^|tests/cases/flow/legalization_bad.txt: |"
 	CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=func  $(OPENROAD) -log $(FLOW_DIR)/flow_check_func.log flow/flow_check.tcl > /dev/null
 	CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=shift $(OPENROAD) -log $(FLOW_DIR)/flow_check_shift.log flow/flow_check.tcl > /dev/null
 	@grep -h "^flow-check" $(FLOW_DIR)/flow_check_func.log $(FLOW_DIR)/flow_check_shift.log

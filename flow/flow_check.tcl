@@ -122,6 +122,37 @@ foreach net {VDD VSS} {
     }
 }
 
+# ---------------------------------------------------------------- legalization
+# No legalization may move a cell further than five rows (18.9 um), the
+# bound that the specification derives for the placement stage.
+set legalization_limit 18.9
+set legalization_report [file dirname $database]/reports/place_legalization.txt
+if {[info exists ::env(CHECK_LEGALIZATION)]} {
+    set legalization_report $::env(CHECK_LEGALIZATION)
+}
+set problems {}
+if {[catch {open $legalization_report} channel]} {
+    lappend problems "no legalization report at $legalization_report"
+} else {
+    set steps 0
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+cells\s+(\d+)\s+mean\s+([0-9.]+) um\s+largest\s+([0-9.]+) um} $line -> step cells mean largest]} {
+            lappend problems "unparsed line in $legalization_report: $line"
+            continue
+        }
+        incr steps
+        puts "flow-check $mode: legalization $step mean $mean um, largest $largest um"
+        if {$largest > $legalization_limit} {
+            lappend problems "$step legalization moved a cell $largest um, over $legalization_limit um"
+        }
+    }
+    close $channel
+    if {!$steps} {
+        lappend problems "no legalization step in $legalization_report"
+    }
+}
+verdict "legalization" $problems
+
 # ---------------------------------------------------------------- verdict
 if {[llength $failures]} {
     puts "flow-check $mode: FAIL ([join $failures {, }])"

@@ -9,7 +9,7 @@ import odb
 PIN_LAYER   = "Metal2"
 PIN_WIDTH   = 0.20
 PIN_DEPTH   = 1.00
-FOOT_LEFT   = 1330.0
+FOOT_LEFT   = 1330.56
 FOOT_RIGHT  = 1843.2
 FOOT_MARGIN = 10.0
 

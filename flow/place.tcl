@@ -35,24 +35,42 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# The global placer counts every placement blockage against the central
-# fence's free area (GPL-0302, then divergence in GPL-0305), so the blockages
-# step aside while it runs. The rows under them are already cut.
-set blockages {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-}
 global_placement -timing_driven -density 0.62
-foreach box $blockages {
-    odb::dbBlockage_create $block {*}$box
-}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- electrical repair
 repair_design
 report_design_area
+
+# Signals cross the notch without repeaters, but repair_design puts some on
+# the wires that cross it. Each such buffer is set at the notch edge on its
+# driver's side, so that it drives the crossing and legalization only has to
+# fit it into the row beside it.
+set notch [lindex [[$block findRegion keep_out_notch] getBoundaries] 0]
+set moved 0
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock] || $x < [$notch xMin] || $x >= [$notch xMax] || $y >= [$notch yMax]} {
+        continue
+    }
+    set driver_x $x
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach source [[$iterm getNet] getITerms] {
+                if {[$source isOutputSignal]} {
+                    set driver_x [lindex [[$source getInst] getLocation] 0]
+                }
+            }
+        }
+    }
+    if {$driver_x < ([$notch xMin] + [$notch xMax]) / 2} {
+        $inst setLocation [expr {[$notch xMin] - [[$inst getMaster] getWidth]}] $y
+    } else {
+        $inst setLocation [$notch xMax] $y
+    }
+    incr moved
+}
+puts "notch: $moved repair buffers set at its edge"
 
 # Repair buffers join no fence group, so those that landed inside the central
 # column are added to it before legalization moves them out.
@@ -71,15 +89,57 @@ foreach inst [$block getInsts] {
 puts "central fence: $joined repair cells joined"
 
 # ---------------------------------------------------------------- detailed placement
-# The global placer leaves a few cells in the notch, whose nearest free rows
-# lie beyond the legalizer's default reach, so cells may move up to 1000 um
-# across and 200 um up.
-detailed_placement -max_displacement {1000 200}
+# Every legalization's largest and mean move go to a report that the
+# placement gate reads, because a long move means the global placer left
+# cells where no row can take them.
+proc legalize {step} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before $inst [$inst getLocation]
+    }
+    detailed_placement
+    set dbu [$block getDbUnitsPerMicron]
+    set total 0
+    set worst 0
+    set worst_name ""
+    dict for {inst location} $before {
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        set total [expr {$total + $move}]
+        if {$move > $worst} {
+            set worst $move
+            set worst_name [$inst getName]
+        }
+    }
+    set mean [expr {$total / max(1, [dict size $before])}]
+    set long [open build/rdo_periphery/reports/place_long_moves.txt a]
+    dict for {inst location} $before {
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        if {$move > 3 * 3.78} {
+            set group [$inst getGroup]
+            puts $long [format "%-14s %-40s %-16s %8.2f %8.2f -> %8.2f %8.2f  %7.2f  %s" $step [$inst getName] \
+                [[$inst getMaster] getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $move [expr {$group eq "NULL" ? "-" : [$group getName]}]]
+        }
+    }
+    close $long
+    set report [open build/rdo_periphery/reports/place_legalization.txt a]
+    puts $report [format "%-16s cells %6d  mean %7.3f um  largest %7.3f um  (%s)" \
+        $step [dict size $before] $mean $worst $worst_name]
+    close $report
+}
+
+file delete build/rdo_periphery/reports/place_legalization.txt build/rdo_periphery/reports/place_long_moves.txt
+legalize global
 
 # ---------------------------------------------------------------- setup repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
-detailed_placement
+legalize setup_repair
 optimize_mirroring
 check_placement -verbose
 global_connect
