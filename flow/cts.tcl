@@ -114,6 +114,21 @@ set central_tap [tree_run clock_central $level2_x $spine_y $central_x $central_y
 # registers at its pin edge. The tree builder gives the macros a shallower
 # tree, about 0.7 ns early at slow, which helps the write port's 0.73 ns hold
 # and the read data's setup alike.
+
+# The capture registers of the matrix inputs hang on a tree of their own
+# beside each region tap. Their 176 sinks need two levels fewer than the
+# region's thousand, so they are clocked at about the mean arrival that the
+# input delays count from rather than 0.13 ns after it at fast, which cost
+# one hold buffer on almost every matrix input (run 08).
+set capture_pattern {^g_region\[[0-7]\]\.u_region\.(column_valid|u_arbiter\.column_address)\[}
+set capture_net [dict create]
+dict for {key net} $tap_net {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set input [[$driver findITerm A] getNet]
+    dict set capture_net $key [tree_buffer clock_capture_$key sg13g2_buf_8 \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4 * 3.78}] $input]
+}
 set counts [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -124,7 +139,12 @@ foreach iterm $sinks {
     } else {
         lassign [$inst getLocation] x y
         set key [expr {min(7, max(0, int($x / $dbu / $region_span)))}]
-        $iterm connect [dict get $tap_net $key]
+        if {[regexp $capture_pattern [string map {\\ {}} [$inst getName]]]} {
+            $iterm connect [dict get $capture_net $key]
+            set key capture_$key
+        } else {
+            $iterm connect [dict get $tap_net $key]
+        }
     }
     dict incr counts $key
 }
@@ -156,7 +176,7 @@ foreach iterm $register_sinks {
 # flops can join them. The gated clocks of the register file and reg_clk get
 # trees of their own.
 set root_nets {}
-foreach net [concat [dict values $tap_net] [list $central_tap]] {
+foreach net [concat [dict values $tap_net] [dict values $capture_net] [list $central_tap]] {
     lappend root_nets [$net getName]
 }
 foreach inst [$block getInsts] {
@@ -203,7 +223,9 @@ report_worst_slack -min -digits 3
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+# The margin keeps the 10 ps of hold slack that sign-off must show once
+# the wires are routed and extracted.
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
 
 join_central_fence
 detailed_placement -max_displacement {1000 200}

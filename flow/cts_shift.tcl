@@ -15,7 +15,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.0
 
 join_central_fence
 detailed_placement -max_displacement {1000 200}

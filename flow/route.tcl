@@ -80,7 +80,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design -cap_margin 30 -slew_margin 20
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 join_central_fence
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
