@@ -37,6 +37,8 @@ module rdo_periphery_tb;
   logic [15:0]   reg_wdata = '0;
   logic          reg_ack;
   logic [15:0]   reg_rdata;
+  logic          test_mode = 1'b0;
+  logic          scan_en   = 1'b0;
   logic [8:0]    scan_out;
 
   rdo_periphery dut (
@@ -57,8 +59,8 @@ module rdo_periphery_tb;
     .reg_wdata (reg_wdata),
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
-    .test_mode (1'b0),
-    .scan_en   (1'b0),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .scan_in   (9'b0),
     .scan_out  (scan_out)
   );
@@ -407,9 +409,15 @@ module rdo_periphery_tb;
     if (checks_on) begin
       if ($isunknown(read_now) || $isunknown(valid_now) || $isunknown(busy_now) || $isunknown(reg_ack))
         fail("unknown value on mtx_read, ser_valid, busy or reg_ack after reset");
-      // busy is sampled high at the three edges that follow the release of rst_n
-      if (steps_since_release <= 2 && busy_now !== 1'b1)
-        fail("busy fell within three edges of the release of rst_n");
+      // busy is sampled high at exactly the three edges that follow the release of rst_n,
+      // and at one edge in test mode, where the reset synchronizers are bypassed
+      if (test_mode !== 1'b1) begin
+        if (steps_since_release <= 2 && busy_now !== 1'b1)
+          fail("busy fell within three edges of the release of rst_n");
+        else if (steps_since_release == 3 && busy_now !== 1'b0)
+          fail("busy still high three edges after the release of rst_n");
+      end else if (steps_since_release == 1 && busy_now !== 1'b0)
+        fail("busy still high one edge after the release of rst_n in test mode");
     end
 
     busy_history[cycle % 4] = busy_now;
@@ -2057,6 +2065,42 @@ module rdo_periphery_tb;
         request_strobe(PATTERN_RANDOM, -1, random_range(4, 20));
       wait_cycles(random_range(100, 300));
     end
+
+    drain();
+    test_mode_registers();
+  endtask
+
+  // ---------------------------------------------------------------- test mode
+  // The mode inputs change only while rst_n is asserted.
+  task automatic set_test_mode(logic enable);
+    @(clk_stepped);
+    rst_assert_time = $realtime;
+    rst_hold        = RST_MIN_CYCLES;
+    rst_n           = 1'b0;
+    test_mode       = enable;
+    scan_en         = enable;
+    wait_rst_release();
+  endtask
+
+  // Every clock gate is open in test mode, so a configuration register takes the write data
+  // of the current transfer at each clk edge, and a read returns its own reg_wdata.
+  task automatic test_mode_registers();
+    logic [15:0] value;
+    logic [15:0] data;
+
+    set_test_mode(1'b1);
+    for (int a = 0; a <= ADDR_ALMOST_FULL; a++) begin
+      do
+        value = 16'(random_word()) & register_field(6'(a));
+      while (value == register_reset(6'(a)));
+      register_access(1'b0, 6'(a), value, data);
+      if (data !== value)
+        fail($sformatf("register %02h reads %04h in test mode, expected its read's write data %04h",
+                       a, data, value));
+    end
+    $display("test mode: %0d configuration registers read back their read's write data",
+             ADDR_ALMOST_FULL + 1);
+    set_test_mode(1'b0);
   endtask
 
   // ---------------------------------------------------------------- test: sustained workload
