@@ -12,11 +12,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 # ---------------------------------------------------------------- flow stages and own checks
 include flow/flow.mk
 include checks/checks.mk
+include formal/formal.mk
 
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci test-model function early
 
-ci: test-model function check-xprop check-xprop-bad check-topmetal-bad flow-check early
+ci: test-model function proofs-mutants proofs-mutants-bad check-xprop check-xprop-bad check-topmetal-bad flow-check early
 
 test-model:
 	python3 -m pytest -q tests
