@@ -219,7 +219,8 @@ first clk edge on, and reg_ack is 0. The read-line registers clear on a
 clock edge, so mtx_read never changes within a cycle. All registers of the
 register map return to their reset values. The sensor resets the matrix
 together with rst_n, so a reset of clk alone restarts the whole readout at
-strobe 0. Busy stays 1 for three clk edges after rst_n is released.
+strobe 0. After rst_n is released, busy falls at exactly the third clk
+edge, so the trigger samples it high at three edges.
 
 A reset of reg_clk alone clears only the register-port front end. The
 request and reply holding registers of the crossing belong to neither
@@ -282,3 +283,25 @@ strobe while rst_n is asserted                  ignored, busy is 1
 reg_req while reg_rst_n is asserted             served after the reset ends
 reg_req while rst_n is asserted                 served after the reset ends, reg_ack stays 0
 ==============================================  ==============================================
+
+8 Test Mode
+===========
+
+test_mode and scan_en change only while rst_n is asserted. In shift mode
+both are 1. The RTL holds no scan chains, because the flow stitches them,
+and scan_out is tied low. Run at the functional clocks, the RTL in test
+mode differs from operation at the ports in two ways, given in the next
+table.
+
+==========================  ====================================================
+Behaviour                   In test mode
+==========================  ====================================================
+reset release               the reset synchronizers are bypassed, so busy falls
+                            at the first clk edge after rst_n is released
+configuration registers     every clock gate is open, so MASK0-7, SETTLE and
+                            ALMOST_FULL take the write data of the current
+                            register transfer at every clk edge
+==========================  ====================================================
+
+A read of MASK0-7, SETTLE or ALMOST_FULL in test mode therefore returns its
+own reg_wdata in the register's bits.

@@ -382,3 +382,77 @@ RTL needs a reason from a report, a review or a failing test, and each
 changed unit is then checked against the frozen RTL by a bounded sequential
 equivalence check, as the reference document "Language-driven Validation of
 Pipelined Processors using Satisfiability Solvers" describes in section 4.2.
+
+11 Verification
+===============
+
+11.1 Surviving mutants
+----------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in the
+control logic. On the frozen RTL five of them survived the testbench
+(runs/, run 08). Each is answered by a testbench run or by a proof
+(``make proofs-mutants``), as the next table shows. With the reads in test
+mode the testbench catches 29 of 30 and 17 of 20 (runs/, run 09), and the
+four survivors left are the four that are proved.
+
+=========================================  ========================================  ==================================
+Mutant                                     Change at the ports                       Answered by
+=========================================  ========================================  ==================================
+SCE of the MASK4 clock gate stuck at 0     MASK4 stops following the write data      bench run ``test=regreset``,
+                                           in test mode                              reads in test mode
+stage1_q of region 1's reset               none in operation, region 1 leaves        proof ``region_unit_reset_release``
+synchronizer never reset                   reset one edge early
+u_reg_port.retry stuck at 0                none in operation                         proof ``reg_port_retry``
+u_frame_builder.trailer_sent never reset   none in operation                         proof ``frame_builder_trailer_reset``
+bit 3 of the ready_count increment of      none, the count never exceeds             proof ``region_unit_ready_count``
+region 4 stuck at 0                        STROBE_SLOTS + 1
+=========================================  ========================================  ==================================
+
+11.2 Proofs
+-----------
+
+Each proof runs SymbiYosys on the RTL unit with smtbmc and Yices, by
+k-induction, and takes the interface's rules as assumptions. Each has a bad
+case, which drops one rule and must fail (``make proofs-mutants-bad``). The
+depth of each proof is derived in its own file. The proofs are given in the
+next table.
+
+===============================  =====================================  ======================================
+Proof                            Rules assumed                          Bad case
+===============================  =====================================  ======================================
+reg_port_retry                   six or seven clk edges per reg_clk     rst_n of one clk edge
+                                 cycle, reset lengths of section 6 of
+                                 the interface, four-phase master
+frame_builder_trailer_reset      rst_n low for at least 8 clk edges     rst_n between two clk edges
+region_unit_reset_release        ready, read enable and masks at 0      ALMOST_FULL free during the release
+                                 and ALMOST_FULL at 0x0C0 for the
+                                 first four edges after rst_n
+region_unit_ready_count          at most STROBE_SLOTS + 1 strobes       up to 12 strobes announced and
+                                 announced and not yet done             not yet done
+===============================  =====================================  ======================================
+
+``reg_port_retry`` shows that retry never holds back an acknowledge in
+operation. A stale acknowledge leaves the front end's synchronizer two
+reg_clk edges after rst_n falls, and the clk reset state reaches reg_clk
+two edges after rst_n rises. Because rst_n lasts longer than one reg_clk
+cycle, the stale acknowledge is gone before core_ready returns. retry only
+matters where core_ready can return sooner, as with a shorter rst_n (the
+bad case) or in test mode, where that synchronizer is bypassed. A cover
+task shows that an acknowledge cut by rst_n and a later completed access
+are reached.
+
+``frame_builder_trailer_reset`` compares FRAME_COUNT with a copy whose
+trailer flag has no reset. Because rst_n spans at least one clk edge, at
+which send_trailer is 0, both counts agree at every step.
+
+``region_unit_reset_release`` releases a region at the first or the second
+edge after rst_n and shows that every register of the region, except the
+matrix captures, keeps its reset value for two edges after its release.
+Both releases therefore reach the same state at the third edge, and the
+region's outputs stay at their reset values until then.
+
+``region_unit_ready_count`` shows that the ready count, the ready register,
+the reading flag and the done event of a region add up to the strobes
+announced and not yet done. That sum is bounded by the strobe manager's
+slot rule, which is assumed here and is not proved.

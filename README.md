@@ -39,7 +39,7 @@ judged by the sign-off command and the project's checks.
 | Notch | no cells, no Metal1 to Metal3 | clean (`make check-topmetal`) | 08 |
 | DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 08 |
 | Coverage | 90% lines and branches | 100% lines, 98.98% branches | 08 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 08 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, the four survivors proved unobservable | 09 |
 | Power on the workload | | 84.1 mW at typical | 08 |
 
 ## Open items
@@ -47,11 +47,10 @@ judged by the sign-off command and the project's checks.
 - Hold at the fast corner passes by 1.6 ps in func mode, which leaves no
   margin for the ECO. Most of the 1,159 hold buffers sit at the matrix
   inputs, whose minimum input delay is 0.
-- Four mutants survive that no input the interface specification allows
-  can expose (a test-enable pin held at 0 in operation, two resets whose
-  loss no legal reset shows, and a counter bit that four slots never set).
-  One more (`u_reg_port.retry` stuck at 0) has no test and no proof; 20,000
-  random transfers with resets did not expose it.
+- Four mutants survive the testbench. Proofs show that no input the
+  interface specification allows can expose them (`make proofs-mutants`,
+  specification section 11). The proof on the ready count assumes the
+  strobe manager's slot rule, which is not itself proved.
 - The aspect ratio is 7.6 to 1, not 12 to 1, because the cell area is
   larger than the plan's estimate; the height follows from 52% utilization.
 - The TopMetal1 straps reach up to 0.63 um past the die edge, which chip
@@ -60,7 +59,8 @@ judged by the sign-off command and the project's checks.
 ## Running
 
 The test command is `make ci`. It runs the model tests, the function
-checks of `signoff` (lock, design, bench, coverage, mutants), the four-state
+checks of `signoff` (lock, design, bench, coverage, mutants), the proofs
+that answer the surviving mutants and their bad cases, the four-state
 check and the bad cases of the project's own checks, the flow through
 placement with its gate and floorplan check, and the early sign-off run on
 the placed database. It takes about 10 minutes.
@@ -72,6 +72,7 @@ the placed database. It takes about 10 minutes.
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/` |
 | `make views` | hand-off views: LEF, Liberty at slow and fast, netlist, SPEF, SDC |
 | `make check-all` | the project's own checks and their bad cases |
+| `make proofs-mutants`, `proofs-mutants-bad` | the SBY proofs of the surviving mutants, and their bad cases |
 
 Every stage writes its database under `build/rdo_periphery/` and is redone
 only when the content of its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`
