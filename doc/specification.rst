@@ -405,8 +405,8 @@ stage1_q of region 1's reset               none in operation, region 1 leaves   
 synchronizer never reset                   reset one edge early
 u_reg_port.retry stuck at 0                none in operation                         proof ``reg_port_retry``
 u_frame_builder.trailer_sent never reset   none in operation                         proof ``frame_builder_trailer_reset``
-bit 3 of the ready_count increment of      none, the count never exceeds             proof ``region_unit_ready_count``
-region 4 stuck at 0                        STROBE_SLOTS + 1
+bit 3 of the ready_count increment of      none, the count never exceeds             proofs ``region_unit_ready_count``
+region 4 stuck at 0                        STROBE_SLOTS + 1                          and ``strobe_manager_slot_rule``
 =========================================  ========================================  ==================================
 
 11.2 Proofs
@@ -430,6 +430,9 @@ region_unit_reset_release        ready, read enable and masks at 0      ALMOST_F
                                  first four edges after rst_n
 region_unit_ready_count          at most STROBE_SLOTS + 1 strobes       up to 12 strobes announced and
                                  announced and not yet done             not yet done
+strobe_manager_slot_rule         a region ends only announced strobes,  a slot freed before every region
+                                 a slot is freed only when every        is done
+                                 region is done
 ===============================  =====================================  ======================================
 
 ``reg_port_retry`` shows that retry never holds back an acknowledge in
@@ -454,5 +457,12 @@ region's outputs stay at their reset values until then.
 
 ``region_unit_ready_count`` shows that the ready count, the ready register,
 the reading flag and the done event of a region add up to the strobes
-announced and not yet done. That sum is bounded by the strobe manager's
-slot rule, which is assumed here and is not proved.
+announced and not yet done, so the count never exceeds STROBE_SLOTS + 1
+and its increment never reaches 8. It assumes that sum to be at most
+STROBE_SLOTS + 1. ``strobe_manager_slot_rule`` proves that bound at
+STROBE_SLOTS = 4: for each region, the strobes announced and not yet done
+equal the slots held, less the announcements still due and the slots that
+the region has already finished. Each proof assumes the other's guarantee,
+and both are safety properties, so together they hold from reset on. The
+frame builder's rule of freeing only a finished slot is assumed, and is
+checked in every bench run by the strobe manager's own assertion.

@@ -49,6 +49,7 @@ module region_unit_ready_count #(
   always_comb begin
     if (rst_n) begin
       ready_count_bit3_clear : assert (!ready_count[3]);
+      increment_below_eight  : assert (!(ready_seen && ready_count >= 5'd7));
       ready_count_balance    : assert (ready_count + 5'(ready_seen) + 5'(reading) + 5'(done_event) == announced);
     end
   end

@@ -74,16 +74,20 @@ reached, and each bad case failed as expected::
     PROOF frame_builder_trailer_reset proof PASS
     PROOF region_unit_reset_release proof PASS
     PROOF region_unit_ready_count proof PASS
+    PROOF strobe_manager_slot_rule proof PASS
     PROOF reg_port_retry short_reset FAIL as expected
     PROOF frame_builder_trailer_reset short_reset FAIL as expected
     PROOF region_unit_reset_release level_free FAIL as expected
     PROOF region_unit_ready_count slots_unbounded FAIL as expected
+    PROOF strobe_manager_slot_rule release_early FAIL as expected
 
-Both targets together take about 30 s on two cores.
+Both targets together take about 40 s on two cores.
 
 4 Not Checked
 =============
 
-The proof on the ready count takes the strobe manager's slot rule as an
-assumption and does not prove it. The test-mode reads run only at the
-functional clock periods, not at the 25 MHz scan clock.
+The proofs on the ready count take the frame builder's rule of freeing
+only a finished slot as an assumption, which the bench checks by assertion
+but no proof covers. The proofs cover STROBE_SLOTS = 4 only. The test-mode
+reads run only at the functional clock periods, not at the 25 MHz scan
+clock.

@@ -49,8 +49,9 @@ judged by the sign-off command and the project's checks.
   inputs, whose minimum input delay is 0.
 - Four mutants survive the testbench. Proofs show that no input the
   interface specification allows can expose them (`make proofs-mutants`,
-  specification section 11). The proof on the ready count assumes the
-  strobe manager's slot rule, which is not itself proved.
+  specification section 11). The proofs on the ready count assume the
+  frame builder's rule of freeing only a finished slot, which the bench
+  checks by assertion but no proof covers.
 - The aspect ratio is 7.6 to 1, not 12 to 1, because the cell area is
   larger than the plan's estimate; the height follows from 52% utilization.
 - The TopMetal1 straps reach up to 0.63 um past the die edge, which chip
