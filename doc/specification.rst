@@ -453,7 +453,11 @@ which send_trailer is 0, both counts agree at every step.
 edge after rst_n and shows that every register of the region, except the
 matrix captures, keeps its reset value for two edges after its release.
 Both releases therefore reach the same state at the third edge, and the
-region's outputs stay at their reset values until then.
+region's outputs stay at their reset values until then. The proof takes
+the central units' outputs at their reset values for the first four edges
+after rst_n. The central units leave reset at the second edge, and the
+earliest change of those outputs (a ready pulse or a register write)
+follows at the fifth. This is read from their RTL and is not proved.
 
 ``region_unit_ready_count`` shows that the ready count, the ready register,
 the reading flag and the done event of a region add up to the strobes
