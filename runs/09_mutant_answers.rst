@@ -54,7 +54,10 @@ The check after the change reads::
         note: survivor 100 (control): rtl/frame_builder.sv:160: u_frame_builder.trailer_sent is never reset
         note: survivor 105 (control): rtl/region_unit.sv:130: bit 3 of 'ready_count + 5'd1' stuck at 0, in the logic of g_region[4].u_region.ready_count (Yosys's $add, pin Y, bit 3 of 5)
 
-The figures before and after are compared in the next table.
+The test-mode pass also reaches the two branches that the coverage check
+had left open, the test-mode arms of the reset bypass in reset_sync and of
+the configuration reset in reg_file. The figures before and after are
+compared in the next table.
 
 ===============================  ==============  ==============
 Figure                           Before          After
@@ -62,7 +65,8 @@ Figure                           Before          After
 mutants caught, all              28 of 30        29 of 30
 mutants caught, control          17 of 20        17 of 20
 survivors without an answer      5               0
-coverage, lines and branches     pass            pass
+coverage, lines                  100%            100%
+coverage, branches               98.98%          100%
 bench runs passed                12 of 12        12 of 12
 ===============================  ==============  ==============
 

@@ -38,7 +38,7 @@ judged by the sign-off command and the project's checks.
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | 08 |
 | Notch | no cells, no Metal1 to Metal3 | clean (`make check-topmetal`) | 08 |
 | DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 08 |
-| Coverage | 90% lines and branches | 100% lines, 98.98% branches | 08 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 09 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, the four survivors proved unobservable | 09 |
 | Power on the workload | | 84.1 mW at typical | 08 |
 
