@@ -76,7 +76,9 @@ is first sampled high is accepted into the spare slot. The matrix must
 buffer STROBE_SLOTS + 1 strobes.
 
 busy is 1 while rst_n is asserted, while STROBE_SLOTS strobes are held and
-while any region's buffer is at or above its almost-full level. A strobe
+while any region's buffer is at or above its almost-full level. In the ECO
+revision with CONTROL bit 0 set, the buffers do not raise busy (section
+8.1). A strobe
 sampled at edge E + 1 that fills the STROBE_SLOTS-th slot sets busy at edge
 E + 3. A strobe that finds every slot taken is lost: it is counted in
 LOST_COUNT, and it sets the lost flag, which stays in every trailer and in
@@ -119,17 +121,19 @@ strobe header  0x0FFD        starts a frame; the next word is the strobe ID
 strobe ID      any           the strobe's 16-bit ID
 region header  0xRFFE        region R (0 to 7) follows, R in bits 15:12
 trailer        0xnFFF        flags n in bits 15:12, bits 11:0 are 0xFFF
-truncation     0x0FFA        reserved for the truncation mode, never sent here
+truncation     0x0FFA        ECO revision: last word of a truncated region (section 8)
 =============  ============  ======================================================
 
-The trailer flags are given in the next table.
+The base revision never sends the truncation marker. The trailer flags are
+given in the next table.
 
 =====  =============  ===========================================================
 Bit    Flag           Set when
 =====  =============  ===========================================================
 12     lost           a strobe has been lost since rst_n (sticky)
 13     fault          a column was marked faulty during this strobe
-14     truncated      reserved for the truncation mode, 0 here
+14     truncated      ECO revision: a region's part of this strobe ends with the
+                      truncation marker (always 0 in the base revision)
 15     reserved       0
 =====  =============  ===========================================================
 
@@ -187,7 +191,8 @@ Address    Name          Access  Reset      Contents
 0x00-0x07  MASK0-7       RW      0x0000     bit c masks double column 16r + c of region r
 0x08       SETTLE        RW      0x0010     bits 7:0, settle delay in clk cycles
 0x09       ALMOST_FULL   RW      0x00C0     bits 8:0, almost-full level in words
-0x0A       CONTROL       RW      0x0000     bit 0 reserved for the truncation mode, reads 0
+0x0A       CONTROL       RW      0x0000     bit 0 truncation mode in the ECO revision (section 8),
+                                            reserved and read as 0 in the base revision
 0x0B       STATUS        RO      0x0002     bit 0 lost flag, bit 1 busy, bit 2 any faulty
                                             column, bits 8:4 slots held
 0x0C       STROBE_COUNT  RO      0x0000     accepted strobes, wraps at 2^16
@@ -282,3 +287,124 @@ strobe while rst_n is asserted                  ignored, busy is 1
 reg_req while reg_rst_n is asserted             served after the reset ends
 reg_req while rst_n is asserted                 served after the reset ends, reg_ack stays 0
 ==============================================  ==============================================
+
+8 Truncation Mode (ECO Revision)
+================================
+
+The ECO revision adds the truncation mode. With CONTROL bit 0 at 0, its
+reset value, the ECO revision behaves at every port exactly as the base
+revision. This section gives what changes when the bit is 1.
+
+8.1 Operation
+-------------
+
+The fill level of a region is the number of words written to its SRAM and
+not yet read by the frame builder, markers and older strobes' words
+included. A region truncates the strobe that it reads when its fill level
+reaches ALMOST_FULL. Its part of that strobe's frame is then the region
+header, some of the strobe's cluster words and the truncation marker
+(0x0FFA) as the last word. Each kept cluster word is one that the base
+revision would send for the strobe, unchanged, and which of them are kept
+is free. A part without the marker holds every cluster word of the strobe.
+
+A truncating region still reads every hit of the strobe. Read pulses, the
+recovery, faults and the strobe sequence at the matrix are the same as in
+the base revision.
+
+Trailer flag 14 is set if and only if at least one region's part of the
+frame ends with the marker. Flags 12 and 13 are set as in the base
+revision, independently of flag 14.
+
+busy is 1 while rst_n is asserted and while STROBE_SLOTS strobes are held.
+A region's fill level does not raise it. The busy timing (edge E + 3) and
+the spare slot are those of section 3.
+
+The next table gives the outcome for each range of ALMOST_FULL.
+
+===========  ===================================================================
+ALMOST_FULL  Outcome in truncation mode
+===========  ===================================================================
+0            every region truncates every strobe when it starts it; each frame
+             holds all eight regions, each with its header and the marker alone,
+             and has flag 14 (19 words)
+1 to 256     a region truncates when its fill level reaches ALMOST_FULL during a
+             strobe, and sends the marker alone for a strobe that it starts at or
+             above that level
+257 to 511   no region ever truncates; frames are those of the base revision
+===========  ===================================================================
+
+A strobe accepted while no other strobe is held starts with empty buffers,
+so it is not truncated in a region where it has fewer than ALMOST_FULL
+cluster words.
+
+8.2 Counts and Status
+---------------------
+
+A truncated strobe is accepted, counted in STROBE_COUNT and FRAME_COUNT and
+sent as any other. LOST_COUNT and the lost flag count only strobes that found
+no slot, as in section 3. STATUS bit 1 shows busy by the rule of section
+8.1. No register counts truncated strobes, and trailer flag 14 is the only
+report of a truncation. CONTROL reads back bit 0, and bits 15:1 read 0.
+
+The marker is one more word of its region. A frame is 3 + sum(1 + n) words,
+where n is the number of words of each nonempty region, marker included. A
+region whose only word is the marker is nonempty. While every region holds
+a complete strobe, the output carries one word per cycle as in section 4.4.
+
+8.3 Changes of the Mode
+-----------------------
+
+A CONTROL write is performed in the clk domain and acts from the next clk
+edge. Every region applies it in the strobe that it is reading, and a
+strobe that a region has truncated stays truncated to its end. The outcome
+for strobes before and after a write is given in the next table.
+
+=============  ========================================  =======================================
+Write          strobes launched after reg_ack rises      strobes launched before reg_ack rises
+=============  ========================================  =======================================
+bit 0 set      truncation mode in every region           each region's part complete or truncated
+bit 0 cleared  complete parts, no marker                 each region's part complete or truncated
+=============  ========================================  =======================================
+
+busy follows the new value of the bit from the second clk edge after the
+write is performed, which is before reg_ack rises.
+
+8.4 Special Cases
+-----------------
+
+The outcome of each case that the base revision leaves free is given in the
+next table.
+
+=================================================  ==================================================
+Case                                               Outcome in truncation mode
+=================================================  ==================================================
+region at or above ALMOST_FULL at a strobe start   the marker alone for that strobe, hits still read
+strobe with no hits in a truncating region         region header and the marker
+column marked faulty in a truncated strobe         FAULT bit and flag 13 as in the base revision,
+                                                   flags 13 and 14 can both be set
+mask bit set during a truncated strobe             as in the base revision, nothing after the marker
+column whose valid sticks high                     truncation does not end the strobe, the fault does
+region at 216 words or more after a strobe         waits for the drain before it starts the next
+strobe while STROBE_SLOTS strobes are held         accepted into the spare slot
+strobe while all slots are held                    lost, counted and flagged
+=================================================  ==================================================
+
+8.5 Resets
+----------
+
+The resets keep the minimum lengths of section 6. Their outcome in
+truncation mode is given in the next table.
+
+===================================================  ==============================================
+Reset                                                Outcome
+===================================================  ==============================================
+rst_n before a region truncates, with the marker     as in section 6.1, CONTROL returns to 0, and no
+in flight, or while the truncated frame is sent      frame after the reset carries flag 14 from a
+                                                     strobe before it
+rst_n during a CONTROL write                         as in section 6.2, CONTROL keeps 0 or takes
+                                                     the written value
+reg_rst_n alone                                      CONTROL keeps its value, a cut write follows
+                                                     section 6.2
+===================================================  ==============================================
+
+CONTROL is written again after every rst_n, together with the masks.

@@ -382,3 +382,118 @@ RTL needs a reason from a report, a review or a failing test, and each
 changed unit is then checked against the frozen RTL by a bounded sequential
 equivalence check, as the reference document "Language-driven Validation of
 Pipelined Processors using Satisfiability Solvers" describes in section 4.2.
+
+11 ECO Revision: Truncation Mode
+================================
+
+The ECO revision adds a truncation mode, set by CONTROL bit 0. It is built
+from the frozen RTL with the changes listed in the ECO patch plan, and its
+behaviour at the ports and registers is given in the interface
+specification, section 8. This section gives the design.
+
+11.1 Operation
+--------------
+
+In truncation mode a region that reaches its almost-full level while it
+reads a strobe stops storing words of that strobe. It writes the truncation
+marker as the last word of its part of the strobe and goes on granting,
+pulsing and merging until the strobe ends as in section 3.7, so every hit
+is still cleared and the matrix stays in step. The frame builder sets
+trailer flag 14 for that strobe. busy loses its almost-full term and
+follows the slots alone.
+
+With CONTROL bit 0 at 0, which is its reset value, the ECO revision is
+cycle for cycle the same as the base revision at every port (section 11.7).
+
+11.2 Truncation in a Region
+---------------------------
+
+A region truncates the strobe that it reads in the first cycle in which the
+mode is set, its registered almost-full flag (section 3.6) is set and the
+strobe is not yet truncated. In that cycle the marker takes the region's
+SRAM write slot. A closed cluster that the writer takes in that cycle or
+later in the same strobe is dropped instead of written. A per-region
+truncated flag holds this state and clears when the next strobe starts.
+
+The strobe cannot end in the cycle of the marker write. The end condition
+of section 3.7 already waits for the last SRAM write to complete, so the
+marker is written, counted and sent as the region's last word of the
+strobe, and the done event follows it as it follows any last word.
+
+Every word kept before the marker is a closed cluster, which is final when
+it is written. The words of a truncated part are therefore some of the
+strobe's cluster words, each exactly as the base revision would send it,
+followed by the marker. Which clusters are kept depends on the drain, so the
+set is free within that rule.
+
+11.3 Mode Changes
+-----------------
+
+CONTROL is written by the clk side of the register port (section 7), so the
+mode bit is a clk register and needs no synchronizer of its own. It is a
+plain register with a load enable, not a gated group, so that the ECO adds
+no clock gate. The regions, the strobe manager and the frame builder use it
+directly from the next clk edge on, which keeps within the two cycles given
+for every register write.
+
+A region applies the mode in the cycle it sees it and does not sample it
+per strobe. A write made while a region reads a strobe acts in that strobe
+from the next edge. Once truncated, a strobe stays truncated to its end,
+even if the mode is cleared. The outcomes are given in the interface
+specification, section 8.3.
+
+11.4 Room for the Marker
+------------------------
+
+The stop level of section 3.6 applies in both modes. Before a strobe is
+truncated the region behaves as in the base revision, so at most 252 words
+are held, which leaves the four spare words of the 40-word margin. The
+marker takes one of them, and nothing is written after it in the strobe, so
+at most 253 words are held.
+
+Because every strobe can add a marker, even a strobe with no hits, a region
+above the stop level could otherwise add one marker for each held strobe
+while it waits for the drain. In truncation mode a region therefore starts
+a strobe only while its stop flag shows a fill level below 216. Its level
+at the start is then at most 215 and cannot rise before the start, because
+no write is in flight between strobes.
+
+The drain argument of section 3.8 is unchanged. A region that waits at the
+start holds only words of strobes older than the one that the frame builder
+sends or waits for, and those words drain first.
+
+11.5 Trailer Flag
+-----------------
+
+The trailer is pushed into the completion buffer before the last reads of
+its frame have returned, so flag 14 is added as the words leave the output
+register. The frame builder keeps two registers for this. One marks that
+the next word to leave is a strobe ID, because an ID may equal any code.
+The other is set when a marker leaves and cleared when a trailer leaves.
+When a trailer leaves, flag 14 is taken from the second register.
+
+Words leave in frame order and a marker leaves ahead of its own trailer, so
+the flag always belongs to the frame that holds the marker. A cluster word
+can never equal the marker or the trailer code (interface specification,
+section 4.2), so no cluster word sets the flag.
+
+11.6 Room in Counts and Frames
+------------------------------
+
+The marker is a region word like any other. It is counted in its slot's
+9-bit word count, which holds at most 253 words of one strobe in one region
+at any time. A region whose only word of a strobe is the marker is a
+nonempty region and gets a region header.
+
+11.7 Equivalence with the Mode Off
+----------------------------------
+
+Each unit that the ECO changes is checked against the frozen RTL by a
+bounded sequential equivalence check with the mode held at 0, as the
+reference document "Language-driven Validation of Pipelined Processors
+using Satisfiability Solvers" describes in section 4.2. With the mode at 0
+the truncated flags stay 0, every write is passed through unchanged, the
+start and end conditions reduce to the base ones and busy keeps its
+almost-full term. The frame builder's flag register stays 0 because no
+region word is ever the marker in that mode. The ECO patch plan gives how
+the mode is held at 0 in each check.
