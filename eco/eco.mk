@@ -7,7 +7,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPY    := rtl tb model tests design.json
 
-.PHONY: eco-sources eco-sources-bad eco-test-model
+.PHONY: eco-sources eco-sources-bad eco-test-model eco-equiv eco-equiv-bad
 
 # Applies the patches given as $(2) to the tree $(1), and fails on the
 # first one that does not apply.
@@ -48,3 +48,24 @@ eco-apply-bad:
 # ---------------------------------------------------------------- model tests
 eco-test-model: eco-sources
 	cd $(ECO_SRC) && python3 -m pytest -q tests
+
+# ---------------------------------------------------------------- equivalence with the mode at 0
+EQUIV_DEPTH ?= 10
+EQUIV_UNITS := region_unit strobe_manager frame_builder
+EQUIV_CPUS  ?=
+EQUIV_PIN   := $(if $(EQUIV_CPUS),taskset -c $(EQUIV_CPUS))
+
+eco-equiv: eco-sources
+	@status=0; \
+	for unit in $(EQUIV_UNITS); do \
+	    $(EQUIV_PIN) eco/equiv.sh $$unit $(EQUIV_DEPTH) $(ECO_DIR)/equiv || status=1; \
+	done; \
+	exit $$status
+
+# The busy register must differ once the mode is tied to 1.
+eco-equiv-bad: eco-sources
+	@if $(EQUIV_PIN) eco/equiv.sh strobe_manager 6 $(ECO_DIR)/equiv_bad 1 | tee $(ECO_DIR)/equiv_bad.txt | grep -q "^EQUIV FAIL: strobe_manager differs"; then \
+	    echo "EQUIV PASS: the mode tied to 1 was told apart from the frozen strobe_manager"; \
+	else \
+	    cat $(ECO_DIR)/equiv_bad.txt; echo "EQUIV FAIL: the mode tied to 1 was not told apart"; exit 1; \
+	fi
