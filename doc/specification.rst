@@ -432,9 +432,10 @@ set is free within that rule.
 CONTROL is written by the clk side of the register port (section 7), so the
 mode bit is a clk register and needs no synchronizer of its own. It is a
 plain register with a load enable, not a gated group, so that the ECO adds
-no clock gate. The regions, the strobe manager and the frame builder use it
-directly from the next clk edge on, which keeps within the two cycles given
-for every register write.
+no clock gate. The regions and the strobe manager use it directly from the
+next clk edge on, which keeps within the two cycles given for every
+register write. The frame builder does not use it, so the flag of a frame
+already in flight is kept when the mode is cleared.
 
 A region applies the mode in the cycle it sees it and does not sample it
 per strobe. A write made while a region reads a strobe acts in that strobe

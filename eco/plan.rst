@@ -240,3 +240,76 @@ settles and that the ECO bench must cover are the following:
 The base testbench runs unchanged on the patched RTL with the mode off.
 Every run except the register test must pass, and the register test must
 fail only at the CONTROL read-back.
+
+8 Results
+=========
+
+8.1 Size
+--------
+
+The patched copy and the frozen RTL were synthesized with the flow's
+synthesis script at STROBE_SLOTS = 4, and the figures come from the flow's
+cell report. The frozen figure matches run 08. The next table compares
+them.
+
+======================  ===========  ===========  =======
+Figure                  Frozen RTL   ECO          Change
+======================  ===========  ===========  =======
+flat cells              37,896       38,004       +108
+flat logic cells        35,028       35,109       +81
+flat buffers            2,852        2,879        +27
+flat flops              8,281        8,292        +11
+flat cell area (um2)    667,503      666,290      -1,213
+======================  ===========  ===========  =======
+
+The 81 logic cells hold the 11 flops and about 70 gates. The per-unit
+synthesis, which keeps the hierarchy, gives 21 more cells and one more
+flop in each region_unit and 12 more cells and two more flops in the frame
+builder. The other units differ by up to 44 cells either way, including
+region_arbiter and cluster_builder, whose text is unchanged, so those
+differences and the smaller flat area are the mapper's variation and not
+part of the change.
+
+8.2 Base Testbench with the Mode Off
+------------------------------------
+
+The base testbench was run on the patched copy with the sign-off command's
+design and bench checks. The design check passed all 14 items. Eleven of
+the twelve runs passed, including the workload at 1.00 words per cycle.
+The register test failed as expected, at its first CONTROL read-back:
+
+.. code-block:: text
+
+   BENCH FAIL at 41266.8 ns, cycle 5489: CONTROL with the truncation bit
+   written (0a) reads 0001, expected 0000
+
+With only the testbench's CONTROL field and that expected value changed to
+bit 0, in a copy that is not kept, the register test passed.
+
+8.3 Equivalence
+---------------
+
+``make eco-equiv`` runs eco/equiv.sh on region_unit, strobe_manager and
+frame_builder. Each check builds a miter of the frozen and the patched
+unit, resets both at the first step from equal start states and proves
+with Yosys's SAT solver that no output differs within EQUIV_DEPTH cycles
+(10 by default). region_buffer is cut out of region_unit, and its inputs
+are compared as outputs. ``make eco-equiv-bad`` ties the mode to 1 in the
+strobe manager and must see busy differ. The results are given in the next
+table.
+
+==============  =====  ====================================================
+Unit            Depth  Result
+==============  =====  ====================================================
+region_unit     10     pass
+frame_builder   10     pass, with no marker word on read_data
+strobe_manager  10     pass
+strobe_manager  6      mode tied to 1: differs, as expected
+reg_file        none   not run (see below)
+==============  =====  ====================================================
+
+The register file's configuration registers sit behind clock gates, which
+this check does not model, so its change (the CONTROL register and its
+read value) is covered only by the base testbench's register test and by
+review of the patch. A check of greater depth, or an induction that
+covers every cycle, has not been run.
