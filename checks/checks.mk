@@ -20,8 +20,8 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan
-BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad
+CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan check-views
+BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad check-die-edge-bad check-views-bad
 
 .PHONY: check-all $(CHECKS) $(BAD_CHECKS)
 
@@ -64,7 +64,7 @@ check-clock:
 	$(CHECK_PIN) python3 checks/clock_skew.py --odb $(FINAL_ODB) --out $(CHECKS_DIR)/clock \
 	    --report $(CHECKS_DIR)/clock.txt --spef-slow "$(CLOCK_SPEF_SLOW)" --spef-fast "$(CLOCK_SPEF_FAST)"
 
-# ---------------------------------------------------------------- top metal and notch
+# ---------------------------------------------------------------- top metal, notch and die edge
 check-topmetal:
 	$(CHECK_PIN) $(KLAYOUT_PYTHON) checks/topmetal.py --gds $(FINAL_GDS) $(if $(DIE_HEIGHT),--die-height $(DIE_HEIGHT))
 
@@ -74,6 +74,15 @@ check-topmetal-bad:
 	$(KLAYOUT_PYTHON) checks/topmetal.py --gds $(CHECKS_DIR)/topmetal_bad.gds \
 	    --expect-fail "TopMetal2 shapes" --expect-fail "TM2.bR" --expect-fail "Metal2 shapes in the notch"
 
+# Shapes, pins and labels that end on the die edge pass, so only the four
+# planted beyond it may fail.
+check-die-edge-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/checks/die_edge_bad.py $(CHECKS_DIR)/die_edge_bad.gds
+	$(KLAYOUT_PYTHON) checks/topmetal.py --gds $(CHECKS_DIR)/die_edge_bad.gds \
+	    --expect-fail "^1 TopMetal1 drawing shapes .* up to 0.630 um" --expect-fail "^1 TopMetal1 pin shapes" \
+	    --expect-fail "^1 Metal2 label shapes .* up to 0.100 um" --expect-fail "^1 NWell drawing shapes .* up to 0.240 um"
+
 # ---------------------------------------------------------------- pins
 check-pins:
 	@mkdir -p $(CHECKS_DIR)
@@ -81,14 +90,42 @@ check-pins:
 	    --json $(CHECKS_DIR)/pins_summary.json
 
 # ---------------------------------------------------------------- floorplan targets
-# The final database is held to every floorplan target, utilization
-# included, which the placed trial only reports.
+# The final database is held to every floorplan target, utilization and
+# aspect ratio included, which the placed trial only reports.
 check-floorplan:
 	@test -f $(FINAL_ODB) || { echo "CHECK floorplan FAIL: missing $(FINAL_ODB)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) \
+	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) --hold-aspect \
 	    --json $(CHECKS_DIR)/floorplan_final.json \
 	    && echo "CHECK floorplan PASS" || { echo "CHECK floorplan FAIL: see the lines above"; exit 1; }
+
+# ---------------------------------------------------------------- hand-off views
+# The views are read back by the tools that the chip will use: the abstract
+# with the kit's technology LEF in OpenROAD, the models and the constraints
+# in OpenSTA against the hand-off netlist.
+VIEWS_DB_DIR ?= $(FLOW_DIR)
+CHECK_VIEW   := $(VIEWS_DB_DIR)/views/rdo_periphery
+CHECK_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist
+VIEWS_LIBS   := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                --libs-slow $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM)_slow_1p08V_125C.lib \
+                --libs-fast $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHECK_SRAM)_fast_1p32V_m55C.lib
+
+check-views:
+	$(CHECK_PIN) python3 checks/check_views.py $(VIEWS_LIBS) --netlist $(CHECK_VIEW).v --lef $(CHECK_VIEW).lef \
+	    --liberty-slow $(CHECK_VIEW)_slow.lib --liberty-fast $(CHECK_VIEW)_fast.lib \
+	    $(foreach mode,func shift,$(foreach corner,slow fast,--sdc $(mode):$(corner):$(CHECK_VIEW)_$(mode)_$(corner).sdc)) \
+	    --spef-slow $(CHECK_VIEW)_slow.spef --spef-fast $(CHECK_VIEW)_fast.spef --work $(CHECKS_DIR)/views
+
+# The planted abstract, the two models swapped and an SDC with absent
+# objects must each fail on their own rule.
+check-views-bad:
+	$(CHECK_PIN) python3 checks/check_views.py $(VIEWS_LIBS) --netlist $(CHECK_VIEW).v \
+	    --lef tests/cases/views/bad_abstract.lef \
+	    --liberty-slow $(CHECK_VIEW)_fast.lib --liberty-fast $(CHECK_VIEW)_slow.lib \
+	    --sdc func:slow:tests/cases/views/unmatched_object.sdc --work $(CHECKS_DIR)/views_bad \
+	    --expect-fail "shapes outside the die" --expect-fail "in the notch" --expect-fail "expected one POWER and one GROUND" \
+	    --expect-fail "supply pin VDD on Metal5" --expect-fail "pins without a shape" \
+	    --expect-fail "not faster at fast" --expect-fail "unmatched or refused"
 
 # ---------------------------------------------------------------- all
 check-all:

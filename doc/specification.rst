@@ -329,7 +329,8 @@ The die is 4608 um wide, as wide as the matrix (128 double columns at
 36 um). The notch spans x = 1843.2 to 2304.0 um (40% to 50% of the width)
 and 60% of the height from the bottom edge. It holds no rows, no cells and
 no Metal1 to Metal3 shapes, and signals cross it on Metal4 and Metal5
-without repeaters. Utilization is the final standard-cell area without fill,
+without repeaters. Every shape of the GDS, pins and labels included, must lie
+inside the die. Utilization is the final standard-cell area without fill,
 plus the macro area, over the core area outside the notch. It must lie
 between 51% and 53%. The height follows from that area (section 10.4).
 
@@ -368,13 +369,84 @@ utilization                          49.98%           51.85%
 aspect ratio                         7.3 to 1         7.6 to 1
 ===================================  ===============  ===============
 
-The full pass at the frozen height (runs/, run 08) measured 51.86%. The
-height that gives exactly 52% is 602.59 um. It is rounded up to 160
-rows, which leaves room for the cells that a denser placement adds. The
-aspect ratio is 7.6 to 1 against the requested 12 to 1, because the cell
-area is larger than the plan's estimate (section 10.1).
+The full pass at the frozen height (runs/, run 08) measured 51.86%. Its
+cell area gives exactly 52% at 603.19 um, which is rounded up to 160 rows
+and leaves room for the cells that a denser placement adds.
 
-10.5 RTL freeze
+10.5 Aspect ratio
+-----------------
+
+The requested outline is about 12 to 1, a height of 384 um. The floorplan
+check on the final database holds the aspect ratio between 10.8 and 13.2 to
+1 (12 to 1 within 10%), which is a height of 349.09 to 426.67 um. The frozen
+outline is 7.62 to 1 and fails that check, and the miss is listed in
+signoff/pending as rdo_periphery-aspect-ratio.
+
+The miss follows from the area of the frozen function. The next table gives
+the standard-cell area of run 08's final database by class. The clock tree,
+port, repair and hold classes are taken from the names that their flow
+steps give the inserted cells, and the rest by master. The tables of this
+section are the output of flow/cell_area.py on that database (make
+cell-area).
+
+==============================  ==========  ==============
+Class                                Cells      Area (um2)
+==============================  ==========  ==============
+scan flops                           8,281         525,902
+logic                               26,747         232,646
+ties                                 2,179          15,814
+clock tree                           2,055          48,566
+port buffers                         1,618          11,801
+repair buffers                       5,550          44,429
+hold buffers                         1,181          19,285
+standard cells without fill         47,611         898,444
+SRAMs                                              460,164
+==============================  ==========  ==============
+
+Every flop is a scan flop of 63.5 um2 (sg13g2_sdfrbpq_1), except a few that
+repair sized up to 65.3 um2. The next table splits them by the unit prefix
+of the instance name. The 992 flops without a prefix are listed apart. The
+names of 256 of them show the read-line and faulty-column registers of the
+region arbiters, and the other 736 have names that synthesis generated.
+
+==============================  ==========  ==============
+Unit                            Scan flops     Flops (um2)
+==============================  ==========  ==============
+region units                         6,248         396,777
+strobe manager                         594          37,723
+frame builder                          232          14,735
+register file                          165          10,478
+register port                           44           2,794
+synchronizers                            6             381
+no unit prefix                         992          63,014
+total                                8,281         525,902
+==============================  ==========  ==============
+
+At 52% every micrometre of height holds 2,252.4 um2 of cells and SRAMs,
+because the notch takes 6% of the core at any height. The next table sets
+the height that run 08's area needs against the room that the requested
+outline leaves.
+
+============================================  ============
+Height at 52%                                       Figure
+============================================  ============
+height needed (um)                                  603.19
+aspect at that height                            7.64 to 1
+height at 12 to 1 (um)                              384.00
+cell room at 384.00 um (um2)                       404,754
+height at 10.8 to 1 (um)                            426.67
+cell room at 426.67 um (um2)                       500,855
+============================================  ============
+
+A height of 384 um leaves 404,754 um2 for standard cells, which is less
+than the scan flops alone and 45% of the area that run 08 placed. The same
+cells and SRAMs at 384 um would fill 81.7% of the core outside the notch.
+Even at the edge of the tolerance the room stays below the flop area, and
+10.8 to 1 would need 44% less standard-cell area. STROBE_SLOTS is already
+at the smallest accepted value (section 10.1), and the region units, which
+do not change with it, hold three quarters of the flops.
+
+10.6 RTL freeze
 ---------------
 
 The RTL is frozen at commit 45a8bda (tag rtl-freeze). A later change to the
@@ -382,3 +454,207 @@ RTL needs a reason from a report, a review or a failing test, and each
 changed unit is then checked against the frozen RTL by a bounded sequential
 equivalence check, as the reference document "Language-driven Validation of
 Pipelined Processors using Satisfiability Solvers" describes in section 4.2.
+
+11 Verification
+===============
+
+11.1 Surviving mutants
+----------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in the
+control logic. On the frozen RTL five of them survived the testbench
+(runs/, run 08). Each is answered by a testbench run or by a proof
+(``make proofs-mutants``), as the next table shows. With the reads in test
+mode the testbench catches 29 of 30 and 17 of 20 (runs/, run 09), and the
+four survivors left are the four that are proved.
+
+=========================================  ========================================  ==================================
+Mutant                                     Change at the ports                       Answered by
+=========================================  ========================================  ==================================
+SCE of the MASK4 clock gate stuck at 0     MASK4 stops following the write data      bench run ``test=regreset``,
+                                           in test mode                              reads in test mode
+stage1_q of region 1's reset               none in operation, region 1 leaves        proof ``region_unit_reset_release``
+synchronizer never reset                   reset one edge early
+u_reg_port.retry stuck at 0                none in operation                         proof ``reg_port_retry``
+u_frame_builder.trailer_sent never reset   none in operation                         proof ``frame_builder_trailer_reset``
+bit 3 of the ready_count increment of      none, the count never exceeds             proofs ``region_unit_ready_count``
+region 4 stuck at 0                        STROBE_SLOTS + 1                          and ``strobe_manager_slot_rule``
+=========================================  ========================================  ==================================
+
+11.2 Proofs
+-----------
+
+Each proof runs SymbiYosys on the RTL unit with smtbmc and Yices, by
+k-induction, and takes the interface's rules as assumptions. Each has a bad
+case, which drops one rule and must fail (``make proofs-mutants-bad``). The
+depth of each proof is derived in its own file. The proofs are given in the
+next table.
+
+===============================  =====================================  ======================================
+Proof                            Rules assumed                          Bad case
+===============================  =====================================  ======================================
+reg_port_retry                   six or seven clk edges per reg_clk     rst_n of one clk edge
+                                 cycle, reset lengths of section 6 of
+                                 the interface, four-phase master
+frame_builder_trailer_reset      rst_n low for at least 8 clk edges     rst_n between two clk edges
+region_unit_reset_release        ready, read enable and masks at 0      ALMOST_FULL free during the release
+                                 and ALMOST_FULL at 0x0C0 for the
+                                 first four edges after rst_n
+region_unit_ready_count          at most STROBE_SLOTS + 1 strobes       up to 12 strobes announced and
+                                 announced and not yet done             not yet done
+strobe_manager_slot_rule         a region ends only announced strobes,  a slot freed before every region
+                                 a slot is freed only when every        is done
+                                 region is done
+===============================  =====================================  ======================================
+
+``reg_port_retry`` shows that retry never holds back an acknowledge in
+operation. A stale acknowledge leaves the front end's synchronizer two
+reg_clk edges after rst_n falls, and the clk reset state reaches reg_clk
+two edges after rst_n rises. Because rst_n lasts longer than one reg_clk
+cycle, the stale acknowledge is gone before core_ready returns. retry only
+matters where core_ready can return sooner, as with a shorter rst_n (the
+bad case) or in test mode, where that synchronizer is bypassed. A cover
+task shows that an acknowledge cut by rst_n and a later completed access
+are reached.
+
+``frame_builder_trailer_reset`` compares FRAME_COUNT with a copy whose
+trailer flag has no reset. Because rst_n spans at least one clk edge, at
+which send_trailer is 0, both counts agree at every step.
+
+``region_unit_reset_release`` releases a region at the first or the second
+edge after rst_n and shows that every register of the region, except the
+matrix captures, keeps its reset value for two edges after its release.
+Both releases therefore reach the same state at the third edge, and the
+region's outputs stay at their reset values until then. The proof takes
+the central units' outputs at their reset values for the first four edges
+after rst_n. The central units leave reset at the second edge, and the
+earliest change of those outputs (a ready pulse or a register write)
+follows at the fifth. This is read from their RTL and is not proved.
+
+``region_unit_ready_count`` shows that the ready count, the ready register,
+the reading flag and the done event of a region add up to the strobes
+announced and not yet done, so the count never exceeds STROBE_SLOTS + 1
+and its increment never reaches 8. It assumes that sum to be at most
+STROBE_SLOTS + 1. ``strobe_manager_slot_rule`` proves that bound at
+STROBE_SLOTS = 4: for each region, the strobes announced and not yet done
+equal the slots held, less the announcements still due and the slots that
+the region has already finished. Each proof assumes the other's guarantee,
+and both are safety properties, so together they hold from reset on. The
+frame builder's rule of freeing only a finished slot is assumed, and is
+checked in every bench run by the strobe manager's own assertion.
+
+12 ECO Revision: Truncation Mode
+================================
+
+The ECO revision adds a truncation mode, set by CONTROL bit 0. It is built
+from the frozen RTL with the changes listed in the ECO patch plan, and its
+behaviour at the ports and registers is given in the interface
+specification, section 9. This section gives the design.
+
+12.1 Operation
+--------------
+
+In truncation mode a region that reaches its almost-full level while it
+reads a strobe stops storing words of that strobe. It writes the truncation
+marker as the last word of its part of the strobe and goes on granting,
+pulsing and merging until the strobe ends as in section 3.7, so every hit
+is still cleared and the matrix stays in step. The frame builder sets
+trailer flag 14 for that strobe. busy loses its almost-full term and
+follows the slots alone.
+
+With CONTROL bit 0 at 0, which is its reset value, the ECO revision is
+cycle for cycle the same as the base revision at every port (section 12.7).
+
+12.2 Truncation in a Region
+---------------------------
+
+A region truncates the strobe that it reads in the first cycle in which the
+mode is set, its registered almost-full flag (section 3.6) is set and the
+strobe is not yet truncated. In that cycle the marker takes the region's
+SRAM write slot. A closed cluster that the writer takes in that cycle or
+later in the same strobe is dropped instead of written. A per-region
+truncated flag holds this state and clears when the next strobe starts.
+
+The strobe cannot end in the cycle of the marker write. The end condition
+of section 3.7 already waits for the last SRAM write to complete, so the
+marker is written, counted and sent as the region's last word of the
+strobe, and the done event follows it as it follows any last word.
+
+Every word kept before the marker is a closed cluster, which is final when
+it is written. The words of a truncated part are therefore some of the
+strobe's cluster words, each exactly as the base revision would send it,
+followed by the marker. Which clusters are kept depends on the drain, so the
+set is free within that rule.
+
+12.3 Mode Changes
+-----------------
+
+CONTROL is written by the clk side of the register port (section 7), so the
+mode bit is a clk register and needs no synchronizer of its own. It is a
+plain register with a load enable, not a gated group, so that the ECO adds
+no clock gate. The regions and the strobe manager use it directly from the
+next clk edge on, which keeps within the two cycles given for every
+register write. The frame builder does not use it, so the flag of a frame
+already in flight is kept when the mode is cleared.
+
+A region applies the mode in the cycle it sees it and does not sample it
+per strobe. A write made while a region reads a strobe acts in that strobe
+from the next edge. Once truncated, a strobe stays truncated to its end,
+even if the mode is cleared. The outcomes are given in the interface
+specification, section 9.3.
+
+12.4 Room for the Marker
+------------------------
+
+The stop level of section 3.6 applies in both modes. Before a strobe is
+truncated the region behaves as in the base revision, so at most 252 words
+are held, which leaves the four spare words of the 40-word margin. The
+marker takes one of them, and nothing is written after it in the strobe, so
+at most 253 words are held.
+
+Because every strobe can add a marker, even a strobe with no hits, a region
+above the stop level could otherwise add one marker for each held strobe
+while it waits for the drain. In truncation mode a region therefore starts
+a strobe only while its stop flag shows a fill level below 216. Its level
+at the start is then at most 215 and cannot rise before the start, because
+no write is in flight between strobes.
+
+The drain argument of section 3.8 is unchanged. A region that waits at the
+start holds only words of strobes older than the one that the frame builder
+sends or waits for, and those words drain first.
+
+12.5 Trailer Flag
+-----------------
+
+The trailer is pushed into the completion buffer before the last reads of
+its frame have returned, so flag 14 is added as the words leave the output
+register. The frame builder keeps two registers for this. One marks that
+the next word to leave is a strobe ID, because an ID may equal any code.
+The other is set when a marker leaves and cleared when a trailer leaves.
+When a trailer leaves, flag 14 is taken from the second register.
+
+Words leave in frame order and a marker leaves ahead of its own trailer, so
+the flag always belongs to the frame that holds the marker. A cluster word
+can never equal the marker or the trailer code (interface specification,
+section 4.2), so no cluster word sets the flag.
+
+12.6 Room in Counts and Frames
+------------------------------
+
+The marker is a region word like any other. It is counted in its slot's
+9-bit word count, which holds at most 253 words of one strobe in one region
+at any time. A region whose only word of a strobe is the marker is a
+nonempty region and gets a region header.
+
+12.7 Equivalence with the Mode Off
+----------------------------------
+
+Each unit that the ECO changes is checked against the frozen RTL by a
+bounded sequential equivalence check with the mode held at 0, as the
+reference document "Language-driven Validation of Pipelined Processors
+using Satisfiability Solvers" describes in section 4.2. With the mode at 0
+the truncated flags stay 0, every write is passed through unchanged, the
+start and end conditions reduce to the base ones and busy keeps its
+almost-full term. The frame builder's flag register stays 0 because no
+region word is ever the marker in that mode. The ECO patch plan gives how
+the mode is held at 0 in each check.

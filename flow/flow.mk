@@ -19,7 +19,7 @@ CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 export PLATFORM_DIR THREADS DIE_HEIGHT STROBE_SLOTS RTL_FILES
 
-.PHONY: synth floorplan place scan cts route final views final-image scan-check flow-check flow-check-cases flow-early flow-image flow-force
+.PHONY: synth floorplan place scan cts route final views final-image scan-check flow-check flow-check-cases flow-early flow-image flow-force cell-area
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksums and settings, and is rewritten only when they differ,
@@ -94,7 +94,8 @@ flow-image: $(FLOW_DIR)/reports/place.png
 
 # ---------------------------------------------------------------- gate
 # The utilization bound holds only once DIE_HEIGHT is frozen from a full pass.
-# Before that the trial height is reported, not judged.
+# Before that the trial height is reported, not judged. The aspect ratio is
+# listed here as a miss and held by check-floorplan on the final database.
 FLOORPLAN_TRIAL ?= --trial
 
 flow-check: $(FLOW_DIR)/3_place.odb flow-check-cases
@@ -104,23 +105,35 @@ flow-check: $(FLOW_DIR)/3_place.odb flow-check-cases
 	        echo "flow-check: tests/cases/flow/$$case.sdc passed, the gate is broken"; exit 1; fi; \
 	    grep -h "FAIL (" $(FLOW_DIR)/flow_check_$$case.log | sed "s|^|tests/cases/flow/$$case.sdc: |"; \
 	done
+	@if CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=func CHECK_LEGALIZATION=tests/cases/flow/legalization_bad.txt \
+	    $(OPENROAD) -log $(FLOW_DIR)/flow_check_legalization.log flow/flow_check.tcl > /dev/null; then \
+	    echo "flow-check: tests/cases/flow/legalization_bad.txt passed, the gate is broken"; exit 1; fi
+	@grep -q "legalization moved a cell 48.400 um" $(FLOW_DIR)/flow_check_legalization.log || \
+	    { echo "flow-check: tests/cases/flow/legalization_bad.txt failed for another reason"; exit 1; }
+	@grep -h "FAIL (" $(FLOW_DIR)/flow_check_legalization.log | sed "s|^|tests/cases/flow/legalization_bad.txt: |"
 	CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=func  $(OPENROAD) -log $(FLOW_DIR)/flow_check_func.log flow/flow_check.tcl > /dev/null
 	CHECK_DB=$(FLOW_DIR)/3_place.odb MODE=shift $(OPENROAD) -log $(FLOW_DIR)/flow_check_shift.log flow/flow_check.tcl > /dev/null
 	@grep -h "^flow-check" $(FLOW_DIR)/flow_check_func.log $(FLOW_DIR)/flow_check_shift.log
 	$(OPENROAD_PY) flow/check_floorplan.py --odb $(FLOW_DIR)/3_place.odb \
 	    --json $(FLOW_DIR)/reports/floorplan_summary.json $(FLOORPLAN_TRIAL)
 
-# The bad floorplan must fail, each planted fault with its own message.
+# The bad floorplan must fail, each planted fault with its own message. Its
+# die of 4608 x 470 um is 9.8 to 1, so the aspect rule fails when held and
+# is listed apart when not.
 flow-check-cases:
 	@mkdir -p $(FLOW_DIR)
-	@if python3 flow/check_floorplan.py --json tests/cases/flow/floorplan_bad.json > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
+	@if python3 flow/check_floorplan.py --json tests/cases/flow/floorplan_bad.json --hold-aspect \
+	    > $(FLOW_DIR)/floorplan_bad.log 2>&1; then \
 	    echo "flow-check-cases: tests/cases/flow/floorplan_bad.json passed, the checker is broken"; exit 1; fi
 	@for rule in "utilization:" "notch: row" "notch: cell" "notch: VDD shape on Metal2" "notch: no hard placement" \
 	              "is R0, not MX" "are 20.00 um apart" "within 10 um of" "not on the top edge" \
 	              "outside its slot" "stands between clk and the notch" "signal routing reaches TopMetal2" \
-	              "shape on TopMetal2" "is a plain sg13g2_dfrbpq_1"; do \
+	              "shape on TopMetal2" "is a plain sg13g2_dfrbpq_1" "FAIL aspect: 9.80 to 1"; do \
 	    grep -q -- "$$rule" $(FLOW_DIR)/floorplan_bad.log || { echo "flow-check-cases: missed '$$rule'"; exit 1; }; \
 	done
+	@python3 flow/check_floorplan.py --json tests/cases/flow/floorplan_bad.json > $(FLOW_DIR)/floorplan_bad_listed.log 2>&1; \
+	grep -q "MISS aspect: 9.80 to 1" $(FLOW_DIR)/floorplan_bad_listed.log && ! grep -q "FAIL aspect" $(FLOW_DIR)/floorplan_bad_listed.log || \
+	    { echo "flow-check-cases: the aspect ratio is not listed apart without --hold-aspect"; exit 1; }
 	@echo "flow-check-cases: tests/cases/flow/floorplan_bad.json fails on every planted fault"
 
 # ---------------------------------------------------------------- sign-off constraint check
@@ -197,19 +210,66 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
 # ---------------------------------------------------------------- hand-off views
-$(FLOW_DIR)/stamps/views: flow-force $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+# Every view is written from a routed database folder: 6_final.odb,
+# 6_final.gds and 6_final_{slow,fast}.spef. VIEWS_DB_DIR names the folder of
+# another revision, whose own rules build its database. To write the views
+# of a copied database without rebuilding it, mark it old:
+#   make views -o build/rdo_periphery/6_final.odb -o build/rdo_periphery/6_final.gds
+VIEWS_DB_DIR ?= $(FLOW_DIR)
+VIEWS_DIR    := $(VIEWS_DB_DIR)/views
+VIEWS_WORK   := $(VIEWS_DB_DIR)/views_work
+VIEW         := $(VIEWS_DIR)/rdo_periphery
+VIEW_FILES   := $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_pins.txt \
+                $(VIEW)_slow.lib $(VIEW)_fast.lib $(VIEW)_slow.spef $(VIEW)_fast.spef \
+                $(foreach mode,func shift,$(VIEW)_$(mode)_slow.sdc $(VIEW)_$(mode)_fast.sdc)
+VIEWS_ENV    := VIEWS_DB_DIR=$(VIEWS_DB_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
-$(FLOW_DIR)/views/rdo_periphery_fast.lib: $(FLOW_DIR)/stamps/views
-	VIEW_CORNER=slow $(OPENROAD) -log $(FLOW_DIR)/views_slow.log flow/views.tcl > /dev/null
-	VIEW_CORNER=fast $(OPENROAD) -log $(FLOW_DIR)/views_fast.log flow/views.tcl > /dev/null
+$(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef: $(FLOW_DIR)/6_final.odb ;
 
-views: $(FLOW_DIR)/views/rdo_periphery_fast.lib
+$(VIEW).gds: $(VIEWS_DB_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW)_%.spef: $(VIEWS_DB_DIR)/6_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW).v: $(VIEWS_DB_DIR)/6_final.odb flow/netlist.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(VIEWS_ENV) $(OPENROAD) -log $(VIEWS_WORK)/netlist.log flow/netlist.tcl > /dev/null
+
+$(VIEW).lef: $(VIEWS_DB_DIR)/6_final.odb flow/abstract.py
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(OPENROAD_PY) flow/abstract.py $< $@ > $(VIEWS_WORK)/abstract.log 2>&1
+
+$(VIEW)_pins.txt: $(VIEWS_DB_DIR)/6_final.odb flow/pin_table.py
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(OPENROAD_PY) flow/pin_table.py $< $@ > $(VIEWS_WORK)/pin_table.log 2>&1
+
+# One session resolves a mode's clock arrivals at both corners.
+$(VIEW)_%_slow.sdc $(VIEW)_%_fast.sdc: $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_DB_DIR)/6_final_slow.spef \
+        $(VIEWS_DB_DIR)/6_final_fast.spef constraints/%.sdc flow/handoff_sdc.tcl flow/kit.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEW_MODE=$* $(OPENROAD) -log $(VIEWS_WORK)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null
+
+# Each corner's model is written in a session of its own.
+$(VIEW)_%.lib: $(VIEW)_func_%.sdc $(VIEWS_DB_DIR)/6_final.odb $(VIEWS_DB_DIR)/6_final_%.spef flow/timing_model.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(VIEWS_WORK)/timing_model_$*.log flow/timing_model.tcl > /dev/null
+
+views: $(VIEW_FILES)
 
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/final_image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_DIR)/final_image.log flow/final_image.tcl > /dev/null
 
 final-image: $(FLOW_DIR)/reports/final.png
+
+# ---------------------------------------------------------------- cell area and height
+$(FLOW_DIR)/reports/cell_area.txt: $(FLOW_DIR)/6_final.odb flow/cell_area.py
+	@mkdir -p $(@D)
+	$(OPENROAD_PY) flow/cell_area.py $(FLOW_DIR)/6_final.odb $@ > $(FLOW_DIR)/cell_area.log 2>&1
+
+cell-area: $(FLOW_DIR)/reports/cell_area.txt
 
 # ---------------------------------------------------------------- scan check
 scan-check: $(FLOW_DIR)/6_final.odb
