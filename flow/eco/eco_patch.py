@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 import argparse
 import json
-import math
 import os
 import re
 import sys
@@ -22,7 +21,6 @@ SCAN_PINS   = ("SCD", "SCE")
 CLOCK_PINS  = ("CLK",)
 FIRST_STAGE = re.compile(r"sync\.stage1_q")
 LEAF_LIMIT  = 8
-FILL_WINDOW = (12.0, 12.0)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
@@ -95,29 +93,7 @@ for register, name in new_by_register.items():
     if pins:
         changed[register] = pins
 
-# Registers that simulate alike are proved alike by ABC, since a change
-# behind a wide condition can escape random values.
 work = os.path.dirname(os.path.abspath(arguments.out_odb))
-miter = nl.Miter(library)
-for register, name in new_by_register.items():
-    if register not in base_by_register or register in changed:
-        continue
-    base_name = base_by_register[register]
-    for pin in compared_pins(name):
-        new_net = new.pins[name].get(pin)
-        base_net = base.pins[base_name].get(pin)
-        if new_net is None or base_net is None:
-            continue
-        miter.cone("base", base, base_sim, base_net)
-        miter.cone("new", new, new_sim, new_net)
-        miter.pair((register, pin), ("base", base_net), ("new", new_net))
-proved = miter.prove(work)
-unproved = Counter()
-for name, (register, pin) in miter.outputs:
-    if (register, pin) not in proved:
-        changed.setdefault(register, []).append(pin)
-        unproved[register] += 1
-print(f"eco: {len(proved)} register inputs proved unchanged, {sum(unproved.values())} more changed behind rare conditions")
 
 changed_ports = []
 for port in sorted(new.outputs):
@@ -131,7 +107,7 @@ for port in sorted(new.outputs):
     if plain_net is None or new_sim.value(new_net) != base_sim.value(plain_net):
         changed_ports.append(port)
 
-print(f"eco: {len(added_registers)} new registers, {len(changed)} changed, {len(removed_registers)} removed, "
+print(f"eco: {len(added_registers)} new registers, {len(changed)} changed by simulation, {len(removed_registers)} removed, "
       f"{len(changed_ports)} changed output ports")
 
 # ---------------------------------------------------------------- reusable nets
@@ -149,18 +125,28 @@ for name, pins in base.pins.items():
             clock_nets.add(net)
 
 by_value = defaultdict(list)
-for net, (name, pin) in list(base.driver.items()):
-    if net in clock_nets:
-        continue
-    value = base_sim.value(net)
-    if value not in (0, nl.FULL):
-        by_value[value].append(net)
+
+
+def index_values():
+    by_value.clear()
+    for net in list(base.driver):
+        if net in clock_nets:
+            continue
+        value = base_sim.value(net)
+        if value not in (0, nl.FULL):
+            by_value[value].append(net)
+
+
+index_values()
+original = base
 
 
 def location(name):
     inst = base.objects.get(name)
     if inst is None:
         return None
+    if inst.getName() in anchor_of:
+        return anchor_of[inst.getName()]
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
@@ -202,51 +188,59 @@ def driver_inputs(net):
 
 proven = {}
 proven_inverse = {}
-pending = [net for register in list(changed) + added_registers for net in register_inputs(register)]
 seen = set()
-rounds = 0
-while pending:
-    rounds += 1
-    trial = nl.Miter(library)
-    asked = []
+
+
+def match_cones(pending):
+    """Prove, from the given nets down, which new nets equal a database net
+    or its inverse. The walk stops at proved nets and at registers."""
+    rounds = 0
     while pending:
-        net = pending.pop()
-        if net in seen or net.startswith("1'b"):
-            continue
-        seen.add(net)
-        label = new_sim.source_label(net)
-        if label is not None and label.startswith("reg:"):
-            register = label[4:].rsplit("/", 1)[0]
-            if register not in base_by_register:
-                pending += register_inputs(register)
+        rounds += 1
+        trial = nl.Miter(library)
+        asked = []
+        while pending:
+            net = pending.pop()
+            if net in seen or net.startswith("1'b"):
                 continue
-        value = new_sim.value(net)
-        same = by_value.get(value, [])
-        inverse = by_value.get(nl.FULL ^ value, [])
-        if not same and not inverse:
-            if label is None:
+            seen.add(net)
+            label = new_sim.source_label(net)
+            if label is not None and label.startswith("reg:"):
+                register = label[4:].rsplit("/", 1)[0]
+                if register not in base_by_register:
+                    pending += register_inputs(register)
+                    continue
+            value = new_sim.value(net)
+            same = by_value.get(value, [])
+            inverse = by_value.get(nl.FULL ^ value, [])
+            if not same and not inverse:
+                if label is None:
+                    pending += driver_inputs(net)
+                continue
+            trial.cone("new", new, new_sim, net)
+            for candidate in same + inverse:
+                trial.cone("base", base, base_sim, candidate)
+                if candidate in same:
+                    trial.pair((net, candidate, False), ("new", net), ("base", candidate))
+                else:
+                    trial.pair((net, candidate, True), ("new", net), inverted(trial, candidate))
+            asked.append(net)
+        if not asked:
+            break
+        for net, candidate, inverse_match in trial.prove(work):
+            (proven_inverse if inverse_match else proven).setdefault(net, []).append(candidate)
+        for net in asked:
+            if net not in proven and net not in proven_inverse and new_sim.source_label(net) is None:
                 pending += driver_inputs(net)
-            continue
-        trial.cone("new", new, new_sim, net)
-        for candidate in same + inverse:
-            trial.cone("base", base, base_sim, candidate)
-            if candidate in same:
-                trial.pair((net, candidate, False), ("new", net), ("base", candidate))
-            else:
-                if ("inverse", candidate) not in trial.done:
-                    trial.done.add(("inverse", candidate))
-                    trial.lines.append(f".names {trial.wire(('base', candidate))} {trial.wire(('inverse', candidate))}\n0 1\n")
-                trial.pair((net, candidate, True), ("new", net), ("inverse", candidate))
-        asked.append(net)
-    if not asked:
-        break
-    proved_pairs = trial.prove(work)
-    for net, candidate, inverted in proved_pairs:
-        (proven_inverse if inverted else proven).setdefault(net, []).append(candidate)
-    for net in asked:
-        if net not in proven and net not in proven_inverse and new_sim.source_label(net) is None:
-            pending += driver_inputs(net)
-print(f"eco: {len(proven)} nets matched and {len(proven_inverse)} matched inverted, in {rounds} proof rounds")
+    return rounds
+
+
+def inverted(trial, candidate):
+    if ("inverse", candidate) not in trial.done:
+        trial.done.add(("inverse", candidate))
+        trial.lines.append(f".names {trial.wire(('base', candidate))} {trial.wire(('inverse', candidate))}\n0 1\n")
+    return ("inverse", candidate)
+
 
 # ---------------------------------------------------------------- patch objects
 db_nets = {nl.plain(net.getName()): net for net in block.getNets()}
@@ -284,6 +278,7 @@ def new_cell(master_name, name, anchor):
 
 
 resolved = {}
+deferred = []
 new_flops = {}
 new_clock_gates = {}
 ties = []
@@ -352,9 +347,15 @@ def resolve(net, anchor):
         resolved[net] = output
         return output
 
-    # copy the driving gate
+    # Synthesis buffers are not copied, since placement repair buffers the
+    # copied nets for their own loads.
     name, pin = new.driver[net]
     master_name = new.masters[name]
+    if re.match(r"sg13g2_buf_", master_name):
+        resolved[net] = resolve(new.pins[name]["A"], anchor)
+        return resolved[net]
+
+    # copy the driving gate
     cell = new_cell(master_name, next_name("cell"), anchor)
     output = new_net(next_name("net"))
     cell.findITerm(pin).connect(output)
@@ -383,9 +384,8 @@ def create_register(register, anchor, pin="Q"):
         new_clock_gates[register] = inst
         new_flops[register] = (inst, outputs)
         for input_pin in ("GATE", "SCE"):
-            source = new.pins[name].get(input_pin)
-            if source is not None:
-                connect(inst.findITerm(input_pin), resolve(source, anchor), anchor)
+            if new.pins[name].get(input_pin) is not None:
+                deferred.append((inst, input_pin, new.pins[name][input_pin], anchor))
         return outputs.get(pin)
     twin = SCAN_TWIN.get(master_name)
     if twin is None:
@@ -401,9 +401,8 @@ def create_register(register, anchor, pin="Q"):
         outputs[output_pin] = net
     new_flops[register] = (inst, outputs)
     for input_pin in compared_pins(name):
-        source = new.pins[name].get(input_pin)
-        if source is not None:
-            connect(inst.findITerm(input_pin), resolve(source, anchor), anchor)
+        if new.pins[name].get(input_pin) is not None:
+            deferred.append((inst, input_pin, new.pins[name][input_pin], anchor))
     return outputs.get(pin)
 
 
@@ -422,30 +421,388 @@ def register_anchor(name):
     sys.exit(f"eco: no register of the database near {name}")
 
 
-old_nets = []
-for register in added_registers:
-    name = new_by_register[register]
-    create_register(register, register_anchor(name))
 
-for register, pins in sorted(changed.items()):
+# ---------------------------------------------------------------- patch point loads
+# A load of the database net moves to the new eco_S net when the new netlist
+# reads the new value there: a register, clock gate or macro pin by its own
+# net, and a gate when its output with the new value occurs in the new
+# netlist and its present output does not.
+new_values = {new_sim.value(net) for net in new.driver if not net.startswith("1'b")}
+
+
+def present(value):
+    return value in new_values or (nl.FULL ^ value) in new_values
+
+
+def counterpart(name):
+    if name in base_registers and base_registers[name] in new_by_register:
+        return new_by_register[base_registers[name]]
+    return name if name in new.pins else None
+
+
+def reads_new_value(name, pin, old_value, new_value):
+    master_name = base.masters[name]
+    cell = library.get(master_name)
+    if cell is None or cell.sequential:
+        other = counterpart(name)
+        if other is None or new.pins[other].get(pin) is None:
+            return True
+        value = new_sim.value(new.pins[other][pin])
+        return value == new_value or value != old_value
+    values = {input_pin: base_sim.value(base.pins[name][input_pin]) if base.pins[name].get(input_pin) else 0
+              for input_pin in cell.inputs}
+    outputs = [output_pin for output_pin in cell.outputs if base.pins[name].get(output_pin)]
+    if not outputs:
+        return True
+    kept = evaluate_pin(cell, outputs[0], values)
+    values[pin] = new_value
+    moved = evaluate_pin(cell, outputs[0], values)
+    return not (present(kept) and not present(moved))
+
+
+def evaluate_pin(cell, pin, values):
+    return nl.evaluate(cell.outputs[pin], values)
+
+
+
+# ---------------------------------------------------------------- patch points
+# The new RTL keeps the base expression of every changed internal signal S
+# on eco_base_S and its new value on eco_S. The database net equal to
+# eco_base_S (or its inverse) is found by simulation and proved by ABC.
+POINT = re.compile(r"^(.*?)eco_base_(.+)$")
+points = []
+for name in sorted(set(new.driver) | set(new.loads) | set(new.alias)):
+    match = POINT.match(name)
+    if match is None or (match.group(1) and not match.group(1).endswith(".")):
+        continue
+    partner = f"{match.group(1)}eco_{match.group(2)}"
+    base_net, patch_net = new.find(name), new.find(partner)
+    if patch_net not in new.driver and patch_net not in new.loads:
+        print(f"eco: patch point {name} has no {partner}")
+        continue
+    points.append({"name": f"{match.group(1)}{match.group(2)}", "base": base_net, "patch": patch_net, "roots": []})
+
+INVERTING = re.compile(r"sg13g2_inv_")
+BUFFERING = re.compile(r"sg13g2_(buf|dlygate)")
+
+
+def is_copy(net, others):
+    """A net driven by a buffer or inverter from another candidate."""
+    name, _ = base.driver.get(net, (None, None))
+    if name in (None, "PORT"):
+        return False
+    master_name = base.masters[name]
+    return bool(INVERTING.match(master_name) or BUFFERING.match(master_name)) and base.pins[name].get("A") in others
+
+
+def support(netlist, simulation, net, memo):
+    """Source labels that a net depends on."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        label = simulation.source_label(current)
+        name, pin = netlist.driver.get(current, (None, None))
+        if label is not None or name is None or current.startswith("1'b"):
+            memo[current] = frozenset([label] if label else [])
+            stack.pop()
+            continue
+        if netlist.masters[name] == "PORT":
+            inputs = [netlist.pins[name]["A"]]
+        else:
+            inputs = [source for input_pin, source in netlist.pins[name].items()
+                      if source is not None and input_pin in library[netlist.masters[name]].inputs]
+        missing = [source for source in inputs if source not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[current] = frozenset().union(*[memo[source] for source in inputs])
+        stack.pop()
+    return memo[net]
+
+
+def constant_candidates(net, value):
+    """Database nets for a base value that simulates constant: those in the
+    fanout of its least loaded source that have the same sources."""
+    sources = support(new, new_sim, net, {})
+    source_nets = []
+    for label in sources:
+        kind, rest = label.split(":", 1)
+        if kind == "reg":
+            register, pin = rest.rsplit("/", 1)
+            if register in base_by_register:
+                source_nets.append(base.pins[base_by_register[register]].get(pin))
+        elif kind == "port":
+            bterm = block.findBTerm(rest)
+            if bterm is not None and bterm.getNet() is not None:
+                source_nets.append(nl.plain(bterm.getNet().getName()))
+    source_nets = [source for source in source_nets if source is not None]
+    if not source_nets:
+        return [], []
+    start = min(source_nets, key=lambda source: len(base.loads.get(source, [])))
+    fanout, queue = set(), [start]
+    while queue and len(fanout) < 20000:
+        current = queue.pop()
+        for name, pin in base.loads.get(current, []):
+            cell = library.get(base.masters[name])
+            if cell is None or cell.sequential:
+                continue
+            for output_pin in cell.outputs:
+                output = base.pins[name].get(output_pin)
+                if output is not None and output not in fanout and output not in clock_nets:
+                    fanout.add(output)
+                    queue.append(output)
+    memo = {}
+    same, inverse = [], []
+    for candidate in fanout:
+        candidate_value = base_sim.value(candidate)
+        if candidate_value not in (0, nl.FULL) or support(base, base_sim, candidate, memo) != sources:
+            continue
+        (same if candidate_value == value else inverse).append(candidate)
+    return same, inverse
+
+
+def load_database():
+    """The patched database as the new reference for matching."""
+    global base, base_registers, base_by_register, base_sim
+    base = nl.read_odb(block, library, macro_outputs)
+    base_registers = nl.canonical_registers(base, library)
+    for register, (inst, outputs) in new_flops.items():
+        base_registers[nl.plain(inst.getName())] = register
+    base_by_register = {register: name for name, register in base_registers.items()}
+    base_sim = nl.Simulation(base, library, arguments.seed, base_registers)
+    index_values()
+
+
+# A point whose base value depends on another point's new value matches
+# only once that point's loads have moved, so points are taken in rounds.
+old_nets = []
+moved_loads = Counter()
+kept_loads = Counter()
+open_points = list(points)
+for round_index in range(1, 6):
+    if round_index > 1:
+        load_database()
+    created = {nl.plain(net.getName()) for net in created_nets}
+    trial = nl.Miter(library)
+    for point in open_points:
+        value = new_sim.value(point["base"])
+        if value in (0, nl.FULL):
+            same, inverse = constant_candidates(point["base"], value)
+        else:
+            same = by_value.get(value, [])
+            inverse = by_value.get(nl.FULL ^ value, [])
+        same = [net for net in same if net not in created]
+        inverse = [net for net in inverse if net not in created]
+        if not same and not inverse:
+            continue
+        trial.cone("new", new, new_sim, point["base"])
+        for candidate in same + inverse:
+            trial.cone("base", base, base_sim, candidate)
+            if candidate in same:
+                trial.pair((point["name"], candidate, False), ("new", point["base"]), ("base", candidate))
+            else:
+                trial.pair((point["name"], candidate, True), ("new", point["base"]), inverted(trial, candidate))
+    matched = defaultdict(list)
+    if trial.outputs:
+        for name, candidate, inverse_match in trial.prove(work):
+            matched[name].append((candidate, inverse_match))
+    found = []
+    for point in open_points:
+        candidates = matched.get(point["name"], [])
+        nets = {net for net, _ in candidates}
+        point["roots"] = [(net, inverse_match) for net, inverse_match in candidates if not is_copy(net, nets)]
+        if point["roots"]:
+            found.append(point)
+    if not found:
+        break
+
+    # Nets behind a point's database net change once its loads move, so
+    # none of them may stand in for a new net.
+    behind = set()
+    queue = [net for point in found for net, _ in point["roots"]]
+    while queue:
+        net = queue.pop()
+        for name, pin in base.loads.get(net, []):
+            cell = library.get(base.masters[name])
+            if cell is None or cell.sequential:
+                continue
+            for output_pin in cell.outputs:
+                output = base.pins[name].get(output_pin)
+                if output is not None and output not in behind:
+                    behind.add(output)
+                    queue.append(output)
+    for value in list(by_value):
+        kept = [net for net in by_value[value] if net not in behind]
+        if kept:
+            by_value[value] = kept
+        else:
+            del by_value[value]
+    for table in (proven, proven_inverse):
+        for net in list(table):
+            table[net] = [candidate for candidate in table[net] if candidate not in behind]
+            if not table[net]:
+                del table[net]
+    for net in list(resolved):
+        if not isinstance(resolved[net], int) and nl.plain(resolved[net].getName()) in behind:
+            del resolved[net]
+
+    # Each point's base value is its database net, so that the copy of
+    # eco_S and the new registers' cones stop there.
+    for point in found:
+        equal = [net for net, inverse_match in point["roots"] if not inverse_match]
+        anchor = driver_location(point["roots"][0][0])
+        if equal:
+            resolved[point["base"]] = db_nets[nearest(equal, anchor)]
+        else:
+            source = db_nets[nearest([net for net, _ in point["roots"]], anchor)]
+            inverter = new_cell("sg13g2_inv_1", next_name("cell"), anchor)
+            output = new_net(next_name("net"))
+            inverter.findITerm("A").connect(source)
+            inverter.findITerm("Y").connect(output)
+            resolved[point["base"]] = output
+    seen.clear()
+    seen.update(point["base"] for point in found)
+    proof_rounds = match_cones([point["patch"] for point in found])
+
+    # ------------------------------------------------------------ load moves
+    for point in found:
+        anchor = driver_location(point["roots"][0][0])
+        target = resolve(point["patch"], anchor)
+        patch_value = new_sim.value(point["patch"])
+        inverse_target = None
+        for root, inverse_match in point["roots"]:
+            old_value = base_sim.value(root)
+            new_value = nl.FULL ^ patch_value if inverse_match else patch_value
+            moving = []
+            for name, pin in base.loads.get(root, []):
+                if base.masters[name] == "PORT" or base.objects[name].getName() in anchor_of:
+                    continue
+                if reads_new_value(name, pin, old_value, new_value):
+                    moving.append((name, pin))
+                else:
+                    kept_loads[point["name"]] += 1
+            if not moving:
+                continue
+            if inverse_match and inverse_target is None:
+                inverter = new_cell("sg13g2_inv_1", next_name("cell"), anchor)
+                inverse_target = new_net(next_name("net"))
+                inverter.findITerm("A").connect(target)
+                inverter.findITerm("Y").connect(inverse_target)
+            for name, pin in moving:
+                iterm = base.objects[name].findITerm(pin)
+                iterm.disconnect()
+                iterm.connect(inverse_target if inverse_match else target)
+                moved_loads[point["name"]] += 1
+            old_nets.append(db_nets[root])
+    open_points = [point for point in open_points if point not in found]
+    print(f"eco: round {round_index}: {len(found)} patch points found in the database, {len(behind)} nets behind them, "
+          f"{proof_rounds} proof rounds")
+for point in open_points:
+    point["roots"] = []
+    print(f"eco: patch point {point['name']}: no database net equals its base value")
+print(f"eco: {len(points) - len(open_points)} of {len(points)} patch points applied, "
+      f"{sum(moved_loads.values())} loads moved to the new values, {sum(kept_loads.values())} left on the base values")
+
+# ---------------------------------------------------------------- new registers
+for register in added_registers:
+    if register not in new_flops:
+        create_register(register, register_anchor(new_by_register[register]))
+if added_registers:
+    load_database()
+seen.clear()
+match_cones([net for _, _, net, _ in deferred])
+while deferred:
+    inst, pin, source, anchor = deferred.pop()
+    connect(inst.findITerm(pin), resolve(source, anchor), anchor)
+print(f"eco: {len(proven)} nets matched and {len(proven_inverse)} matched inverted")
+
+# ---------------------------------------------------------------- check
+def check(seed, prove=True):
+    """Register inputs and output ports of the database that differ from the
+    new netlist, by simulation and then by an ABC proof of the rest."""
+    patched = nl.read_odb(block, library, macro_outputs)
+    patched_registers = nl.canonical_registers(patched, library)
+    for register, (inst, outputs) in new_flops.items():
+        patched_registers[nl.plain(inst.getName())] = register
+    patched_by_register = {register: name for name, register in patched_registers.items()}
+    patched_sim = nl.Simulation(patched, library, seed, patched_registers)
+    fresh_sim = nl.Simulation(new, library, seed, new_registers)
+    differ = []
+    alike = []
+    for register, name in new_by_register.items():
+        patched_name = patched_by_register.get(register)
+        if patched_name is None:
+            differ.append((register, "missing"))
+            continue
+        for pin in compared_pins(name):
+            new_net = new.pins[name].get(pin)
+            patched_net = patched.pins[patched_name].get(pin)
+            if new_net is None or patched_net is None:
+                if new_net != patched_net:
+                    differ.append((register, pin))
+                continue
+            if fresh_sim.value(new_net) != patched_sim.value(patched_net):
+                differ.append((register, pin))
+            else:
+                alike.append((register, pin, patched_net, new_net))
+    for register in patched_by_register:
+        if register not in new_by_register:
+            differ.append((register, "not in the netlist"))
+    for port in sorted(new.outputs):
+        if port.startswith("scan_out"):
+            continue
+        bterm = block.findBTerm(port)
+        new_net = new.pins.get(f"PORT_ALIAS {port}", {}).get("A", port)
+        if bterm is None or bterm.getNet() is None:
+            differ.append(("port", port))
+            continue
+        patched_net = nl.plain(bterm.getNet().getName())
+        if fresh_sim.value(new_net) != patched_sim.value(patched_net):
+            differ.append(("port", port))
+        else:
+            alike.append(("port", port, patched_net, new_net))
+    if prove and alike:
+        miter = nl.Miter(library)
+        for register, pin, patched_net, new_net in alike:
+            miter.cone("patched", patched, patched_sim, patched_net)
+            miter.cone("new", new, fresh_sim, new_net)
+            miter.pair((register, pin), ("patched", patched_net), ("new", new_net))
+        proved = miter.prove(work)
+        differ += [(register, pin) for register, pin, _, _ in alike if (register, pin) not in proved]
+    return differ, len(alike)
+
+
+# ---------------------------------------------------------------- cone copies
+# A register pin or port that still differs gets the cone of its new input,
+# down to nets that equal database nets.
+differ, _ = check(arguments.seed + 500)
+fallback = sorted({register for register, _ in differ if register != "port"})
+print(f"eco: {len(differ)} register inputs and ports differ after the patch points, "
+      f"cones copied for {len(fallback)} registers")
+match_cones([new.pins[new_by_register[register]][pin] for register, pin in differ
+             if register != "port" and register in new_by_register and pin in compared_pins(new_by_register[register])])
+for register, pin in differ:
+    if register == "port" or register not in base_by_register or pin not in compared_pins(new_by_register[register]):
+        continue
     inst = base.objects[base_by_register[register]]
     anchor = location(base_by_register[register])
-    new_name = new_by_register[register]
-    for pin in pins:
-        iterm = inst.findITerm(pin)
-        if iterm.getNet() is not None:
-            old_nets.append(iterm.getNet())
-            iterm.disconnect()
-        connect(iterm, resolve(new.pins[new_name][pin], anchor), anchor)
+    iterm = inst.findITerm(pin)
+    if iterm.getNet() is not None:
+        old_nets.append(iterm.getNet())
+        iterm.disconnect()
+    connect(iterm, resolve(new.pins[new_by_register[register]][pin], anchor), anchor)
 
+changed_ports = [port for register, port in differ if register == "port"]
 for port in changed_ports:
     bterm = block.findBTerm(port)
     source = new.pins.get(f"PORT_ALIAS {port}", {}).get("A", port)
     anchor = driver_location(nl.plain(bterm.getNet().getName()))
     target = resolve(source, anchor)
     old = bterm.getNet()
-    driver = [iterm for iterm in old.getITerms() if iterm.isOutputSignal()]
-    for iterm in driver:
+    for iterm in [iterm for iterm in old.getITerms() if iterm.isOutputSignal()]:
         old_nets.append(old)
         iterm.disconnect()
         buffer = new_cell("sg13g2_buf_2", next_name("cell"), anchor)
@@ -506,12 +863,15 @@ def clock_root(net_name, netlist):
     return None
 
 
+# A leaf is a clock net that drives flop clock pins only. Its fanout
+# counts every load, against the kit's limit of 8.
 leaves = defaultdict(list)
 leaf_load = Counter()
-for name, pins in base.pins.items():
-    master_name = base.masters[name]
-    if "CLK" in pins and is_sequential(base, name):
-        leaf_load[pins["CLK"]] += 1
+for net in clock_nets:
+    loads = base.loads.get(net, [])
+    if loads and all(pin == "CLK" and is_sequential(base, name) and not library[base.masters[name]].clock_gate
+                     for name, pin in loads):
+        leaf_load[net] = len(loads)
 for net in leaf_load:
     root = clock_root(net, base)
     if root is not None:
@@ -661,87 +1021,28 @@ while pending:
     if not net.getITerms() and not net.getBTerms():
         odb.dbNet_destroy(net)
 
-# ---------------------------------------------------------------- places and room
-# Fill is taken out only around the new cells, so the rest of the fill keeps
-# its place.
+# ---------------------------------------------------------------- places
+# The fill stays. Placement takes out only the fill that the legalized
+# cells overlap.
 site_width = None
 for row in block.getRows():
     site_width = row.getSite().getWidth()
     break
+created_cells = [inst for inst in created_cells if block.findInst(inst.getName()) is not None]
 for inst in created_cells:
     x, y = position[inst.getName()]
     width = inst.getMaster().getWidth()
     inst.setLocation(int(x * dbu - width / 2) // site_width * site_width, int(y * dbu))
     inst.setPlacementStatus("PLACED")
 
-fill_cells = defaultdict(list)
-for inst in block.getInsts():
-    if inst.getMaster().getType() == "CORE_SPACER":
-        box = inst.getBBox()
-        x, y = (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
-        fill_cells[(int(x // 20), int(y // 20))].append((x, y, inst))
-
-
-def nearest_fill(x, y):
-    """Centre of the fill cell nearest to a point, which is free room in a
-    row, so the window around it holds legal sites."""
-    for ring in range(0, 40):
-        found = []
-        for column in range(int(x // 20) - ring, int(x // 20) + ring + 1):
-            for row in range(int(y // 20) - ring, int(y // 20) + ring + 1):
-                if max(abs(column - int(x // 20)), abs(row - int(y // 20))) == ring:
-                    found += fill_cells.get((column, row), [])
-        if found:
-            return min(found, key=lambda item: abs(item[0] - x) + abs(item[1] - y))[:2]
-    return x, y
-
-
-boxes = []
-for inst in created_cells:
-    x, y = nearest_fill(*position[inst.getName()])
-    position[inst.getName()] = (x, y)
-    inst.setLocation(int(x * dbu - inst.getMaster().getWidth() / 2) // site_width * site_width, int(y * dbu))
-    reach = max(FILL_WINDOW[0], 3 * inst.getMaster().getWidth() / dbu)
-    boxes.append((x - reach, y - FILL_WINDOW[1], x + reach, y + FILL_WINDOW[1]))
-fill_removed = 0
-for inst in list(block.getInsts()):
-    if inst.getMaster().getType() != "CORE_SPACER":
-        continue
-    box = inst.getBBox()
-    x0, y0, x1, y1 = box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu
-    if any(x1 > left and x0 < right and y1 > bottom and y0 < top for left, bottom, right, top in boxes):
-        odb.dbInst_destroy(inst)
-        fill_removed += 1
-
-# ---------------------------------------------------------------- check by simulation
+# ---------------------------------------------------------------- final check
 # The patched database is simulated afresh, with other random values, and
-# every register input and output port must match the new netlist.
+# every register input and output port must match the new netlist, proved
+# by ABC where the values agree.
+differ, proved_count = check(arguments.seed + 1000)
+mismatches = [f"{register}/{pin}" for register, pin in differ]
+print(f"eco: {proved_count} register inputs and ports simulated alike, {len(differ)} differ or are unproved")
 patched = nl.read_odb(block, library, macro_outputs)
-patched_registers = nl.canonical_registers(patched, library)
-for register, (inst, outputs) in new_flops.items():
-    patched_registers[nl.plain(inst.getName())] = register
-patched_by_register = {register: name for name, register in patched_registers.items()}
-check_seed = arguments.seed + 1000
-patched_sim = nl.Simulation(patched, library, check_seed, patched_registers)
-fresh_sim = nl.Simulation(new, library, check_seed, new_registers)
-mismatches = []
-for register, name in new_by_register.items():
-    patched_name = patched_by_register.get(register)
-    if patched_name is None:
-        mismatches.append(f"{register}: missing")
-        continue
-    for pin in compared_pins(name):
-        new_net = new.pins[name].get(pin)
-        patched_net = patched.pins[patched_name].get(pin)
-        if new_net is None or patched_net is None:
-            if new_net != patched_net:
-                mismatches.append(f"{register}/{pin}: unconnected")
-            continue
-        if fresh_sim.value(new_net) != patched_sim.value(patched_net):
-            mismatches.append(f"{register}/{pin}")
-for register in patched_by_register:
-    if register not in new_by_register:
-        mismatches.append(f"{register}: not in the netlist")
 
 # ---------------------------------------------------------------- touched nets
 def pin_sets(netlist):
@@ -755,17 +1056,21 @@ def pin_sets(netlist):
     return sets
 
 
-before = pin_sets(base)
+before = pin_sets(original)
 after = pin_sets(patched)
-present = {nl.plain(net.getName()) for net in block.getNets()}
-touched = sorted(net for net in set(before) | set(after) if before.get(net) != after.get(net) and net in present)
+existing = {nl.plain(net.getName()) for net in block.getNets()}
+touched = sorted(net for net in set(before) | set(after) if before.get(net) != after.get(net) and net in existing)
 with open(os.path.join(os.path.dirname(arguments.out_odb), "eco_nets.txt"), "w") as handle:
     handle.write("\n".join(touched) + "\n")
 with open(os.path.join(os.path.dirname(arguments.out_odb), "eco_cells.txt"), "w") as handle:
     handle.write("\n".join(sorted(nl.plain(inst.getName()) for inst in created_cells)) + "\n")
 
 report = {
-    "method": "register inputs compared by bit-parallel simulation of both netlists",
+    "method": "patch points matched by simulation and ABC, register inputs checked by simulation and ABC",
+    "patch_points": {point["name"]: {"database": [net + (" inverted" if inverse_match else "") for net, inverse_match in point["roots"]],
+                                     "loads_moved": moved_loads[point["name"]], "loads_kept": kept_loads[point["name"]]}
+                     for point in points},
+    "cone_copies": fallback,
     "patterns": nl.WIDTH,
     "added_registers": added_registers,
     "changed_registers": {register: pins for register, pins in sorted(changed.items())},
@@ -777,7 +1082,6 @@ report = {
     "nets_reused_inverted": counts["reused inverted"],
     "cells_swept": sum(swept.values()),
     "cells_swept_by_master": dict(sorted(swept.items())),
-    "fill_removed": fill_removed,
     "nets_touched": len(touched),
     "clock_leaves": clock_hookup,
     "scan_places": place_of,
@@ -790,7 +1094,7 @@ with open(arguments.report, "w") as handle:
 with open(arguments.out_chains, "w") as handle:
     json.dump(chains, handle, indent=1)
 
-for key in ("cells_added", "nets_reused", "nets_reused_inverted", "cells_swept", "fill_removed"):
+for key in ("cells_added", "nets_reused", "nets_reused_inverted", "cells_swept"):
     print(f"eco: {key} {report[key]}")
 for register, leaf in clock_hookup.items():
     print(f"eco: {register} on {leaf}, {place_of.get(register, 'no scan')}")

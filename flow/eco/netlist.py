@@ -160,6 +160,10 @@ class Netlist:
         self.constants = {}
         self.driver = {}
         self.loads = defaultdict(list)
+        self.alias = {}
+
+    def find(self, net):
+        return self.alias.get(net, net)
 
     def index(self, library):
         for name, pins in self.pins.items():
@@ -306,6 +310,7 @@ def read_verilog(path, top, library, macro_outputs):
         if source != output:
             netlist.pins[f"PORT_ALIAS {output}"] = {"A": source}
             netlist.masters[f"PORT_ALIAS {output}"] = "PORT"
+    netlist.alias = {name: find(name) for name in alias}
     netlist.index(library)
     return netlist
 
@@ -348,21 +353,26 @@ def read_odb(block, library, macro_outputs, skip=("sg13g2_fill", "sg13g2_decap")
 
 # ---------------------------------------------------------------- signatures
 def pattern(label, seed):
-    """Random word for one named source: half even, a quarter mostly 1 and
-    a quarter mostly 0, so that wide compares are also exercised."""
-    words = []
-    for part in range(3):
-        digest = hashlib.sha256(f"{seed}/{label}/{part}".encode()).digest()
-        state = int.from_bytes(digest, "little")
-        value = 0
-        for chunk in range(WIDTH // 256):
-            state = int.from_bytes(hashlib.sha256(state.to_bytes(32, "little")).digest(), "little")
-            value |= state << (256 * chunk)
-        words.append(value)
-    half = (1 << (WIDTH // 2)) - 1
-    quarter = ((1 << (WIDTH // 4)) - 1) << (WIDTH // 2)
-    high = FULL ^ half ^ quarter
-    return (words[0] & half) | ((words[0] | words[1] | words[2]) & quarter) | (words[0] & words[1] & words[2] & high)
+    """Random word for one named source. Each block of 64 patterns gives the
+    source its own bias, from 1/16 to 15/16, so that wide AND and OR terms
+    of mixed polarity also take both values."""
+    value = 0
+    for block in range(WIDTH // 64):
+        digest = hashlib.sha256(f"{seed}/{label}/{block}".encode()).digest()
+        words = [int.from_bytes(digest[offset:offset + 8], "little") for offset in range(0, 32, 8)]
+        bias = words[0] % 5
+        if bias == 0:
+            word = words[1] & words[2] & words[3] & words[0] >> 3
+        elif bias == 1:
+            word = words[1] & words[2]
+        elif bias == 2:
+            word = words[1]
+        elif bias == 3:
+            word = words[1] | words[2]
+        else:
+            word = words[1] | words[2] | words[3] | words[0] >> 3
+        value |= (word & 0xFFFFFFFFFFFFFFFF) << (64 * block)
+    return value
 
 
 class Simulation:
