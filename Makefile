@@ -13,6 +13,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
+include eco/eco.mk
+include flow/eco/eco_flow.mk
 
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci test-model function early

@@ -4,22 +4,35 @@
 
 # ---------------------------------------------------------------- settings
 # The ECO starts from the base's final database, which its own rules build.
+# Each stage runs again only when the content of its inputs changes, as in
+# flow.mk.
 ECO_FLOW_DIR  := build/rdo_periphery_eco
 ECO_SRC_DIR   := build/eco/src
 ECO_SYNTH_DIR := build/eco/synth
+ECO_STAMPS    := $(ECO_FLOW_DIR)/stamps
 ECO_THREADS   ?= 3
 ECO_CPUS      ?=
 ECO_PIN       := $(if $(ECO_CPUS),taskset -c $(ECO_CPUS))
 ECO_OPENROAD  := $(ECO_PIN) openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
 ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
+ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: eco-synth eco-netlist eco-place eco-route eco-final eco-report
+.PHONY: eco-synth eco-netlist eco-place eco-route eco-final eco-report eco-check-scan eco-check-topmetal
+
+# ---------------------------------------------------------------- patched sources
+# eco-sources copies and patches the sources afresh every time, so its copy
+# is stamped by content and synthesis follows the stamp.
+$(ECO_STAMPS)/sources: eco-sources
+	$(call stamp,$$(find $(ECO_SRC_DIR) -type f | sort))
 
 # ---------------------------------------------------------------- synthesis
 # The base's synth.tcl runs unchanged from a scratch folder, whose
 # build/rdo_periphery points at the ECO folder, with the patched file list.
-$(ECO_FLOW_DIR)/1_synth.v: eco-sources flow/synth.tcl
+$(ECO_STAMPS)/synth: flow-force $(ECO_STAMPS)/sources
+	$(call stamp,$(ECO_STAMPS)/sources flow/synth.tcl,STROBE_SLOTS=$(STROBE_SLOTS))
+
+$(ECO_FLOW_DIR)/1_synth.v: $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_SYNTH_DIR)/build
 	ln -sfn $(abspath $(ECO_FLOW_DIR)) $(ECO_SYNTH_DIR)/build/rdo_periphery
 	cd $(ECO_SYNTH_DIR) && RTL_FILES="$$(python3 -c 'import json, os; print(" ".join(os.path.abspath("$(CURDIR)/$(ECO_SRC_DIR)/" + f) for f in json.load(open("$(CURDIR)/$(ECO_SRC_DIR)/design.json"))["files"]))')" \
@@ -28,7 +41,10 @@ $(ECO_FLOW_DIR)/1_synth.v: eco-sources flow/synth.tcl
 eco-synth: $(ECO_FLOW_DIR)/1_synth.v
 
 # ---------------------------------------------------------------- functional patch
-$(ECO_FLOW_DIR)/eco_1_patch.odb: $(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb flow/eco/eco_patch.py flow/eco/netlist.py
+$(ECO_STAMPS)/patch: flow-force $(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb
+	$(call stamp,$(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.json flow/eco/eco_patch.py flow/eco/netlist.py)
+
+$(ECO_FLOW_DIR)/eco_1_patch.odb: $(ECO_STAMPS)/patch
 	$(ECO_PYTHON_OR) flow/eco/eco_patch.py --odb $(FLOW_DIR)/6_final.odb --synth $(ECO_FLOW_DIR)/1_synth.v \
 	    --chains $(FLOW_DIR)/scan_chains.json --liberty $(CELL_LIB) \
 	    --out-odb $@ --out-chains $(ECO_FLOW_DIR)/scan_chains.json --report $(ECO_FLOW_DIR)/eco_patch.json \
@@ -38,29 +54,47 @@ $(ECO_FLOW_DIR)/eco_1_patch.odb: $(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.o
 eco-netlist: $(ECO_FLOW_DIR)/eco_1_patch.odb
 
 # ---------------------------------------------------------------- placement and repair
-$(ECO_FLOW_DIR)/eco_2_place.odb: $(ECO_FLOW_DIR)/eco_1_patch.odb flow/eco/eco_place.tcl
+$(ECO_STAMPS)/place: flow-force $(ECO_FLOW_DIR)/eco_1_patch.odb
+	$(call stamp,$(ECO_FLOW_DIR)/eco_1_patch.odb flow/eco/eco_place.tcl $(ECO_TCL))
+
+$(ECO_FLOW_DIR)/eco_2_place.odb: $(ECO_STAMPS)/place
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_2_place.log flow/eco/eco_place.tcl > /dev/null
 	@grep "^eco:\|^worst slack\|^tns" $(ECO_FLOW_DIR)/eco_2_place.log
 
 eco-place: $(ECO_FLOW_DIR)/eco_2_place.odb
 
 # ---------------------------------------------------------------- routing
-$(ECO_FLOW_DIR)/eco_3_route.odb: $(ECO_FLOW_DIR)/eco_2_place.odb flow/eco/eco_route.tcl
+$(ECO_STAMPS)/route: flow-force $(ECO_FLOW_DIR)/eco_2_place.odb
+	$(call stamp,$(ECO_FLOW_DIR)/eco_2_place.odb flow/eco/eco_route.tcl $(ECO_TCL))
+
+$(ECO_FLOW_DIR)/eco_3_route.odb: $(ECO_STAMPS)/route
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_3_route.log flow/eco/eco_route.tcl > /dev/null
+	@grep "^eco:\|^worst slack\|DRT-0199\|ANT-0002" $(ECO_FLOW_DIR)/eco_3_route.log
 
 eco-route: $(ECO_FLOW_DIR)/eco_3_route.odb
 
-# ---------------------------------------------------------------- final database, reports and GDS
-$(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_final.tcl
+# ---------------------------------------------------------------- final database and parasitics
+$(ECO_STAMPS)/final: flow-force $(ECO_FLOW_DIR)/eco_3_route.odb
+	$(call stamp,$(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_final.tcl $(ECO_TCL))
+
+$(ECO_FLOW_DIR)/6_final.odb: $(ECO_STAMPS)/final
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_final.log flow/eco/eco_final.tcl > /dev/null
 
-eco-report: $(ECO_FLOW_DIR)/6_final.odb flow/eco/eco_report.tcl
-	@mkdir -p $(ECO_FLOW_DIR)/reports
-	for folder in $(FLOW_DIR) $(ECO_FLOW_DIR); do for mode in func shift; do \
-	    REPORT_DIR=$$folder REPORT_MODE=$$mode REPORT_FILE=$(ECO_FLOW_DIR)/reports/$$(basename $$folder)_$${mode}_timing.rpt \
-	        $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/report_$$(basename $$folder)_$$mode.log flow/eco/eco_report.tcl > /dev/null || exit 1; \
-	done; done
+$(ECO_FLOW_DIR)/6_final_slow.spef $(ECO_FLOW_DIR)/6_final_fast.spef: $(ECO_FLOW_DIR)/6_final.odb ;
 
+# ---------------------------------------------------------------- slack of base and ECO
+ECO_REPORTS := $(foreach folder,$(FLOW_DIR) $(ECO_FLOW_DIR),$(foreach mode,func shift,$(ECO_FLOW_DIR)/reports/$(notdir $(folder))_$(mode)_timing.rpt))
+
+$(ECO_FLOW_DIR)/reports/%_func_timing.rpt $(ECO_FLOW_DIR)/reports/%_shift_timing.rpt: build/%/6_final.odb flow/eco/eco_report.tcl $(ECO_TCL)
+	@mkdir -p $(@D)
+	for mode in func shift; do \
+	    REPORT_DIR=build/$* REPORT_MODE=$$mode REPORT_FILE=$(@D)/$*_$${mode}_timing.rpt \
+	        $(ECO_OPENROAD) -log $(@D)/report_$*_$$mode.log flow/eco/eco_report.tcl > /dev/null || exit 1; \
+	done
+
+eco-report: $(ECO_REPORTS)
+
+# ---------------------------------------------------------------- GDS
 # Streamed as the base's GDS is, with the technology file's LEFs by
 # absolute path so that KLayout keeps the vias.
 $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
@@ -78,3 +112,11 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
 	    echo "eco gds: vias lost while streaming, see $(ECO_FLOW_DIR)/6_gds.log"; rm -f $@; exit 1; fi
 
 eco-final: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds eco-report
+
+# ---------------------------------------------------------------- project checks on the ECO
+eco-check-scan: $(ECO_FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory check-scan FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb \
+	    SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.json CHECKS_DIR=build/checks-eco
+
+eco-check-topmetal: $(ECO_FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory check-topmetal FINAL_GDS=$(ECO_FLOW_DIR)/6_final.gds CHECKS_DIR=build/checks-eco

@@ -20,13 +20,8 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------- fill aside
 # The fill is taken out for legalization and put back afterwards, except
 # where a new cell now stands, so that only those gaps get new fill.
-set fill_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        lappend fill_cells [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-}
-remove_fillers
+source flow/eco/eco_fill.tcl
+set fill_cells [eco_fill_aside $block]
 
 set base_cells [dict create]
 foreach inst [$block getInsts] {
@@ -139,73 +134,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # ---------------------------------------------------------------- fill back
-set taken [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $base_cells [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-# A removed fill cell leaves its span less the new cells in it, which is
-# filled again with the widest fill cells that fit. filler_placement would
-# fill over the kept fill.
-set fill_masters {}
-foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
-    set master [[ord::get_db] findMaster $name]
-    lappend fill_masters [list $master [$master getWidth]]
-}
-set fill_kept 0
-set fill_removed 0
-set fill_added 0
-foreach record $fill_cells {
-    lassign $record name master x y orient status
-    set right [expr {$x + [$master getWidth]}]
-    set spans {}
-    if {[dict exists $taken $y]} {
-        set spans [lsort -integer -index 0 [dict get $taken $y]]
-    }
-    set overlaps 0
-    foreach span $spans {
-        if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
-            set overlaps 1
-        }
-    }
-    if {!$overlaps} {
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus $status
-        incr fill_kept
-        continue
-    }
-    incr fill_removed
-    set free_start $x
-    foreach span [concat $spans [list [list $right $right]]] {
-        lassign $span span_start span_end
-        if {$span_end <= $free_start} {
-            continue
-        }
-        set free_end [expr {min($span_start, $right)}]
-        while {$free_start < $free_end} {
-            foreach choice $fill_masters {
-                lassign $choice fill_master width
-                if {$free_start + $width <= $free_end} {
-                    break
-                }
-            }
-            set inst [odb::dbInst_create $block $fill_master ECO_FILL_[incr fill_added]]
-            $inst setOrient $orient
-            $inst setLocation $free_start $y
-            $inst setPlacementStatus $status
-            set free_start [expr {$free_start + $width}]
-        }
-        set free_start [expr {max($free_start, $span_end)}]
-        if {$free_start >= $right} {
-            break
-        }
-    }
-}
+lassign [eco_fill_back $block $fill_cells] fill_kept fill_removed fill_added
 global_connect
 check_placement -verbose
 puts "eco: fill kept $fill_kept, removed $fill_removed, added $fill_added"
