@@ -39,37 +39,64 @@ foreach name [split [string trim [read [open $eco/eco_cells_placed.txt]]] "\n"] 
 puts "eco: [dict size $changed] nets to route again"
 
 # ---------------------------------------------------------------- global route
-# Each pin is joined again after start_incremental, so that the router's
-# callbacks mark the net for rerouting.
-global_route -start_incremental
+# The global router skips every net that has wires, and takes the guides
+# that the database holds. The changed nets lose wires and guides first,
+# so that it routes exactly those. start_incremental is no use here, since
+# from a read database it reroutes none of them.
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
     }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -verbose
-
-# ---------------------------------------------------------------- antennas and fill
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-global_connect
-write_db $eco/eco_3_grt.odb
+global_route -congestion_report_file $reports/congestion_eco.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # ---------------------------------------------------------------- detailed route
+# The fill is already in place from the placement stage. Antenna diodes
+# are not inserted ahead of routing, since they would need the fill moved;
+# the routed wires are checked instead.
+write_db $eco/eco_3_grt.odb
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $eco/maze.log -verbose 1]
 detailed_route {*}$route_args
 
-# The base's antenna rounds, at most three
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    remove_fillers
+# ---------------------------------------------------------------- antennas
+# Each round frees the fill within 10 um of every gate that breaks the
+# rule, so that repair_antennas can place a diode beside it, and puts the
+# fill back around the diodes. detailed_route then reroutes only the nets
+# that changed in this session.
+source flow/eco/eco_fill.tcl
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {10 * $dbu}]
+for {set round 1} {$round <= 3} {incr round} {
+    check_antennas -report_file $reports/antennas_$round.rpt
+    set boxes {}
+    set report [open $reports/antennas_$round.rpt]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^\s+Pin:\s+(\S+)/\S+\s} $line -> inst_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL"} {
+                set box [$inst getBBox]
+                lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+    }
+    close $report
+    puts "eco: antenna round $round, [llength $boxes] gates"
+    if {![llength $boxes]} {
+        break
+    }
+    set records [eco_fill_aside $block $boxes]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    lassign [eco_fill_back $block $records] fill_kept fill_removed fill_added
+    puts "eco: antenna round $round, fill kept $fill_kept, removed $fill_removed, added $fill_added"
+    check_placement
     global_connect
     detailed_route {*}$route_args
 }
