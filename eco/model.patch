@@ -71,12 +71,14 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
          stream.append(TRAILER | self.flags)
          return stream
  
-@@ -233,6 +252,28 @@
+@@ -233,6 +252,30 @@
          words.sort()
  
  
 +def truncation_outcome(mode, almost_full):
-+    if not mode or almost_full > SRAM_DEPTH:
++    # A region holds at most 252 words before its marker, so a level above
++    # that is never reached.
++    if not mode or almost_full > most_words_held():
 +        return "never"
 +    if mode != EITHER and almost_full == 0:
 +        return "always"
@@ -100,7 +102,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
  def column_registers(columns):
      registers = [0] * REGIONS
      for column in columns:
-@@ -241,7 +282,7 @@
+@@ -241,7 +284,7 @@
      return registers
  
  
@@ -109,7 +111,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
      """Frames of one run from rst_n on.
  
      strobes holds every strobe sent to the matrix, lost ones included. Each
-@@ -249,7 +290,14 @@
+@@ -249,7 +292,14 @@
      the number of slots whose trailer has not been sent when it arrives.
      masks are the MASK0-7 values written before the first strobe, and a
      MaskEvent sets one more mask bit before the given read of a column.
@@ -124,7 +126,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
      slots = slot_count(strobe_slots)
      masks = list(masks) if masks is not None else [0] * REGIONS
      limits = check_inputs(strobes, masks, mask_events)
-@@ -296,6 +344,8 @@
+@@ -296,6 +346,8 @@
              masked.update(limits[index])
          else:
              read_strobe(strobe.hits, limits[index], masked, faulty, frame)
@@ -133,7 +135,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
          frames.append(frame)
  
      status = Status(strobe_count=accepted % ID_RANGE,
-@@ -316,12 +366,15 @@
+@@ -316,12 +368,15 @@
      return stream
  
  
@@ -150,7 +152,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
  
      for position, word in enumerate(words):
          where = f"word {position} ({word:#06x})"
-@@ -342,14 +395,19 @@
+@@ -342,14 +397,19 @@
  
          code = word & 0xFFF
          if code == TRAILER:
@@ -171,7 +173,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
              continue
  
          if code == REGION_HEADER:
-@@ -364,6 +422,12 @@
+@@ -364,6 +424,12 @@
              frame.regions[region] = []
              continue
  
@@ -184,7 +186,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
          if word in codes:
              raise FrameError(f"{where} is a frame code inside a frame")
          if region is None:
-@@ -390,12 +454,22 @@
+@@ -390,12 +456,22 @@
                  problems.append(f"{label}: lost flag missing")
              continue
  
@@ -209,7 +211,7 @@ diff -ruN a/model/rdo_model.py b/model/rdo_model.py
              missing = sorted((want_words - got_words).elements())
              extra = sorted((got_words - want_words).elements())
              if missing:
-@@ -416,17 +490,21 @@
+@@ -416,17 +492,21 @@
      for item in data["strobes"]:
          hits = {int(column): [number(address) for address in reads]
                  for column, reads in item.get("hits", {}).items()}
@@ -405,7 +407,7 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
  
  
  def stand_in_words(rng, frame):
-@@ -238,3 +249,137 @@
+@@ -238,3 +249,146 @@
      assert rdo_model.slot_count(8) == 9
      assert rdo_model.count_bits(8) == 648
      assert [rdo_model.slot_count(slots) for slots in (4, 16)] == [5, 17]
@@ -437,7 +439,7 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
 +        base = random_run(rng)
 +        rng.setstate(state)
 +        strobes, masks, events, slots = random_inputs(rng)
-+        for mode, level in ((False, rdo_model.ALMOST_FULL), (True, 257), (True, 511)):
++        for mode, level in ((False, rdo_model.ALMOST_FULL), (True, 253), (True, 257), (True, 511)):
 +            result = rdo_model.run(strobes, masks, events, slots, truncation=mode, almost_full=level)
 +            assert [frame.words() if frame.defined else frame.flags for frame in result.frames] == \
 +                   [frame.words() if frame.defined else frame.flags for frame in base.frames]
@@ -528,7 +530,7 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
 +def test_truncation_round_trip(seed):
 +    rng = random.Random(1000 + seed)
 +    strobes, masks, events, slots = random_inputs(rng)
-+    level = rng.choice([0, 1, 4, rdo_model.ALMOST_FULL, 256, 300])
++    level = rng.choice([0, 1, 4, rdo_model.ALMOST_FULL, 252, 253, 256, 300])
 +    result = rdo_model.run(strobes, masks, events, slots, truncation=True, almost_full=level)
 +
 +    stream = []
@@ -543,3 +545,12 @@ diff -ruN a/tests/test_model.py b/tests/test_model.py
 +    if cut != stream:
 +        with pytest.raises(rdo_model.FrameError):
 +            rdo_model.decode(cut, truncation=True)
++
++
++def test_truncation_boundary_follows_room():
++    # 252 is the most a region holds before a marker, so 252 can truncate
++    # and 253 cannot.
++    strobes = [rdo_model.Strobe({0: [0]}), rdo_model.Strobe({0: [0]}, held=1)]
++    held_level = rdo_model.most_words_held()
++    assert rdo_model.run(strobes, truncation=True, almost_full=held_level).frames[1].truncatable
++    assert not rdo_model.run(strobes, truncation=True, almost_full=held_level + 1).frames[1].truncatable
