@@ -9,44 +9,51 @@ diff -ruN a/rtl/frame_builder.sv b/rtl/frame_builder.sv
  
    typedef enum logic [1:0] {
      SEND_HEADER  = 2'd0,
-@@ -257,6 +258,31 @@
+@@ -257,6 +258,38 @@
      end
    end
  
++  // ---------------------------------------------------------------- output word
++  // The output register's input is a patch point for the layout ECO. Only
++  // bit 14 changes, and the flag logic reads the base word.
++  (* keep *) logic [15:0] eco_base_output_word;
++  (* keep *) logic [15:0] eco_output_word;
++
++  assign eco_base_output_word = pop ? entry_word[buffer_head] : 16'h0000;
++
 +  // ---------------------------------------------------------------- truncated flag
 +  // The trailer is pushed before the last read of its frame returns, so the
-+  // truncated flag is added as the words leave. Words leave in frame order,
-+  // and a marker always leaves ahead of its trailer. The word after a strobe
-+  // header is the ID, whatever its value, and is never taken for a code.
-+  logic [15:0] head_word;
-+  logic        head_trailer;
-+  logic        head_marker;
-+  logic        next_is_id;
-+  logic        frame_truncated;
++  // flag is added as the words leave. The word after a strobe header is the
++  // ID, whatever its value, and is never taken for a code.
++  logic output_trailer;
++  logic output_marker;
++  logic next_is_id;
++  logic frame_truncated;
 +
-+  assign head_word    = entry_word[buffer_head];
-+  assign head_trailer = ~next_is_id & (head_word[11:0] == TRAILER_CODE);
-+  assign head_marker  = ~next_is_id & (head_word == TRUNCATION);
++  assign output_trailer = ~next_is_id & (eco_base_output_word[11:0] == TRAILER_CODE);
++  assign output_marker  = ~next_is_id & (eco_base_output_word == TRUNCATION);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      next_is_id      <= 1'b0;
 +      frame_truncated <= 1'b0;
 +    end else if (pop) begin
-+      next_is_id      <= ~next_is_id & (head_word == STROBE_HEADER);
-+      frame_truncated <= ~head_trailer & (frame_truncated | head_marker);
++      next_is_id      <= ~next_is_id & (eco_base_output_word == STROBE_HEADER);
++      frame_truncated <= ~output_trailer & (frame_truncated | output_marker);
 +    end
 +  end
++
++  assign eco_output_word = eco_base_output_word | {1'b0, output_trailer & frame_truncated, 14'd0};
 +
    // ---------------------------------------------------------------- output registers
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -264,7 +290,7 @@
+@@ -264,7 +297,7 @@
        ser_data  <= '0;
      end else begin
        ser_valid <= pop;
 -      ser_data  <= pop ? entry_word[buffer_head] : 16'h0000;
-+      ser_data  <= pop ? (head_word | {1'b0, head_trailer & frame_truncated, 14'd0}) : 16'h0000;
++      ser_data  <= eco_output_word;
      end
    end
  
@@ -161,7 +168,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
  
    for (genvar r = 0; r < REGIONS; r++) begin : g_mask_write
      assign mask_write[r] = write_access & (xfer_addr == 6'(r));
-@@ -151,6 +155,17 @@
+@@ -151,41 +155,58 @@
      end
    end
  
@@ -177,17 +184,60 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 +  end
 +
    // ---------------------------------------------------------------- read value
++  // The read value is a patch point for the layout ECO. The base reads 0 at
++  // CONTROL, so only bit 0 changes.
++  (* keep *) logic [15:0] eco_base_read_value;
++  (* keep *) logic [15:0] eco_read_value;
++
    logic [15:0] status_word;
    logic [4:0]  held_field;
-@@ -169,6 +184,8 @@
-       read_value = {8'd0, settle_cycles};
+-  logic [15:0] read_value;
+ 
+   assign held_field  = 5'(slots_held);
+   assign status_word = {7'd0, held_field, 1'b0, |column_faulty, busy, lost_flag};
+ 
+   always_comb begin
+-    read_value = 16'h0000;
++    eco_base_read_value = 16'h0000;
+     if (xfer_addr[5:3] == 3'b000) begin
+-      read_value = column_mask[16*xfer_addr[2:0] +: 16];
++      eco_base_read_value = column_mask[16*xfer_addr[2:0] +: 16];
+     end else if (xfer_addr[5:3] == 3'b010) begin
+-      read_value = column_faulty[16*xfer_addr[2:0] +: 16];
++      eco_base_read_value = column_faulty[16*xfer_addr[2:0] +: 16];
+     end else if (xfer_addr == ADDRESS_SETTLE) begin
+-      read_value = {8'd0, settle_cycles};
++      eco_base_read_value = {8'd0, settle_cycles};
      end else if (xfer_addr == ADDRESS_ALMOST_FULL) begin
-       read_value = {7'd0, almost_full_level};
-+    end else if (xfer_addr == ADDRESS_CONTROL) begin
-+      read_value = {15'd0, truncation_mode};
+-      read_value = {7'd0, almost_full_level};
++      eco_base_read_value = {7'd0, almost_full_level};
      end else if (xfer_addr == ADDRESS_STATUS) begin
-       read_value = status_word;
+-      read_value = status_word;
++      eco_base_read_value = status_word;
      end else if (xfer_addr == ADDRESS_STROBE_COUNT) begin
+-      read_value = strobe_count;
++      eco_base_read_value = strobe_count;
+     end else if (xfer_addr == ADDRESS_LOST_COUNT) begin
+-      read_value = lost_count;
++      eco_base_read_value = lost_count;
+     end else if (xfer_addr == ADDRESS_FRAME_COUNT) begin
+-      read_value = frame_count;
++      eco_base_read_value = frame_count;
+     end
+   end
+ 
++  assign eco_read_value = eco_base_read_value | {15'd0, truncation_mode & (xfer_addr == ADDRESS_CONTROL)};
++
+   // ---------------------------------------------------------------- read holding register
+   // No reset: the word must survive an rst_n while the front end still has
+   // to sample it.
+   always_ff @(posedge clk) begin
+     if (access && !xfer_we) begin
+-      xfer_rdata <= read_value;
++      xfer_rdata <= eco_read_value;
+     end
+   end
+ 
 diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
 --- a/rtl/region_unit.sv
 +++ b/rtl/region_unit.sv
@@ -199,94 +249,158 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
    input  logic         strobe_ready,
    input  logic         read_enable,
    output logic [15:0]  read_data,
-@@ -25,6 +26,8 @@
+@@ -25,9 +26,22 @@
  
    localparam int STOP_LEVEL = 216;
  
 +  localparam logic [15:0] TRUNCATION_MARKER = 16'h0FFA;
 +
++  // ---------------------------------------------------------------- patch points
++  // The layout ECO re-drives these base nets, so each keeps its base value on
++  // eco_base_* and its readers take eco_*. Both names must survive synthesis.
++  (* keep *) logic        eco_base_strobe_start;
++  (* keep *) logic        eco_strobe_start;
++  (* keep *) logic        eco_base_strobe_end;
++  (* keep *) logic        eco_strobe_end;
++  (* keep *) logic        eco_base_write_request;
++  (* keep *) logic        eco_write_request;
++  (* keep *) logic [15:0] eco_base_write_word;
++  (* keep *) logic [15:0] eco_write_word;
++
    // ---------------------------------------------------------------- unit connections
    logic        reading;
-   logic        strobe_start;
-@@ -41,6 +44,9 @@
+-  logic        strobe_start;
+   logic        grant_valid;
+   logic [3:0]  grant_column;
+   logic [9:0]  grant_address;
+@@ -36,8 +50,6 @@
+   logic [15:0] pending;
+   logic        fault_marked;
+   logic        clusters_empty;
+-  logic        write_request;
+-  logic [15:0] write_word;
    logic        write_idle;
    logic        below_stop;
    logic [8:0]  fill_level;
-+  logic        marker_write;
-+  logic        store_request;
-+  logic [15:0] store_word;
+@@ -86,21 +98,21 @@
+     .column_idle    (column_idle),
+     .mask           (column_mask),
+     .reading        (reading),
+-    .strobe_start   (strobe_start),
++    .strobe_start   (eco_strobe_start),
+     .pending        (pending),
+     .faulty         (faulty),
+     .fault_marked   (fault_marked),
+     .clusters_empty (clusters_empty),
+-    .write_request  (write_request),
+-    .write_word     (write_word)
++    .write_request  (eco_base_write_request),
++    .write_word     (eco_base_write_word)
+   );
  
-   // ---------------------------------------------------------------- mask hop
-   // The mask registers sit in the central column, up to 2.9 mm away, so the
-@@ -99,8 +105,8 @@
+   // ---------------------------------------------------------------- buffer
    region_buffer u_buffer (
      .clk               (clk),
      .rst_n             (rst_n),
 -    .write_request     (write_request),
 -    .write_word        (write_word),
-+    .write_request     (store_request),
-+    .write_word        (store_word),
++    .write_request     (eco_write_request),
++    .write_word        (eco_write_word),
      .read_enable       (read_enable),
      .almost_full_level (almost_full_level),
      .read_data         (read_data),
-@@ -133,30 +139,47 @@
+@@ -126,25 +138,24 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       ready_count <= '0;
+-    end else if (ready_seen && !strobe_start) begin
++    end else if (ready_seen && !eco_strobe_start) begin
+       ready_count <= ready_count + 5'd1;
+-    end else if (strobe_start && !ready_seen) begin
++    end else if (eco_strobe_start && !ready_seen) begin
+       ready_count <= ready_count - 5'd1;
      end
    end
  
-+  // ---------------------------------------------------------------- truncation
-+  // The marker takes the write slot of its cycle, and every cluster that the
-+  // writer takes from then to the end of the strobe is dropped. Reads go on,
-+  // so the columns are still cleared and checked.
-+  logic strobe_truncated;
-+
-+  assign marker_write  = truncation_mode & reading & almost_full & ~strobe_truncated;
-+  assign store_request = marker_write | (write_request & ~strobe_truncated);
-+  assign store_word    = marker_write ? TRUNCATION_MARKER : write_word;
-+
    // ---------------------------------------------------------------- strobe sequence
    logic columns_quiet;
-   logic strobe_end;
+-  logic strobe_end;
    logic strobe_fault;
-+  logic start_room;
  
-   assign columns_quiet = &(column_mask | faulty | (~column_valid & column_idle));
+-  assign columns_quiet = &(column_mask | faulty | (~column_valid & column_idle));
 -  assign strobe_end    = reading & columns_quiet & ~grant_valid & clusters_empty & write_idle;
-+  assign strobe_end    = reading & columns_quiet & ~grant_valid & clusters_empty & write_idle & ~marker_write;
-+
-+  // In truncation mode every strobe may add a marker, even an empty one, so
-+  // a region at the stop level waits for room before it starts the next.
-+  assign start_room = below_stop | ~truncation_mode;
++  assign columns_quiet       = &(column_mask | faulty | (~column_valid & column_idle));
++  assign eco_base_strobe_end = reading & columns_quiet & ~grant_valid & clusters_empty & write_idle;
  
    // done_event also sets the read lines of the advance pulse at the next
    // edge. A strobe starts only when every column is out of recovery, which
    // covers that pulse.
 -  assign strobe_start = ~reading & ~done_event & (&column_idle) & ((ready_count != 5'd0) | ready_seen);
-+  assign strobe_start = ~reading & ~done_event & (&column_idle) & ((ready_count != 5'd0) | ready_seen) & start_room;
++  assign eco_base_strobe_start = ~reading & ~done_event & (&column_idle) & ((ready_count != 5'd0) | ready_seen);
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
--      reading      <= 1'b0;
--      done_event   <= 1'b0;
--      done_fault   <= 1'b0;
--      strobe_fault <= 1'b0;
-+      reading          <= 1'b0;
-+      done_event       <= 1'b0;
-+      done_fault       <= 1'b0;
-+      strobe_fault     <= 1'b0;
-+      strobe_truncated <= 1'b0;
+@@ -153,13 +164,44 @@
+       done_fault   <= 1'b0;
+       strobe_fault <= 1'b0;
      end else begin
 -      reading      <= strobe_start | (reading & ~strobe_end);
 -      done_event   <= strobe_end;
 -      done_fault   <= strobe_end & strobe_fault;
 -      strobe_fault <= ~strobe_start & (strobe_fault | fault_marked);
-+      reading          <= strobe_start | (reading & ~strobe_end);
-+      done_event       <= strobe_end;
-+      done_fault       <= strobe_end & strobe_fault;
-+      strobe_fault     <= ~strobe_start & (strobe_fault | fault_marked);
-+      strobe_truncated <= ~strobe_start & (strobe_truncated | marker_write);
++      reading      <= eco_strobe_start | (reading & ~eco_strobe_end);
++      done_event   <= eco_strobe_end;
++      done_fault   <= eco_strobe_end & strobe_fault;
++      strobe_fault <= ~eco_strobe_start & (strobe_fault | fault_marked);
++    end
++  end
++
++  // ---------------------------------------------------------------- truncation
++  // reading is 1 from the cycle after the start to the end cycle, and the
++  // end waits for write_idle, which is the buffer's own write enable. A
++  // marker can therefore only be requested inside the strobe, and its write
++  // is complete and counted before the done event.
++  logic strobe_truncated;
++  logic marker_write;
++  logic start_room;
++
++  assign marker_write = truncation_mode & reading & almost_full & ~strobe_truncated;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      strobe_truncated <= 1'b0;
++    end else begin
++      strobe_truncated <= ~eco_strobe_start & (strobe_truncated | marker_write);
      end
    end
  
++  // The writer still takes a cluster in the marker cycle and after it, and
++  // that cluster is dropped here.
++  assign eco_write_request = marker_write | (eco_base_write_request & ~strobe_truncated);
++  assign eco_write_word    = marker_write ? TRUNCATION_MARKER : eco_base_write_word;
++
++  assign eco_strobe_end = eco_base_strobe_end & ~marker_write;
++
++  // A region that could add a marker waits for the drain below the stop
++  // level, so that markers of held strobes cannot pile up above it.
++  assign start_room       = below_stop | ~(truncation_mode & almost_full);
++  assign eco_strobe_start = eco_base_strobe_start & start_room;
++
+   // ---------------------------------------------------------------- assertions
+   write_after_done : assert property (@(posedge clk) disable iff (!rst_n)
+     !(write_event && !reading));
+@@ -172,6 +214,10 @@
+     !(grant_valid && $past(fill_level, 2) >= 9'(STOP_LEVEL)));
+ 
+   ready_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+-    !(ready_seen && !strobe_start && ready_count == 5'd31));
++    !(ready_seen && !eco_strobe_start && ready_count == 5'd31));
++
++  // the marker's own cycle is held off by the end term itself
++  marker_before_end : assert property (@(posedge clk) disable iff (!rst_n)
++    !(eco_strobe_end && $past(marker_write)));
+ 
+ endmodule
 diff -ruN a/rtl/strobe_manager.sv b/rtl/strobe_manager.sv
 --- a/rtl/strobe_manager.sv
 +++ b/rtl/strobe_manager.sv
@@ -298,18 +412,24 @@ diff -ruN a/rtl/strobe_manager.sv b/rtl/strobe_manager.sv
    output logic                       strobe_ready,
  
    input  logic [7:0]                 write_event,
-@@ -283,11 +284,13 @@
+@@ -283,11 +284,19 @@
    assign slot_id    = strobe_count - 16'(held_count);
  
    // ---------------------------------------------------------------- busy
-+  // In truncation mode a full region truncates its strobe instead of
-+  // holding the trigger, so only the slot term remains.
++  // In truncation mode a full region truncates instead of holding the
++  // trigger, so the almost-full term is a patch point for the layout ECO.
++  (* keep *) logic eco_base_any_almost_full;
++  (* keep *) logic eco_any_almost_full;
++
++  assign eco_base_any_almost_full = |almost_full_q;
++  assign eco_any_almost_full      = eco_base_any_almost_full & ~truncation_mode;
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        busy <= 1'b1;
      end else begin
 -      busy <= (held_count >= SLOT_COUNT_BITS'(STROBE_SLOTS)) | (|almost_full_q);
-+      busy <= (held_count >= SLOT_COUNT_BITS'(STROBE_SLOTS)) | (|almost_full_q & ~truncation_mode);
++      busy <= (held_count >= SLOT_COUNT_BITS'(STROBE_SLOTS)) | eco_any_almost_full;
      end
    end
  
