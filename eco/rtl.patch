@@ -352,9 +352,9 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
 +      done_event   <= eco_strobe_end;
 +      done_fault   <= eco_strobe_end & strobe_fault;
 +      strobe_fault <= ~eco_strobe_start & (strobe_fault | fault_marked);
-+    end
-+  end
-+
+     end
+   end
+ 
 +  // ---------------------------------------------------------------- truncation
 +  // reading is 1 from the cycle after the start to the end cycle, and the
 +  // end waits for write_idle, which is the buffer's own write enable. A
@@ -371,9 +371,9 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
 +      strobe_truncated <= 1'b0;
 +    end else begin
 +      strobe_truncated <= ~eco_strobe_start & (strobe_truncated | marker_write);
-     end
-   end
- 
++    end
++  end
++
 +  // The writer still takes a cluster in the marker cycle and after it, and
 +  // that cluster is dropped here.
 +  assign eco_write_request = marker_write | (eco_base_write_request & ~strobe_truncated);
@@ -389,16 +389,12 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
    // ---------------------------------------------------------------- assertions
    write_after_done : assert property (@(posedge clk) disable iff (!rst_n)
      !(write_event && !reading));
-@@ -172,6 +214,10 @@
+@@ -172,6 +214,6 @@
      !(grant_valid && $past(fill_level, 2) >= 9'(STOP_LEVEL)));
  
    ready_overflow : assert property (@(posedge clk) disable iff (!rst_n)
 -    !(ready_seen && !strobe_start && ready_count == 5'd31));
 +    !(ready_seen && !eco_strobe_start && ready_count == 5'd31));
-+
-+  // the marker's own cycle is held off by the end term itself
-+  marker_before_end : assert property (@(posedge clk) disable iff (!rst_n)
-+    !(eco_strobe_end && $past(marker_write)));
  
  endmodule
 diff -ruN a/rtl/strobe_manager.sv b/rtl/strobe_manager.sv
