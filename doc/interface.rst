@@ -78,7 +78,7 @@ buffer STROBE_SLOTS + 1 strobes.
 busy is 1 while rst_n is asserted, while STROBE_SLOTS strobes are held and
 while any region's buffer is at or above its almost-full level. In the ECO
 revision with CONTROL bit 0 set, the buffers do not raise busy (section
-8.1). A strobe
+9.1). A strobe
 sampled at edge E + 1 that fills the STROBE_SLOTS-th slot sets busy at edge
 E + 3. A strobe that finds every slot taken is lost: it is counted in
 LOST_COUNT, and it sets the lost flag, which stays in every trailer and in
@@ -191,7 +191,7 @@ Address    Name          Access  Reset      Contents
 0x00-0x07  MASK0-7       RW      0x0000     bit c masks double column 16r + c of region r
 0x08       SETTLE        RW      0x0010     bits 7:0, settle delay in clk cycles
 0x09       ALMOST_FULL   RW      0x00C0     bits 8:0, almost-full level in words
-0x0A       CONTROL       RW      0x0000     bit 0 truncation mode in the ECO revision (section 8),
+0x0A       CONTROL       RW      0x0000     bit 0 truncation mode in the ECO revision (section 9),
                                             reserved and read as 0 in the base revision
 0x0B       STATUS        RO      0x0002     bit 0 lost flag, bit 1 busy, bit 2 any faulty
                                             column, bits 8:4 slots held
@@ -324,19 +324,37 @@ revision. This section gives what changes when the bit is 1.
 The fill level of a region is the number of words written to its SRAM and
 not yet read by the frame builder, markers and older strobes' words
 included. A region truncates the strobe that it reads when its fill level
-reaches ALMOST_FULL. Its part of that strobe's frame is then the region
+has reached ALMOST_FULL. Its part of that strobe's frame is then the region
 header, some of the strobe's cluster words and the truncation marker
 (0x0FFA) as the last word. Each kept cluster word is one that the base
-revision would send for the strobe, unchanged, and which of them are kept
-is free. A part without the marker holds every cluster word of the strobe.
+revision would send for the strobe, unchanged. A part without the marker
+holds every cluster word of the strobe.
+
+The fill level lags the writes and reads by up to three cycles, so the
+truncation point is given by bounds. For strobe S in region r, L is
+ALMOST_FULL, N the cluster words of S in r, K the words of S that r keeps
+before the marker, and U the words of older strobes in r that the frame
+builder has not read when r starts S. With the mode set throughout S, r's
+part keeps to the following rules:
+
+1. It ends with the marker only if U + K >= L.
+2. It is the marker alone if U >= L.
+3. It ends with the marker if U + N >= L + 1 and the frame builder reads no
+   word of r while r reads S. It then keeps at most L - U + 2 words.
+
+Which clusters are kept is free within these rules. A region starts S after
+the advance pulse of S - 1 on mtx_read (all its columns that are neither
+masked nor faulty read in one cycle), and every word of r that has left on
+ser_data before that pulse has been read. U is therefore at most the words
+of older strobes in r not yet sent at that pulse, and is 0 for strobe 0.
 
 A truncating region still reads every hit of the strobe. Read pulses, the
 recovery, faults and the strobe sequence at the matrix are the same as in
 the base revision.
 
 Trailer flag 14 is set if and only if at least one region's part of the
-frame ends with the marker. Flags 12 and 13 are set as in the base
-revision, independently of flag 14.
+frame ends with the marker, whatever the mode when the trailer leaves.
+Flags 12 and 13 are set as in the base revision, independently of flag 14.
 
 busy is 1 while rst_n is asserted and while STROBE_SLOTS strobes are held.
 A region's fill level does not raise it. The busy timing (edge E + 3) and
@@ -350,15 +368,15 @@ ALMOST_FULL  Outcome in truncation mode
 0            every region truncates every strobe when it starts it; each frame
              holds all eight regions, each with its header and the marker alone,
              and has flag 14 (19 words)
-1 to 256     a region truncates when its fill level reaches ALMOST_FULL during a
-             strobe, and sends the marker alone for a strobe that it starts at or
-             above that level
-257 to 511   no region ever truncates; frames are those of the base revision
+1 to 252     a region truncates by the rules above, and sends the marker alone for
+             a strobe that it starts with ALMOST_FULL or more older words
+253 to 511   no region ever truncates, because a region holds at most 252 words
+             before a marker; frames and timing are those of the base revision
 ===========  ===================================================================
 
-A strobe accepted while no other strobe is held starts with empty buffers,
-so it is not truncated in a region where it has fewer than ALMOST_FULL
-cluster words.
+A strobe accepted while no other strobe is held starts with empty buffers
+(U = 0), so it is not truncated in a region where it has fewer than
+ALMOST_FULL cluster words.
 
 9.2 Counts and Status
 ---------------------
@@ -390,7 +408,9 @@ bit 0 cleared  complete parts, no marker                 each region's part comp
 =============  ========================================  =======================================
 
 busy follows the new value of the bit from the second clk edge after the
-write is performed, which is before reg_ack rises.
+write is performed, which is before reg_ack rises. Trailer flag 14 of a
+frame follows its parts alone, so a frame with a truncated part keeps the
+flag when the bit is cleared before its trailer leaves.
 
 9.4 Special Cases
 -----------------
@@ -401,13 +421,17 @@ next table.
 =================================================  ==================================================
 Case                                               Outcome in truncation mode
 =================================================  ==================================================
-region at or above ALMOST_FULL at a strobe start   the marker alone for that strobe, hits still read
+region at or above ALMOST_FULL at a strobe start   the marker alone for that strobe (rule 2), hits
+                                                   still read
 strobe with no hits in a truncating region         region header and the marker
 column marked faulty in a truncated strobe         FAULT bit and flag 13 as in the base revision,
                                                    flags 13 and 14 can both be set
 mask bit set during a truncated strobe             as in the base revision, nothing after the marker
 column whose valid sticks high                     truncation does not end the strobe, the fault does
-region at 216 words or more after a strobe         waits for the drain before it starts the next
+region at 216 words or more after a strobe         waits for the drain below 216 words before it
+                                                   starts the next, unless it is below ALMOST_FULL
+                                                   (its flag clear), when it starts as in the base
+                                                   revision
 strobe while STROBE_SLOTS strobes are held         accepted into the spare slot
 strobe while all slots are held                    lost, counted and flagged
 =================================================  ==================================================

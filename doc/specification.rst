@@ -557,10 +557,15 @@ specification, section 9. This section gives the design.
 In truncation mode a region that reaches its almost-full level while it
 reads a strobe stops storing words of that strobe. It writes the truncation
 marker as the last word of its part of the strobe and goes on granting,
-pulsing and merging until the strobe ends as in section 3.7, so every hit
-is still cleared and the matrix stays in step. The frame builder sets
-trailer flag 14 for that strobe. busy loses its almost-full term and
-follows the slots alone.
+pulsing and merging until the strobe ends as in section 3.7. The frame
+builder sets trailer flag 14 for that strobe. busy loses its almost-full
+term and follows the slots alone.
+
+The region keeps reading because a column moves to the next strobe only
+after every hit has been read (interface specification, section 2), and
+the matrix must stay in step. A truncated strobe therefore takes as long to
+read as a complete one, and a region at or above the stop level still
+waits for the drain before it grants the hits that it then discards.
 
 With CONTROL bit 0 at 0, which is its reset value, the ECO revision is
 cycle for cycle the same as the base revision at every port (section 12.7).
@@ -568,23 +573,69 @@ cycle for cycle the same as the base revision at every port (section 12.7).
 12.2 Truncation in a Region
 ---------------------------
 
-A region truncates the strobe that it reads in the first cycle in which the
-mode is set, its registered almost-full flag (section 3.6) is set and the
-strobe is not yet truncated. In that cycle the marker takes the region's
-SRAM write slot. A closed cluster that the writer takes in that cycle or
-later in the same strobe is dropped instead of written. A per-region
-truncated flag holds this state and clears when the next strobe starts.
+A region requests the marker write in the first cycle in which the mode is
+set, reading is 1, its registered almost-full flag (section 3.6) is set and
+the strobe is not yet truncated. In that cycle the marker takes the
+region's SRAM write slot. A closed cluster that the writer takes in that
+cycle or later in the same strobe is dropped instead of written. A
+per-region truncated flag holds this state and clears when the next strobe
+starts.
 
-The strobe cannot end in the cycle of the marker write. The end condition
-of section 3.7 already waits for the last SRAM write to complete, so the
-marker is written, counted and sent as the region's last word of the
-strobe, and the done event follows it as it follows any last word.
+reading is a register that the start of a strobe sets and its end clears,
+so it is 1 from the cycle after the start cycle up to and including the end
+cycle. A done event blocks a start in the cycle after the end. The marker
+can therefore be requested only inside that window. The request holds off
+the end in its own cycle, so the end cycle never carries a marker request.
+The truncated flag is set only while reading is 1 and cleared only by a
+start, which needs reading at 0, so it is never set and cleared in one
+cycle.
+
+The last-write term of the end condition (write_idle) is the inverse of
+the region buffer's write-enable register. That register is the last stage
+in front of the SRAM port for every write, the marker's included, so the
+end waits for the marker exactly as it waits for a cluster word. The next
+table gives the cycles of a marker requested in cycle m.
+
+=====  ==========================================================
+Cycle  Event
+=====  ==========================================================
+m      marker request, end held off by the request
+m + 1  write enable set, end held off by write_idle
+m + 2  SRAM written at the edge that starts the cycle, write event
+       to the strobe manager, earliest end cycle
+m + 3  earliest done event
+=====  ==========================================================
+
+The marker is therefore written and counted before the done event, as
+every last word is, and no SRAM write is requested between an end cycle and
+the next start.
 
 Every word kept before the marker is a closed cluster, which is final when
 it is written. The words of a truncated part are therefore some of the
 strobe's cluster words, each exactly as the base revision would send it,
-followed by the marker. Which clusters are kept depends on the drain, so the
-set is free within that rule.
+followed by the marker.
+
+The almost-full flag shows the fill level of the previous edge, and the
+fill level counts a word from the edge after its write. A cluster word
+requested in cycle c is in the fill level from cycle c + 2 and in the flag
+from cycle c + 3. The truncation point moves with the drain and with this
+lag, and verification holds it to the following bounds. L is ALMOST_FULL,
+U the words of older strobes that the region holds, not yet read, in the
+start cycle of strobe S, N the cluster words of S in the region and K the
+words of S that it keeps before the marker.
+
+1. The part ends with the marker only if U + K >= L. The flag in the
+   marker cycle shows a fill level of at most U + K.
+2. The part is the marker alone if U >= L, because the flag is set in the
+   first cycle of reading.
+3. The part ends with the marker if U + N >= L + 1 and the frame builder
+   reads no word of the region from the start cycle to the end. With
+   U < L, the word that brings the fill level to L is requested in some cycle c and sets
+   the flag at c + 3, and the next word holds the end off until c + 3 at
+   least. The part then keeps at most L - U + 2 words, those requested up
+   to c + 2.
+
+Outside these bounds the set of kept clusters is free.
 
 12.3 Mode Changes
 -----------------
@@ -592,10 +643,9 @@ set is free within that rule.
 CONTROL is written by the clk side of the register port (section 7), so the
 mode bit is a clk register and needs no synchronizer of its own. It is a
 plain register with a load enable, not a gated group, so that the ECO adds
-no clock gate. The regions and the strobe manager use it directly from the
+no clock gate. Only the regions and the strobe manager read it, from the
 next clk edge on, which keeps within the two cycles given for every
-register write. The frame builder does not use it, so the flag of a frame
-already in flight is kept when the mode is cleared.
+register write. The frame builder does not read it (section 12.5).
 
 A region applies the mode in the cycle it sees it and does not sample it
 per strobe. A write made while a region reads a strobe acts in that strobe
@@ -610,18 +660,30 @@ The stop level of section 3.6 applies in both modes. Before a strobe is
 truncated the region behaves as in the base revision, so at most 252 words
 are held, which leaves the four spare words of the 40-word margin. The
 marker takes one of them, and nothing is written after it in the strobe, so
-at most 253 words are held.
+at most 253 words are held. An ALMOST_FULL of 253 or more is never reached,
+and the region then behaves as in the base revision.
 
 Because every strobe can add a marker, even a strobe with no hits, a region
 above the stop level could otherwise add one marker for each held strobe
-while it waits for the drain. In truncation mode a region therefore starts
-a strobe only while its stop flag shows a fill level below 216. Its level
-at the start is then at most 215 and cannot rise before the start, because
-no write is in flight between strobes.
+while it waits for the drain. In truncation mode a region whose stop flag
+shows a fill level of 216 or more therefore starts a strobe only while its
+almost-full flag is clear. The start term is:
+
+.. code-block:: text
+
+   start_room = below_stop OR NOT (truncation_mode AND almost_full)
+
+No write is in flight between strobes and reads only lower the fill level,
+so a clear flag in the start cycle means that the fill level is below
+ALMOST_FULL. It can then rise only through grants, which the stop level
+holds off until the level is below 216, so the bound of 253 words holds.
+With the mode off, or with ALMOST_FULL above 252, the flag never holds a
+start and the start is that of the base revision.
 
 The drain argument of section 3.8 is unchanged. A region that waits at the
-start holds only words of strobes older than the one that the frame builder
-sends or waits for, and those words drain first.
+start of S has ended every strobe up to S - 1 and holds only their words.
+The frame builder sends those strobes in order without waiting for S, so the
+region drains below the stop level and starts S.
 
 12.5 Trailer Flag
 -----------------
@@ -634,9 +696,10 @@ The other is set when a marker leaves and cleared when a trailer leaves.
 When a trailer leaves, flag 14 is taken from the second register.
 
 Words leave in frame order and a marker leaves ahead of its own trailer, so
-the flag always belongs to the frame that holds the marker. A cluster word
-can never equal the marker or the trailer code (interface specification,
-section 4.2), so no cluster word sets the flag.
+the flag always belongs to the frame that holds the marker. Flag 14 depends
+only on the words of the frame, not on the mode when the trailer leaves. A
+cluster word can never equal the marker or the trailer code (interface
+specification, section 4.2), so no cluster word sets the flag.
 
 12.6 Room in Counts and Frames
 ------------------------------
@@ -655,6 +718,8 @@ reference document "Language-driven Validation of Pipelined Processors
 using Satisfiability Solvers" describes in section 4.2. With the mode at 0
 the truncated flags stay 0, every write is passed through unchanged, the
 start and end conditions reduce to the base ones and busy keeps its
-almost-full term. The frame builder's flag register stays 0 because no
-region word is ever the marker in that mode. The ECO patch plan gives how
-the mode is held at 0 in each check.
+almost-full term. The frame builder's truncated register stays 0 because no
+region word is ever the marker in that mode, while its ID register follows
+the strobe headers in either mode. The strobe ID is an input of the frame
+builder, taken from the strobe manager. The ECO patch plan gives how the
+mode is held at 0 in each check.
