@@ -169,3 +169,120 @@ shows.
      - the sensor buffers 4 strobes before busy, the lowest value the
        statement of work accepts
      - bench run ``test=slots``
+
+3 Review of the Truncation-Mode ECO
+===================================
+
+The truncation mode (specification 12, interface 9) and its patch plan were
+reviewed against the statement of work in the same way, and gave findings
+E-1 to E-8. Tests named in the last column are runs that the ECO bench must
+gain, listed in the ECO patch plan, section 7.4, unless they are model
+tests or base assertions. Where a finding was not accepted as stated, the
+fix column gives the reason.
+
+.. list-table:: Findings on the truncation-mode ECO
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A marker could be written after the done event, if the end's
+       last-write term came from the writer in cluster_builder or if
+       reading stayed 1 after the end (ALMOST_FULL 0 with an empty
+       strobe, or ALMOST_FULL 100 with exactly 100 words undrained). The
+       region's part would then move into the next frame until rst_n.
+     - high
+     - The frozen RTL settles both details, so the logic is unchanged.
+       write_idle is the inverse of u_buffer.write_enable, the last
+       register before the SRAM port for every write, the marker's
+       included. reading is 1 from the cycle after the start to the end
+       cycle, and the marker request holds off the end in its own cycle.
+       A marker requested in cycle m is written at the edge into m + 2,
+       counted there, and the done event comes at m + 3 at the earliest.
+       In the second case the flag rises after the end, reading is then
+       0, and the part is complete, as rule 1 allows. The window and
+       this timing are now stated (specification 12.2).
+     - base assertions write_after_done and write_with_done in every ECO
+       bench run; ``truncation_empty_strobes``,
+       ``truncation_level_edges``; the formal property is open
+   * - E-2
+     - The equivalence plan asked every added register to stay 0, but
+       next_is_id follows each strobe header in mode 0 too. The ID guard
+       seemed out of reach of a bounded check from reset, and the
+       read_data assumption covered every cycle, unwritten SRAM words
+       included.
+     - medium
+     - Only truncation_mode, strobe_truncated and frame_truncated must
+       stay 0, and next_is_id is covered through the outputs. The ID is
+       the frame builder's input slot_id, so the unit check reaches every
+       ID from the first frame and needs no induction for it. The
+       assumption is narrowed to the fill cycle, with the lemma that only
+       counted, and so written, words are read (patch plan 6).
+     - ``truncation_id_codes``; the reworked equivalence check
+   * - E-3
+     - The truncation point was stated on the fill level, which lags.
+       With ALMOST_FULL 100 a strobe of 101 undrained words was said to
+       end before the flag rose, and a region with 100 older words and a
+       read in the start cycle sends the marker alone at a fill of 99.
+     - medium
+     - The first case does not occur: the 101st word holds the end until
+       the cycle in which the flag rises, and the marker request then
+       holds it off. The second is correct behaviour. The bounds are now
+       given on the words held in the start cycle (specification 12.2,
+       interface 9.1): a marker only if U + K >= L, the marker alone if
+       U >= L, a marker if U + N >= L + 1 with no drain, keeping at most
+       L - U + 2 words. U is bounded at the advance pulse on mtx_read.
+     - ``truncation_level_edges``, ``truncation_start_drain``; model bad
+       case ``marker_below_level``
+   * - E-4
+     - If the frame builder used the mode, a frame truncated before
+       CONTROL bit 0 was cleared would lose flag 14.
+     - medium-low
+     - Specification 12.3 already names only the regions and the strobe
+       manager as users of the mode. Specification 12.5 and interface
+       9.1 and 9.3 now also state that flag 14 follows the frame's parts
+       whatever the mode when the trailer leaves.
+     - ``truncation_flag_after_mode_clear``
+   * - E-5
+     - With ALMOST_FULL 300 and the mode on, a region holding 230 words
+       waited for the drain before an empty strobe that could never add a
+       marker, so advance pulses, slot release and STATUS differed from
+       the base. The table's boundary of 257 was wrong.
+     - low
+     - The start gate is now below_stop OR NOT (truncation_mode AND
+       almost_full). A clear flag in the start cycle means the fill level
+       is below ALMOST_FULL, and only grants, held by the stop level, can
+       raise it, so at most 253 words are held. The boundary is 253,
+       since a region holds at most 252 words before a marker
+       (specification 12.4, interface 9.1, patch plan 7.2, model).
+     - model tests ``truncation_off_matches_base`` at 253 and
+       ``truncation_boundary_follows_room``; ``truncation_high_level``,
+       ``truncation_stop_level``
+   * - E-6
+     - The departures from the statement of work were not written down: a
+       truncating region keeps reading, and the size is 11 flops and
+       about 240 gates against about 100 gates and 8 flops.
+     - low
+     - Specification 12.1 states why reading goes on and what it costs in
+       time. The patch plan, section 5, reports the changed estimate.
+     - none, a statement only
+   * - E-7
+     - The base register test writes CONTROL bit 0, so it does not run
+       with the mode off after that write.
+     - low
+     - The mode-off comparison holds up to the first CONTROL write, and
+       the ECO version of the test writes CONTROL back to 0 after the
+       read-back (patch plan 7.3).
+     - ECO bench run ``test=regreset``
+   * - E-8
+     - A region waiting at the start of S was said to hold only strobes
+       older than the one being sent, but it holds every strobe up to
+       S - 1.
+     - low
+     - Reworded (specification 12.4). The conclusion stands, because the
+       frame builder sends those strobes without waiting for S.
+     - ``truncation_stop_level``

@@ -15,10 +15,13 @@ and of the interface specification, section 9, to the RTL frozen at commit
 copy of the frozen sources (``make eco-sources``). The frozen files stay as
 they are, so make still rebuilds the base revision from them.
 
-The layout ECO copies the fan-in cones of the changed registers into the
-routed base database. The patch is therefore kept local. No top-level port
-is added or changed, no module is added, no existing register is renamed or
-removed, and no clock gate is added.
+The layout ECO adds the new logic to the routed base database and re-drives
+a few base nets, the patch points of section 4.4, instead of copying the
+fan-in cones of every changed register. Copying the cones took 2,078 cells,
+over the budget of 953 (2% of the base's 47,659 standard cells). The patch
+is therefore kept local. No top-level port is added or changed, no module
+is added, no existing register is renamed or removed, and no clock gate is
+added.
 
 2 Units
 =======
@@ -64,21 +67,21 @@ clock tree as it is.
 --------------------------------------
 
 The next table lists every existing register whose next-state logic
-changes. All other registers keep their cones.
+changes, and the patch point (section 4.4) through which it changes. All
+other registers keep their cones.
 
-=================================================  ==================================================
-Register (in each region where marked r)           New term
-=================================================  ==================================================
-u_strobe_manager.busy                              almost-full term AND NOT truncation_mode
-r: u_region.u_buffer.write_enable                  marker write, or cluster request AND NOT truncated
-r: u_region.u_buffer.write_data[15:0]              marker word 0x0FFA in the marker cycle
-r: u_region.reading, done_event, done_fault        strobe end waits for the marker write,
-                                                   strobe start needs room in truncation mode
-r: u_region.strobe_fault, ready_count              strobe start needs room in truncation mode
-r: u_region.u_cluster.column_read[15:0]            strobe start needs room in truncation mode
-u_frame_builder.ser_data[14]                       OR of the truncated flag when a trailer leaves
-u_reg_file.xfer_rdata[0]                           CONTROL read value
-=================================================  ==================================================
+=================================================  ======================
+Register (in each region where marked r)           Patch point
+=================================================  ======================
+u_strobe_manager.busy                              any_almost_full
+r: u_region.u_buffer.write_enable                  write_request
+r: u_region.u_buffer.write_data[15:0]              write_word
+r: u_region.reading, done_event, done_fault        strobe_end, strobe_start
+r: u_region.strobe_fault, ready_count              strobe_start
+r: u_region.u_cluster.column_read[15:0]            strobe_start
+u_frame_builder.ser_data[14]                       output_word
+u_reg_file.xfer_rdata[0]                           read_value
+=================================================  ======================
 
 The start condition changes only through the one strobe_start net of each
 region, which feeds reading, ready_count, strobe_fault and column_read, so
@@ -98,12 +101,23 @@ Each region adds the following logic beside its existing strobe sequence.
   strobe_truncated), and the write word becomes 0x0FFA when marker_write is
   set. The writer in cluster_builder still takes its closed cluster, which
   is then dropped.
-* strobe_end gains AND NOT marker_write, so the marker's write is complete
-  before the done event.
-* strobe_start gains AND (below_stop OR NOT truncation_mode), so a region
-  at the stop level waits for the drain before a strobe that can add a
-  marker (specification, section 12.4).
+* strobe_end gains AND NOT marker_write. The base end term already
+  contains write_idle, the inverse of u_buffer.write_enable, which holds
+  the marker in the next cycle, so the marker is written at the edge that
+  starts cycle m + 2, counted by its write event in m + 2, and the done
+  event comes at m + 3 at the earliest (specification, section 12.2).
+* strobe_start gains AND (below_stop OR NOT (truncation_mode AND
+  almost_full)), so a region at the stop level whose flag is set waits for
+  the drain before a strobe that can add a marker (specification, section
+  12.4).
 * strobe_truncated is set by marker_write and cleared by strobe_start.
+  marker_write needs reading at 1 and strobe_start needs it at 0, so the
+  two never meet.
+
+No marker assertion is added. A marker request in the end cycle would give
+a write event after reading falls (base assertion write_after_done), and an
+end that did not wait for write_idle would give a write event with the done
+event (write_with_done). The ECO bench runs both.
 
 The marker's data mux is 16 gates in each region, most of the gate count.
 It is needed because the writer can hand over a cluster in the marker's
@@ -113,12 +127,14 @@ cycle, so the write word is not known to be 0 there.
 -----------------
 
 busy loads (held >= STROBE_SLOTS) OR (any almost-full flag AND NOT
-truncation_mode). The frame builder decodes the word at the head of its
-completion buffer as it leaves. next_is_id is set when a strobe header
+truncation_mode). The frame builder decodes the output register's input
+word (eco_base_output_word), which is the head of its completion buffer
+when a word leaves and 0 otherwise. next_is_id is set when a strobe header
 leaves and cleared by the next word. frame_truncated is set when a marker
 leaves outside an ID and cleared when a trailer leaves. When a trailer
 leaves, bit 14 of ser_data is the OR of its own bit 14 (always 0) and
-frame_truncated.
+frame_truncated. CONTROL reads back through an OR into bit 0 of the read
+value, whose base value at address 0x0A is 0.
 
 4.3 Timing
 ----------
@@ -131,6 +147,40 @@ which reads strobe_start and below_stop only through registers. The frame
 builder's decode sits between the completion buffer's head mux and the
 output register, which is not one of the two one-cycle loops.
 
+4.4 Patch Points
+----------------
+
+Wherever the ECO changes an internal net S of the base, the patch keeps the
+base expression on a wire eco_base_<S> and the new value on a wire
+eco_<S>, both with the keep attribute, and every former reader of S reads
+eco_<S>. The layout ECO builds only the small function in the last column
+of the next table, on the base net that matches eco_base_<S>, and moves the
+readers to its output. S is named in the base except any_almost_full (the
+OR of almost_full_q in the busy term) and output_word (the input of
+ser_data). The table lists every patch point, with marker_write as in
+section 4.1.
+
+==============  ==================  ============================  ======================  =============================================
+Unit            S                   eco_base_<S>                  eco_<S>                 eco_<S> as a function of eco_base_<S>
+==============  ==================  ============================  ======================  =============================================
+region_unit     strobe_start        eco_base_strobe_start         eco_strobe_start        eco_base AND (below_stop OR NOT
+                                                                                          (truncation_mode AND almost_full))
+region_unit     strobe_end          eco_base_strobe_end           eco_strobe_end          eco_base AND NOT marker_write
+region_unit     write_request       eco_base_write_request        eco_write_request       marker_write OR (eco_base AND NOT
+                                                                                          strobe_truncated)
+region_unit     write_word[15:0]    eco_base_write_word           eco_write_word          0x0FFA if marker_write, else eco_base
+strobe_manager  any_almost_full     eco_base_any_almost_full      eco_any_almost_full     eco_base AND NOT truncation_mode
+frame_builder   output_word[15:0]   eco_base_output_word          eco_output_word         bit 14: eco_base OR (trailer leaving AND
+                                                                                          frame_truncated), other bits unchanged
+reg_file        read_value[15:0]    eco_base_read_value           eco_read_value          bit 0: eco_base OR (truncation_mode AND
+                                                                                          xfer_addr = 0x0A), other bits unchanged
+==============  ==================  ============================  ======================  =============================================
+
+Each region_unit row stands for eight copies (g_region[0..7].u_region), so
+the patch points are 35 nets or buses, 370 bits in all. The region's four
+are the nets between the cluster builder, the strobe sequence and the
+region buffer, which keep their text.
+
 5 Size
 ======
 
@@ -139,7 +189,8 @@ change. The patch adds 11 flops. The gate estimate is about 25 gates per
 region (16 of them the marker word mux), about 30 in the frame builder and
 about 10 in the register file and strobe manager, so about 240 gates in
 all, more than the estimate because of the data mux in each of the eight
-regions.
+regions. The change of estimate is reported with the ECO. It stays well
+inside the layout ECO's budget of 953 cells.
 
 6 Equivalence with the Mode at 0
 ================================
@@ -157,20 +208,38 @@ region_unit     input truncation_mode tied to 0, so strobe_truncated stays 0
 strobe_manager  input truncation_mode tied to 0
 reg_file        assumption that no write to address 0x0A has bit 0 set, so
                 truncation_mode stays 0 and CONTROL reads 0 as in the base
-frame_builder   assumption that no word of read_data is 0x0FFA, which a region in
-                mode 0 never writes because no cluster word can take that code
+frame_builder   assumption that no word that fills a completion-buffer entry is
+                0x0FFA, which a region in mode 0 never writes
 rdo_periphery   the changed units' instances, wiring only
 ==============  =====================================================================
 
 The frame builder has no mode input, so that the trailer flag stays right
-for frames already in flight when the mode is cleared. Its assumption is
-discharged at the region level: with the mode at 0 the region's SRAM write
-word is the writer's cluster word, whose address 1022 with map bit 1 set
-would need a hit at address 1024.
+for frames already in flight when the mode is cleared. read_data is used
+only in the cycle in which it fills an entry (fill_valid[2]), so the
+assumption is needed in that cycle alone. It rests on two facts of the
+whole design. First, the frame builder reads a region only while its
+slot's word count is nonzero (assertion taken_word_counted), and a word is
+counted by its write event, so only written locations are read and no
+power-up content of the SRAM reaches an entry. Second, with the mode at 0
+the region's SRAM write word is the writer's cluster word, whose address
+1022 with map bit 1 set would need a hit at address 1024. The present check
+in eco/equiv.sh replaces the marker on read_data in every cycle, which is
+broader than needed, and the reworked check must narrow it to the fill
+cycle.
 
-The matched outputs are every output of each unit, and the matched
-registers are all registers of the frozen unit by name. The added
-registers have no partner and must be shown to stay at 0.
+The strobe ID word is the frame builder's input slot_id, which the strobe
+manager forms as strobe_count minus held_count. The unit check leaves it
+free in every cycle, so the ID guard (an ID equal to 0x0FFA, 0x0FFD or
+0x0FFF) is reached from the first frame and needs no depth of 4,090
+strobes. The path through the strobe manager's counter is covered by
+simulation (section 7.4).
+
+The matched points are the outputs of each unit. The added registers
+truncation_mode, strobe_truncated and frame_truncated must be shown to stay
+at 0 with the mode at 0. next_is_id is set by every strobe header in either
+mode, so it is not required to stay at 0. It has no partner and is covered
+through the outputs. A bounded check covers only its depth from reset, and
+an induction that covers every cycle has not been run.
 
 7 Tests
 =======
@@ -190,7 +259,7 @@ among the strobe's words. ``make eco-test-model`` runs the patched tests.
 ==========================================  ===============================================
 Test                                        Checks
 ==========================================  ===============================================
-truncation_off_matches_base                 mode off, or ALMOST_FULL above 256, gives the
+truncation_off_matches_base                 mode off, or ALMOST_FULL above 252, gives the
                                             base frames and status
 truncation_at_start (case and test)         ALMOST_FULL 0: 19-word frames, fault flag kept
 empty_buffers_keep_small_strobes_whole      no truncation below the level with no strobe held
@@ -202,7 +271,14 @@ truncation_round_trip (40 seeds)            random truncated outcomes decode and
 bad cases                                   extra kept word, marker below the level, marker
                                             without flag 14
 marker_room                                 252 words in the base, 253 with the marker
+truncation_boundary_follows_room            ALMOST_FULL 252 may truncate, 253 may not
 ==========================================  ===============================================
+
+The model's freedom is wider than the bounds of the specification, section
+12.2. It lets a region truncate whenever another strobe is held or the
+strobe has ALMOST_FULL words or more, so it rejects a marker only against
+rule 1 with empty buffers. Rules 2 and 3, which require a marker, are
+checked by the ECO bench (section 7.4).
 
 7.2 Testbench
 -------------
@@ -216,9 +292,11 @@ settles and that the ECO bench must cover are the following:
 * ALMOST_FULL 0 with the mode on: every frame has all eight regions with
   the marker alone and flag 14, every hit is still read, and no read pulse
   breaks the recovery.
-* A region held from draining (the frame builder waits on a lower region)
-  with more words than ALMOST_FULL: the part ends with the marker, its kept
-  words are among the strobe's words, and the other regions are complete.
+* A region held from draining (the frame builder waits on a lower region),
+  starting from empty buffers, with more words than ALMOST_FULL: the part
+  ends with the marker, keeps between ALMOST_FULL and ALMOST_FULL + 2
+  words, all among the strobe's words, and the other regions are
+  complete.
 * A strobe accepted with no other strobe held and fewer words than
   ALMOST_FULL in each region: complete, no flag 14.
 * busy in truncation mode: STROBE_SLOTS strobes accepted with full buffers
@@ -230,16 +308,59 @@ settles and that the ECO bench must cover are the following:
   together, FAULT registers as in the base.
 * rst_n in each phase of a truncated strobe, and reg_rst_n during a CONTROL
   write.
-* ALMOST_FULL between 217 and 256 with the mode on: the region stops at 216
-  words and waits for the drain, and no word is lost or overwritten.
+* ALMOST_FULL between 217 and 252 with the mode on: the region stops
+  granting at 216 words, holds at most 252 words before the marker and 253
+  with it, and no word is lost or overwritten. ALMOST_FULL 253 to 256
+  never truncates.
 * The workload run with the mode on reaches 0.99 words per cycle.
 
 7.3 Base Revision with the Mode Off
 -----------------------------------
 
-The base testbench runs unchanged on the patched RTL with the mode off.
-Every run except the register test must pass, and the register test must
-fail only at the CONTROL read-back.
+The base testbench runs unchanged on the patched RTL. Every run except the
+register test keeps the mode off and must pass. The register test
+(``test=regreset``) writes random values and then 0xFFFF to CONTROL, so
+from its first CONTROL write it runs in truncation mode, and the
+comparison with the base holds only up to that write. It must fail only at
+the CONTROL read-back, where it stops. The ECO bench's version of that test
+writes CONTROL back to 0 after the read-back, so that its later register
+and reset checks run with the mode off.
+
+7.4 Tests from the Review
+-------------------------
+
+The review of this plan (design review, section 3) asks the ECO bench for
+the tests in the next table, each a run of its own. Words are cluster words
+of one strobe in one region, L is ALMOST_FULL, and the rules are those of
+the interface specification, section 9.1.
+
+=====================================  ===================================================================
+Test                                   Stimulus and check
+=====================================  ===================================================================
+truncation_empty_strobes               L 0, mode on, empty strobes at the minimum SETTLE: every frame 19
+                                       words with flag 14, and no write event after a done event
+                                       (assertions write_after_done and write_with_done)
+truncation_level_edges                 L 100, one region undrained from empty buffers, with L - 1, L,
+                                       L + 1 and L + 3 words: L - 1 complete, L either, L + 1 and L + 3
+                                       end with the marker and keep L to L + 2 words; the region's parts
+                                       of the next three frames are exact
+truncation_start_drain                 a region left with exactly L older words when S - 1 ends, with
+                                       and without a drain read in S's start cycle: S's part is the
+                                       marker alone or meets rule 1 with U bounded at the advance pulse
+truncation_id_codes                    empty strobes through IDs 0x0FFA, 0x0FFD, 0x0FFF and 0x4FFF in both
+                                       modes: ID words unchanged, flag 14 only on truncated frames
+truncation_flag_after_mode_clear       region 2 truncates S while S - 1 is sent, then CONTROL bit 0 is
+                                       cleared before S's trailer leaves: the trailer has flag 14
+truncation_high_level                  mode on with L 253 and 300, a region ending S with 230 words and
+                                       S + 1 empty there: frames, advance-pulse cycles and STATUS
+                                       slots held equal those of the same run with the mode off
+truncation_stop_level                  L 217 and 252, one region undrained: grants stop at 216, at most
+                                       252 words before the marker and 253 with it, nothing lost
+regreset (ECO version)                 CONTROL written back to 0 after its read-back
+=====================================  ===================================================================
+
+The review also asks for the done-event ordering as a formal property of
+region_unit. It is not part of the bench and has not been run.
 
 8 Results
 =========
