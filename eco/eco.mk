@@ -69,3 +69,39 @@ eco-equiv-bad: eco-sources
 	else \
 	    cat $(ECO_DIR)/equiv_bad.txt; echo "EQUIV FAIL: the mode tied to 1 was not told apart"; exit 1; \
 	fi
+
+# ---------------------------------------------------------------- patch points
+# The patched copy goes through the flow's own synthesis script, in a folder
+# of its own because the script writes to build/rdo_periphery under the
+# working folder.
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+STROBE_SLOTS ?= 4
+ECO_CPUS     ?=
+ECO_PIN      := $(if $(ECO_CPUS),taskset -c $(ECO_CPUS))
+ECO_SYNTH    := $(ECO_DIR)/synth
+ECO_NETLIST  := $(ECO_SYNTH)/build/rdo_periphery/1_synth.v
+ECO_RTL      := $(addprefix $(CURDIR)/$(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: eco-synth eco-points eco-points-bad
+
+eco-synth: eco-sources
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)/build/rdo_periphery
+	cd $(ECO_SYNTH) && PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) STROBE_SLOTS=$(STROBE_SLOTS) RTL_FILES="$(ECO_RTL)" \
+	    $(ECO_PIN) yosys -c $(CURDIR)/flow/synth.tcl -l synth.log > /dev/null
+
+eco-points: eco-synth
+	python3 eco/patch_points.py --rtl $(ECO_SRC)/rtl --netlist $(ECO_NETLIST)
+
+# A netlist that has lost one kept name must fail the check.
+eco-points-bad:
+	sed -e 's/u_region\.eco_base_write_request /u_region.write_request_lost /g' $(ECO_NETLIST) > $(ECO_SYNTH)/lost_name.v
+	@if python3 eco/patch_points.py --rtl $(ECO_SRC)/rtl --netlist $(ECO_SYNTH)/lost_name.v > $(ECO_SYNTH)/lost_name.txt 2>&1; then \
+	    echo "PATCH POINTS FAIL: the lost name was not found"; exit 1; \
+	elif grep -q "missing: g_region\[0\].u_region.eco_base_write_request$$" $(ECO_SYNTH)/lost_name.txt; then \
+	    echo "PATCH POINTS PASS: the lost name was found"; \
+	else \
+	    cat $(ECO_SYNTH)/lost_name.txt; echo "PATCH POINTS FAIL: the check failed for another reason"; exit 1; \
+	fi

@@ -130,3 +130,4 @@ KLayout, Python 3 with pytest, and the IHP SG13G2 PDK with its SRAM macros.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records and `signoff.csv` |
 | `tests/` | model tests and hand-written cases |
+| `eco/` | truncation-mode ECO: patch plan, RTL and model patches, equivalence and patch-point checks |
