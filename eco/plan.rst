@@ -322,7 +322,7 @@ register test keeps the mode off and must pass. The register test
 (``test=regreset``) writes random values and then 0xFFFF to CONTROL, so
 from its first CONTROL write it runs in truncation mode, and the
 comparison with the base holds only up to that write. It must fail only at
-the CONTROL read-back, where it stops. The ECO bench's version of that test
+reads of CONTROL (address 0x0A). The ECO bench's version of that test
 writes CONTROL back to 0 after the read-back, so that its later register
 and reset checks run with the mode off.
 
@@ -368,44 +368,56 @@ region_unit. It is not part of the bench and has not been run.
 8.1 Size
 --------
 
-The patched copy and the frozen RTL were synthesized with the flow's
-synthesis script at STROBE_SLOTS = 4, and the figures come from the flow's
-cell report. The frozen figure matches run 08. The next table compares
-them.
+The patched copy, with its patch points, and the frozen RTL were
+synthesized with the flow's synthesis script at STROBE_SLOTS = 4
+(``make eco-synth`` and ``make synth``), and the figures come from the
+flow's cell report. The frozen figure matches run 08. The next table
+compares them.
 
 ======================  ===========  ===========  =======
 Figure                  Frozen RTL   ECO          Change
 ======================  ===========  ===========  =======
-flat cells              37,896       38,004       +108
-flat logic cells        35,028       35,109       +81
-flat buffers            2,852        2,879        +27
+flat cells              37,896       38,221       +325
+flat logic cells        35,028       35,318       +290
+flat buffers            2,852        2,887        +35
 flat flops              8,281        8,292        +11
-flat cell area (um2)    667,503      666,290      -1,213
+flat cell area (um2)    667,503      668,237      +734
 ======================  ===========  ===========  =======
 
-The 81 logic cells hold the 11 flops and about 70 gates. The per-unit
-synthesis, which keeps the hierarchy, gives 21 more cells and one more
-flop in each region_unit and 12 more cells and two more flops in the frame
-builder. The other units differ by up to 44 cells either way, including
-region_arbiter and cluster_builder, whose text is unchanged, so those
-differences and the smaller flat area are the mapper's variation and not
-part of the change.
+The per-unit synthesis, which keeps the hierarchy, gives 23 more cells and
+one more flop in each region_unit and 41 more cells and two more flops in
+the frame builder. The strobe manager gains 201 cells (160 of them
+buffers) and the register file loses 73, far beyond their changes of one
+gate and of one flop with a decode, and region_arbiter and cluster_builder,
+whose text is unchanged, differ by up to 3 cells for each region. These
+differences are the mapper's variation. The same patch without patch
+points gave 38,004 flat cells (+108), so the kept nets, which hold the
+mapper at 35 boundaries, and that variation make up the rest of the flat
+change. The layout ECO builds only the functions of section 4.4 and the
+11 flops, about 23 cells in each region and about 50 in the central units,
+so about 235 cells against its budget of 953. This estimate is from the
+per-unit figures and has not been measured on the layout.
 
 8.2 Base Testbench with the Mode Off
 ------------------------------------
 
 The base testbench was run on the patched copy with the sign-off command's
-design and bench checks. The design check passed all 14 items. Eleven of
-the twelve runs passed, including the workload at 1.00 words per cycle.
-The register test failed as expected, at its first CONTROL read-back:
+design and bench checks (``signoff run --only design,bench`` with a
+configuration that names the patched copy's files). The design check
+passed all 14 items and the bench 15 of its 16. Eleven of the twelve runs
+passed, including the workload at 1.00 words per cycle (6,739 words in
+6,739 cycles). The register test failed as expected, at its CONTROL
+read-back and at the two later checks of address 0x0A, and nowhere else:
 
 .. code-block:: text
 
-   BENCH FAIL at 41266.8 ns, cycle 5489: CONTROL with the truncation bit
-   written (0a) reads 0001, expected 0000
+   BENCH FAIL at 41266.8 ns, cycle 5489: CONTROL with the truncation bit written (0a) reads 0001, expected 0000
+   BENCH FAIL at 46216.8 ns, cycle 6147: register 0a reads 0001, expected 0000
+   BENCH FAIL at 161816.8 ns, cycle 21524: register 0a reads 0001, expected 0000
+   BENCH FAIL (3 failures)
 
-With only the testbench's CONTROL field and that expected value changed to
-bit 0, in a copy that is not kept, the register test passed.
+The model tests of the patched copy (``make eco-test-model``) passed, 129
+of 129.
 
 8.3 Equivalence
 ---------------
@@ -429,8 +441,28 @@ strobe_manager  6      mode tied to 1: differs, as expected
 reg_file        none   not run (see below)
 ==============  =====  ====================================================
 
+These results are for the patch with its patch points and the start gate
+of section 4.1. The three checks took 5 min 15 s on one core.
+
 The register file's configuration registers sit behind clock gates, which
 this check does not model, so its change (the CONTROL register and its
 read value) is covered only by the base testbench's register test and by
 review of the patch. A check of greater depth, or an induction that
 covers every cycle, has not been run.
+
+8.4 Patch Points
+----------------
+
+``make eco-points`` synthesizes the patched copy and checks, with
+eco/patch_points.py, that every bit of every kept eco_base_* and eco_*
+wire is still a named net of the flat netlist and reaches a pin or an
+assign. All 370 nets of the 14 wires were found. ``make eco-points-bad``
+renames eco_base_write_request in a copy of that netlist, and the check
+finds it missing in each of the eight regions.
+
+The names survive, but the mapper does not always build eco_<S> from the
+net called eco_base_<S>. In region 0, eco_write_request is taken from the
+inverted net in front of the eco_base_write_request inverter, and
+eco_any_almost_full from the NOR gates of almost_full_q. The layout ECO
+therefore takes the function from the table of section 4.4 and applies it
+to the base net, not the gates of this netlist.
