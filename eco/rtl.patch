@@ -357,9 +357,9 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
  
 +  // ---------------------------------------------------------------- truncation
 +  // reading is 1 from the cycle after the start to the end cycle, and the
-+  // end waits for write_idle, which is the buffer's own write enable. A
-+  // marker can therefore only be requested inside the strobe, and its write
-+  // is complete and counted before the done event.
++  // end waits for write_idle, the inverse of the buffer's write-enable
++  // register. A marker can therefore only be requested inside the strobe,
++  // and its write is complete and counted before the done event.
 +  logic strobe_truncated;
 +  logic marker_write;
 +  logic start_room;
