@@ -18,7 +18,7 @@ ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
 ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
 ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: eco-synth eco-netlist eco-place eco-route eco-final eco-report eco-check-scan eco-check-topmetal
+.PHONY: eco-netlist eco-place eco-route eco-final eco-report eco-check-scan eco-check-topmetal
 
 # ---------------------------------------------------------------- patched sources
 # eco-sources copies and patches the sources afresh every time, so its copy
@@ -38,7 +38,6 @@ $(ECO_FLOW_DIR)/1_synth.v: $(ECO_STAMPS)/synth
 	cd $(ECO_SYNTH_DIR) && RTL_FILES="$$(python3 -c 'import json, os; print(" ".join(os.path.abspath("$(CURDIR)/$(ECO_SRC_DIR)/" + f) for f in json.load(open("$(CURDIR)/$(ECO_SRC_DIR)/design.json"))["files"]))')" \
 	    $(ECO_PIN) yosys -c $(CURDIR)/flow/synth.tcl -l $(CURDIR)/$(ECO_FLOW_DIR)/synth.log > /dev/null
 
-eco-synth: $(ECO_FLOW_DIR)/1_synth.v
 
 # ---------------------------------------------------------------- functional patch
 $(ECO_STAMPS)/patch: flow-force $(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb
