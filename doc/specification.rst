@@ -723,3 +723,55 @@ region word is ever the marker in that mode, while its ID register follows
 the strobe headers in either mode. The strobe ID is an input of the frame
 builder, taken from the strobe manager. The ECO patch plan gives how the
 mode is held at 0 in each check.
+
+12.8 Layout ECO
+---------------
+
+The ECO revision is built from the base revision's final database. The
+base's cells keep their places and names, and the patch adds only what the
+new function needs. make eco-final runs the stages of flow/eco in order,
+and each stage runs again only when the content of its inputs changes.
+
+Every existing internal signal S whose function the ECO changes is a patch
+point. The patched RTL keeps its base expression on a kept wire
+eco_base_S and its new value on a kept wire eco_S, and every former reader
+of S reads eco_S. Synthesis of the patched RTL then keeps both nets. The
+patch finds the database net that equals eco_base_S, or its inverse, by a
+bit-parallel simulation of both netlists over 4,096 biased random patterns
+and an ABC proof. Where eco_base_S simulates constant, the candidates are
+the database nets in the fanout of its sources that have exactly its
+sources. Only the cone of eco_S is copied, down to nets that equal database
+nets, with eco_base_S taken as the database net. The loads of that net then
+move to the copy of eco_S where the new netlist reads the new value. A
+database net behind a patch point changes when its loads move, so none
+stands in for a new net.
+
+New registers are copied with their input cones. A register input or output
+port that still differs from the new netlist after the patch points gets
+the cone of its new input copied instead. The patch ends with a check of
+every register input and output port of the patched database against the
+new netlist, by simulation with other patterns and an ABC proof of the
+inputs that simulate alike. An input that differs or is not proved stops
+the flow.
+
+Each new flop is the scan twin of its netlist flop (sg13g2_sdfrbpq_1). It
+is stitched into the chain of its clock domain after the nearest flop that
+is not a synchronizer's first stage, and its scan enable is taken from the
+nearest scan enable net. Its clock pin joins the nearest existing leaf of
+its clock that drives only flop clock pins and has fewer than 8 loads,
+which is the fanout limit of the kit's Liberty.
+
+Placement locks every base cell and legalizes only the patch cells. Repair
+of slew, capacitance, setup and hold may change only the patch cells and
+the nets whose pins changed, and clock nets are left alone. The fill is set
+aside for legalization. Every fill cell that no new cell overlaps is put
+back under its own name and place, and only the rest of each overlapped
+fill cell's span gets new fill.
+
+Routing removes the wires and guides of the changed nets, routes them
+globally and runs the detailed router. The detailed router reroutes every
+net of the read database, not only the changed ones. Each gate that then
+breaks the antenna rule gets a diode in the place of the nearest fill cell
+of at least its width within 20 um, and the detailed router of the same
+session reroutes only those nets, for up to three rounds. The final database, its DEF, netlist, SDC, parasitics and GDS are
+written as the base's are.

@@ -8,7 +8,7 @@
 # flow.mk.
 ECO_FLOW_DIR  := build/rdo_periphery_eco
 ECO_SRC_DIR   := build/eco/src
-ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_DIR := build/eco/layout_synth
 ECO_STAMPS    := $(ECO_FLOW_DIR)/stamps
 ECO_THREADS   ?= 3
 ECO_CPUS      ?=

@@ -374,6 +374,7 @@ def create_register(register, anchor, pin="Q"):
         return new_flops[register][1].get(pin)
     name = new_by_register[register]
     master_name = new.masters[name]
+    anchor = register_anchor(name)
     if library[master_name].clock_gate:
         inst = new_cell(master_name, name, anchor)
         outputs = {}
@@ -469,7 +470,7 @@ def evaluate_pin(cell, pin, values):
 # The new RTL keeps the base expression of every changed internal signal S
 # on eco_base_S and its new value on eco_S. The database net equal to
 # eco_base_S (or its inverse) is found by simulation and proved by ABC.
-POINT = re.compile(r"^(.*?)eco_base_(.+)$")
+POINT = re.compile(r"^(.*?)eco_base_([A-Za-z_]\w*(\[\d+\])?)$")
 points = []
 for name in sorted(set(new.driver) | set(new.loads) | set(new.alias)):
     match = POINT.match(name)
@@ -831,8 +832,13 @@ def neighbours(inst):
 
 created_names = {inst.getName() for inst in created_cells}
 neighbour_lists = {inst.getName(): neighbours(inst) for inst in created_cells}
+# New flops stay at their unit's registers, since the mean of their loads
+# can fall in the notch, where no row is.
+anchored = {inst.getName() for inst, _ in new_flops.values()}
 for _ in range(40):
     for inst in created_cells:
+        if inst.getName() in anchored:
+            continue
         xs, ys = [], []
         for other in neighbour_lists[inst.getName()]:
             where = position.get(other.getName()) if other.getName() in created_names else location(nl.plain(other.getName()))

@@ -66,36 +66,92 @@ set route_args [list -output_drc $reports/route_drc.rpt -output_maze $eco/maze.l
 detailed_route {*}$route_args
 
 # ---------------------------------------------------------------- antennas
-# Each round frees the fill within 10 um of every gate that breaks the
-# rule, so that repair_antennas can place a diode beside it, and puts the
-# fill back around the diodes. detailed_route then reroutes only the nets
-# that changed in this session.
-source flow/eco/eco_fill.tcl
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {10 * $dbu}]
+# Each round puts a diode on every gate that breaks the rule, in the place
+# of the nearest fill cell wide enough within 20 um, and the detailed route
+# of the same session then reroutes only those nets. repair_antennas is not
+# used because it stopped in its own reroute on this database, and because
+# it legalizes the diodes over the fill.
+set dbu    [$block getDbUnitsPerMicron]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set width  [$diode getWidth]
+set reach  [expr {20 * $dbu}]
+set fills  {}
+foreach name {sg13g2_fill_2 sg13g2_fill_1} {
+    lappend fills [[ord::get_db] findMaster $name]
+}
+set diodes 0
 for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $reports/antennas_$round.rpt
-    set boxes {}
+    set gates {}
+    set net_name ""
     set report [open $reports/antennas_$round.rpt]
     while {[gets $report line] >= 0} {
+        regexp {^Net:\s+(\S+)} $line -> net_name
         if {[regexp {^\s+Pin:\s+(\S+)/\S+\s} $line -> inst_name]} {
-            set inst [$block findInst $inst_name]
-            if {$inst ne "NULL"} {
-                set box [$inst getBBox]
-                lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-            }
+            lappend gates [list $net_name $inst_name]
         }
     }
     close $report
-    puts "eco: antenna round $round, [llength $boxes] gates"
-    if {![llength $boxes]} {
+    puts "eco: antenna round $round, [llength $gates] gates"
+    if {![llength $gates]} {
         break
     }
-    set records [eco_fill_aside $block $boxes]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    lassign [eco_fill_back $block $records] fill_kept fill_removed fill_added
-    puts "eco: antenna round $round, fill kept $fill_kept, removed $fill_removed, added $fill_added"
+
+    set spare [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER" && [[$inst getMaster] getWidth] >= $width} {
+            dict lappend spare [lindex [$inst getLocation] 1] $inst
+        }
+    }
+    foreach gate [lsort -unique $gates] {
+        lassign $gate net_name inst_name
+        set net  [$block findNet $net_name]
+        set inst [$block findInst $inst_name]
+        lassign [$inst getLocation] gate_x gate_y
+        set best ""
+        set best_distance $reach
+        dict for {row candidates} $spare {
+            if {abs($row - $gate_y) > $reach} {
+                continue
+            }
+            foreach candidate $candidates {
+                lassign [$candidate getLocation] x y
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {$distance < $best_distance} {
+                    set best $candidate
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: no fill within 20 um of $inst_name for a diode"
+            continue
+        }
+        lassign [$best getLocation] x y
+        set orient [$best getOrient]
+        set right [expr {$x + [[$best getMaster] getWidth]}]
+        dict set spare $y [lsearch -all -inline -not -exact [dict get $spare $y] $best]
+        odb::dbInst_destroy $best
+        set cell [odb::dbInst_create $block $diode ECO_DIODE_[incr diodes]]
+        $cell setOrient $orient
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set free [expr {$x + $width}]
+        while {$free < $right} {
+            foreach fill $fills {
+                if {$free + [$fill getWidth] <= $right} {
+                    break
+                }
+            }
+            set piece [odb::dbInst_create $block $fill ECO_FILL_DIODE_${diodes}_$free]
+            $piece setOrient $orient
+            $piece setLocation $free $y
+            $piece setPlacementStatus PLACED
+            set free [expr {$free + [$fill getWidth]}]
+        }
+    }
+    puts "eco: antenna round $round, $diodes diodes in all"
     check_placement
     global_connect
     detailed_route {*}$route_args
