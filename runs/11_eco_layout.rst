@@ -99,8 +99,13 @@ The first detailed route left no router violation
 4 Not Checked
 =============
 
-This record was written while the detailed route after the first antenna
-round was still running. The antenna result after the diodes, the final
+The 27 diodes of the first antenna round did not help. After the detailed
+route that followed, check_antennas still found the same 18 nets
+(``ANT-0002 Found 18 net violations``), and the run was stopped in its
+second round. The diodes are not seen as joined at the layer of each
+violation, and this is open. The second detailed route of the session
+again read every guide and redid pin access, so it was not incremental.
+The final
 database, extraction, the timing of both modes at both corners after
 extraction, the GDS, the project's scan and top-metal checks on the ECO and
 every group of the ECO sign-off configuration were not run for this patch.
