@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# bench.mk  Testbench runs of the truncation-mode revision
+# ----------------------------------------------------------------------------
+
+ECO_BENCH_DIR  := $(ECO_DIR)/bench
+ECO_FROZEN_SRC := $(ECO_DIR)/frozen
+ECO_BAD_DIR    := $(ECO_DIR)/bench-bad
+ECO_PERIOD_NS  := 7.518
+ECO_RUN_LIMIT  := 40
+
+.PHONY: eco-bench eco-bench-bad eco-tb-patch
+
+# ---------------------------------------------------------------- sources and runs
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_TB_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# base runs as the design file lists them, named as the sign-off command names them
+ECO_BASE_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+") for a in p.split()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+ECO_MODE_RUNS := test=truncstart,seed=21 \
+                 test=trunclevel,seed=22 \
+                 test=truncbusy,seed=23 \
+                 test=truncmode,seed=24 \
+                 test=truncroom,seed=25 \
+                 test=truncfault,seed=26,recovery=random \
+                 test=truncreset,seed=27 \
+                 test=truncrandom,seed=28,recovery=random \
+                 test=truncworkload,seed=29,level=40
+
+# kit models of the SRAM and of the clock-gate cell
+ECO_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# same simulator options as the sign-off command's bench check
+ECO_VERILATOR := verilator --binary --timing --timescale 1ns/1ps \
+                 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                 -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+                 --output-groups 2 --output-split-cfuncs 1000 --top-module rdo_periphery_tb \
+                 -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+# ---------------------------------------------------------------- build and run
+# Builds the bench of the tree $(1) into $(2).
+define build_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	cd $(1) && $(ECO_VERILATOR) --Mdir $(CURDIR)/$(2)/obj -o bench $(ECO_KIT_MODELS) \
+	    $(ECO_RTL_FILES) $(ECO_TB_FILES) > $(CURDIR)/$(2)/build.log 2>&1 || \
+	    { echo "ECO BENCH FAIL: the bench does not build (see $(2)/build.log)"; exit 1; }
+endef
+
+# Runs $(3) from the tree $(1) with the bench in $(2), and writes PASS or FAIL for each run
+# into $(2)/results. A run passes when it exits cleanly within the limit, its last line of
+# its own is BENCH PASS and no line reports a failure.
+define run_bench
+	@rm -f $(2)/results
+	@for run in $(3); do \
+	    log=$(2)/run.$$run.log; \
+	    args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	    ( cd $(1) && timeout $(ECO_RUN_LIMIT) $(CURDIR)/$(2)/obj/bench +verilator+seed+1 $$args \
+	        +period_ns=$(ECO_PERIOD_NS) ) > $$log 2>&1; \
+	    code=$$?; \
+	    last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
+	       ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	        verdict=PASS; \
+	    else \
+	        verdict=FAIL; \
+	    fi; \
+	    echo "$$verdict $$run" >> $(2)/results; \
+	    printf '%-5s %-40s %s\n' "$$verdict" "$$run" "$$(grep -h -e '^FIGURE output' -e '^BENCH FAIL' $$log | head -n 1)"; \
+	done
+endef
+
+# ---------------------------------------------------------------- patched revision
+# Every base run with the mode off and every run with the mode on must pass.
+eco-bench: eco-sources
+	$(call build_bench,$(ECO_SRC),$(ECO_BENCH_DIR))
+	$(call run_bench,$(ECO_SRC),$(ECO_BENCH_DIR),$(ECO_BASE_RUNS) $(ECO_MODE_RUNS))
+	@failed=$$(grep -c '^FAIL' $(ECO_BENCH_DIR)/results); \
+	if [ $$failed -ne 0 ] || [ $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) -eq 0 ]; then \
+	    echo "ECO BENCH FAIL: $$failed runs failed (logs in $(ECO_BENCH_DIR))"; exit 1; \
+	fi; \
+	echo "ECO BENCH PASS: $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) runs"
+
+# ---------------------------------------------------------------- bad case
+# The same bench on the frozen RTL, where CONTROL bit 0 does nothing. Every run with the
+# mode on must fail on a check of frames or busy, not only on the CONTROL read-back. The
+# base runs must pass, except regreset, which expects CONTROL bit 0 to read back.
+eco-bench-bad:
+	rm -rf $(ECO_FROZEN_SRC)
+	mkdir -p $(ECO_FROZEN_SRC)
+	cp -R $(ECO_COPY) $(ECO_FROZEN_SRC)/
+	$(call apply_patches,$(ECO_FROZEN_SRC),$(filter-out eco/rtl.patch,$(ECO_PATCHES)))
+	$(call build_bench,$(ECO_FROZEN_SRC),$(ECO_BAD_DIR))
+	$(call run_bench,$(ECO_FROZEN_SRC),$(ECO_BAD_DIR),$(ECO_BASE_RUNS) $(ECO_MODE_RUNS))
+	@status=0; \
+	for run in $(ECO_MODE_RUNS); do \
+	    if grep -q "^PASS $$run$$" $(ECO_BAD_DIR)/results; then \
+	        echo "ECO BENCH FAIL: $$run passed on the frozen RTL"; status=1; \
+	    elif ! grep '^BENCH FAIL at' $(ECO_BAD_DIR)/run.$$run.log | grep -q -v -e '(0a) reads' -e 'register 0a reads'; then \
+	        echo "ECO BENCH FAIL: $$run failed on the frozen RTL only at the CONTROL read-back"; status=1; \
+	    fi; \
+	done; \
+	for run in $(filter-out test=regreset%,$(ECO_BASE_RUNS)); do \
+	    grep -q "^PASS $$run$$" $(ECO_BAD_DIR)/results || \
+	        { echo "ECO BENCH FAIL: base run $$run failed on the frozen RTL"; status=1; }; \
+	done; \
+	regreset=$(ECO_BAD_DIR)/run.$(filter test=regreset%,$(ECO_BASE_RUNS)).log; \
+	if ! grep -q '^BENCH FAIL at' $$regreset || \
+	   grep '^BENCH FAIL at' $$regreset | grep -q -v -e '(0a) reads' -e 'register 0a reads'; then \
+	    echo "ECO BENCH FAIL: regreset did not fail at the CONTROL read-back alone"; status=1; \
+	fi; \
+	[ $$status -eq 0 ] && echo "ECO BENCH PASS: the mode-on runs fail on the frozen RTL" || exit 1
+
+# ---------------------------------------------------------------- bench patch
+# The patch is written from the bench in the patched copy, after it has been edited there,
+# against the frozen bench.
+eco-tb-patch:
+	rm -rf $(ECO_DIR)/diff
+	mkdir -p $(ECO_DIR)/diff/a $(ECO_DIR)/diff/b
+	cp -R tb $(ECO_DIR)/diff/a/
+	cp -R $(ECO_SRC)/tb $(ECO_DIR)/diff/b/
+	cd $(ECO_DIR)/diff && diff -ruN a/tb b/tb > $(CURDIR)/eco/tb.patch; test $$? -eq 1
