@@ -122,4 +122,5 @@ eco-tb-patch:
 	mkdir -p $(ECO_DIR)/diff/a $(ECO_DIR)/diff/b
 	cp -R tb $(ECO_DIR)/diff/a/
 	cp -R $(ECO_SRC)/tb $(ECO_DIR)/diff/b/
-	cd $(ECO_DIR)/diff && diff -ruN a/tb b/tb > $(CURDIR)/eco/tb.patch; test $$? -eq 1
+	cd $(ECO_DIR)/diff && diff -ruN a/tb b/tb > patch; test $$? -eq 1
+	sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' $(ECO_DIR)/diff/patch > eco/tb.patch

@@ -1,6 +1,6 @@
 diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
---- a/tb/rdo_periphery_tb.sv	2026-12-25 12:26:08.239601345 +0000
-+++ b/tb/rdo_periphery_tb.sv	2026-12-25 12:43:22.019132504 +0000
+--- a/tb/rdo_periphery_tb.sv
++++ b/tb/rdo_periphery_tb.sv
 @@ -195,6 +195,31 @@
    int column_scratch [COLUMNS][$];
    int injected_count [COLUMNS];
@@ -432,7 +432,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      $display("FIGURE output_words_per_cycle %0.4f", duty);
      if (cycles < 1000)
        fail($sformatf("measured window of %0d cycles is too short", cycles));
-@@ -2106,4 +2341,641 @@
+@@ -2106,4 +2341,651 @@
        fail($sformatf("output words per cycle %0.4f below 0.99", duty));
    endtask
  
@@ -790,12 +790,13 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +
 +  // ---------------------------------------------------------------- test: room for the marker near the stop level
 +  task automatic test_truncation_room();
-+    int levels[5];
++    int levels[7];
 +    int first;
 +    int stage;
++    int words;
 +
 +    watchdog_us = 2500.0;
-+    levels = '{STOP_LEVEL + 1, 236, MOST_HELD, MOST_HELD + 1, 256};
++    levels = '{STOP_LEVEL + 1, 220, 223, 236, MOST_HELD, MOST_HELD + 1, 256};
 +    set_settle(10);
 +    set_mode(1'b1);
 +    foreach (levels[i]) begin
@@ -804,7 +805,16 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +      first = accepted_total;
 +      stage = new_stage();
 +      stage_hold(stage, 70);
-+      stage_heavy(stage, 7, 20);
++
++      // With 224 words the last reads come below the stop level, and the sixteen open
++      // clusters then close together, which takes the fill level above it.
++      if (levels[i] == 220 || levels[i] == 223) begin
++        stage_heavy(stage, 7, 14);
++        words = 16 * 14;
++      end else begin
++        stage_heavy(stage, 7, 20);
++        words = 16 * 20;
++      end
 +      request_strobe(PATTERN_STAGED, stage);
 +      stage = new_stage();
 +      stage_light(stage, 7, 3);
@@ -818,7 +828,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +        expect_whole(first + 2, 7, "empty strobe after the drain");
 +      end
 +      $display("truncation room: ALMOST_FULL %0d, region 7 kept %0d of %0d words", levels[i],
-+               kept_words(first, 7), 16 * 20);
++               kept_words(first, 7), words);
 +    end
 +    register_check(ADDR_CONTROL);
 +  endtask
@@ -1075,8 +1085,8 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +
  endmodule
 diff -ruN a/tb/rdo_tb_pkg.sv b/tb/rdo_tb_pkg.sv
---- a/tb/rdo_tb_pkg.sv	2026-12-25 12:26:08.239704822 +0000
-+++ b/tb/rdo_tb_pkg.sv	2026-12-25 12:26:14.126015506 +0000
+--- a/tb/rdo_tb_pkg.sv
++++ b/tb/rdo_tb_pkg.sv
 @@ -12,6 +12,12 @@
    localparam int MIN_STROBE_SPACE = 4;
    localparam int RST_MIN_CYCLES   = 8;
