@@ -432,7 +432,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      $display("FIGURE output_words_per_cycle %0.4f", duty);
      if (cycles < 1000)
        fail($sformatf("measured window of %0d cycles is too short", cycles));
-@@ -2106,4 +2341,651 @@
+@@ -2106,4 +2341,664 @@
        fail($sformatf("output words per cycle %0.4f below 0.99", duty));
    endtask
  
@@ -703,7 +703,20 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +    if (status[0] !== 1'b1 || int'(status[8:4]) != slots + 1)
 +      fail($sformatf("STATUS %04h after two lost strobes in truncation mode", status));
 +    register_expect(ADDR_LOST_COUNT, 16'd2, "LOST_COUNT");
++
++    // busy falls once fewer than STROBE_SLOTS strobes are held
++    busy_step = -1;
++    for (int t = 0; t < 3000 && busy_step < 0; t++) begin
++      @(clk_stepped);
++      if (busy === 1'b0)
++        busy_step = cycle;
++    end
 +    drain(5000);
++    if (busy_step < 0 || !trailer_step.exists(first + 1))
++      fail("truncation mode: busy never fell after the spare slot was taken");
++    else
++      $display("truncation busy: busy fell at cycle %0d, trailers of frames %0d and %0d left at cycles %0d and %0d",
++               busy_step, first, first + 1, trailer_step[first], trailer_step[first + 1]);
 +    for (int id = first + 1; id <= first + slots; id++)
 +      for (int r = 1; r < REGIONS; r++)
 +        expect_truncated(id, r, 0, 0, "strobe started above the level");
