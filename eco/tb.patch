@@ -160,7 +160,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      for (int r = 0; r < REGIONS; r++) begin
        lower = started_words[r] - out_words[r] - 48;
        if (lower >= level && level > 0)
-@@ -748,6 +848,39 @@
+@@ -748,6 +848,42 @@
      end
    endfunction
  
@@ -174,7 +174,9 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +    bit wrong [3];
 +    foreach (wrong[i])
 +      wrong[i] = 1'b0;
-+    if (steps_since_release > 12) begin
++
++    // rst_n asserted since the edge sets busy at once
++    if (steps_since_release > 12 && rst_n === 1'b1) begin
 +      wrong[0] = busy_expected >= 0 && busy_now !== 1'(busy_expected);
 +      if (mode_on() && !mode_unsure() && cycle > mode_settled_step + 1) begin
 +        held_most = accepted_total - frames_done_ring[(cycle + 12) % 16];
@@ -191,7 +193,8 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +      fail($sformatf("busy %0d, expected %0d (CONTROL %04h, ALMOST_FULL %0d)", busy_now, busy_expected,
 +                     shadow[ADDR_CONTROL], shadow[ADDR_ALMOST_FULL]));
 +    if (wrong[1] && !busy_faults[1])
-+      fail($sformatf("busy high in truncation mode with at most %0d strobes held", held_most));
++      fail($sformatf("busy high in truncation mode with at most %0d strobes held (CONTROL written at cycle %0d, ALMOST_FULL %0d)",
++                     held_most, mode_settled_step, shadow[ADDR_ALMOST_FULL]));
 +    if (wrong[2] && !busy_faults[2])
 +      fail($sformatf("busy low in truncation mode at cycle %0d with %0d strobes held", cycle - 8, held_least));
 +    busy_faults = wrong;
@@ -200,7 +203,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
    // ---------------------------------------------------------------- frame decoder
    function automatic void decode_word(logic valid_now, logic [15:0] word);
      word_kind_t kind;
-@@ -791,18 +924,36 @@
+@@ -791,18 +927,36 @@
                fail($sformatf("region %0d sent without words", current_region));
              current_region    = int'(word[15:12]);
              region_word_count = 0;
@@ -237,7 +240,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
                frame_words.push_back((current_region << 16) | int'(word));
                region_word_count++;
                out_words[current_region]++;
-@@ -823,7 +974,12 @@
+@@ -823,7 +977,12 @@
      current_region    = -1;
      region_word_count = 0;
      frame_size        = 1;
@@ -250,7 +253,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      header_step[frames_done] = cycle;
      if (latency_id == frames_done) begin
        latency = int'(cycle - launch_step_of_id[frames_done]);
-@@ -844,6 +1000,7 @@
+@@ -844,6 +1003,7 @@
      int key;
      int messages;
      bit fault_expected;
@@ -258,7 +261,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
  
      id = frames_done;
      messages = 0;
-@@ -854,8 +1011,18 @@
+@@ -854,8 +1014,18 @@
      total_frames++;
      decode_state = DECODE_IDLE;
  
@@ -279,7 +282,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
  
      if (first_lost_step >= 0 && cycle >= first_lost_step + 6) begin
        if (!flags[0])
-@@ -886,6 +1053,8 @@
+@@ -886,6 +1056,8 @@
      foreach (entries[i])
        injected_count[entries[i] >> 10]++;
  
@@ -288,7 +291,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      for (int c = 0; c < COLUMNS; c++) begin
        if (!exempt(c) && column_scratch[c].size() != injected_count[c] && messages < 4) begin
          fail($sformatf("frame %0d: column %0d had %0d hits read of %0d", id, c,
-@@ -893,6 +1062,7 @@
+@@ -893,6 +1065,7 @@
          messages++;
        end
        cluster_words(c, column_scratch[c], words);
@@ -296,7 +299,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
        foreach (words[i]) begin
          key = ((c / REGION_COLUMNS) << 16) | words[i];
          if (expected.exists(key))
-@@ -912,16 +1082,43 @@
+@@ -912,16 +1085,43 @@
        end
      end
      foreach (expected[k])
@@ -341,7 +344,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
    // ---------------------------------------------------------------- reg_clk step
  
    function automatic void reg_step();
-@@ -963,6 +1160,15 @@
+@@ -963,6 +1163,15 @@
    // ---------------------------------------------------------------- register master
  
    function automatic void note_write_request(logic [5:0] address, logic [15:0] data);
@@ -357,7 +360,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      if (address <= 6'h07)
        for (int b = 0; b < REGION_COLUMNS; b++)
          if (data[b])
-@@ -972,6 +1178,16 @@
+@@ -972,6 +1181,16 @@
    function automatic void note_write_done(logic [5:0] address, logic [15:0] data);
      shadow[address] = data & register_field(address);
      repeat_pending[address] = 1'b0;
@@ -374,7 +377,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      if (address <= 6'h07)
        for (int b = 0; b < REGION_COLUMNS; b++)
          if (data[b])
-@@ -1271,6 +1487,16 @@
+@@ -1271,6 +1490,16 @@
        "reset":      test_reset();
        "regreset":   test_register_resets();
        "workload":   test_workload();
@@ -391,7 +394,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      drain();
-@@ -1912,7 +2138,7 @@
+@@ -1912,7 +2141,7 @@
      for (int a = 6'h0B; a < 64; a++)
        register_write(6'(a), 16'(random_word()));
      register_write(ADDR_CONTROL, 16'hFFFF);
@@ -400,7 +403,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      for (int a = 0; a <= 6'h0A; a++)
        register_check(6'(a));
      for (int a = 6'h0B; a < 64; a++)
-@@ -2060,7 +2286,8 @@
+@@ -2060,7 +2289,8 @@
    endtask
  
    // ---------------------------------------------------------------- test: sustained workload
@@ -410,7 +413,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      int     first;
      int     last;
      int     run_first;
-@@ -2070,6 +2297,11 @@
+@@ -2070,6 +2300,11 @@
  
      watchdog_us = 1500.0;
      set_settle(16);
@@ -422,7 +425,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      for (int i = 0; i < 24; i++)
        request_strobe(PATTERN_WORKLOAD);
      drain();
-@@ -2099,6 +2331,9 @@
+@@ -2099,6 +2334,9 @@
      cycles = trailer_step[last] - header_step[first] + 1;
      duty = real'(words) / real'(cycles);
      $display("workload: frames %0d to %0d, %0d words in %0d cycles", first, last, words, cycles);
@@ -432,7 +435,7 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
      $display("FIGURE output_words_per_cycle %0.4f", duty);
      if (cycles < 1000)
        fail($sformatf("measured window of %0d cycles is too short", cycles));
-@@ -2106,4 +2341,664 @@
+@@ -2106,4 +2344,666 @@
        fail($sformatf("output words per cycle %0.4f below 0.99", duty));
    endtask
  
@@ -1043,6 +1046,8 @@ diff -ruN a/tb/rdo_periphery_tb.sv b/tb/rdo_periphery_tb.sv
 +        wait_rst_release();
 +        settle_matrix = int'(RESET_SETTLE);
 +        register_check(ADDR_CONTROL);
++        $display("truncation reset: rst_n %0d reg_clk cycles into a CONTROL write, CONTROL %04h at cycle %0d",
++                 k, shadow[ADDR_CONTROL], cycle);
 +        probe_mode($sformatf("rst_n %0d reg_clk cycles into a CONTROL write", k));
 +      end
 +    end
