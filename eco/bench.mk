@@ -11,8 +11,8 @@ ECO_RUN_LIMIT  := 40
 .PHONY: eco-bench eco-bench-bad eco-tb-patch
 
 # ---------------------------------------------------------------- sources and runs
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_TB_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# design and bench files as the copy's own design file lists them
+ECO_FILE_LIST := python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'
 
 # base runs as the design file lists them, named as the sign-off command names them
 ECO_BASE_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+") for a in p.split()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -46,7 +46,7 @@ define build_bench
 	rm -rf $(2)
 	mkdir -p $(2)
 	cd $(1) && $(ECO_VERILATOR) --Mdir $(CURDIR)/$(2)/obj -o bench $(ECO_KIT_MODELS) \
-	    $(ECO_RTL_FILES) $(ECO_TB_FILES) > $(CURDIR)/$(2)/build.log 2>&1 || \
+	    $$($(ECO_FILE_LIST)) > $(CURDIR)/$(2)/build.log 2>&1 || \
 	    { echo "ECO BENCH FAIL: the bench does not build (see $(2)/build.log)"; exit 1; }
 endef
 
@@ -76,10 +76,11 @@ endef
 # ---------------------------------------------------------------- patched revision
 # Every base run with the mode off and every run with the mode on must pass.
 eco-bench: eco-sources
+	@test -n "$(ECO_BASE_RUNS)" || { echo "ECO BENCH FAIL: no base runs read from design.json"; exit 1; }
 	$(call build_bench,$(ECO_SRC),$(ECO_BENCH_DIR))
 	$(call run_bench,$(ECO_SRC),$(ECO_BENCH_DIR),$(ECO_BASE_RUNS) $(ECO_MODE_RUNS))
 	@failed=$$(grep -c '^FAIL' $(ECO_BENCH_DIR)/results); \
-	if [ $$failed -ne 0 ] || [ $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) -eq 0 ]; then \
+	if [ $$failed -ne 0 ] || [ $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) -ne $(words $(ECO_BASE_RUNS) $(ECO_MODE_RUNS)) ]; then \
 	    echo "ECO BENCH FAIL: $$failed runs failed (logs in $(ECO_BENCH_DIR))"; exit 1; \
 	fi; \
 	echo "ECO BENCH PASS: $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) runs"
@@ -89,6 +90,7 @@ eco-bench: eco-sources
 # mode on must fail on a check of frames or busy, not only on the CONTROL read-back. The
 # base runs must pass, except regreset, which expects CONTROL bit 0 to read back.
 eco-bench-bad:
+	@test -n "$(ECO_BASE_RUNS)" || { echo "ECO BENCH FAIL: no base runs read from design.json"; exit 1; }
 	rm -rf $(ECO_FROZEN_SRC)
 	mkdir -p $(ECO_FROZEN_SRC)
 	cp -R $(ECO_COPY) $(ECO_FROZEN_SRC)/
