@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # final.tcl  Final database, DEF, netlist and extracted parasitics
 # ----------------------------------------------------------------------------
-read_db build/rdo_periphery/5_route.odb
+read_db build/rdo_periphery/5_2_eco.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -19,7 +19,7 @@ CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 export PLATFORM_DIR THREADS DIE_HEIGHT STROBE_SLOTS RTL_FILES
 
-.PHONY: synth floorplan place scan cts route final views final-image scan-check flow-check flow-check-cases flow-early flow-image flow-force cell-area
+.PHONY: synth floorplan place scan cts route route-eco final views final-image scan-check flow-check flow-check-cases flow-early flow-image flow-force cell-area
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds their checksums and settings, and is rewritten only when they differ,
@@ -176,13 +176,23 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route
 
 route: $(FLOW_DIR)/5_route.odb
 
+# ---------------------------------------------------------------- last repairs on the routed database
+$(FLOW_DIR)/stamps/route_eco: flow-force $(FLOW_DIR)/5_route.odb
+	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/fence.tcl flow/route_eco_check.tcl flow/route_eco.tcl constraints/func.sdc)
+
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/stamps/route_eco
+	$(OPENROAD) -log $(FLOW_DIR)/5_2_eco_check.log flow/route_eco_check.tcl > /dev/null
+	$(OPENROAD) -log $(FLOW_DIR)/5_2_eco.log flow/route_eco.tcl > /dev/null
+
+route-eco: $(FLOW_DIR)/5_2_eco.odb
+
 # ---------------------------------------------------------------- final database and GDS
 KLAYOUT_DIR := $(FLOW_DIR)/klayout
 SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAME   := RM_IHPSG13_2P_256x16_c2_bm_bist
 
-$(FLOW_DIR)/stamps/final: flow-force $(FLOW_DIR)/5_route.odb
-	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl flow/report_setup.tcl \
+$(FLOW_DIR)/stamps/final: flow-force $(FLOW_DIR)/5_2_eco.odb
+	$(call stamp,$(FLOW_DIR)/5_2_eco.odb flow/kit.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl flow/report_setup.tcl \
 	    constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final
