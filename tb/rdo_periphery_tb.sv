@@ -2071,14 +2071,16 @@ module rdo_periphery_tb;
   endtask
 
   // ---------------------------------------------------------------- test mode
-  // The mode inputs change only while rst_n is asserted.
+  // The mode inputs change only while rst_n is asserted. The run is in
+  // capture mode, test_mode alone: scan_en would shift every flop of a netlist
+  // with stitched chains, so the same run could not be simulated there.
   task automatic set_test_mode(logic enable);
     @(clk_stepped);
     rst_assert_time = $realtime;
     rst_hold        = RST_MIN_CYCLES;
     rst_n           = 1'b0;
     test_mode       = enable;
-    scan_en         = enable;
+    scan_en         = 1'b0;
     wait_rst_release();
   endtask
 
