@@ -14,6 +14,10 @@ include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
 
+# ---------------------------------------------------------------- ECO revision
+include eco/eco.mk
+include eco/bench.mk
+
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci test-model function early
 

@@ -344,7 +344,7 @@ matrix pins, capture and read lines  top edge, each region under its 16 columns
 SRAMs                                bottom row, flush with the core edge, MX
 SRAM sites                           regions 0 to 2 left of the notch, 3 to 7 right
 region logic                         above its SRAM, under its columns
-central column                       x = 1330 to 1843 um, bottom edge to capture
+central column                       x = 1330.56 to 1843.2 um, core bottom to capture
 bottom-edge pins                     foot of the central column, clk by the notch
 ===================================  =============================================
 
@@ -372,6 +372,12 @@ aspect ratio                         7.3 to 1         7.6 to 1
 The full pass at the frozen height (runs/, run 08) measured 51.86%. Its
 cell area gives exactly 52% at 603.19 um, which is rounded up to 160 rows
 and leaves room for the cells that a denser placement adds.
+
+From run 10 on, the core is inset from the die by one row at the top and
+bottom and one site at the sides (section 10.7). It then holds 158 rows, and
+the core outside the notch is 2,586,035 um2. With 884,329 um2 of standard
+cells, 14,332 um2 fewer than in run 08 mostly because the hold buffers fell from
+1,181 to 257 (section 10.8), run 10 measured 51.99%.
 
 10.5 Aspect ratio
 -----------------
@@ -454,6 +460,59 @@ RTL needs a reason from a report, a review or a failing test, and each
 changed unit is then checked against the frozen RTL by a bounded sequential
 equivalence check, as the reference document "Language-driven Validation of
 Pipelined Processors using Satisfiability Solvers" describes in section 4.2.
+
+10.7 Keep-outs and legalization
+-------------------------------
+
+The core is inset from the die by one site (0.48 um) at the sides and by
+one row (3.78 um) at the top and bottom, and holds 158 rows. The edge
+cells' wells and implants reach 0.24 um past their outline and the Metal1
+rails 0.22 um past the row edge, so they then lie inside the die, and so do
+the TopMetal1 straps, which end within the core.
+
+The notch and each group of SRAMs with its 10 um halo (one box over the
+group, channels included) are kept free of cells by exclusive regions that
+have no members, and no row runs under them. They stay in the database at
+every stage. Placement blockages are not used, because the global placer
+counts the area of every blockage in the die against the free area of each
+fence. With the three blockages (691,861 um2) the central column's
+271,893 um2 had a negative free area, and placement diverged (GPL-0305).
+
+Repair buffers on wires that cross the notch are set at the notch edge on
+their driver's side before legalization, so that the wires cross it
+without repeaters (section 10.3).
+
+No legalization may move a cell by more than five rows (18.9 um). The
+global placer leaves every cell within a few rows of a legal site, except
+the SRAM tie cells, whose pins pull them into the halo by up to four rows.
+A longer move shows a cell left over a keep-out or outside its fence, so
+the placement gate (flow-check) fails on it. Each legalization's mean and
+largest move are reported in reports/place_legalization.txt.
+
+10.8 Clock tree and hold margin
+-------------------------------
+
+The clk tree is built by hand from the pin at the foot of the central
+column. A trunk climbs beside the notch to a spine at 75% of the height and
+a fishbone of three balanced levels reaches the eight region taps, with one
+more tap for the central column. Below each tap the tree builder makes
+leaves of at most six sinks.
+
+The matrix inputs have a minimum input delay of 0 ns, counted from the mean
+clock arrival at the registers. A capture register (column_valid and
+column_address, 176 in each region) therefore meets hold only if its clock
+arrives no later than the mean plus its input path and hold time allow,
+about 0.14 ns at fast. In the region trees the capture registers sit at the
+far leaves. In run 08 they were clocked 0.12 to 0.16 ns after the mean at
+fast in six regions, and 1,131 of the 1,181 hold buffers were on matrix
+inputs. Each region's capture registers now hang on a tree of their own
+beside the region tap, which is two levels shallower.
+
+Hold slack at sign-off must be at least 10 ps in both modes at both
+corners, because flat timing at the chip reads a block's hold a few
+picoseconds worse than the block alone, and the ECO must not start from
+zero. Hold repair works to 60 ps after the tree, in both modes, and to
+50 ps after global routing.
 
 11 Verification
 ===============

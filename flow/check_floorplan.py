@@ -124,7 +124,8 @@ def check(summary, trial, hold_aspect):
     macros = summary["macros"]
     cell_area = sum(area(cell[2:6]) for cell in cells)
     macro_area = sum(area(macro[2:6]) for macro in macros)
-    core_area = area(core) - area(notch)
+    notch_in_core = [max(notch[0], core[0]), max(notch[1], core[1]), min(notch[2], core[2]), min(notch[3], core[3])]
+    core_area = area(core) - area(notch_in_core)
     utilization = 100.0 * (cell_area + macro_area) / core_area
     notes.append(f"utilization {utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
                  f"core outside the notch {core_area:.0f} um2, height {height:.2f} um, aspect {aspect:.2f} to 1)")
