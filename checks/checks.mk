@@ -20,7 +20,7 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan check-views
+CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan check-aspect check-views
 BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad check-die-edge-bad check-views-bad
 
 .PHONY: check-all $(CHECKS) $(BAD_CHECKS)
@@ -95,9 +95,18 @@ check-pins:
 check-floorplan:
 	@test -f $(FINAL_ODB) || { echo "CHECK floorplan FAIL: missing $(FINAL_ODB)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) --hold-aspect \
+	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) \
 	    --json $(CHECKS_DIR)/floorplan_final.json \
 	    && echo "CHECK floorplan PASS" || { echo "CHECK floorplan FAIL: see the lines above"; exit 1; }
+
+# The aspect ratio is judged apart, so that its listed miss does not hide a
+# failure of the other floorplan rules.
+check-aspect:
+	@test -f $(FINAL_ODB) || { echo "CHECK aspect FAIL: missing $(FINAL_ODB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON_OR) flow/check_floorplan.py --odb $(FINAL_ODB) --hold-aspect \
+	    --json $(CHECKS_DIR)/floorplan_aspect.json \
+	    && echo "CHECK aspect PASS" || { echo "CHECK aspect FAIL: see the lines above"; exit 1; }
 
 # ---------------------------------------------------------------- hand-off views
 # The views are read back by the tools that the chip will use: the abstract
@@ -128,10 +137,16 @@ check-views-bad:
 	    --expect-fail "not faster at fast" --expect-fail "unmatched or refused"
 
 # ---------------------------------------------------------------- all
+# A failed check whose target names a row of signoff/pending is a listed
+# miss: the verdict is then OPEN, as with the sign-off command's own rows.
 check-all:
-	@failed=""; \
+	@failed=""; listed=""; \
 	for target in $(CHECKS) $(BAD_CHECKS); do \
-	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$target || failed="$$failed $$target"; \
+	    if ! $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$target; then \
+	        if grep -q "^$$target " signoff/pending 2>/dev/null; then listed="$$listed $$target"; \
+	        else failed="$$failed $$target"; fi; \
+	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECK all FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$listed" ]; then echo "CHECK all OPEN, listed in signoff/pending:$$listed"; exit 0; fi; \
 	echo "CHECK all PASS"

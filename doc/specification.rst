@@ -386,7 +386,7 @@ The requested outline is about 12 to 1, a height of 384 um. The floorplan
 check on the final database holds the aspect ratio between 10.8 and 13.2 to
 1 (12 to 1 within 10%), which is a height of 349.09 to 426.67 um. The frozen
 outline is 7.62 to 1 and fails that check, and the miss is listed in
-signoff/pending as rdo_periphery-aspect-ratio.
+signoff/pending under the key check-aspect.
 
 The miss follows from the area of the frozen function. The next table gives
 the standard-cell area of run 08's final database by class. The clock tree,

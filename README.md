@@ -99,11 +99,14 @@ The project's own checks cover what the sign-off command does not judge:
 | clock insertion delay and skew at slow and fast | `check-clock` |
 | no TopMetal2 shape, TM2.bR spacing, notch keep-out, every shape inside the die, on the GDS | `check-topmetal` |
 | pin sides and order on the final database | `check-pins` |
-| floorplan, utilization, aspect ratio, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
+| floorplan, utilization, keep-outs, legalization moves, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
+| aspect ratio against 12 to 1 within 10% | `check-aspect` (final) |
 | hand-off views read back (LEF, Liberty, SDC) | `check-views` |
 
 The placed check in CI lists the aspect ratio as a miss without failing on
-it, and `check-floorplan` fails on it (`--hold-aspect`). The standard-cell
+it, and `check-aspect` fails on it. A failed check whose target names a row
+of `signoff/pending` is a listed miss, and `make check-all` then ends OPEN
+rather than FAIL, as the sign-off command does with its own rows. The standard-cell
 area of the final database by class and unit, and the height that 52%
 needs, come from `make cell-area`.
 
