@@ -13,7 +13,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
-include eco/eco.mk
 
 # ---------------------------------------------------------------- ECO revision
 include eco/eco.mk
