@@ -120,8 +120,8 @@ drives 212 fF with a 1.1 ns slew, through the grant logic to
 grant_address[2], and ends in a hold delay cell of 0.75 ns. The worst hold
 in shift mode is the reg_rst_n input to its synchronizer's first stage.
 
-The routed layout is shown below, with the keep-out regions outlined over
-the notch, the central column and the SRAM rows.
+The routed layout is shown below. The viewer outlines the central fence
+and the notch's keep-out region.
 
 .. image:: img/10_route.png
 
