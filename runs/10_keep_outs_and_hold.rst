@@ -56,6 +56,17 @@ The largest moves are SRAM tie cells that their pins pull into the halo.
 flow-check fails above five rows (18.9 um), and its bad case, with run 08's
 48.4 um, fails.
 
+The die-edge rule of check-topmetal, run on run 08's GDS, failed on 15
+layers, among them::
+
+    topmetal: FAIL 133 TopMetal1 drawing shapes (126/0) outside the die, up to 0.630 um past its edge
+    topmetal: FAIL 33 Metal5 drawing shapes (67/0) outside the die, up to 0.310 um past its edge
+    topmetal: FAIL 1479 Metal1 drawing shapes (8/0) outside the die, up to 0.220 um past its edge
+    topmetal: FAIL 281 NWell drawing shapes (31/0) outside the die, up to 0.240 um past its edge
+
+With the core inset, the straps end at 3.15 um and 601.65 um and the same
+check passes on run 10's GDS.
+
 3 Hold at the Matrix Inputs
 ===========================
 
