@@ -24,6 +24,11 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
+# The incremental router must be started before the edits, or it does not
+# see the new stub nets and leaves them open.
+if {[llength $drivers]} {
+    global_route -start_incremental
+}
 foreach driver $drivers {
     lassign $driver inst_name pin_name
     set inst [$block findInst $inst_name]
@@ -63,14 +68,18 @@ if {[llength $drivers]} {
     # ------------------------------------------------------------ incremental route
     # insert_buffer may append a number to the names given, so the touched
     # nets are found from the new buffers' pins.
-    global_route -start_incremental
+    set touched {}
     foreach inst [$block getInsts] {
         if {![string match eco_capacitance_buffer_* [$inst getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            lappend touched $net
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
@@ -78,5 +87,10 @@ if {[llength $drivers]} {
     global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
     detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
     check_antennas -report_file $reports/antennas_eco.rpt
+    foreach net $touched {
+        if {[$net getWire] eq "NULL"} {
+            error "route_eco: net [$net getName] is not routed"
+        }
+    }
 }
 write_db build/rdo_periphery/5_2_eco.odb
