@@ -85,7 +85,18 @@ if {[llength $drivers]} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-    detailed_route -output_drc $reports/route_eco_drc.rpt -verbose 1
+    set route_args [list -output_drc $reports/route_eco_drc.rpt -verbose 1]
+    detailed_route {*}$route_args
+
+    # The rerouted nets can break antenna rules again, so diodes are added
+    # and routed as in the routing stage.
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route {*}$route_args
+    }
     check_antennas -report_file $reports/antennas_eco.rpt
     foreach net $touched {
         if {[$net getWire] eq "NULL"} {
