@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# equiv.mk  ECO with the mode at 0 against the frozen RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR      := build/equiv
+EQUIV_CPUS     ?=
+EQUIV_PIN      := $(if $(EQUIV_CPUS),taskset -c $(EQUIV_CPUS))
+EQUIV_UNITS    := region_unit strobe_manager reg_file frame_builder rdo_periphery
+EQUIV_TASKS    := bmc prove
+EQUIV_CHECKS   := $(foreach unit,$(EQUIV_UNITS),$(foreach task,$(EQUIV_TASKS),equiv-$(unit)-$(task)))
+EQUIV_BAD_CASE := tests/cases/eco/busy_mode_inverted.patch
+FROZEN_MODULES := clock_gate|cluster_builder|frame_builder|rdo_periphery|reg_file|reg_port|region_arbiter|region_buffer|region_unit|reset_sync|sram_2p_256x16|strobe_manager|sync_2ff
+
+.PHONY: eco-equiv eco-equiv-bad eco-equiv-tree $(EQUIV_CHECKS)
+
+# ---------------------------------------------------------------- check trees
+# Both revisions are read into one design, so the frozen modules take the
+# prefix base_ in a copy of rtl/. $(1) is the tree, $(2) the ECO RTL.
+define equiv_tree
+	rm -rf $(1)
+	mkdir -p $(1)
+	for source in rtl/*.sv; do \
+	    sed -E 's/\<($(FROZEN_MODULES))\>/base_\1/g' $$source > $(1)/base_$$(basename $$source) || exit 1; \
+	done
+	cp $(2)/*.sv eco/equiv/*.sv eco/equiv/*.v eco/equiv/*.sby $(1)/
+endef
+
+# sby returns 0 only for the expected answer, so a failed, undecided or
+# broken check stops the target. $(1) tree, $(2) unit, $(3) task.
+define run_check
+	@cd $(1) && $(EQUIV_PIN) sby -f $(2).sby $(3) > $(2)_$(3).out 2>&1; status=$$?; \
+	    elapsed=$$(sed -n 's/.*summary: Elapsed clock time \[H:MM:SS (secs)\]: //p' $(2)_$(3)/logfile.txt 2>/dev/null); \
+	    if [ $$status -eq 0 ]; then \
+	        echo "EQUIV $(2) $(3) PASS in $$elapsed"; \
+	    else \
+	        echo "EQUIV $(2) $(3) FAIL: $$(cat $(2)_$(3)/status 2>/dev/null || echo no status) (see $(1)/$(2)_$(3)/logfile.txt)"; exit 1; \
+	    fi
+endef
+
+eco-equiv-tree: eco-sources
+	$(call equiv_tree,$(EQUIV_DIR)/eco,$(ECO_SRC)/rtl)
+
+# ---------------------------------------------------------------- checks
+# make -j2 runs two checks at a time.
+$(EQUIV_CHECKS): equiv-%: eco-equiv-tree
+	$(call run_check,$(EQUIV_DIR)/eco,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+eco-equiv: $(EQUIV_CHECKS)
+	@echo "EQUIV PASS: $(words $(EQUIV_CHECKS)) checks"
+
+# ---------------------------------------------------------------- bad case
+# The ECO copy with the inverted busy gate must fail the strobe manager's
+# bounded check, on busy.
+eco-equiv-bad: eco-sources
+	$(call equiv_tree,$(EQUIV_DIR)/bad,$(ECO_SRC)/rtl)
+	patch -p2 --batch --forward --no-backup-if-mismatch -s -d $(EQUIV_DIR)/bad -i $(CURDIR)/$(EQUIV_BAD_CASE) || \
+	    { echo "EQUIV FAIL: $(EQUIV_BAD_CASE) does not apply"; exit 1; }
+	@cd $(EQUIV_DIR)/bad && $(EQUIV_PIN) sby -f strobe_manager.sby bmc > strobe_manager_bmc.out 2>&1; \
+	    if [ "$$(cat strobe_manager_bmc/status 2>/dev/null | cut -d' ' -f1)" != FAIL ]; then \
+	        echo "EQUIV FAIL: the bad case was not caught (see $(EQUIV_DIR)/bad/strobe_manager_bmc/logfile.txt)"; exit 1; \
+	    elif grep -q "Assert failed in equiv_strobe_manager: busy_equal" strobe_manager_bmc/logfile.txt; then \
+	        echo "EQUIV PASS: the inverted busy gate fails the strobe manager check on busy"; \
+	    else \
+	        echo "EQUIV FAIL: the bad case failed for another reason (see $(EQUIV_DIR)/bad/strobe_manager_bmc/logfile.txt)"; exit 1; \
+	    fi

@@ -1,0 +1,11 @@
+// ----------------------------------------------------------------------------
+// equiv_free_value.v  Free value in every step, for the port shells
+// ----------------------------------------------------------------------------
+
+module equiv_free_value (
+  output [127:0] value
+);
+
+  assign value = $anyseq;
+
+endmodule

@@ -1,0 +1,159 @@
+// ----------------------------------------------------------------------------
+// equiv_region_unit.sv  Region unit, ECO with the mode off against frozen
+// ----------------------------------------------------------------------------
+
+module equiv_region_unit (
+  input logic         clk,
+  input logic         rst_n,
+  input logic [15:0]  mtx_valid,
+  input logic [159:0] mtx_addr,
+  input logic [15:0]  mask,
+  input logic [8:0]   almost_full_level,
+  input logic         strobe_ready,
+  input logic         read_enable
+);
+
+  // ---------------------------------------------------------------- frozen unit
+  logic [15:0] base_mtx_read;
+  logic [15:0] base_read_data;
+  logic        base_write_event;
+  logic        base_done_event;
+  logic        base_done_fault;
+  logic        base_almost_full;
+  logic [15:0] base_faulty;
+
+  base_region_unit u_base (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .mtx_valid         (mtx_valid),
+    .mtx_addr          (mtx_addr),
+    .mtx_read          (base_mtx_read),
+    .mask              (mask),
+    .almost_full_level (almost_full_level),
+    .strobe_ready      (strobe_ready),
+    .read_enable       (read_enable),
+    .read_data         (base_read_data),
+    .write_event       (base_write_event),
+    .done_event        (base_done_event),
+    .done_fault        (base_done_fault),
+    .almost_full       (base_almost_full),
+    .faulty            (base_faulty)
+  );
+
+  // ---------------------------------------------------------------- ECO unit, mode off
+  logic [15:0] eco_mtx_read;
+  logic [15:0] eco_read_data;
+  logic        eco_write_event;
+  logic        eco_done_event;
+  logic        eco_done_fault;
+  logic        eco_almost_full;
+  logic [15:0] eco_faulty;
+
+  region_unit u_eco (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .mtx_valid         (mtx_valid),
+    .mtx_addr          (mtx_addr),
+    .mtx_read          (eco_mtx_read),
+    .mask              (mask),
+    .almost_full_level (almost_full_level),
+    .truncation_mode   (1'b0),
+    .strobe_ready      (strobe_ready),
+    .read_enable       (read_enable),
+    .read_data         (eco_read_data),
+    .write_event       (eco_write_event),
+    .done_event        (eco_done_event),
+    .done_fault        (eco_done_fault),
+    .almost_full       (eco_almost_full),
+    .faulty            (eco_faulty)
+  );
+
+  // ---------------------------------------------------------------- reset and power-up
+  logic initial_step = 1'b1;
+
+  always_ff @(posedge clk) begin
+    initial_step <= 1'b0;
+  end
+
+  // The read lines clear on an edge, so both copies power up with the same
+  // unknown lines rather than two different ones.
+  always_comb begin
+    if (initial_step) begin
+      reset_first : assume (!rst_n);
+      read_lines_alike : assume (u_eco.u_arbiter.read_line == u_base.u_arbiter.read_line);
+    end
+  end
+
+  // ---------------------------------------------------------------- SRAM cut
+  // One memory is shared by both copies. Its read word is the same free value
+  // in both, which is sound while both drive the ports alike, as asserted.
+  always_comb begin
+    sram_word_shared : assume (u_eco.u_buffer.sram_data == u_base.u_buffer.sram_data);
+  end
+
+  // ---------------------------------------------------------------- outputs
+  always_comb begin
+    mtx_read_equal    : assert (eco_mtx_read == base_mtx_read);
+    read_data_equal   : assert (eco_read_data == base_read_data);
+    write_event_equal : assert (eco_write_event == base_write_event);
+    done_event_equal  : assert (eco_done_event == base_done_event);
+    done_fault_equal  : assert (eco_done_fault == base_done_fault);
+    almost_full_equal : assert (eco_almost_full == base_almost_full);
+    faulty_equal      : assert (eco_faulty == base_faulty);
+  end
+
+  // ---------------------------------------------------------------- SRAM ports and added register
+  always_comb begin
+    sram_write_equal : assert (u_eco.u_buffer.write_enable == u_base.u_buffer.write_enable
+                               && u_eco.u_buffer.write_pointer == u_base.u_buffer.write_pointer
+                               && u_eco.u_buffer.write_data == u_base.u_buffer.write_data);
+    sram_read_equal  : assert (u_eco.u_buffer.read_pointer == u_base.u_buffer.read_pointer);
+    truncated_off    : assert (!u_eco.strobe_truncated);
+  end
+
+  // ---------------------------------------------------------------- registers by name
+  always_comb begin
+    region_equal : assert (
+      u_eco.column_mask   == u_base.column_mask   && u_eco.ready_seen   == u_base.ready_seen   &&
+      u_eco.ready_count   == u_base.ready_count   && u_eco.reading      == u_base.reading      &&
+      u_eco.done_event    == u_base.done_event    && u_eco.done_fault   == u_base.done_fault   &&
+      u_eco.strobe_fault  == u_base.strobe_fault);
+
+    arbiter_equal : assert (
+      u_eco.u_arbiter.column_valid   == u_base.u_arbiter.column_valid   &&
+      u_eco.u_arbiter.column_address == u_base.u_arbiter.column_address &&
+      u_eco.u_arbiter.grant_valid    == u_base.u_arbiter.grant_valid    &&
+      u_eco.u_arbiter.grant_column   == u_base.u_arbiter.grant_column   &&
+      u_eco.u_arbiter.grant_address  == u_base.u_arbiter.grant_address  &&
+      u_eco.u_arbiter.read_line      == u_base.u_arbiter.read_line      &&
+      u_eco.u_arbiter.recovery_count == u_base.u_arbiter.recovery_count);
+
+    merge_equal : assert (
+      u_eco.u_cluster.merge_valid      == u_base.u_cluster.merge_valid      &&
+      u_eco.u_cluster.merge_column     == u_base.u_cluster.merge_column     &&
+      u_eco.u_cluster.merge_address    == u_base.u_cluster.merge_address    &&
+      u_eco.u_cluster.merge_fault      == u_base.u_cluster.merge_fault      &&
+      u_eco.u_cluster.merge_extend_one == u_base.u_cluster.merge_extend_one &&
+      u_eco.u_cluster.merge_extend_two == u_base.u_cluster.merge_extend_two &&
+      u_eco.u_cluster.merge_open       == u_base.u_cluster.merge_open       &&
+      u_eco.u_cluster.merge_close      == u_base.u_cluster.merge_close);
+
+    clusters_equal : assert (
+      u_eco.u_cluster.open_valid      == u_base.u_cluster.open_valid      &&
+      u_eco.u_cluster.open_address    == u_base.u_cluster.open_address    &&
+      u_eco.u_cluster.open_map        == u_base.u_cluster.open_map        &&
+      u_eco.u_cluster.column_read     == u_base.u_cluster.column_read     &&
+      u_eco.u_cluster.pending         == u_base.u_cluster.pending         &&
+      u_eco.u_cluster.pending_cluster == u_base.u_cluster.pending_cluster &&
+      u_eco.u_cluster.faulty          == u_base.u_cluster.faulty);
+
+    buffer_equal : assert (
+      u_eco.u_buffer.write_event == u_base.u_buffer.write_event &&
+      u_eco.u_buffer.read_done   == u_base.u_buffer.read_done   &&
+      u_eco.u_buffer.read_data   == u_base.u_buffer.read_data   &&
+      u_eco.u_buffer.fill_level  == u_base.u_buffer.fill_level  &&
+      u_eco.u_buffer.below_stop  == u_base.u_buffer.below_stop  &&
+      u_eco.u_buffer.almost_full == u_base.u_buffer.almost_full);
+  end
+
+endmodule

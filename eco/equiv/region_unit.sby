@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# region_unit.sby  Region unit with the mode off matches the frozen one
+# ----------------------------------------------------------------------------
+
+[tasks]
+bmc
+prove
+
+[options]
+# A strobe with one hit takes 19 cycles from the ready pulse to the next
+# start: ready_seen 1, reading 2, grant 3, merge 4, open 5, five cycles of
+# recovery before the column is seen empty and the cluster closes 10, write
+# 11, write_event 12, done_event 13, advance pulse 14 and its recovery 19.
+# The reset step, two such strobes and the read-back of a word need 40.
+# The stop level, the pointer wrap and a full ready count lie deeper, so
+# the registers matched by name are also proved by induction.
+bmc: mode bmc
+bmc: depth 40
+prove: mode prove
+prove: depth 2
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog -formal rm_ihpsg13_2p_256x16.v
+read_slang base_sram_2p_256x16.sv base_region_arbiter.sv base_cluster_builder.sv base_region_buffer.sv base_region_unit.sv sram_2p_256x16.sv region_arbiter.sv cluster_builder.sv region_buffer.sv region_unit.sv equiv_region_unit.sv --top equiv_region_unit
+chformal -remove -assert equiv_region_unit/u_eco.* equiv_region_unit/u_base.*
+prep -top equiv_region_unit
+
+[files]
+rm_ihpsg13_2p_256x16.v
+base_sram_2p_256x16.sv
+base_region_arbiter.sv
+base_cluster_builder.sv
+base_region_buffer.sv
+base_region_unit.sv
+sram_2p_256x16.sv
+region_arbiter.sv
+cluster_builder.sv
+region_buffer.sv
+region_unit.sv
+equiv_region_unit.sv
