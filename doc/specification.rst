@@ -498,3 +498,80 @@ start and end conditions reduce to the base ones and busy keeps its
 almost-full term. The frame builder's flag register stays 0 because no
 region word is ever the marker in that mode. The ECO patch plan gives how
 the mode is held at 0 in each check.
+
+``make eco-equiv`` runs the checks (eco/equiv.mk) on the ECO sources. Each
+check reads the frozen RTL, whose modules take the prefix base\_, and the
+patched copy into one miter. The two copies share every input and are
+reset together in the first cycle. Every output is asserted equal in every
+cycle, and so is every register of the frozen unit against its namesake in
+the ECO unit. The added registers truncation_mode, strobe_truncated and
+frame_truncated are asserted to stay at 0. next_is_id is left free,
+because it follows the words that leave the frame builder in either mode.
+
+Three modelling rules apply. The SRAM macro model returns a free word, and
+the region miter ties the ECO copy's read word to the frozen copy's, which
+is sound because both copies are asserted to drive the SRAM ports alike.
+Registers without a reset (the read lines, the completion buffer, the read
+holding register and the crossing's holding registers) start from the same
+unknown value in both copies. The clock gates use a latch model of the kit
+cell, and the register file and top-level checks run with one step per
+clock half-period.
+
+11.7.1 Checks
+~~~~~~~~~~~~~
+
+Each bound is the longest temporal distance from an input to the outputs
+that the check compares, as section 3.2 of the same reference document
+sets it, and each .sby file derives its own. The next table lists the
+checks.
+
+==============  =========================================  ===========  ========================================
+Check           Mode held at 0 by                          Depth        Reason for the depth
+==============  =========================================  ===========  ========================================
+region_unit     mode input tied to 0                       40 cycles    reset, two strobes of 19 cycles with
+                                                                        one hit each, and a read-back
+strobe_manager  mode input tied to 0                       20 cycles    six strobes fill the five slots and lose
+                                                                        one, the ready pulses and the wrap of
+                                                                        the slot indices
+reg_file        no write to 0x0A with bit 0 set            40 steps     a write and a read-back through the
+                                                                        request synchronizer (9 edges), twice
+frame_builder   no region word equal to 0x0FFA             24 cycles    two frames of one region word wrap the
+                                                                        eight-entry completion buffer
+rdo_periphery   no port write to 0x0A with bit 0 set       40 steps     a write and a read-back across both
+                                                                        synchronizers after both resets
+==============  =========================================  ===========  ========================================
+
+The bounded depths do not reach the stop level of 216 words, the wrap of
+the SRAM pointers, a full ready count, a SETTLE of 255, the 16-bit
+counters or, at the top level, a strobe ID of 0x0FFA (4090 strobes). Each
+check is therefore also proved for every cycle. The register matching by
+name makes the region unit, strobe manager, register file and top-level
+miters inductive in one clock cycle (k-induction, depth 2 steps, or 4
+half-period steps). The strobe manager's proof also asserts that its slot
+indices stay below the slot count, because an index beyond it reads an
+undefined settle flag. In the frame builder, next_is_id is free in
+unreachable states, so k-induction fails there and the proof is made with
+PDR. The frame builder's bounded check reaches an ID of 0x0FFA at once,
+because slot_id is a free input there.
+
+The top-level check replaces the region units, the strobe manager and the
+frame builder of both copies with port shells whose outputs are free. The
+outputs of each ECO shell are assumed equal to those of its frozen partner,
+which the unit checks justify, and its inputs are asserted equal and its
+mode input asserted 0. The check therefore covers the wiring, the reset
+synchronizers, the register port and the register file, and holds the
+truncation_mode net at 0 from the register-port assumption. The frame
+builder's assumption is carried at the cut as the assumption that no
+region read word is 0x0FFA. That rule follows from section 11.5 (a
+cluster word at address 1022 with map bit 1 would need a hit at address
+1024), but no check proves it.
+
+``make eco-equiv-bad`` applies tests/cases/eco/busy_mode_inverted.patch to
+a copy of the ECO sources, which gates the almost-full term of busy with
+the mode instead of its inverse, and expects the strobe manager's bounded
+check to fail on busy.
+
+11.7.2 Results
+~~~~~~~~~~~~~~
+
+RESULTS_TABLE

@@ -88,6 +88,7 @@ The project's own checks cover what the sign-off command does not judge:
 | no TopMetal2 shape, TM2.bR spacing, notch keep-out on the GDS | `check-topmetal` |
 | pin sides and order on the final database | `check-pins` |
 | floorplan, utilization, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
+| ECO with the mode at 0 against the frozen RTL: bounded check and proof of each changed unit and the top-level wiring (`eco/equiv.mk`) | `eco-equiv`, `eco-equiv-bad` |
 
 The block is flat, so no flat-timing script across a hierarchy applies.
 
