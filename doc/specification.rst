@@ -562,9 +562,13 @@ mode input asserted 0. The check therefore covers the wiring, the reset
 synchronizers, the register port and the register file, and holds the
 truncation_mode net at 0 from the register-port assumption. The frame
 builder's assumption is carried at the cut as the assumption that no
-region read word is 0x0FFA. That rule follows from section 11.5 (a
-cluster word at address 1022 with map bit 1 would need a hit at address
-1024), but no check proves it.
+region read word is 0x0FFA. A further proof (region_marker, PDR) shows
+that a region with the mode at 0 never writes 0x0FFA to its SRAM, because
+a cluster word at address 1022 with map bit 1 would need a hit at address
+1024. The words read back are therefore never the marker, provided that no
+location is read before it is written, which the word counts of the strobe
+manager ensure and the testbench's read_when_empty assertion checks. This
+last step is not part of the proofs.
 
 ``make eco-equiv-bad`` applies tests/cases/eco/busy_mode_inverted.patch to
 a copy of the ECO sources, which gates the almost-full term of busy with

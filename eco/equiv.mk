@@ -8,6 +8,7 @@ EQUIV_PIN         := $(if $(EQUIV_CPUS),taskset -c $(EQUIV_CPUS))
 EQUIV_CHECK_UNITS := region_unit strobe_manager reg_file frame_builder rdo_periphery
 EQUIV_CHECK_TASKS := bmc prove
 EQUIV_CHECKS      := $(foreach unit,$(EQUIV_CHECK_UNITS),$(foreach task,$(EQUIV_CHECK_TASKS),equiv-$(unit)-$(task)))
+EQUIV_CHECKS      += equiv-region_marker-prove
 EQUIV_BAD_CASE    := tests/cases/eco/busy_mode_inverted.patch
 FROZEN_MODULES    := clock_gate|cluster_builder|frame_builder|rdo_periphery|reg_file|reg_port|region_arbiter|region_buffer|region_unit|reset_sync|sram_2p_256x16|strobe_manager|sync_2ff
 

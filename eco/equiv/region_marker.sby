@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# region_marker.sby  Region with the mode at 0 never writes the marker
+# ----------------------------------------------------------------------------
+
+[tasks]
+prove
+
+[options]
+# The frame builder's check assumes that no region word is the marker.
+# PDR proves it for every cycle.
+prove: mode prove
+
+[engines]
+prove: abc pdr
+
+[script]
+read_verilog -formal rm_ihpsg13_2p_256x16.v
+read_slang sram_2p_256x16.sv region_arbiter.sv cluster_builder.sv region_buffer.sv region_unit.sv equiv_region_marker.sv --top equiv_region_marker
+chformal -remove -assert equiv_region_marker/u_eco.*
+prep -top equiv_region_marker
+
+[files]
+rm_ihpsg13_2p_256x16.v
+sram_2p_256x16.sv
+region_arbiter.sv
+cluster_builder.sv
+region_buffer.sv
+region_unit.sv
+equiv_region_marker.sv
