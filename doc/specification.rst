@@ -578,4 +578,24 @@ check to fail on busy.
 11.7.2 Results
 ~~~~~~~~~~~~~~
 
-RESULTS_TABLE
+The checks were run with ``make -j2 eco-equiv`` on commit 8e0a18c, whose
+ECO patch is unchanged up to commit 58dc945, one check per core. The
+region_marker proof was run on commit b1366ef. Every check passed, with the
+times given in the next table.
+
+==============  ==========  =======================  ==========================
+Check           Depth       Bounded check            Proof for all cycles
+==============  ==========  =======================  ==========================
+region_unit     40 cycles   pass in 25 min 56 s      pass in 4 s (k-ind.)
+strobe_manager  20 cycles   pass in 4 min 44 s       pass in 7 s (k-ind.)
+reg_file        40 steps    pass in 10 s             pass in under 1 s (k-ind.)
+frame_builder   24 cycles   pass in 4 min 40 s       pass in 1 min 25 s (PDR)
+rdo_periphery   40 steps    pass in 7 min 28 s       pass in 2 s (k-ind.)
+region_marker   none        not run                  pass in 2 s (PDR)
+==============  ==========  =======================  ==========================
+
+The bad case failed as required, at step 3 on busy_equal, in 3 s. The
+depths are derived from the RTL as above, and no cover run confirms that
+each event is reached within them. The solve time of each step of a
+bounded check grows with the depth, so the region unit's check takes most
+of the run.
