@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# equiv.mk  ECO with the mode at 0 against the frozen RTL
+# equiv.mk  ECO with the mode at 0 against frozen RTL
 # ----------------------------------------------------------------------------
 
 EQUIV_DIR         := build/equiv

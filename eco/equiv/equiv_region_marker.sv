@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// equiv_region_marker.sv  Region with the mode at 0 never writes the marker
+// equiv_region_marker.sv  Region with the mode at 0 writes no marker
 // ----------------------------------------------------------------------------
 
 module equiv_region_marker (

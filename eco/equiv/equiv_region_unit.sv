@@ -85,10 +85,10 @@ module equiv_region_unit (
   end
 
   // ---------------------------------------------------------------- SRAM cut
-  // One memory is shared by both copies. Its read word is the same free value
+  // Both copies read one memory. Its read word is the same free value
   // in both, which is sound while both drive the ports alike, as asserted.
   always_comb begin
-    sram_word_shared : assume (u_eco.u_buffer.sram_data == u_base.u_buffer.sram_data);
+    sram_word_alike : assume (u_eco.u_buffer.sram_data == u_base.u_buffer.sram_data);
   end
 
   // ---------------------------------------------------------------- outputs

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# rdo_periphery.sby  Top-level wiring with CONTROL at 0 matches the frozen top
+# rdo_periphery.sby  Top-level wiring with CONTROL at 0 matches frozen
 # ----------------------------------------------------------------------------
 
 [tasks]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# reg_file.sby  Register file with CONTROL at 0 matches the frozen one
+# reg_file.sby  Register file with CONTROL at 0 matches frozen
 # ----------------------------------------------------------------------------
 
 [tasks]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# region_marker.sby  Region with the mode at 0 never writes the marker
+# region_marker.sby  Region with the mode at 0 writes no marker
 # ----------------------------------------------------------------------------
 
 [tasks]

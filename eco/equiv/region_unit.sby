@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# region_unit.sby  Region unit with the mode off matches the frozen one
+# region_unit.sby  Region unit with the mode off matches frozen
 # ----------------------------------------------------------------------------
 
 [tasks]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# strobe_manager.sby  Strobe manager with the mode off matches the frozen one
+# strobe_manager.sby  Strobe manager with the mode off matches frozen
 # ----------------------------------------------------------------------------
 
 [tasks]
