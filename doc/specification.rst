@@ -579,9 +579,10 @@ check to fail on busy.
 ~~~~~~~~~~~~~~
 
 The checks were run with ``make -j2 eco-equiv`` on commit 8e0a18c, whose
-ECO patch is unchanged up to commit 58dc945, one check per core. The
-region_marker proof was run on commit b1366ef. Every check passed, with the
-times given in the next table.
+ECO patch is unchanged up to commit 58dc945, one check per core, and again
+with region_marker on commit 9623f5d. Every check passed in both runs. The
+next table gives the times of the first run. The second run took longer
+on the same two cores (region_unit 31 min 33 s, rdo_periphery 9 min 40 s).
 
 ==============  ==========  =======================  ==========================
 Check           Depth       Bounded check            Proof for all cycles
