@@ -16,6 +16,7 @@ include formal/formal.mk
 
 # ---------------------------------------------------------------- ECO revision
 include eco/eco.mk
+include eco/equiv.mk
 include eco/bench.mk
 
 # ---------------------------------------------------------------- continuous integration

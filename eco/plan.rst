@@ -222,10 +222,9 @@ slot's word count is nonzero (assertion taken_word_counted), and a word is
 counted by its write event, so only written locations are read and no
 power-up content of the SRAM reaches an entry. Second, with the mode at 0
 the region's SRAM write word is the writer's cluster word, whose address
-1022 with map bit 1 set would need a hit at address 1024. The present check
-in eco/equiv.sh replaces the marker on read_data in every cycle, which is
-broader than needed, and the reworked check must narrow it to the fill
-cycle.
+1022 with map bit 1 set would need a hit at address 1024. The check of
+eco/equiv.mk still excludes the marker from read_data in every cycle,
+which is broader than needed.
 
 The strobe ID word is the frame builder's input slot_id, which the strobe
 manager forms as strobe_count minus held_count. The unit check leaves it
@@ -422,33 +421,14 @@ of 129.
 8.3 Equivalence
 ---------------
 
-``make eco-equiv`` runs eco/equiv.sh on region_unit, strobe_manager and
-frame_builder. Each check builds a miter of the frozen and the patched
-unit, resets both at the first step from equal start states and proves
-with Yosys's SAT solver that no output differs within EQUIV_DEPTH cycles
-(10 by default). region_buffer is cut out of region_unit, and its inputs
-are compared as outputs. ``make eco-equiv-bad`` ties the mode to 1 in the
-strobe manager and must see busy differ. The results are given in the next
-table.
-
-==============  =====  ====================================================
-Unit            Depth  Result
-==============  =====  ====================================================
-region_unit     10     pass
-frame_builder   10     pass, with no marker word on read_data
-strobe_manager  10     pass
-strobe_manager  6      mode tied to 1: differs, as expected
-reg_file        none   not run (see below)
-==============  =====  ====================================================
-
-These results are for the patch with its patch points and the start gate
-of section 4.1. The three checks took 5 min 15 s on one core.
-
-The register file's configuration registers sit behind clock gates, which
-this check does not model, so its change (the CONTROL register and its
-read value) is covered only by the base testbench's register test and by
-review of the patch. A check of greater depth, or an induction that
-covers every cycle, has not been run.
+``make eco-equiv`` (eco/equiv.mk) checks region_unit, strobe_manager,
+reg_file, frame_builder and the top-level wiring against the frozen RTL
+with the mode held at 0, each by a bounded check and by a proof for every
+cycle, and proves that a region never writes the marker with the mode at 0.
+The checks, their depths and their results are given in the specification,
+section 12.7. The frame builder's check still assumes that no read_data
+word equals the marker in any cycle, which is broader than the fill-cycle
+rule of section 6.
 
 8.4 Patch Points
 ----------------
