@@ -13,7 +13,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/flow.mk
 include checks/checks.mk
 include formal/formal.mk
+
+# ---------------------------------------------------------------- ECO revision
 include eco/eco.mk
+include eco/equiv.mk
+include eco/bench.mk
 include flow/eco/eco_flow.mk
 
 # ---------------------------------------------------------------- continuous integration

@@ -344,7 +344,7 @@ matrix pins, capture and read lines  top edge, each region under its 16 columns
 SRAMs                                bottom row, flush with the core edge, MX
 SRAM sites                           regions 0 to 2 left of the notch, 3 to 7 right
 region logic                         above its SRAM, under its columns
-central column                       x = 1330 to 1843 um, bottom edge to capture
+central column                       x = 1330.56 to 1843.2 um, core bottom to capture
 bottom-edge pins                     foot of the central column, clk by the notch
 ===================================  =============================================
 
@@ -373,6 +373,12 @@ The full pass at the frozen height (runs/, run 08) measured 51.86%. Its
 cell area gives exactly 52% at 603.19 um, which is rounded up to 160 rows
 and leaves room for the cells that a denser placement adds.
 
+From run 10 on, the core is inset from the die by one row at the top and
+bottom and one site at the sides (section 10.7). It then holds 158 rows, and
+the core outside the notch is 2,586,035 um2. With 884,329 um2 of standard
+cells, 14,332 um2 fewer than in run 08 mostly because the hold buffers fell from
+1,181 to 257 (section 10.8), run 10 measured 51.99%.
+
 10.5 Aspect ratio
 -----------------
 
@@ -380,7 +386,7 @@ The requested outline is about 12 to 1, a height of 384 um. The floorplan
 check on the final database holds the aspect ratio between 10.8 and 13.2 to
 1 (12 to 1 within 10%), which is a height of 349.09 to 426.67 um. The frozen
 outline is 7.62 to 1 and fails that check, and the miss is listed in
-signoff/pending as rdo_periphery-aspect-ratio.
+signoff/pending under the key check-aspect.
 
 The miss follows from the area of the frozen function. The next table gives
 the standard-cell area of run 08's final database by class. The clock tree,
@@ -454,6 +460,59 @@ RTL needs a reason from a report, a review or a failing test, and each
 changed unit is then checked against the frozen RTL by a bounded sequential
 equivalence check, as the reference document "Language-driven Validation of
 Pipelined Processors using Satisfiability Solvers" describes in section 4.2.
+
+10.7 Keep-outs and legalization
+-------------------------------
+
+The core is inset from the die by one site (0.48 um) at the sides and by
+one row (3.78 um) at the top and bottom, and holds 158 rows. The edge
+cells' wells and implants reach 0.24 um past their outline and the Metal1
+rails 0.22 um past the row edge, so they then lie inside the die, and so do
+the TopMetal1 straps, which end within the core.
+
+The notch and each group of SRAMs with its 10 um halo (one box over the
+group, channels included) are kept free of cells by exclusive regions that
+have no members, and no row runs under them. They stay in the database at
+every stage. Placement blockages are not used, because the global placer
+counts the area of every blockage in the die against the free area of each
+fence. With the three blockages (691,861 um2) the central column's
+271,893 um2 had a negative free area, and placement diverged (GPL-0305).
+
+Repair buffers on wires that cross the notch are set at the notch edge on
+their driver's side before legalization, so that the wires cross it
+without repeaters (section 10.3).
+
+No legalization may move a cell by more than five rows (18.9 um). The
+global placer leaves every cell within a few rows of a legal site, except
+the SRAM tie cells, whose pins pull them into the halo by up to four rows.
+A longer move shows a cell left over a keep-out or outside its fence, so
+the placement gate (flow-check) fails on it. Each legalization's mean and
+largest move are reported in reports/place_legalization.txt.
+
+10.8 Clock tree and hold margin
+-------------------------------
+
+The clk tree is built by hand from the pin at the foot of the central
+column. A trunk climbs beside the notch to a spine at 75% of the height and
+a fishbone of three balanced levels reaches the eight region taps, with one
+more tap for the central column. Below each tap the tree builder makes
+leaves of at most six sinks.
+
+The matrix inputs have a minimum input delay of 0 ns, counted from the mean
+clock arrival at the registers. A capture register (column_valid and
+column_address, 176 in each region) therefore meets hold only if its clock
+arrives no later than the mean plus its input path and hold time allow,
+about 0.14 ns at fast. In the region trees the capture registers sit at the
+far leaves. In run 08 they were clocked 0.12 to 0.16 ns after the mean at
+fast in six regions, and 1,131 of the 1,181 hold buffers were on matrix
+inputs. Each region's capture registers now hang on a tree of their own
+beside the region tap, which is two levels shallower.
+
+Hold slack at sign-off must be at least 10 ps in both modes at both
+corners, because flat timing at the chip reads a block's hold a few
+picoseconds worse than the block alone, and the ECO must not start from
+zero. Hold repair works to 60 ps after the tree, in both modes, and to
+50 ps after global routing.
 
 11 Verification
 ===============
@@ -723,6 +782,108 @@ region word is ever the marker in that mode, while its ID register follows
 the strobe headers in either mode. The strobe ID is an input of the frame
 builder, taken from the strobe manager. The ECO patch plan gives how the
 mode is held at 0 in each check.
+
+``make eco-equiv`` runs the checks (eco/equiv.mk) on the ECO sources. Each
+check reads the frozen RTL, whose modules take the prefix base\_, and the
+patched copy into one miter. The two copies share every input and are
+reset together in the first cycle. Every output is asserted equal in every
+cycle, and so is every register of the frozen unit against its namesake in
+the ECO unit. The added registers truncation_mode, strobe_truncated and
+frame_truncated are asserted to stay at 0. next_is_id is left free,
+because it follows the words that leave the frame builder in either mode.
+
+Three modelling rules apply. The SRAM macro model returns a free word, and
+the region miter ties the ECO copy's read word to the frozen copy's, which
+is sound because both copies are asserted to drive the SRAM ports alike.
+Registers without a reset (the read lines, the completion buffer, the read
+holding register and the crossing's holding registers) start from the same
+unknown value in both copies. The clock gates use a latch model of the kit
+cell, and the register file and top-level checks run with one step per
+clock half-period.
+
+12.7.1 Checks
+~~~~~~~~~~~~~
+
+Each bound is the longest temporal distance from an input to the outputs
+that the check compares, as section 3.2 of the same reference document
+sets it, and each .sby file derives its own. The next table lists the
+checks.
+
+==============  =========================================  ===========  ========================================
+Check           Mode held at 0 by                          Depth        Reason for the depth
+==============  =========================================  ===========  ========================================
+region_unit     mode input tied to 0                       40 cycles    reset, two strobes of 19 cycles with
+                                                                        one hit each, and a read-back
+strobe_manager  mode input tied to 0                       20 cycles    six strobes fill the five slots and lose
+                                                                        one, the ready pulses and the wrap of
+                                                                        the slot indices
+reg_file        no write to 0x0A with bit 0 set            40 steps     a write and a read-back through the
+                                                                        request synchronizer (9 edges), twice
+frame_builder   no region word equal to 0x0FFA             24 cycles    two frames of one region word wrap the
+                                                                        eight-entry completion buffer
+rdo_periphery   no port write to 0x0A with bit 0 set       40 steps     a write and a read-back across both
+                                                                        synchronizers after both resets
+==============  =========================================  ===========  ========================================
+
+The bounded depths do not reach the stop level of 216 words, the wrap of
+the SRAM pointers, a full ready count, a SETTLE of 255, the 16-bit
+counters or, at the top level, a strobe ID of 0x0FFA (4090 strobes). Each
+check is therefore also proved for every cycle. The register matching by
+name makes the region unit, strobe manager, register file and top-level
+miters inductive in one clock cycle (k-induction, depth 2 steps, or 4
+half-period steps). The strobe manager's proof also asserts that its slot
+indices stay below the slot count, because an index beyond it reads an
+undefined settle flag. In the frame builder, next_is_id is free in
+unreachable states, so k-induction fails there and the proof is made with
+PDR. The frame builder's bounded check reaches an ID of 0x0FFA at once,
+because slot_id is a free input there.
+
+The top-level check replaces the region units, the strobe manager and the
+frame builder of both copies with port shells whose outputs are free. The
+outputs of each ECO shell are assumed equal to those of its frozen partner,
+which the unit checks justify, and its inputs are asserted equal and its
+mode input asserted 0. The check therefore covers the wiring, the reset
+synchronizers, the register port and the register file, and holds the
+truncation_mode net at 0 from the register-port assumption. The frame
+builder's assumption is carried at the cut as the assumption that no
+region read word is 0x0FFA. A further proof (region_marker, PDR) shows
+that a region with the mode at 0 never writes 0x0FFA to its SRAM, because
+a cluster word at address 1022 with map bit 1 would need a hit at address
+1024. The words read back are therefore never the marker, provided that no
+location is read before it is written, which the word counts of the strobe
+manager ensure and the testbench's read_when_empty assertion checks. This
+last step is not part of the proofs.
+
+``make eco-equiv-bad`` applies tests/cases/eco/busy_mode_inverted.patch to
+a copy of the ECO sources, which gates the almost-full term of busy with
+the mode instead of its inverse, and expects the strobe manager's bounded
+check to fail on busy.
+
+12.7.2 Results
+~~~~~~~~~~~~~~
+
+The checks were run with ``make -j2 eco-equiv`` on commit 8e0a18c, whose
+ECO patch is unchanged up to commit 58dc945, one check per core, and again
+with region_marker on commit 9623f5d. Every check passed in both runs. The
+next table gives the times of the first run. The second run took longer
+on the same two cores (region_unit 31 min 33 s, rdo_periphery 9 min 40 s).
+
+==============  ==========  =======================  ==========================
+Check           Depth       Bounded check            Proof for all cycles
+==============  ==========  =======================  ==========================
+region_unit     40 cycles   pass in 25 min 56 s      pass in 4 s (k-ind.)
+strobe_manager  20 cycles   pass in 4 min 44 s       pass in 7 s (k-ind.)
+reg_file        40 steps    pass in 10 s             pass in under 1 s (k-ind.)
+frame_builder   24 cycles   pass in 4 min 40 s       pass in 1 min 25 s (PDR)
+rdo_periphery   40 steps    pass in 7 min 28 s       pass in 2 s (k-ind.)
+region_marker   none        not run                  pass in 2 s (PDR)
+==============  ==========  =======================  ==========================
+
+The bad case failed as required, at step 3 on busy_equal, in 3 s. The
+depths are derived from the RTL as above, and no cover run confirms that
+each event is reached within them. The solve time of each step of a
+bounded check grows with the depth, so the region unit's check takes most
+of the run.
 
 12.8 Layout ECO
 ---------------
