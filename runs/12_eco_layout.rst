@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 11_eco_layout.rst  Layout ECO of the truncation mode at its patch points
+.. 12_eco_layout.rst  Layout ECO of the truncation mode at its patch points
 .. ---------------------------------------------------------------------------
 
 =================================================
-Run 11: Layout ECO at the Patch Points
+Run 12: Layout ECO at the Patch Points
 =================================================
 
 1 Setup
@@ -61,7 +61,7 @@ fill. An earlier placement of this kind read the same counts in that check
 (546 added, 125 removed, 0 moved).
 
 ===========================================  ==================
-Figure                                       Run 11
+Figure                                       Run 12
 ===========================================  ==================
 patch points in the netlist                  185
 patch points matched in the database         168
