@@ -930,9 +930,11 @@ back under its own name and place, and only the rest of each overlapped
 fill cell's span gets new fill.
 
 Routing removes the wires and guides of the changed nets, routes them
-globally and runs the detailed router. The detailed router reroutes every
-net of the read database, not only the changed ones. Each gate that then
-breaks the antenna rule gets a diode in the place of the nearest fill cell
-of at least its width within 20 um, and the detailed router of the same
-session reroutes only those nets, for up to three rounds. The final database, its DEF, netlist, SDC, parasitics and GDS are
-written as the base's are.
+globally and runs the detailed router, which visits every net of the
+database but changes only the open ones. Antennas are then repaired in a
+second session as in the base's routing stage. An empty incremental global
+route loads the guides of the database, the fill is removed,
+repair_antennas places a diode at each gate over the rule, the fill is put
+back and the detailed router connects the diodes, for up to three rounds.
+The diodes count as added cells. The final database, its DEF, netlist, SDC,
+parasitics and GDS are written as the base's are.

@@ -64,11 +64,13 @@ eco-place: $(ECO_FLOW_DIR)/eco_2_place.odb
 
 # ---------------------------------------------------------------- routing
 $(ECO_STAMPS)/route: flow-force $(ECO_FLOW_DIR)/eco_2_place.odb
-	$(call stamp,$(ECO_FLOW_DIR)/eco_2_place.odb flow/eco/eco_route.tcl $(ECO_TCL))
+	$(call stamp,$(ECO_FLOW_DIR)/eco_2_place.odb flow/eco/eco_route.tcl flow/eco/eco_antennas.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/eco_3_route.odb: $(ECO_STAMPS)/route
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_3_route.log flow/eco/eco_route.tcl > /dev/null
 	@grep "^eco:\|^worst slack\|DRT-0199\|ANT-0002" $(ECO_FLOW_DIR)/eco_3_route.log
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_3_antennas.log flow/eco/eco_antennas.tcl > /dev/null
+	@grep "^eco:\|DRT-0199\|ANT-0002\|GRT-0015" $(ECO_FLOW_DIR)/eco_3_antennas.log
 
 eco-route: $(ECO_FLOW_DIR)/eco_3_route.odb
 
