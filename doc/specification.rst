@@ -923,8 +923,11 @@ its clock that drives only flop clock pins and has fewer than 8 loads,
 which is the fanout limit of the kit's Liberty.
 
 Placement locks every base cell and legalizes only the patch cells. Repair
-of slew, capacitance, setup and hold may change only the patch cells and
-the nets whose pins changed, and clock nets are left alone. The fill is set
+works only on the nets whose pins changed, and clock nets are left alone.
+Slew, capacitance and fanout repair may buffer in front of base loads on
+those nets and could resize a base driver, so the stage reports how many
+base cells changed their master. Setup and hold repair then change only
+the patch cells and their own buffers. The fill is set
 aside for legalization. Every fill cell that no new cell overlaps is put
 back under its own name and place, and only the rest of each overlapped
 fill cell's span gets new fill.

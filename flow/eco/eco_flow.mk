@@ -18,7 +18,8 @@ ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
 ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
 ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: eco-netlist eco-place eco-route eco-final eco-report eco-check-scan eco-check-topmetal
+.PHONY: eco-netlist eco-place eco-route eco-final eco-report eco-check-scan eco-check-topmetal \
+        eco-check-pins eco-check-floorplan eco-check-clock eco-checks
 
 # ---------------------------------------------------------------- patched sources
 # eco-sources copies and patches the sources afresh every time, so its copy
@@ -121,3 +122,12 @@ eco-check-scan: $(ECO_FLOW_DIR)/6_final.odb
 
 eco-check-topmetal: $(ECO_FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-topmetal FINAL_GDS=$(ECO_FLOW_DIR)/6_final.gds CHECKS_DIR=build/checks-eco
+
+eco-check-pins eco-check-floorplan: eco-check-%: $(ECO_FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory check-$* FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb CHECKS_DIR=build/checks-eco
+
+eco-check-clock: $(ECO_FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory check-clock FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb CHECKS_DIR=build/checks-eco \
+	    CLOCK_SPEF_SLOW=$(ECO_FLOW_DIR)/6_final_slow.spef CLOCK_SPEF_FAST=$(ECO_FLOW_DIR)/6_final_fast.spef
+
+eco-checks: eco-check-scan eco-check-topmetal eco-check-pins eco-check-floorplan eco-check-clock

@@ -83,11 +83,6 @@ set touched [dict create]
 foreach name [split [string trim [read [open $eco/eco_nets.txt]]] "\n"] {
     dict set touched [string map {[ \\[ ] \\]} $name] 1
 }
-foreach inst [$block getInsts] {
-    if {[dict exists $base_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 foreach net [$block getNets] {
     if {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"} {
         $net setDoNotTouch 1
@@ -102,11 +97,27 @@ foreach net [$block getNets] {
     }
 }
 
-# Buffering in front of the loads of a net whose loads are all locked
-# stops repair_design (RSZ-3006), so a failure there is reported and the
-# timing repair goes on.
-if {[catch {repair_design -cap_margin 30 -slew_margin 20} message]} {
-    puts "eco: repair_design stopped: $message"
+# Buffering in front of base loads fails while the base cells are marked
+# untouchable (RSZ-3006 on the first such net), which left every fanout and
+# slew violation of the patch in place. The base cells are therefore marked
+# only after repair_design, and the base cells that it resizes are counted.
+set base_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set base_masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -cap_margin 30 -slew_margin 20
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name] && [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+puts "eco: repair_design resized $resized base cells"
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
