@@ -939,5 +939,14 @@ second session as in the base's routing stage. An empty incremental global
 route loads the guides of the database, the fill is removed,
 repair_antennas places a diode at each gate over the rule, the fill is put
 back and the detailed router connects the diodes, for up to three rounds.
-The diodes count as added cells. The final database, its DEF, netlist, SDC,
-parasitics and GDS are written as the base's are.
+The diodes count as added cells.
+
+New wires can run beside base wires for hundreds of micrometres, and their
+coupling is seen only after routing. The routed ECO is therefore timed
+again with its own extraction and a 5% derate. Every driver whose net is
+over the slew limit at slow gets a buf_4 beside it, and every patch cell
+whose output slew at slow exceeds 1 ns gets the next drive strength. The
+edited cells are legalized with all other cells locked, and their nets are
+routed and checked for antennas by the same two scripts. The final
+database, its DEF, netlist, SDC, parasitics and GDS are then written as the
+base's are.

@@ -9,16 +9,21 @@ Run 12: Layout ECO at the Patch Points
 1 Setup
 =======
 
-The ECO was applied to the base revision's final database of run 10 (a copy
-of build/rdo_periphery, the database before the base's own capacitance
-stage) with the RTL patch that keeps every patch point on an eco_base_ and
-an eco_ wire. The stages ran with ``make eco-route ECO_CPUS=12-14`` on three
-cores, with the base's database marked old (``-o
-build/rdo_periphery/6_final.odb``). Section 12.8 of the specification
-describes the method.
+The ECO was applied to the base revision's final database as the base flow
+now builds it, through its last capacitance repairs on the routed database
+(5_2_eco.odb). That base build equals the release build of the base. The
+ECO stages ran with ``make eco-final ECO_CPUS=10-14 ECO_THREADS=5`` on five
+cores, and the RTL patch keeps every patch point on an eco_base_ and an eco_
+wire. Section 12.8 of the specification describes the method. Run A is the
+first complete pass on this base, run B the pass after the fanout repair of
+section 2.4, and run C the pass after the slew and drive repair of section
+2.5.
 
 2 Cause and Fix
 ===============
+
+2.1 Patch size
+--------------
 
 The first version of the patch compared every register of the new netlist
 with the database and copied the whole input cone of each of the 339 that
@@ -40,73 +45,172 @@ The patch now works at the patch points. Three faults were found on the way:
   lies in the notch, and legalization failed (DPL-0036). New flops now stay
   at the mean of their own unit's registers.
 
-The incremental global route (``global_route -start_incremental``) rerouted
-none of the changed nets when it started from a read database
-(``GRT-0009 rerouting 0 nets``), even with guides given to the new nets.
-The changed nets now lose their wires and guides, and a plain global route
-routes exactly those (``GRT-0014 Routed nets: 1190``). The detailed router
-then rerouted every net, in 12 minutes on three cores, with no violation
-after five iterations.
+2.2 Global route
+----------------
 
-repair_antennas stopped inside its own reroute on the routed database, with
-no message. Diodes are now placed by the route script in the place of the
-nearest wide fill cell.
+The incremental global route does not reroute the changed nets of a read
+database. Started after the edits, it reported ``GRT-0009 rerouting 0
+nets``. Started before one pin of each changed net was taken off and put
+back, it printed nothing and left no routes, so the next command stopped::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The changed nets therefore lose their wires and guides, and a plain global
+route routes exactly those (``GRT-0014 Routed nets: 1247`` in run B). The
+detailed router visits every net and converges in five iterations
+(``DRT-0199 Number of violations = 0``).
+
+The global-route estimate in the routing session gave a worst hold slack of
+-0.133 ns and, in run A, a worst setup slack of -0.110 ns. These paths were
+not traced. In that session only the changed nets have a global route, and
+the extracted and sign-off figures of section 3 replace them.
+
+2.3 Antennas
+------------
+
+In the first attempt, the route script put a diode in the place of the
+nearest wide fill cell on each gate over the rule. The antenna report after
+the next detailed route was identical to the one before, with the same 18
+nets. Every violation was the cumulative area ratio on Metal3 (two also on
+Metal4) against the plain limit of 200, so no diode was counted on any of
+them. The diodes had no guides, and the detailed router did not connect
+them. On the new base the detailed route left 17 such nets, mostly the D
+pins of the SRAM write-data registers and patch gates behind long Metal3
+wires::
+
+    eco_net_70 ... u_sram.write_data[2]$_DFF_PN0_/D  Metal3
+      Cumulative area ratio:  ...  Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+A second session (eco_antennas.tcl) now repairs them as the base's routing
+stage does. An empty incremental global route loads the guides of the
+database, the fill is removed, repair_antennas places the diodes, the fill
+is put back and the detailed router connects them. In this order
+repair_antennas ran without a fault. Its earlier stop, after a plain global
+route of the changed nets in the same session, was not reproduced, and its
+output was not kept then. One round was enough::
+
+    [INFO GRT-0012] Found 17 antenna violations.
+    [INFO GRT-0015] Inserted 23 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+2.4 Fanout and slew
+-------------------
+
+Run A failed the electrical group of the ECO sign-off, while the base
+passes the same group::
+
+    fail fanout/func/slow_1p08V_125C: 34 pins over; worst eco_cell_131/Y 15 (at most 8)
+    fail slew/func/slow_1p08V_125C: 10 pins over; worst place16331/A 3.024 ns (at most 2.507)
+
+repair_design had stopped at its first buffer in front of base loads
+(``RSZ-3006 Failed to insert buffer before loads for net net15119``),
+because every base cell was marked untouchable, so no fanout or slew was
+repaired. The base cells are now marked only after repair_design, which
+then found 40 fanout, 10 slew and 1 capacitance violations on the changed
+nets, inserted 63 buffers in 49 nets and resized 8 patch cells. No base
+cell changed its master.
+
+2.5 Slew and drive after routing
+--------------------------------
+
+Run B passed the electrical group on fanout, but two pins were still over
+the slew limit, and one setup path missed at slow::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst place16331/A 3.023 ns (at most 2.507), _25070_/Y 3.019 ns (at most 2.507)
+    fail setup/func/slow_1p08V_125C: -0.089624 ns (at least 0), u_reg_file.truncation_mode$_DFFE_PN0P_/Q
+         to g_region[4].u_region.ready_count[2]$_DFFE_PN0P_/D; 1 of 16881 endpoints miss
+
+The slew pins belong to the base net _00000_ (_25070_, an o21ai_1, to
+place16331, 815 um). Its wiring is the same as in the base, but its
+extracted capacitance rose from 90 fF to 180 fF, because two new nets
+(eco_net_22 and net20863, the mode register's fanout to region 0) run
+beside it on the next tracks and add 48 fF and 44 fF of coupling. The
+setup path carries the mode bit from the register file to region 4
+through five patch cells of drive strength 1. One of them (eco_cell_221, a
+nor3_1) drives 97 fF with a slew of 1.89 ns and a delay of 1.65 ns. The
+flow's own timing showed neither, because it has no derate and its worst
+setup slack of 0.389 ns lay elsewhere.
+
+A stage after routing (eco_timing.tcl) now times the routed ECO with its
+own extraction and 5% derate. It puts a buf_4 beside every driver whose net
+is over the slew limit at slow and gives the next drive strength to every
+patch cell whose output slew at slow exceeds 1 ns. The edited cells are
+legalized with every other cell locked, and their nets are routed again by
+the two routing scripts. It buffered _25070_ and resized 17 patch cells
+(eco_cell_221 to nor3_2 among them), which changed 65 nets.
 
 3 Results
 =========
 
-The patch's own figures are given in the next table. cells_added and
-cells_removed are counted as the sign-off frozen check counts them, without
-fill. An earlier placement of this kind read the same counts in that check
-(546 added, 125 removed, 0 moved).
+The patch's own figures are given in the next table. The added and removed
+cells are counted as the sign-off frozen check counts them, without fill
+and diodes.
 
-===========================================  ==================
-Figure                                       Run 12
-===========================================  ==================
-patch points in the netlist                  185
-patch points matched in the database         168
-loads moved to the new values                206
-registers with copied cones                  2 (busy, xfer_rdata[0])
-cells added by the patch                     545
-cells added after repair                     551
-antenna diodes, first round                  27
-cells removed (swept gates)                  120
-cells moved                                  0
-fill cells kept, removed, added              108,136, 836, 928
-nets whose pins changed                      1,189
-===========================================  ==================
+===========================================  ==========  ==========
+Figure                                       Run A       Run B
+===========================================  ==========  ==========
+base cells (database)                        48,191      48,191
+patch points in the netlist                  185         185
+patch points matched in the database         168         168
+registers with copied cones                  2           2
+cells added by the patch                     545         545
+cells added after repair                     551         608
+antenna diodes                               23          RUN_B_DIODES
+cells removed (swept gates)                  120         120
+cells moved                                  0           0
+nets whose pins changed                      1,189       1,189
+===========================================  ==========  ==========
 
 The 17 unmatched points are the register file's read value (16 bits) and
 the strobe manager's any_almost_full, whose base expressions are merged into
-the next gates of the database. Their two registers got copied cones.
+the next gates of the database. Their two registers (busy and
+xfer_rdata[0]) got copied cones.
 
-The next table gives the worst slack of the patched database with
-placement parasitics, against the base's extracted figures of run 10.
+The next table gives the worst slack from the flow's own extraction (one
+nominal SPEF at both corners, make eco-report) for the base and for run A.
 
-==============================  =================  ====================
-Figure                          Base (extracted)   ECO (placement)
-==============================  =================  ====================
-setup slack, func, slow (ns)    0.444              0.035
-hold slack, func, fast (ns)     0.039              0.060
-hold slack, func, slow (ns)     0.112              n/a
-hold slack, shift, fast (ns)    0.024              n/a
-==============================  =================  ====================
+==============================  ==========  ==========
+Figure (ns)                     Base        Run A
+==============================  ==========  ==========
+setup, func, slow               0.444       0.441
+hold, func, slow                0.112       0.114
+hold, func, fast                0.039       0.038
+setup, shift, slow              19.148      19.154
+hold, shift, slow               0.083       0.088
+hold, shift, fast               0.039       0.038
+worst hold, shift (any check)   0.024       0.029
+==============================  ==========  ==========
 
-The first detailed route left no router violation
-(``DRT-0199 Number of violations = 0``) and 18 nets over the antenna rule
-(``ANT-0002 Found 18 net violations``).
+The ECO sign-off configuration was run with ``--only
+frozen,equiv,slack,electrical,placement,routing,antenna,parasitics``. Its
+slack figures come from its own extraction at each corner.
+
+====================================  ==========  ==========
+Figure                                Run A       Run B
+====================================  ==========  ==========
+frozen (outline, pins, pin order)     pass        RUN_B_FROZEN
+cells added, removed, moved           551, 120, 0 RUN_B_CELLS
+equivalence                           pass        RUN_B_EQUIV
+setup, func, slow (ns)                0.009       RUN_B_SETUP
+hold, func, fast (ns)                 0.036       RUN_B_HOLDF
+hold, shift, fast (ns)                0.013       RUN_B_HOLDS
+electrical                            fail        RUN_B_ELEC
+placement, routing, antenna           pass        RUN_B_LAYOUT
+parasitics                            pass        RUN_B_PAR
+====================================  ==========  ==========
+
+In run A the worst setup path at slow is the base's region 4 grant path
+(column_mask[0] to the grant address), which the base passes by about
+13 ps in its own sign-off.
+
+The project's checks were run on the ECO database of run A with make
+eco-checks (RUN_B_CHECKS). The scan shift passed through every chain with
+the 11 new flops, check-topmetal, check-pins, check-floorplan and
+check-clock passed, and check-aspect fails at 7.62 to 1 as it does on the
+base. check-pins first stopped with a TypeError from the floorplan check's
+changed signature, which was fixed in checks/check_pins.py.
 
 4 Not Checked
 =============
 
-The 27 diodes of the first antenna round did not help. After the detailed
-route that followed, check_antennas still found the same 18 nets
-(``ANT-0002 Found 18 net violations``), and the run was stopped in its
-second round. The diodes are not seen as joined at the layer of each
-violation, and this is open. The second detailed route of the session
-again read every guide and redid pin access, so it was not incremental.
-The final
-database, extraction, the timing of both modes at both corners after
-extraction, the GDS, the project's scan and top-metal checks on the ECO and
-every group of the ECO sign-off configuration were not run for this patch.
-The hold figure above rests on placement parasitics only.
+RUN_B_NOTCHECKED

@@ -59,12 +59,12 @@ modes  = ["func"]
 reason = "register-port reset pin, into its reset synchronizer"
 
 # ---------------------------------------------------------------- frozen base
-# The netlist, placement, clock tree and wiring change by the patch, so
-# only the outline and the pins are held to the base.
+# The netlist, placement, clock tree, fill and wiring change by the patch,
+# so only the outline and the pins are held to the base.
 [frozen]
 start  = "build/rdo_periphery/6_final.odb"
 keep   = ["outline", "pins", "pin_order"]
-reason = "the functional patch adds and sweeps logic, places it among the locked base cells, hangs its flops on existing clock leaves and reroutes the nets whose pins changed"
+reason = "the functional patch adds and sweeps logic, places it with its repair buffers and antenna diodes among the locked base cells, places the fill anew, hangs its flops on existing clock leaves and reroutes the nets whose pins changed; no outline, pin or pin-order change is expected, so nothing is excepted"
 
 # ---------------------------------------------------------------- ECO size
 # 2% of the 47,659 cells of the base's final database, fill left out

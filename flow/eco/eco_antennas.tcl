@@ -2,7 +2,9 @@
 # eco_antennas.tcl  Antenna diodes on the routed ECO database
 # ----------------------------------------------------------------------------
 set eco $::env(ECO_DIR)
-read_db $eco/eco_3_drt.odb
+set antenna_in  [expr {[info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : "$eco/eco_3_drt.odb"}]
+set antenna_out [expr {[info exists ::env(ECO_ANTENNA_OUT)] ? $::env(ECO_ANTENNA_OUT) : "$eco/eco_3_route.odb"}]
+read_db $antenna_in
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -36,4 +38,4 @@ set violations [check_antennas -report_file $reports/antennas.rpt]
 puts "eco: $violations antenna nets after [expr {$round - 1}] rounds"
 check_placement
 global_connect
-write_db $eco/eco_3_route.odb
+write_db $antenna_out

@@ -2,7 +2,7 @@
 # eco_final.tcl  Final ECO database, DEF, netlist and parasitics
 # ----------------------------------------------------------------------------
 set eco $::env(ECO_DIR)
-read_db $eco/eco_3_route.odb
+read_db $eco/eco_4_route.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

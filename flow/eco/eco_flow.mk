@@ -18,7 +18,7 @@ ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
 ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
 ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: eco-netlist eco-place eco-route eco-final eco-report eco-check-scan eco-check-topmetal \
+.PHONY: eco-netlist eco-place eco-route eco-timing eco-final eco-report eco-check-scan eco-check-topmetal \
         eco-check-pins eco-check-floorplan eco-check-clock eco-checks
 
 # ---------------------------------------------------------------- patched sources
@@ -75,9 +75,28 @@ $(ECO_FLOW_DIR)/eco_3_route.odb: $(ECO_STAMPS)/route
 
 eco-route: $(ECO_FLOW_DIR)/eco_3_route.odb
 
+# ---------------------------------------------------------------- slew and drive repair after routing
+# The edited cells and nets are routed by the same two scripts, from and to
+# the files that the environment names.
+ECO_TIMING_ROUTE := ECO_ROUTE_IN=$(ECO_FLOW_DIR)/eco_4_edit.odb ECO_ROUTE_NETS=$(ECO_FLOW_DIR)/eco_timing_nets.txt \
+                    ECO_ROUTE_CELLS=$(ECO_FLOW_DIR)/eco_timing_cells.txt ECO_ROUTE_OUT=$(ECO_FLOW_DIR)/eco_4_drt.odb \
+                    ECO_ANTENNA_OUT=$(ECO_FLOW_DIR)/eco_4_route.odb
+
+$(ECO_STAMPS)/timing: flow-force $(ECO_FLOW_DIR)/eco_3_route.odb
+	$(call stamp,$(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_timing.tcl flow/eco/eco_route.tcl flow/eco/eco_antennas.tcl $(ECO_TCL))
+
+$(ECO_FLOW_DIR)/eco_4_route.odb: $(ECO_STAMPS)/timing
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_4_timing.log flow/eco/eco_timing.tcl > /dev/null
+	@grep "^eco:\|^worst slack" $(ECO_FLOW_DIR)/eco_4_timing.log
+	$(ECO_ENV) $(ECO_TIMING_ROUTE) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_4_route.log flow/eco/eco_route.tcl > /dev/null
+	$(ECO_ENV) $(ECO_TIMING_ROUTE) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_4_antennas.log flow/eco/eco_antennas.tcl > /dev/null
+	@grep "^eco:\|DRT-0199\|ANT-0002\|GRT-0015" $(ECO_FLOW_DIR)/eco_4_antennas.log
+
+eco-timing: $(ECO_FLOW_DIR)/eco_4_route.odb
+
 # ---------------------------------------------------------------- final database and parasitics
-$(ECO_STAMPS)/final: flow-force $(ECO_FLOW_DIR)/eco_3_route.odb
-	$(call stamp,$(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_final.tcl $(ECO_TCL))
+$(ECO_STAMPS)/final: flow-force $(ECO_FLOW_DIR)/eco_4_route.odb
+	$(call stamp,$(ECO_FLOW_DIR)/eco_4_route.odb flow/eco/eco_final.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/6_final.odb: $(ECO_STAMPS)/final
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_final.log flow/eco/eco_final.tcl > /dev/null

@@ -2,7 +2,9 @@
 # eco_route.tcl  Incremental routing of the patched nets
 # ----------------------------------------------------------------------------
 set eco $::env(ECO_DIR)
-read_db $eco/eco_2_place.odb
+set route_in  [expr {[info exists ::env(ECO_ROUTE_IN)] ? $::env(ECO_ROUTE_IN) : "$eco/eco_2_place.odb"}]
+set route_out [expr {[info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : "$eco/eco_3_drt.odb"}]
+read_db $route_in
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -21,14 +23,19 @@ set_global_routing_layer_adjustment Metal5 0.15
 # repair cell, lose their wires and are routed again.
 set block [ord::get_db_block]
 set changed [dict create]
-foreach name [split [string trim [read [open $eco/eco_nets.txt]]] "\n"] {
+set net_list [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : "$eco/eco_nets.txt"}]
+foreach name [split [string trim [read [open $net_list]]] "\n"] {
     set net [$block findNet [string map {[ \\[ ] \\]} $name]]
     if {$net ne "NULL"} {
         dict set changed [$net getName] $net
     }
 }
-foreach name [split [string trim [read [open $eco/eco_cells_placed.txt]]] "\n"] {
+set cell_list [expr {[info exists ::env(ECO_ROUTE_CELLS)] ? $::env(ECO_ROUTE_CELLS) : "$eco/eco_cells_placed.txt"}]
+foreach name [split [string trim [read [open $cell_list]]] "\n"] {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -67,4 +74,4 @@ dict for {name net} $changed {
         error "eco_route: net $name is not routed"
     }
 }
-write_db $eco/eco_3_drt.odb
+write_db $route_out

@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# eco_timing.tcl  Slew and drive repair on the routed ECO
+# ----------------------------------------------------------------------------
+set eco $::env(ECO_DIR)
+read_db $eco/eco_3_route.odb
+source flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set reports $eco/reports
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- parasitics
+# Timed as sign-off times it, with extracted wires and 5% OCV. Coupling to
+# the new nets doubled the capacitance of some base wires that run beside
+# them, which no placement estimate shows.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/eco_4_extracted.spef
+read_spef -corner slow $eco/eco_4_extracted.spef
+read_spef -corner fast $eco/eco_4_extracted.spef
+set_timing_derate -late 1.05
+set_timing_derate -early 0.95
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+proc slew_drivers {block limit_file} {
+    sta::redirect_file_begin $limit_file
+    report_check_types -max_slew -violators -scenes slow
+    sta::redirect_file_end
+    set drivers [dict create]
+    set report [open $limit_file]
+    while {[gets $report line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco_timing: no instance $inst_name"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $net]
+            }
+        }
+    }
+    close $report
+    return $drivers
+}
+
+# ---------------------------------------------------------------- drivers over the slew limit
+set new_cells [dict create]
+foreach name [split [string trim [read [open $eco/eco_cells_placed.txt]]] "\n"] {
+    dict set new_cells $name 1
+}
+set over_limit [slew_drivers $block $reports/eco_timing_slew.rpt]
+
+# Patch cells whose output slew at slow exceeds 1 ns drive long wires
+# with a drive strength of 1, and set the worst setup path of run B.
+set_max_transition 1.0 [current_design]
+set slow_patch [slew_drivers $block $reports/eco_timing_slow.rpt]
+
+# ---------------------------------------------------------------- edits
+set changed {}
+set buffers 0
+set resized 0
+dict for {name entry} [dict merge $slow_patch $over_limit] {
+    lassign $entry inst net
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^(sg13g2_\w+)_([0-9]+)$} $master -> stem size]} {
+        set candidate [[ord::get_db] findMaster ${stem}_[expr {$size * 2}]]
+        if {$candidate ne "NULL"} {
+            set larger $candidate
+        }
+    }
+    if {[dict exists $new_cells $name] && $larger ne ""} {
+        $inst swapMaster $larger
+        lappend changed $inst
+        incr resized
+        puts "eco: $name $master -> [$larger getName]"
+    } elseif {[dict exists $over_limit $name]} {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_slew_buffer_$buffers -net_name eco_slew_net_$buffers
+        incr buffers
+        puts "eco: $name drives [$net getName], buffered"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match eco_slew_buffer_* [$inst getName]]} {
+        lappend changed $inst
+    }
+}
+puts "eco: $resized cells resized, $buffers buffers inserted"
+
+# ---------------------------------------------------------------- legalize
+remove_fillers
+set moving [dict create]
+foreach inst $changed {
+    dict set moving [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {300 60}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# ---------------------------------------------------------------- nets to route again
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] 1
+        }
+    }
+}
+set handle [open $eco/eco_timing_nets.txt w]
+puts $handle [join [dict keys $nets] "\n"]
+close $handle
+set handle [open $eco/eco_timing_cells.txt w]
+foreach inst $changed {
+    puts $handle [$inst getName]
+}
+close $handle
+puts "eco: [dict size $nets] nets to route again"
+write_db $eco/eco_4_edit.odb

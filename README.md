@@ -103,6 +103,7 @@ The project's own checks cover what the sign-off command does not judge:
 | aspect ratio against 12 to 1 within 10% | `check-aspect` (final) |
 | hand-off views read back (LEF, Liberty, SDC) | `check-views` |
 | ECO with the mode at 0 against the frozen RTL: bounded check and proof of each changed unit and the top-level wiring (`eco/equiv.mk`) | `eco-equiv`, `eco-equiv-bad` |
+| ECO layout on the base's final database, then the scan, top-metal, pin, floorplan and clock checks on it (`flow/eco/eco_flow.mk`, run 12) | `eco-final`, `eco-checks` |
 
 The placed check in CI lists the aspect ratio as a miss without failing on
 it, and `check-aspect` fails on it. A failed check whose target names a row
