@@ -139,6 +139,16 @@ legalized with every other cell locked, and their nets are routed again by
 the two routing scripts. It buffered _25070_ and resized 17 patch cells
 (eco_cell_221 to nor3_2 among them), which changed 65 nets.
 
+Its first version extracted the parasitics in the same session as its
+edits. The detailed router then stopped on the written database::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(4339.92, 140.62) end=(4339.68, 142.38),
+        layer Metal2 on net g_region\[7\].u_region.u_buffer.u_sram.write_address\[0\]
+
+Extraction drops the router's patches from the database in memory, which
+left 40 such wires at SRAM pins. Extraction now runs in its own session
+(eco_extract.tcl), and the repair reads its SPEF.
+
 3 Results
 =========
 

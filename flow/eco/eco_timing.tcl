@@ -15,11 +15,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Timed as sign-off times it, with extracted wires and 5% OCV. Coupling to
 # the new nets doubled the capacitance of some base wires that run beside
 # them, which no placement estimate shows.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/eco_4_extracted.spef
-read_spef -corner slow $eco/eco_4_extracted.spef
-read_spef -corner fast $eco/eco_4_extracted.spef
+read_spef -corner slow $eco/eco_3_route.spef
+read_spef -corner fast $eco/eco_3_route.spef
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
 report_worst_slack -max -digits 3
