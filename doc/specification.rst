@@ -933,13 +933,14 @@ back under its own name and place, and only the rest of each overlapped
 fill cell's span gets new fill.
 
 Routing removes the wires and guides of the changed nets, routes them
-globally and runs the detailed router, which visits every net of the
-database but changes only the open ones. Antennas are then repaired in a
+globally and runs the detailed router, which works over the whole
+database. Antennas are then repaired in a
 second session as in the base's routing stage. An empty incremental global
 route loads the guides of the database, the fill is removed,
 repair_antennas places a diode at each gate over the rule, the fill is put
 back and the detailed router connects the diodes, for up to three rounds.
-The diodes count as added cells.
+The diodes count as added cells, and the fill of the final database is
+placed anew in this step.
 
 New wires can run beside base wires for hundreds of micrometres, and their
 coupling is seen only after routing. The routed ECO is therefore timed
@@ -950,3 +951,26 @@ edited cells are legalized with all other cells locked, and their nets are
 routed and checked for antennas by the same two scripts. The final
 database, its DEF, netlist, SDC, parasitics and GDS are then written as the
 base's are.
+
+12.8.1 Results
+~~~~~~~~~~~~~~
+
+Run 12 applied the ECO to the base's final database. The next table gives
+its final figures, from the ECO sign-off configuration run with the groups
+frozen, equiv, slack, electrical, placement, routing, antenna and
+parasitics, all of which passed.
+
+==================================  ====================  ==================
+Figure                              Limit                 Run 12 (run C)
+==================================  ====================  ==================
+cells added                         953                   609
+cells moved                         953                   0
+cells removed (swept)                                     120
+antenna nets                        0                     0
+setup slack, func, slow             0 ns                  0.034 ns
+hold slack, all modes and corners   0 ns                  0.013 ns
+==================================  ====================  ==================
+
+The scan shift through every chain, check-topmetal, check-pins,
+check-floorplan and check-clock pass on the ECO database. The full ECO
+sign-off, with DRC and LVS, has no recorded result yet.

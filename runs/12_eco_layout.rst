@@ -128,8 +128,8 @@ beside it on the next tracks and add 48 fF and 44 fF of coupling. The
 setup path carries the mode bit from the register file to region 4
 through five patch cells of drive strength 1. One of them (eco_cell_221, a
 nor3_1) drives 97 fF with a slew of 1.89 ns and a delay of 1.65 ns. The
-flow's own timing showed neither, because it has no derate and its worst
-setup slack of 0.389 ns lay elsewhere.
+flow's own timing has no derate and gave a worst setup slack of 0.389 ns,
+so it did not show the miss.
 
 A stage after routing (eco_timing.tcl) now times the routed ECO with its
 own extraction and 5% derate. It puts a buf_4 beside every driver whose net
@@ -153,23 +153,25 @@ left 40 such wires at SRAM pins. Extraction now runs in its own session
 =========
 
 The patch's own figures are given in the next table. The added and removed
-cells are counted as the sign-off frozen check counts them, without fill
-and diodes.
+cells are counted by the sign-off frozen check, without fill and diodes.
+Run C's resizes are of patch cells, so the check counts no resized cell.
 
-===========================================  ==========  ==========
-Figure                                       Run A       Run B
-===========================================  ==========  ==========
-base cells (database)                        48,191      48,191
-patch points in the netlist                  185         185
-patch points matched in the database         168         168
-registers with copied cones                  2           2
-cells added by the patch                     545         545
-cells added after repair                     551         608
-antenna diodes                               23          RUN_B_DIODES
-cells removed (swept gates)                  120         120
-cells moved                                  0           0
-nets whose pins changed                      1,189       1,189
-===========================================  ==========  ==========
+===========================================  ==========  ==========  ==========
+Figure                                       Run A       Run B       Run C
+===========================================  ==========  ==========  ==========
+base cells (database)                        48,191      48,191      48,191
+patch points in the netlist                  185         185         185
+patch points matched in the database         168         168         168
+registers with copied cones                  2           2           2
+cells added by the patch                     545         545         545
+cells added (sign-off count)                 551         608         609
+patch cells resized after routing            0           0           17
+antenna diodes                               23          22          22
+cells removed (swept gates)                  120         120         120
+cells moved                                  0           0           0
+nets whose pins changed                      1,189       1,189       1,189
+nets rerouted (sign-off count)               1,703       1,792       1,811
+===========================================  ==========  ==========  ==========
 
 The 17 unmatched points are the register file's read value (16 bits) and
 the strobe manager's any_almost_full, whose base expressions are merged into
@@ -177,50 +179,62 @@ the next gates of the database. Their two registers (busy and
 xfer_rdata[0]) got copied cones.
 
 The next table gives the worst slack from the flow's own extraction (one
-nominal SPEF at both corners, make eco-report) for the base and for run A.
+nominal SPEF at both corners, make eco-report).
 
-==============================  ==========  ==========
-Figure (ns)                     Base        Run A
-==============================  ==========  ==========
-setup, func, slow               0.444       0.441
-hold, func, slow                0.112       0.114
-hold, func, fast                0.039       0.038
-setup, shift, slow              19.148      19.154
-hold, shift, slow               0.083       0.088
-hold, shift, fast               0.039       0.038
-worst hold, shift (any check)   0.024       0.029
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+Figure (ns)                     Base        Run A       Run B       Run C
+==============================  ==========  ==========  ==========  ==========
+setup, func, slow               0.444       0.441       0.389       0.463
+hold, func, slow                0.112       0.114       0.115       0.115
+hold, func, fast                0.039       0.038       0.037       0.038
+hold, shift, slow               0.083       0.088       0.095       0.093
+hold, shift, fast               0.039       0.038       0.037       0.038
+worst hold, shift (any check)   0.024       0.029       0.036       0.034
+==============================  ==========  ==========  ==========  ==========
 
-The ECO sign-off configuration was run with ``--only
-frozen,equiv,slack,electrical,placement,routing,antenna,parasitics``. Its
-slack figures come from its own extraction at each corner.
+The ECO sign-off configuration was run on each pass with ``--only
+frozen,equiv,slack,electrical,placement,routing,antenna,parasitics``, into
+build/signoff-eco-quick, build/signoff-eco-quick-b and
+build/signoff-eco-quick-c. Its slack comes from its own extraction at each
+corner with 5% OCV.
 
-====================================  ==========  ==========
-Figure                                Run A       Run B
-====================================  ==========  ==========
-frozen (outline, pins, pin order)     pass        RUN_B_FROZEN
-cells added, removed, moved           551, 120, 0 RUN_B_CELLS
-equivalence                           pass        RUN_B_EQUIV
-setup, func, slow (ns)                0.009       RUN_B_SETUP
-hold, func, fast (ns)                 0.036       RUN_B_HOLDF
-hold, shift, fast (ns)                0.013       RUN_B_HOLDS
-electrical                            fail        RUN_B_ELEC
-placement, routing, antenna           pass        RUN_B_LAYOUT
-parasitics                            pass        RUN_B_PAR
-====================================  ==========  ==========
+====================================  ==========  ==========  ==========
+Figure                                Run A       Run B       Run C
+====================================  ==========  ==========  ==========
+frozen (outline, pins, pin order)     pass        pass        pass
+equivalence                           pass        pass        pass
+placement, routing, antenna           pass        pass        pass
+parasitics                            pass        pass        pass
+electrical                            fail        fail        pass
+setup, func, slow (ns)                0.009       -0.090      0.034
+hold, func, fast (ns)                 0.036       0.035       0.036
+hold and removal, shift, fast (ns)    0.013       0.013       0.013
+verdict                               FAIL        FAIL        PARTIAL
+====================================  ==========  ==========  ==========
 
-In run A the worst setup path at slow is the base's region 4 grant path
-(column_mask[0] to the grant address), which the base passes by about
-13 ps in its own sign-off.
+In run C the worst setup path at slow is again the base's region 4 grant
+path (column_mask[0] to grant_address[2]). The worst hold figure is the
+removal check of reg_rst_n at its reset synchronizer in shift mode at fast
+(13.2 ps), a base path. The worst register-to-register hold is 35.7 ps, on
+region 4's grant address.
 
-The project's checks were run on the ECO database of run A with make
-eco-checks (RUN_B_CHECKS). The scan shift passed through every chain with
-the 11 new flops, check-topmetal, check-pins, check-floorplan and
-check-clock passed, and check-aspect fails at 7.62 to 1 as it does on the
-base. check-pins first stopped with a TypeError from the floorplan check's
+The project's checks were run on run C's database with ``make eco-checks``.
+The scan shift passed through every chain with the 11 new flops, and
+check-topmetal, check-pins, check-floorplan and check-clock passed.
+check-aspect fails at 7.62 to 1, as it does on the base (signoff/pending).
+check-pins first stopped with a TypeError from the floorplan check's
 changed signature, which was fixed in checks/check_pins.py.
 
 4 Not Checked
 =============
 
-RUN_B_NOTCHECKED
+The full ECO sign-off (``signoff run signoff/rdo_periphery_eco.toml --out
+build/signoff-eco``) was started on run C's database, but its result,
+DRC and LVS among it, is not part of this record. The stages of run C up to
+the first routing are those of run B. eco_route.tcl and eco_antennas.tcl
+were given their file names from the environment after run B's routing had
+run, and their stamps were rewritten to match, so that make kept run B's
+routed database. The slew and drive stage of run C was run by hand with
+the committed scripts, and its stamp was written in the same way. The hand-off
+views of the ECO (make views with VIEWS_DB_DIR) were not built. The
+global-route estimates of section 2.2 were not traced path by path.

@@ -13,4 +13,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 08_frozen_height,2026-12-25,see record,final at DIE_HEIGHT=604.80 (signoff PASS),0.000,0.000,0.002,0,0,898661,51.86
 09_mutant_answers,2026-12-25,2ad02b3,function checks and proofs (no layout),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 10_keep_outs_and_hold,2026-12-25,5bfa3b5,final and signoff (stopped in DRC),0.000,0.000,0.013,0,n/a,884329,51.99
-12_eco_layout,2026-12-25,see record,ECO routed (18 antenna nets open),0.035 (placement),0.000,0.060 (placement),0,0,n/a,n/a
+12_eco_layout,2026-12-25,see record,ECO run A routed (signoff quick FAIL: electrical),0.000,0.000,0.013,n/a,n/a,889038,n/a
+12_eco_layout,2026-12-25,see record,ECO run B routed (signoff quick FAIL: slack; electrical),-0.090,-0.090,0.013,n/a,n/a,889599,n/a
+12_eco_layout,2026-12-25,see record,ECO run C final (signoff quick PARTIAL: 8 groups pass),0.000,0.000,0.013,n/a,n/a,889727,n/a
