@@ -11,11 +11,15 @@ ECO_RUN_LIMIT  := 40
 .PHONY: eco-bench eco-bench-bad eco-tb-patch
 
 # ---------------------------------------------------------------- sources and runs
-# design and bench files as the copy's own design file lists them
-ECO_FILE_LIST := python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'
+# Design and bench files as the copy's own design file lists them. That file names them from
+# the project's root, where the sign-off command reads them, so the copy's path is taken off
+# to build a copy in its own folder.
+ECO_LISTED    := build/eco/src
+ECO_FILE_LIST := python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(f.removeprefix("$(ECO_LISTED)/") for f in d["files"] + d["bench"]["files"]))'
 
-# base runs as the design file lists them, named as the sign-off command names them
-ECO_BASE_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+") for a in p.split()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+# runs as a design file lists them, named as the sign-off command names them
+ECO_RUN_NAMES := python3 -c 'import json, sys; print(" ".join(",".join(a.lstrip("+") for a in p.split()) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))'
+ECO_BASE_RUNS := $(shell $(ECO_RUN_NAMES) design.json)
 
 ECO_MODE_RUNS := test=truncstart,seed=21 \
                  test=trunclevel,seed=22 \
@@ -25,7 +29,20 @@ ECO_MODE_RUNS := test=truncstart,seed=21 \
                  test=truncfault,seed=26,recovery=random \
                  test=truncreset,seed=27 \
                  test=truncrandom,seed=28,recovery=random \
-                 test=truncworkload,seed=29,level=40
+                 test=truncworkload,seed=29,level=40 \
+                 test=truncation_empty_strobes,seed=30 \
+                 test=truncation_level_edges,seed=31 \
+                 test=truncation_start_drain,seed=32 \
+                 test=truncation_id_codes,seed=33 \
+                 test=truncation_flag_after_mode_clear,seed=34 \
+                 test=truncation_high_level,seed=35 \
+                 test=truncation_stop_level,seed=36
+
+# With ALMOST_FULL above 252 the mode changes nothing, so this run passes on the frozen RTL too.
+ECO_SAME_RUNS := test=truncation_high_level,seed=35
+
+# A level that truncates must make the comparison with the mode off fail.
+ECO_HIGH_BAD  := test=truncation_high_level,seed=37,high_level=200
 
 # kit models of the SRAM and of the clock-gate cell
 ECO_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
@@ -52,7 +69,8 @@ endef
 
 # Runs $(3) from the tree $(1) with the bench in $(2), and writes PASS or FAIL for each run
 # into $(2)/results. A run passes when it exits cleanly within the limit, its last line of
-# its own is BENCH PASS and no line reports a failure.
+# its own is BENCH PASS and no line reports a failure. A run of the patched design file
+# can join several tests, which it names with '+'.
 define run_bench
 	@rm -f $(2)/results
 	@for run in $(3); do \
@@ -69,26 +87,34 @@ define run_bench
 	        verdict=FAIL; \
 	    fi; \
 	    echo "$$verdict $$run" >> $(2)/results; \
-	    printf '%-5s %-40s %s\n' "$$verdict" "$$run" "$$(grep -h -e '^FIGURE output' -e '^BENCH FAIL' $$log | head -n 1)"; \
+	    printf '%-5s %-40s %s\n' "$$verdict" "$$run" "$$(grep -h -e '^FIGURE [a-z_]*words' -e '^BENCH FAIL' $$log | head -n 2 | tr '\n' ' ')"; \
 	done
 endef
 
 # ---------------------------------------------------------------- patched revision
-# Every base run with the mode off and every run with the mode on must pass.
+# Every base run with the mode off, every run with the mode on and every run of the
+# patched design file must pass, and the comparison at a level that truncates must fail.
 eco-bench: eco-sources
 	@test -n "$(ECO_BASE_RUNS)" || { echo "ECO BENCH FAIL: no base runs read from design.json"; exit 1; }
 	$(call build_bench,$(ECO_SRC),$(ECO_BENCH_DIR))
-	$(call run_bench,$(ECO_SRC),$(ECO_BENCH_DIR),$(ECO_BASE_RUNS) $(ECO_MODE_RUNS))
-	@failed=$$(grep -c '^FAIL' $(ECO_BENCH_DIR)/results); \
-	if [ $$failed -ne 0 ] || [ $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) -ne $(words $(ECO_BASE_RUNS) $(ECO_MODE_RUNS)) ]; then \
+	$(call run_bench,$(ECO_SRC),$(ECO_BENCH_DIR),$(ECO_BASE_RUNS) $(ECO_MODE_RUNS) $$($(ECO_RUN_NAMES) $(ECO_SRC)/design.json))
+	@expected=$$(echo $(ECO_BASE_RUNS) $(ECO_MODE_RUNS) $$($(ECO_RUN_NAMES) $(ECO_SRC)/design.json) | wc -w); \
+	failed=$$(grep -c '^FAIL' $(ECO_BENCH_DIR)/results); \
+	if [ $$failed -ne 0 ] || [ $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) -ne $$expected ]; then \
 	    echo "ECO BENCH FAIL: $$failed runs failed (logs in $(ECO_BENCH_DIR))"; exit 1; \
 	fi; \
 	echo "ECO BENCH PASS: $$(grep -c '^PASS' $(ECO_BENCH_DIR)/results) runs"
+	$(call run_bench,$(ECO_SRC),$(ECO_BENCH_DIR),$(ECO_HIGH_BAD))
+	@if ! grep -q '^FAIL' $(ECO_BENCH_DIR)/results || ! grep -q 'with the mode on differ' $(ECO_BENCH_DIR)/run.$(ECO_HIGH_BAD).log; then \
+	    echo "ECO BENCH FAIL: the comparison at ALMOST_FULL 200 did not fail"; exit 1; \
+	fi; \
+	echo "ECO BENCH PASS: the comparison at ALMOST_FULL 200 failed as it must"
 
 # ---------------------------------------------------------------- bad case
 # The same bench on the frozen RTL, where CONTROL bit 0 does nothing. Every run with the
-# mode on must fail on a check of frames or busy, not only on the CONTROL read-back. The
-# base runs must pass, except regreset, which expects CONTROL bit 0 to read back.
+# mode on must fail on a check of frames or busy, not only on the CONTROL read-back, except
+# the run at levels that never truncate, which must pass. The base runs must pass, except
+# regreset, which expects CONTROL bit 0 to read back.
 eco-bench-bad:
 	@test -n "$(ECO_BASE_RUNS)" || { echo "ECO BENCH FAIL: no base runs read from design.json"; exit 1; }
 	rm -rf $(ECO_FROZEN_SRC)
@@ -98,7 +124,11 @@ eco-bench-bad:
 	$(call build_bench,$(ECO_FROZEN_SRC),$(ECO_BAD_DIR))
 	$(call run_bench,$(ECO_FROZEN_SRC),$(ECO_BAD_DIR),$(ECO_BASE_RUNS) $(ECO_MODE_RUNS))
 	@status=0; \
-	for run in $(ECO_MODE_RUNS); do \
+	for run in $(ECO_SAME_RUNS); do \
+	    grep -q "^PASS $$run$$" $(ECO_BAD_DIR)/results || \
+	        { echo "ECO BENCH FAIL: $$run failed on the frozen RTL"; status=1; }; \
+	done; \
+	for run in $(filter-out $(ECO_SAME_RUNS),$(ECO_MODE_RUNS)); do \
 	    if grep -q "^PASS $$run$$" $(ECO_BAD_DIR)/results; then \
 	        echo "ECO BENCH FAIL: $$run passed on the frozen RTL"; status=1; \
 	    elif ! grep '^BENCH FAIL at' $(ECO_BAD_DIR)/run.$$run.log | grep -q -v -e '(0a) reads' -e 'register 0a reads'; then \
@@ -117,12 +147,12 @@ eco-bench-bad:
 	[ $$status -eq 0 ] && echo "ECO BENCH PASS: the mode-on runs fail on the frozen RTL" || exit 1
 
 # ---------------------------------------------------------------- bench patch
-# The patch is written from the bench in the patched copy, after it has been edited there,
-# against the frozen bench.
+# The patch is written from the bench and design file in the patched copy, after they
+# have been edited there, against the frozen ones.
 eco-tb-patch:
 	rm -rf $(ECO_DIR)/diff
 	mkdir -p $(ECO_DIR)/diff/a $(ECO_DIR)/diff/b
-	cp -R tb $(ECO_DIR)/diff/a/
-	cp -R $(ECO_SRC)/tb $(ECO_DIR)/diff/b/
-	cd $(ECO_DIR)/diff && diff -ruN a/tb b/tb > patch; test $$? -eq 1
+	cp -R tb design.json $(ECO_DIR)/diff/a/
+	cp -R $(ECO_SRC)/tb $(ECO_SRC)/design.json $(ECO_DIR)/diff/b/
+	cd $(ECO_DIR)/diff && diff -ruN a b > patch; test $$? -eq 1
 	sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' $(ECO_DIR)/diff/patch > eco/tb.patch
