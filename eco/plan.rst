@@ -466,3 +466,83 @@ inverted net in front of the eco_base_write_request inverter, and
 eco_any_almost_full from the NOR gates of almost_full_q. The layout ECO
 therefore takes the function from the table of section 4.4 and applies it
 to the base net, not the gates of this netlist.
+
+8.5 ECO Testbench
+-----------------
+
+The ECO testbench is the base testbench with eco/tb.patch applied. It was
+run on the patched copy with ``make eco-bench`` and on the frozen RTL with
+``make eco-bench-bad``. The patch also rewrites the copy's design file. Its
+files are named from the project's root (build/eco/src/rtl and
+build/eco/src/tb), because the sign-off command reads them from there, and
+its twelve runs join the base tests and the ECO tests, since the bench
+check takes at most twelve runs. Each test of a joined run starts from a
+reset of rst_n alone and ends with the register checks of a run of its
+own. ``make eco-bench`` runs the twelve base runs, every ECO test in a run
+of its own and the twelve joined runs.
+
+No run showed the RTL departing from the specification. Three checks of
+the earlier bench rested on bounds that the specification does not give,
+and were changed as the next table shows.
+
+=====================================  ===========  ===========  ===============================
+Check                                  Before       After        Rule
+=====================================  ===========  ===========  ===============================
+levels that never truncate             257 to 511   253 to 511   interface specification, 9.1
+words kept in an undrained region      L to L + 4   L to L + 2   specification, 12.2, rule 3
+from empty buffers
+words kept at levels 217 to 256 in     L to L + 4   L to 252     specification, 12.2, rule 1,
+truncroom, drained while it reads                                and 12.4
+=====================================  ===========  ===========  ===============================
+
+The runs added for the tests of section 7.4 gave the results in the next
+table (``make eco-bench``, seeds 30 to 36, and seed 11 for the register
+test).
+
+=================================  ======  ==================================================
+Run                                Result  Observed
+=================================  ======  ==================================================
+truncation_empty_strobes           pass    40 frames of 19 words, each with flag 14, at
+                                           SETTLE 0
+truncation_level_edges             pass    99 and 100 words complete, 101 words kept 101,
+                                           103 words kept 102, the next three parts 2, 0
+                                           and 0 words before the marker after 99 words
+                                           and the marker alone after the others
+truncation_start_drain             pass    region 7's header of S - 1 left from 15 cycles
+                                           before to 15 cycles after its advance pulse, S
+                                           complete up to a hold of 6 hits and the marker
+                                           alone from 7, the marker alone with no read
+                                           before the end of S
+truncation_id_codes                pass    IDs to 0x1001 with the mode off and on without
+                                           truncation, to 0x5001 with the parts around the
+                                           codes truncated, flag 14 on those 14 frames only
+truncation_flag_after_mode_clear   pass    CONTROL cleared 563 cycles before S's trailer,
+                                           which carries flag 14
+truncation_high_level              pass    words, busy, advance pulses and the slot counts
+                                           equal with the mode off and on at 253 and 300
+truncation_stop_level              pass    region 7 stopped after 227 words at 217 and 252,
+                                           kept 219 at 217 and was complete at 252
+regreset                           pass    CONTROL written back to 0 after its read-back
+=================================  ======  ==================================================
+
+The sustained workload with the mode on (``test=truncworkload``, seed 29,
+ALMOST_FULL 40) truncated 23 of its 24 frames and carried 2,387 words in
+2,387 cycles, 1.00 words per cycle. The same run with the mode off gave
+6,739 words in 6,739 cycles.
+
+Each check was also seen to fail on a bad input. On the frozen RTL every
+run with the mode on failed on a check of frames or busy, except
+truncation_high_level, which passed there as it must. That run failed with
+ALMOST_FULL 200 on the patched copy (``+high_level=200``), where its
+comparison with the mode off no longer holds.
+
+The following limits remain. truncation_high_level does not reach the
+case of review finding E-5. Region 7 stops at the stop level within S and
+is drained to 209 words before it starts S + 1, so no start is made at
+216 words or more, and a strobe with fewer words in region 7 is needed.
+truncation_start_drain cannot see the start cycle of S, so a read in
+exactly that cycle is shown only by sweeping the hold. truncation_high_level reads STATUS at the times of its own register
+reads, so it compares the sequence of slot counts and not their cycles.
+ID 0x4FFF with the mode off or on without truncation is left to the frame
+builder's equivalence check of section 8.3, in which the ID is an input.
+The done-event property of the review has not been written.
