@@ -22,7 +22,8 @@ include eco/bench.mk
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci test-model function early
 
-ci: test-model function proofs-mutants proofs-mutants-bad check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad flow-check early
+ci: test-model function proofs-mutants proofs-mutants-bad eco-test-model eco-sources-bad eco-equiv-bad eco-bench eco-bench-bad \
+    check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad flow-check early
 
 test-model:
 	python3 -m pytest -q tests
