@@ -5,11 +5,11 @@ RTL with the mode at 0. The strobe manager check must fail on busy.
 --- a/rtl/strobe_manager.sv
 +++ b/rtl/strobe_manager.sv
 @@ -290,7 +290,7 @@
-     if (!rst_n) begin
-       busy <= 1'b1;
-     end else begin
--      busy <= (held_count >= SLOT_COUNT_BITS'(STROBE_SLOTS)) | (|almost_full_q & ~truncation_mode);
-+      busy <= (held_count >= SLOT_COUNT_BITS'(STROBE_SLOTS)) | (|almost_full_q & truncation_mode);
-     end
-   end
+   (* keep *) logic eco_any_almost_full;
  
+   assign eco_base_any_almost_full = |almost_full_q;
+-  assign eco_any_almost_full      = eco_base_any_almost_full & ~truncation_mode;
++  assign eco_any_almost_full      = eco_base_any_almost_full & truncation_mode;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
