@@ -862,20 +862,19 @@ check to fail on busy.
 12.7.2 Results
 ~~~~~~~~~~~~~~
 
-The checks were run with ``make -j2 eco-equiv`` on commit 8e0a18c, whose
-ECO patch is unchanged up to commit 58dc945, one check per core, and again
-with region_marker on commit 9623f5d. Every check passed in both runs. The
-next table gives the times of the first run. The second run took longer
-on the same two cores (region_unit 31 min 33 s, rdo_periphery 9 min 40 s).
+The checks were last run with ``make -j2 EQUIV_CPUS=8,9 eco-equiv`` on
+commit 354f62e, whose ECO patch holds the patch points and the start gate
+of section 12.2, one check per core. Every check passed, as the next table
+shows. They had passed on the earlier patch of commit 58dc945 as well.
 
 ==============  ==========  =======================  ==========================
 Check           Depth       Bounded check            Proof for all cycles
 ==============  ==========  =======================  ==========================
-region_unit     40 cycles   pass in 25 min 56 s      pass in 4 s (k-ind.)
-strobe_manager  20 cycles   pass in 4 min 44 s       pass in 7 s (k-ind.)
-reg_file        40 steps    pass in 10 s             pass in under 1 s (k-ind.)
-frame_builder   24 cycles   pass in 4 min 40 s       pass in 1 min 25 s (PDR)
-rdo_periphery   40 steps    pass in 7 min 28 s       pass in 2 s (k-ind.)
+region_unit     40 cycles   pass in 30 min 25 s      pass in 4 s (k-ind.)
+strobe_manager  20 cycles   pass in 4 min 50 s       pass in 6 s (k-ind.)
+reg_file        40 steps    pass in 9 s              pass in under 1 s (k-ind.)
+frame_builder   24 cycles   pass in 5 min 23 s       pass in 1 min 39 s (PDR)
+rdo_periphery   40 steps    pass in 9 min 44 s       pass in 4 s (k-ind.)
 region_marker   none        not run                  pass in 2 s (PDR)
 ==============  ==========  =======================  ==========================
 
