@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 08_frozen_height,2026-12-25,see record,final at DIE_HEIGHT=604.80 (signoff PASS),0.000,0.000,0.002,0,0,898661,51.86
 09_mutant_answers,2026-12-25,2ad02b3,function checks and proofs (no layout),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 10_keep_outs_and_hold,2026-12-25,5bfa3b5,final and signoff (stopped in DRC),0.000,0.000,0.013,0,n/a,884329,51.99
+11_signoff_open_stubs,2026-12-25,9b25f50,make signoff (FAIL: 3 open ECO stubs),0.000,0.000,0.013,0,n/a,884711,52.01
