@@ -18,6 +18,7 @@ include formal/formal.mk
 include eco/eco.mk
 include eco/equiv.mk
 include eco/bench.mk
+include flow/eco/eco_flow.mk
 
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci test-model function early
