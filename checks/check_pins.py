@@ -26,7 +26,7 @@ def main():
     # other rules (utilization, notch, macros, layers, scan) are left to it.
     summary = check_floorplan.summarise(arguments.odb)
     Path(arguments.json).write_text(json.dumps(summary))
-    failures, notes = check_floorplan.check(summary, trial=True)
+    failures, notes, misses = check_floorplan.check(summary, trial=True, hold_aspect=False)
     pins = [failure for failure in failures if failure.startswith("pins:")]
     signal = summary["pins"]
     top = sum(1 for name, *rest in signal if name.startswith("mtx_"))
