@@ -41,9 +41,9 @@ more than 50 um.
 ==========
 
 The block's supply pins are its TopMetal1 straps, which run across the
-whole height of the die. The chip grid joins them from TopMetal2 through
-TopVia2. The SRAMs' array supply VDDARRAY! is joined to VDD inside the
-block. The straps are given in the next table (run 08).
+height of the core and end inside the die. The chip grid joins them from
+TopMetal2 through TopVia2. The SRAMs' array supply VDDARRAY! is joined to
+VDD inside the block. The straps of run 12 are given in the next table.
 
 =============================  ==========================================
 Item                           Value
@@ -51,22 +51,22 @@ Item                           Value
 layer                          TopMetal1
 width                          2.20 um
 pitch of one net               75.6 um, VDD and VSS alternating
-first VSS strap                x = 12.5 to 14.7 um
-first VDD strap                x = 50.3 to 52.5 um
+first VSS strap                x = 12.98 to 15.18 um
+first VDD strap                x = 50.78 to 52.98 um
 straps                         61 VDD, 61 VSS
-static IR drop in the block    0.78%
+VSS strap ends                 y = 3.15 or 3.56 um to 601.65 um
+VDD strap ends                 y = 3.56 to 601.24 um
+static IR drop in the block    0.78% (run 08)
 =============================  ==========================================
 
 The requirement allows 3% of static drop per rail, and the drops of the chip
 grid and of the block add. With 0.78% used inside the block, the chip grid
 may drop at most 2.2% at the block's TopMetal1 pins.
 
-Note that the straps of run 08 reach past the die edge, by 0.22 um at the
-strap ends and by up to 0.63 um at others.
-The LEF abstract shows them as they are, and the abstract check fails on
-them (section 8.2). The chip must keep its own TopMetal1 clear of the
-block's top and bottom edges by that much until a revision without the
-overhang is released.
+The core is inset from the die by one site and one row. It is
+4607.04 x 597.24 um with its lower left corner at (0.48, 3.78) um, and the
+straps end within the 604.80 um height of the die. The LEF abstract of run 12
+has no shape outside the die (section 8.2).
 
 3 Clocks and Port Timing
 ========================
@@ -78,31 +78,37 @@ The port budgets of the interface specification count from the mean clock
 arrival at the block's registers. The chip sees the clock at the clk and
 reg_clk pins, so the latency from these pins to the registers enters every
 port figure. The arrivals in the next table were measured on the routed
-database of run 08 with the flow's extracted parasitics. Early and late
+database of run 12 with the flow's extracted parasitics. Early and late
 carry the 5% derates of the block's SDC.
 
 =========  ======  =======  =======  =======  =====================================
 Clock      Corner  Early    Mean     Late     Liberty clock tree path, min to max
 =========  ======  =======  =======  =======  =====================================
-clk        slow    2.399    2.525    2.652    1.696 to 2.539 ns (rise)
-clk        fast    1.102    1.160    1.218    0.805 to 1.185 ns (rise)
-reg_clk    slow    2.396    2.522    2.648    2.492 to 2.501 ns (rise)
-reg_clk    fast    1.027    1.081    1.135    1.069 to 1.077 ns (rise)
-scan_clk   slow    2.399    2.525    2.652    (shift mode, both clock pins)
-scan_clk   fast    1.101    1.159    1.217
+clk        slow    2.347    2.471    2.594    1.730 to 2.565 ns (rise)
+clk        fast    1.082    1.139    1.196    0.821 to 1.189 ns (rise)
+reg_clk    slow    2.464    2.593    2.723    2.564 to 2.572 ns (rise)
+reg_clk    fast    1.056    1.112    1.168    1.101 to 1.106 ns (rise)
+scan_clk   slow    2.348    2.471    2.595    (shift mode, both clock pins)
+scan_clk   fast    1.082    1.139    1.196
 =========  ======  =======  =======  =======  =====================================
 
 All arrivals are in ns. The Liberty clock tree path of clk starts lower
 than the registers' arrivals because the SRAM clock pins, which hang on
-their region's tap, are reached earlier (0.837 to 0.866 ns at fast in the
-clock report of run 08). The reg_clk tree carries a delay chain at its pin,
-so its registers reach the latency of the clk registers and the two clocks
-can share the scan clock in shift mode.
+their region's tap, are reached earlier (0.853 to 0.892 ns at fast in the
+clock report of run 12). The capture registers of the matrix inputs hang on
+a clock tree of their own beside each region's tap. The reg_clk tree
+carries a delay chain at its pin, so its registers reach the latency of the
+clk registers and the two clocks can share the scan clock in shift mode.
+
+Sign-off extracts its own parasitics for each corner and finds the mean
+arrival at the registers later at slow and earlier at fast than the flow
+does. In run 12 it gives 2.537 ns (slow), 1.108 ns (fast) and 1.615 ns
+(typical) for clk, and 2.616 ns (slow) and 1.103 ns (fast) for reg_clk.
 
 3.2 Port timing
 ---------------
 
-The next table gives the timing that the Liberty models of run 08 show at
+The next table gives the timing that the Liberty models of run 12 show at
 the block's pins, against the clock edge at the clock pin. Setup and hold
 are the worst over the bits of a port and over rise and fall. Clock-to-output
 is the range over the bits, read in OpenSTA with no load beyond the pin's
@@ -113,24 +119,24 @@ own derates and uncertainty apply to the block as to any cell.
 ===============  =======  ========================  ========================
 Port             Clock    Slow                      Fast
 ===============  =======  ========================  ========================
-mtx_valid        clk      setup -1.250, hold 1.967  setup -0.646, hold 0.927
-mtx_addr         clk      setup -1.114, hold 2.016  setup -0.585, hold 0.954
-strobe           clk      setup -1.394, hold 1.515  setup -0.701, hold 0.737
-reg_req          reg_clk  setup -0.480, hold 1.886  setup -0.248, hold 0.818
-reg_we, addr     reg_clk  setup -1.693, hold 1.918  setup -0.746, hold 0.836
-reg_wdata        reg_clk  setup -1.708, hold 2.043  setup -0.749, hold 0.880
-mtx_read         clk      2.779 to 3.189            1.264 to 1.429
-ser_data         clk      2.921 to 2.974            1.326 to 1.345
-ser_valid        clk      2.950                     1.337
-busy             clk      3.253                     1.458
-reg_ack          reg_clk  3.938                     1.676
-reg_rdata        reg_clk  3.239 to 3.764            1.374 to 1.598
+mtx_valid        clk      setup -1.400, hold 1.820  setup -0.700, hold 0.868
+mtx_addr         clk      setup -1.342, hold 1.835  setup -0.683, hold 0.874
+strobe           clk      setup -1.397, hold 1.511  setup -0.708, hold 0.745
+reg_req          reg_clk  setup -0.723, hold 2.050  setup -0.351, hold 0.885
+reg_we, addr     reg_clk  setup -1.796, hold 2.098  setup -0.790, hold 0.904
+reg_wdata        reg_clk  setup -1.358, hold 2.112  setup -0.594, hold 0.910
+mtx_read         clk      2.770 to 3.210            1.259 to 1.452
+ser_data         clk      2.947 to 3.031            1.339 to 1.371
+ser_valid        clk      3.015                     1.364
+busy             clk      3.237                     1.457
+reg_ack          reg_clk  3.902                     1.639
+reg_rdata        reg_clk  3.179 to 3.822            1.355 to 1.623
 ===============  =======  ========================  ========================
 
 All figures are in ns. A negative setup means that the data may arrive
 after the clock edge at the pin, because the registers see that edge later.
 The hold figures are the other side of the same latency. Data at the matrix
-inputs must stay stable for 2.02 ns (slow) after clk reaches the block, so a
+inputs must stay stable for 1.84 ns (slow) after clk reaches the block, so a
 matrix clocked from an earlier tap of the chip's clock must be delayed or
 padded at the chip level.
 
@@ -139,8 +145,8 @@ budgets as plain numbers against the clock pin. A maximum input delay is the
 budget plus the late arrival of table 3.1 and a minimum input delay the
 budget plus the early arrival. An output delay is the budget minus the same
 arrivals. At the slow corner in func mode, for example, mtx_addr has a
-maximum input delay of 4.1 + 2.6515 = 6.7515 ns and mtx_read a maximum output
-delay of 3.8 - 2.6515 = 1.1485 ns.
+maximum input delay of 4.1 + 2.5943 = 6.6943 ns and mtx_read a maximum output
+delay of 3.8 - 2.5943 = 1.2057 ns.
 
 3.3 Resets
 ----------
@@ -241,41 +247,43 @@ technology LEF in OpenROAD, the two models in OpenSTA under a one-instance
 stub, and each SDC in OpenSTA against the hand-off netlist with the SPEF of
 its corner. ``make check-views-bad`` must fail on a planted abstract, on the
 two models swapped and on an SDC that names absent objects. The results on
-run 08 are given in the next table.
+run 12 are given in the next table.
 
 =====================================  ============================================
-Check                                  Result (run 08)
+Check                                  Result (run 12)
 =====================================  ============================================
 LEF parses with the technology LEF     yes, 1622 pins (VDD and VSS on TopMetal1)
-no shape outside the die               fails, 122 TopMetal1 strap shapes, 0.63 um
+no shape outside the die               passes
 no Metal1 to Metal3 in the notch       passes
 every output faster at fast            passes, 172 outputs
 SDC read back, unmatched objects       0 in each of the four files
-func setup and hold, slow              0.714 ns and 0.105 ns
-func setup and hold, fast              2.508 ns and 0.005 ns
-shift setup and hold, slow             19.147 ns and 0.107 ns
-shift setup and hold, fast             19.514 ns and 0.009 ns
+func setup and hold, slow              0.444 ns and 0.112 ns
+func setup and hold, fast              2.492 ns and 0.039 ns
+shift setup and hold, slow             19.148 ns and 0.019 ns
+shift setup and hold, fast             19.514 ns and 0.038 ns
 check-views-bad                        fails on all 7 planted faults, as it must
 =====================================  ============================================
 
-The committed SDC, read with the same database and SPEF at both corners,
-gives a setup slack of 0.714 ns and a hold slack of 0.004 ns in func mode,
-and 19.147 ns and 0.010 ns in shift mode. The stand-alone files agree
-within 1 ps, which is the offset of the committed SDC's reference register
-from the mean arrival.
+The committed SDC, read after the same database and SPEF at both corners,
+gives a setup slack of 0.444 ns and a hold slack of 0.039 ns in func mode,
+and 19.148 ns and 0.020 ns in shift mode (run 12). The stand-alone files
+agree within 1 ps, which is the offset of the committed SDC's reference
+register from the mean arrival.
 
 Note that the flow extracts one set of nominal parasitics and uses it at
 both corners, so the SPEF files are equal and the Liberty models rest on
 nominal wires. Sign-off extracts its own parasitics for each corner and
-gives less margin (setup 0.403 ns at slow and hold 0.002 ns at fast in func
-mode, run 08). The port figures of section 3 are therefore slightly
-optimistic at the slow corner.
+gives less margin (setup 0.013 ns at slow and hold 0.035 ns at fast in func
+mode, run 12). It also places the clk arrival 0.066 ns later at slow
+(section 3.1). The port figures of section 3 are therefore optimistic at the
+slow corner.
 
 9 Revisions
 ===========
 
-The base revision (run 08, RTL frozen at commit 45a8bda) is the one to
-integrate now. The ECO revision adds the truncation mode and ships beside
-the base. Its views are written by the same targets with VIEWS_DB_DIR set
-to its own database folder, and the chip selects which revision it
-instantiates.
+The base revision (run 12, RTL frozen at commit 45a8bda) is the one to
+integrate. The ECO revision adds the truncation mode. It is specified,
+reviewed and proved equivalent to the base with the mode off, but its layout
+is not yet signed off, so it has no hand-off views yet. Once it is signed
+off, its views are written by the same targets with VIEWS_DB_DIR set to its
+own database folder, and the chip selects which revision it instantiates.
