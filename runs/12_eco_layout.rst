@@ -73,8 +73,8 @@ nearest wide fill cell on each gate over the rule. The antenna report after
 the next detailed route was identical to the one before, with the same 18
 nets. Every violation was the cumulative area ratio on Metal3 (two also on
 Metal4) against the plain limit of 200, so no diode was counted on any of
-them. The diodes had no guides, and the detailed router did not connect
-them. On the new base the detailed route left 17 such nets, mostly the D
+them. The diodes got no guides, and the identical report shows that the
+detailed router did not connect them. On the new base the detailed route left 17 such nets, mostly the D
 pins of the SRAM write-data registers and patch gates behind long Metal3
 wires::
 
@@ -123,10 +123,10 @@ the slew limit, and one setup path missed at slow::
 The slew pins belong to the base net _00000_ (_25070_, an o21ai_1, to
 place16331, 815 um). Its wiring is the same as in the base, but its
 extracted capacitance rose from 90 fF to 180 fF, because two new nets
-(eco_net_22 and net20863, the mode register's fanout to region 0) run
-beside it on the next tracks and add 48 fF and 44 fF of coupling. The
+(eco_net_22 and net20863) run beside it and add 48 fF and 44 fF of
+coupling. The
 setup path carries the mode bit from the register file to region 4
-through five patch cells of drive strength 1. One of them (eco_cell_221, a
+through seven patch and repair cells of drive strength 1. One of them (eco_cell_221, a
 nor3_1) drives 97 fF with a slew of 1.89 ns and a delay of 1.65 ns. The
 flow's own timing has no derate and gave a worst setup slack of 0.389 ns,
 so it did not show the miss.
