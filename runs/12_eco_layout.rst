@@ -229,8 +229,24 @@ changed signature, which was fixed in checks/check_pins.py.
 =============
 
 The full ECO sign-off (``signoff run signoff/rdo_periphery_eco.toml --out
-build/signoff-eco``) was started on run C's database, but its result,
-DRC and LVS among it, is not part of this record. The stages of run C up to
+build/signoff-eco``) was started on run C's database and had not ended when
+this record was written, with DRC, mutants and the last groups still
+running. By then LVS, power, IR drop, grid, macros, clocks, SDC and the
+groups of the quick run had passed, and two groups had failed::
+
+    FAIL  gatesim  fail synth/test=regreset,seed=11: BENCH FAIL at 41266.8 ns, cycle 5489:
+                   CONTROL with the truncation bit written (0a) reads 0001, expected 0000
+    FAIL  rtl      339 of 7525 registers' next states differ from the RTL
+                   11 registers of the final netlist have no partner: g_region[0].u_region.strobe_truncated ...
+
+Both fail on the synthesized netlist as well as on the final one, so
+neither comes from the layout. The sources under build/eco/src were
+patched with the bench patch of the time, whose register-reset test still
+expected CONTROL to read 0000 after the truncation bit is written. That
+expectation has since been removed from eco/tb.patch. The design file lists
+its RTL as rtl/..., and the 11 new flops without a partner suggest that the
+rtl check read the frozen RTL instead of the patched copy. Neither cause
+was confirmed. The stages of run C up to
 the first routing are those of run B. eco_route.tcl and eco_antennas.tcl
 were given their file names from the environment after run B's routing had
 run, and their stamps were rewritten to match, so that make kept run B's
