@@ -972,4 +972,7 @@ hold slack, all modes and corners   0 ns                  0.013 ns
 
 The scan shift through every chain, check-topmetal, check-pins,
 check-floorplan and check-clock pass on the ECO database. The full ECO
-sign-off, with DRC and LVS, has no recorded result yet.
+sign-off had not ended when run 12 was recorded. LVS had passed, and the
+gate-level bench (register-reset test) and the RTL comparison had failed,
+on the synthesized netlist as well as on the final one. DRC has no result
+yet.
