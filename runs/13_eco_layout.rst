@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 12_eco_layout.rst  Layout ECO of the truncation mode at its patch points
+.. 13_eco_layout.rst  Layout ECO of the truncation mode at its patch points
 .. ---------------------------------------------------------------------------
 
 =================================================
-Run 12: Layout ECO at the Patch Points
+Run 13: Layout ECO at the Patch Points
 =================================================
 
 1 Setup
