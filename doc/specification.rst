@@ -954,13 +954,13 @@ base's are.
 12.8.1 Results
 ~~~~~~~~~~~~~~
 
-Run 12 applied the ECO to the base's final database. The next table gives
+Run 13 applied the ECO to the base's final database. The next table gives
 its final figures, from the ECO sign-off configuration run with the groups
 frozen, equiv, slack, electrical, placement, routing, antenna and
 parasitics, all of which passed.
 
 ==================================  ====================  ==================
-Figure                              Limit                 Run 12 (run C)
+Figure                              Limit                 Run 13 (run C)
 ==================================  ====================  ==================
 cells added                         953                   609
 cells moved                         953                   0
@@ -972,7 +972,7 @@ hold slack, all modes and corners   0 ns                  0.013 ns
 
 The scan shift through every chain, check-topmetal, check-pins,
 check-floorplan and check-clock pass on the ECO database. The full ECO
-sign-off had not ended when run 12 was recorded. LVS had passed, and the
+sign-off had not ended when run 13 was recorded. LVS had passed, and the
 gate-level bench (register-reset test) and the RTL comparison had failed,
 on the synthesized netlist as well as on the final one. DRC has no result
 yet.
