@@ -65,6 +65,10 @@ Each figure names the run in `runs/` that gave it. Run 12 is the literal
   (runs/, run 10). The ECO must not lengthen region paths.
 - Hold in shift mode at fast passes by 12.5 ps on the reg_rst_n input to its
   synchronizer's first stage.
+- The flow's own final timing reads 0.444 ns of setup slack where sign-off
+  reads 0.013 ns, because the flow extracts nominal wires and sign-off reads
+  the slow corner at 1.12 times their capacitance. Only the capacitance
+  limits are repaired at sign-off's scale (flow/route_eco.tcl), not setup.
 - The truncation-mode ECO revision is not signed off. Its specification,
   review (design review E-1 to E-8), RTL, testbench and model patches and
   the equivalence checks with the mode at 0 are done. Its layout (runs/,
@@ -116,7 +120,7 @@ to two cores, a clean clone of commit 0b7c69c with an empty HOME took
 Every stage writes its database under `build/rdo_periphery/` and is redone
 only when the content of its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`
 and `THREADS` can be set on the make command line. A whole `make signoff`
-takes about an hour and a half on 8 threads, most of it in the DRC deck.
+takes about two hours on 8 threads, most of it in the DRC deck.
 
 The project's own checks cover what the sign-off command does not judge:
 
