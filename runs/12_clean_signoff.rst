@@ -23,32 +23,39 @@ flow repeats exactly at a fixed thread count.
 
 The flow reached the GDS in 50 minutes. route_eco buffered the three long
 drivers and routed their stubs, with no router violation and no antenna.
-At the time of this record the sign-off run had passed 26 checks (design,
-size, structure, placement, antenna, bench, coverage, equiv, crossings,
-grid, macros, parasitics, electrical, corners, slack, power, routing, rtl,
-ir, gatesim, clocks, exceptions, constrained, sdc, lvs and mutants) and
-was still in the DRC deck. The DRC of run 11, whose layout differs only by
-the routes of the three stubs, passed all three decks in 6,058 s.
+Sign-off then gave::
 
-make signoff ends with the project's checks. At commit c7c0ff9 check-pins
-stopped with a TypeError, because the floorplan rules it shares had gained
-an argument and a result, so that check-all would fail there. With the fix
-of commit 7c1f3dc, ``make check-all`` on a copy of run 12's build folder
-passed every check and bad case except check-aspect, the listed miss::
+    PASS  drc          3 of 3 items passed, 3967 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rdo_periphery: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+lock was not applicable because no locked limits lie beside the clone
+(``signoff lock`` passes in the checkout). Coverage was 100% of lines and
+branches, and the mutants check caught 29 of 30 and 17 of 20, with the
+four survivors that the proofs of run 09 answer.
+
+make signoff then ran the project's checks, and ended with exit 2::
 
     CHECK scan PASS
     CHECK xprop PASS
     CHECK clock PASS: build/checks/clock.txt
     CHECK topmetal PASS
-    CHECK pins PASS
     CHECK floorplan PASS
     CHECK aspect FAIL: see the lines above
     CHECK views PASS
+    CHECK all FAIL: check-pins
+
+check-pins stopped with a TypeError, because the floorplan rules it shares
+had gained an argument and a result, and every bad case passed. With the
+fix of commit 7c1f3dc, ``make check-all`` on a copy of run 12's build folder
+passed check-pins (1620 pin shapes) and every other check and bad case, and
+ended ``CHECK all OPEN, listed in signoff/pending: check-aspect``. The
+literal make signoff therefore gave SIGNOFF PASS but did not end clean, and
+must be repeated at a commit with the fix.
 
 The main figures are compared with run 08, the last signed-off base, in
-the next table. Run 12's slack, skew and power figures are those that
-sign-off's --record run gave on the repeat of run 11, whose final database
-is byte for byte run 12's, because run 12's own report was not complete.
+the next table. The figures are run 12's sign-off report's.
 
 ===============================  ==============  ==============
 Figure                           Run 08          Run 12
@@ -80,7 +87,4 @@ The layout is shown below.
 3 Not Checked
 =============
 
-The DRC deck of this run had not finished when the record was written, so
-its verdict, the record comparison and its own check-all are not part of
-it. The hand-off views were built and read back (check-views PASS). DRC
-density was not checked.
+DRC density was not checked. The SRAMs are black boxes in DRC and LVS.

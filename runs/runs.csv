@@ -14,7 +14,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 09_mutant_answers,2026-12-25,2ad02b3,function checks and proofs (no layout),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 10_keep_outs_and_hold,2026-12-25,5bfa3b5,final and signoff (stopped in DRC),0.000,0.000,0.013,0,n/a,884329,51.99
 11_signoff_open_stubs,2026-12-25,9b25f50,make signoff (FAIL: 3 open ECO stubs),0.000,0.000,0.013,0,n/a,884711,52.01
-12_clean_signoff,2026-12-25,c7c0ff9,make signoff (26 checks pass; DRC running at record),0.000,0.000,0.013,0,n/a,884711,52.01
+12_clean_signoff,2026-12-25,c7c0ff9,make signoff (SIGNOFF PASS; check-all stopped on check-pins),0.000,0.000,0.013,0,0,884711,52.01
 13_eco_layout,2026-12-25,see record,ECO run A routed (signoff quick FAIL: electrical),0.000,0.000,0.013,n/a,n/a,889038,n/a
 13_eco_layout,2026-12-25,see record,ECO run B routed (signoff quick FAIL: slack; electrical),-0.090,-0.090,0.013,n/a,n/a,889599,n/a
 13_eco_layout,2026-12-25,see record,ECO run C final (signoff quick PARTIAL: 8 groups pass),0.000,0.000,0.013,n/a,n/a,889727,n/a

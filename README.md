@@ -11,19 +11,17 @@ in the bottom edge kept for the serializer's PLL.
 
 ![Routed layout of the base revision (run 12)](doc/layout.png)
 
-The base revision was rebuilt by a literal `make signoff` from a fresh
-clone, with an empty build folder and 8 threads (run 12, commit c7c0ff9).
-When this revision of the repository was written, 26 of its sign-off
-checks had passed, LVS among them, and only the DRC deck was still
-running. The DRC of run 11, whose layout differs only by the routes of
-three stub nets, passed. It is therefore not yet signed off. The project's
-checks pass on run 12's database except the aspect ratio, which is listed
-in `signoff/pending`. The RTL is frozen at commit 45a8bda (tag
+The base revision gives **SIGNOFF PASS** from a literal `make signoff`
+in a fresh clone, with an empty build folder and 8 threads (run 12, commit
+c7c0ff9). That run's own project checks then stopped on a crash of
+check-pins, a script fault fixed in commit 7c1f3dc. On a copy of run 12's
+build the project's checks end OPEN on the one listed miss, the aspect
+ratio (`signoff/pending`). The make signoff run must still be repeated at a
+commit with the fix. The RTL is frozen at commit 45a8bda (tag
 `rtl-freeze`). The truncation-mode ECO revision is specified, reviewed,
 patched, simulated and proved equivalent to the base with the mode off,
 and its layout is routed (609 cells added, none moved) and passes eight
-sign-off groups, but its full sign-off had not ended either (see the open
-items).
+sign-off groups, but it is not signed off (see the open items).
 
 ## Targets and results
 
@@ -46,9 +44,9 @@ Each figure names the run in `runs/` that gave it. Run 12 is the literal
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | 12 |
 | Notch and die edge | no cells, no Metal1 to Metal3 in the notch, every shape inside the die | clean (`make check-topmetal`) | 12 |
 | Keep-outs and legalization | keep-outs in place at every stage, moves <= 5 rows | largest move 15.4 um, mean 2.3 um | 12 |
-| DRC (main and extra rules), LVS | clean | DRC running at this revision (run 11: 0 markers), LVS pass | 11, 12 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | 09, 12 (pass) |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, the four survivors proved unobservable | 09, 12 (same survivors) |
+| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 12 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | 12 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, the four survivors proved unobservable (run 09) | 12 |
 | Power on the workload | | 84.1 mW at typical | 12 |
 
 ## Open items
