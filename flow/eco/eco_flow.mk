@@ -30,13 +30,15 @@ $(ECO_STAMPS)/sources: eco-sources
 # ---------------------------------------------------------------- synthesis
 # The base's synth.tcl runs unchanged from a scratch folder, whose
 # build/rdo_periphery points at the ECO folder, with the patched file list.
+# The patched design file names its sources from the project's root, as the
+# sign-off command reads them.
 $(ECO_STAMPS)/synth: flow-force $(ECO_STAMPS)/sources
 	$(call stamp,$(ECO_STAMPS)/sources flow/synth.tcl,STROBE_SLOTS=$(STROBE_SLOTS))
 
 $(ECO_FLOW_DIR)/1_synth.v: $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_SYNTH_DIR)/build
 	ln -sfn $(abspath $(ECO_FLOW_DIR)) $(ECO_SYNTH_DIR)/build/rdo_periphery
-	cd $(ECO_SYNTH_DIR) && RTL_FILES="$$(python3 -c 'import json, os; print(" ".join(os.path.abspath("$(CURDIR)/$(ECO_SRC_DIR)/" + f) for f in json.load(open("$(CURDIR)/$(ECO_SRC_DIR)/design.json"))["files"]))')" \
+	cd $(ECO_SYNTH_DIR) && RTL_FILES="$$(python3 -c 'import json, os; print(" ".join(os.path.abspath("$(CURDIR)/" + f) for f in json.load(open("$(CURDIR)/$(ECO_SRC_DIR)/design.json"))["files"]))')" \
 	    $(ECO_PIN) yosys -c $(CURDIR)/flow/synth.tcl -l $(CURDIR)/$(ECO_FLOW_DIR)/synth.log > /dev/null
 
 
