@@ -36,11 +36,23 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early
 
 # ---------------------------------------------------------------- sign-off
-# The whole run rebuilds every stage to the GDS, runs the sign-off command
-# and then the project's own checks, and fails if either fails.
-.PHONY: signoff
+# The whole run rebuilds both revisions to their GDS and views, signs each
+# off and runs the project's checks on each, and the proofs beside them. The
+# three branches run side by side once the base's final database is built,
+# and -k lets each end even when another has failed.
+.PHONY: signoff signoff-base signoff-eco signoff-proofs
 
-signoff: final views
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	$(MAKE) --no-print-directory check-all || status=1; \
+signoff:
+	$(MAKE) --no-print-directory -k -j3 signoff-base signoff-eco signoff-proofs
+
+signoff-base: final views
+	signoff run $(SIGNOFF_CONFIG) > build/signoff-base.log 2>&1; status=$$?; tail -1 build/signoff-base.log; \
+	$(MAKE) --no-print-directory check-all > build/check-all-base.log 2>&1 || status=1; tail -1 build/check-all-base.log; \
 	exit $$status
+
+signoff-eco: eco-final eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) > build/signoff-eco.log 2>&1; status=$$?; tail -1 build/signoff-eco.log; \
+	$(MAKE) --no-print-directory eco-check-all > build/check-all-eco.log 2>&1 || status=1; tail -1 build/check-all-eco.log; \
+	exit $$status
+
+signoff-proofs: proofs-mutants proofs-mutants-bad eco-equiv eco-equiv-bad

@@ -52,8 +52,12 @@ check-scan-bad:
 	    --expect-fail "$$(cat $(CHECKS_DIR)/scan_bad/rdo_periphery_cut.v.expect)"
 
 # ---------------------------------------------------------------- four-state reset
+# XPROP_PATCH names the RTL patch of another revision.
+XPROP_PATCH ?=
+
 check-xprop:
-	$(CHECK_PIN) python3 checks/xprop.py $(if $(STROBE_SLOTS),--strobe-slots $(STROBE_SLOTS)) --out $(CHECKS_DIR)/xprop
+	$(CHECK_PIN) python3 checks/xprop.py $(if $(STROBE_SLOTS),--strobe-slots $(STROBE_SLOTS)) --out $(CHECKS_DIR)/xprop \
+	    $(if $(XPROP_PATCH),--patch $(XPROP_PATCH))
 
 check-xprop-bad:
 	$(CHECK_PIN) python3 checks/xprop.py $(if $(STROBE_SLOTS),--strobe-slots $(STROBE_SLOTS)) --out $(CHECKS_DIR)/xprop_bad \

@@ -10,7 +10,7 @@ ECO_FLOW_DIR  := build/rdo_periphery_eco
 ECO_SRC_DIR   := build/eco/src
 ECO_SYNTH_DIR := build/eco/layout_synth
 ECO_STAMPS    := $(ECO_FLOW_DIR)/stamps
-ECO_THREADS   ?= 3
+ECO_THREADS   ?= 4
 ECO_CPUS      ?=
 ECO_PIN       := $(if $(ECO_CPUS),taskset -c $(ECO_CPUS))
 ECO_OPENROAD  := $(ECO_PIN) openroad -no_init -exit -threads $(ECO_THREADS)
@@ -18,8 +18,8 @@ ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
 ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
 ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: eco-netlist eco-place eco-route eco-timing eco-final eco-report eco-check-scan eco-check-topmetal \
-        eco-check-pins eco-check-floorplan eco-check-clock eco-checks
+.PHONY: eco-netlist eco-place eco-route eco-timing eco-final eco-report eco-views eco-check-scan eco-check-topmetal \
+        eco-check-pins eco-check-floorplan eco-check-clock eco-checks eco-check-all
 
 # ---------------------------------------------------------------- patched sources
 # eco-sources copies and patches the sources afresh every time, so its copy
@@ -153,3 +153,19 @@ eco-check-clock: $(ECO_FLOW_DIR)/6_final.odb
 	    CLOCK_SPEF_SLOW=$(ECO_FLOW_DIR)/6_final_slow.spef CLOCK_SPEF_FAST=$(ECO_FLOW_DIR)/6_final_fast.spef
 
 eco-checks: eco-check-scan eco-check-topmetal eco-check-pins eco-check-floorplan eco-check-clock
+
+# Every project check of the base, on the ECO's database, views and RTL.
+ECO_SIGNOFF_CONFIG := signoff/rdo_periphery_eco.toml
+ECO_CHECK_VARS     := FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb FINAL_GDS=$(ECO_FLOW_DIR)/6_final.gds \
+                      SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.json VIEWS_DB_DIR=$(ECO_FLOW_DIR) CHECKS_DIR=build/checks-eco \
+                      CLOCK_SPEF_SLOW=$(ECO_FLOW_DIR)/6_final_slow.spef CLOCK_SPEF_FAST=$(ECO_FLOW_DIR)/6_final_fast.spef \
+                      XPROP_PATCH=eco/rtl.patch
+
+eco-check-all: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory check-all $(ECO_CHECK_VARS)
+
+# ---------------------------------------------------------------- hand-off views
+# The database is marked old in the inner make, so that it does not patch
+# the sources afresh while another branch of make signoff reads them.
+eco-views: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_DB_DIR=$(ECO_FLOW_DIR) -o $(ECO_FLOW_DIR)/6_final.odb -o $(ECO_FLOW_DIR)/6_final.gds
