@@ -23,9 +23,10 @@ ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
 # ---------------------------------------------------------------- patched sources
 # eco-sources copies and patches the sources afresh every time, so its copy
-# is stamped by content and synthesis follows the stamp.
+# is stamped by content and synthesis follows the stamp. Only the RTL counts,
+# so that a change of the bench or model leaves the layout as it is.
 $(ECO_STAMPS)/sources: eco-sources
-	$(call stamp,$$(find $(ECO_SRC_DIR) -type f | sort))
+	$(call stamp,$$(find $(ECO_SRC_DIR)/rtl -type f | sort))
 
 # ---------------------------------------------------------------- synthesis
 # The base's synth.tcl runs unchanged from a scratch folder, whose
