@@ -36,10 +36,14 @@ ECO_MODE_RUNS := test=truncstart,seed=21 \
                  test=truncation_id_codes,seed=33 \
                  test=truncation_flag_after_mode_clear,seed=34 \
                  test=truncation_high_level,seed=35 \
-                 test=truncation_stop_level,seed=36
+                 test=truncation_stop_level,seed=36 \
+                 test=truncation_start_above_stop,seed=38 \
+                 test=mask_at_grant,seed=39
 
-# With ALMOST_FULL above 252 the mode changes nothing, so this run passes on the frozen RTL too.
-ECO_SAME_RUNS := test=truncation_high_level,seed=35
+# Runs that pass on the frozen RTL too. With ALMOST_FULL above 252 the mode changes nothing,
+# and the mask test keeps the mode off.
+ECO_SAME_RUNS := test=truncation_high_level,seed=35 \
+                 test=mask_at_grant,seed=39
 
 # A level that truncates must make the comparison with the mode off fail.
 ECO_HIGH_BAD  := test=truncation_high_level,seed=37,high_level=200
