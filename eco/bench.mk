@@ -117,7 +117,7 @@ eco-bench: eco-sources
 # ---------------------------------------------------------------- bad case
 # The same bench on the frozen RTL, where CONTROL bit 0 does nothing. Every run with the
 # mode on must fail on a check of frames or busy, not only on the CONTROL read-back, except
-# the run at levels that never truncate, which must pass. The base runs must pass, except
+# the runs that pass on the frozen RTL too. The base runs must pass, except
 # regreset, which expects CONTROL bit 0 to read back.
 eco-bench-bad:
 	@test -n "$(ECO_BASE_RUNS)" || { echo "ECO BENCH FAIL: no base runs read from design.json"; exit 1; }

@@ -361,6 +361,47 @@ regreset (ECO version)                 CONTROL written back to 0 after its read-
 The review also asks for the done-event ordering as a formal property of
 region_unit. It is not part of the bench and has not been run.
 
+7.5 Tests for Surviving Mutants
+-------------------------------
+
+Two mutants of the patched region unit survived the bench of section 7.4
+(section 8.5). The tests in the next table were added for them. Each runs
+alone in ``make eco-bench`` and also joins a run of the design file.
+
+=====================================  ===================================================================
+Test                                   Stimulus and check
+=====================================  ===================================================================
+truncation_start_above_stop            region 0 holds the frame builder on strobe 0 while regions 1 to 7
+                                       end strobe 1 with 221 words (205 words of strobe 0 and 16 of
+                                       strobe 1), and strobe 2 is empty. With the mode off, each region
+                                       ends strobe 2 within 24 cycles of its advance pulse of strobe 1
+                                       and before any of its words leave. With the mode on at L 216, each
+                                       starts strobe 2 only once it holds 215 words or fewer, and frame
+                                       2 has no part of it
+mask_at_grant                          mode off, one hit in region 3 read alone after rst_n, and the
+                                       column's mask written with its request 1 to 14 cycles ahead of
+                                       the read pulse, twice over. A read that meets the mask is in the
+                                       frame of its strobe, and the sweep must find the offset at which
+                                       the mask stops the read to one cycle
+=====================================  ===================================================================
+
+With the mode off the start of a strobe does not depend on the fill level,
+so a region whose part is empty ends it a few cycles after the advance
+pulse of the previous strobe, 8 cycles in every run. With L at 216 the stop
+flag and the almost-full flag are set at the same fill level, so a region
+starts strobe 2 only with 215 words or fewer, and rule 1 of section 12.2 of
+the specification then allows no marker in a part without words. The test
+also checks that the region held 216 words or more when it ended strobe 1,
+because the case is not reached otherwise.
+
+The mask test rests on the outcome of a MASK write during a read (interface
+specification, section 7). The end condition can meet a valid grant only
+when the granted column's mask register in the region is set at the grant
+edge. That edge is not seen at the ports, so the test places the request
+at every offset from 1 to 14 cycles ahead of the read pulse, and requires a
+read at one offset and none at the next. The read at the largest offset
+with a pulse is then granted as the mask takes effect.
+
 8 Results
 =========
 
@@ -517,12 +558,14 @@ ALMOST_FULL 200 on the patched copy (``+high_level=200``), where its
 comparison with the mode off no longer holds.
 
 The following limits remain. truncation_high_level does not reach the
-case of review finding E-5. Region 7 stops at the stop level within S and
-is drained to 209 words before it starts S + 1, so no start is made at
-216 words or more, and a strobe with fewer words in region 7 is needed.
-truncation_start_drain cannot see the start cycle of S, so a read in
-exactly that cycle is shown only by sweeping the hold. truncation_high_level reads STATUS at the times of its own register
-reads, so it compares the sequence of slot counts and not their cycles.
+case of review finding E-5, because region 7 stops at the stop level within
+S and is drained to 209 words before it starts S + 1.
+truncation_start_above_stop reaches that case in regions 1 to 7, but not
+in region 0, which holds the frame builder. mask_at_grant masks a column of
+region 3 only. truncation_start_drain cannot see the start cycle of S, so a
+read in exactly that cycle is shown only by sweeping the hold.
+truncation_high_level reads STATUS at the times of its own register reads,
+so it compares the sequence of slot counts and not their cycles.
 ID 0x4FFF with the mode off or on without truncation is left to the frame
 builder's equivalence check of section 8.3, in which the ID is an input.
 The done-event property of the review has not been written.
@@ -549,10 +592,59 @@ gate simulation and mutants. The ID test is the longest run, and the
 committed version cuts it from 363,784 to about 230,000 cycles. Three
 survivors (reset_sync stage1_q, reg_port retry and frame_builder
 trailer_sent) are those of the base, answered by the proofs of the
-specification, section 11. Two are new and have no better test yet. In
-region_unit, start_room with its almost-full term stuck at 0 makes a region
-at 216 words or more wait for the drain before it starts a strobe, in
-either mode. It survives because no run starts a strobe in a region that
-holds 216 words or more, which is the gap of truncation_high_level above.
-In region_unit, the end condition with its ~grant_valid term stuck at 1
-survives in region 3.
+specification, section 11. Two were new, both in region_unit. In region 5,
+start_room with its term NOT (truncation_mode AND almost_full) stuck at 0
+makes a region at 216 words or more wait for the drain before it starts a
+strobe, in either mode. It survived because no run started a strobe in a
+region that held 216 words or more. In region 3, the end condition with
+its ~grant_valid term stuck at 1 survived because no run set a mask at the
+grant edge of a column whose read was the only one in flight in its region.
+
+The tests of section 7.5 answer both. Each mutant was first made by hand
+in a copy of the patched sources, with a region parameter on region_unit so
+that the change acts in the drawn region alone, and each test was run on
+the mutant and on the patched copy. A third mutant that the command did not
+draw, start_room held at 1 in every region, was run as well. The results
+are given in the next table.
+
+=============================================  ============================  ===================================================  ==========================
+Mutant                                         Test                          On the mutant                                        On the patched copy
+=============================================  ============================  ===================================================  ==========================
+start_room term stuck at 0, region 5           truncation_start_above_stop   fail (seeds 38, 23): region 5 ended empty strobe 2   pass, every region ended
+                                                                             1,291 cycles and 6 words after strobe 1               strobe 2 after 8 cycles
+start_room held at 1, every region             truncation_start_above_stop   fail (seeds 38, 23): region 1 started strobe 2       pass, strobe 2 started
+                                                                             with none of its 219 words sent, and frame 2 has     after 4 words had left
+                                                                             its marker
+end condition ~grant_valid stuck at 1,         mask_at_grant                 fail (seeds 39 and 1 to 8): the read's word missing  pass (same seeds), read at
+region 3                                                                     from frame 0 of region 3                             offset 4, none at 5
+=============================================  ============================  ===================================================  ==========================
+
+The full ``make eco-bench`` then passed every one of its 42 runs (12 base
+runs, 18 runs of single ECO tests and the 12 runs of the design file), and
+the comparison at ALMOST_FULL 200 failed as it must. ``make eco-bench-bad``
+passed. On the frozen RTL truncation_start_above_stop failed on busy and on
+the start of strobe 2, and mask_at_grant passed there, since the end
+condition is the base one, so it is listed with truncation_high_level as a
+run that must pass on the frozen RTL. The two targets ran together on three
+cores and took 9 min 34 s and 10 min 28 s, most of it building the bench.
+
+The sign-off configuration was run again on the committed bench with
+``signoff run signoff/rdo_periphery_eco.toml --only
+design,bench,coverage,mutants --out build/sig-eco-function``, pinned to
+three cores beside the two make targets, and took 8 min 34 s. The figures
+are given in the next table.
+
+==================================  =====================================
+Check                               Result
+==================================  =====================================
+design                              pass, 14 of 14
+bench                               pass, 16 of 16, 21.3 s of simulation
+coverage, lines and branches        100% and 100%
+mutants caught, all                 29 of 30
+mutants caught, control logic       18 of 20
+==================================  =====================================
+
+Both new survivors were caught, the start gate by the run that holds
+truncation_start_above_stop and the end condition by the run that holds
+mask_at_grant. The three survivors of the base remain. The two joined runs
+that hold the new tests took 10,449 and 8,929 cycles.
