@@ -625,20 +625,23 @@ the comparison at ALMOST_FULL 200 failed as it must. ``make eco-bench-bad``
 passed. On the frozen RTL truncation_start_above_stop failed on busy and on
 the start of strobe 2, and mask_at_grant passed there, since the end
 condition is the base one, so it is listed with truncation_high_level as a
-run that must pass on the frozen RTL. The two targets ran together on three
-cores and took 9 min 34 s and 10 min 28 s, most of it building the bench.
+run that must pass on the frozen RTL. Both targets were run on the first
+version of the tests and again after the sweep's variable in mask_at_grant
+was renamed, with the same results. Each took 8 to 10 minutes on three
+cores, most of it building the bench. The hand-made mutant of the end condition was run again with the
+renamed test and failed as before.
 
-The sign-off configuration was run again on the committed bench with
-``signoff run signoff/rdo_periphery_eco.toml --only
-design,bench,coverage,mutants --out build/sig-eco-function``, pinned to
-three cores beside the two make targets, and took 8 min 34 s. The figures
-are given in the next table.
+The sign-off configuration was run again with ``signoff run
+signoff/rdo_periphery_eco.toml --only design,bench,coverage,mutants --out
+build/sig-eco-function``, pinned to three cores beside the make targets, on
+both versions of the tests (8 min 34 s and 8 min 14 s). Both runs gave the
+figures of the next table, with 21.3 s and 21.6 s of simulation.
 
 ==================================  =====================================
 Check                               Result
 ==================================  =====================================
 design                              pass, 14 of 14
-bench                               pass, 16 of 16, 21.3 s of simulation
+bench                               pass, 16 of 16
 coverage, lines and branches        100% and 100%
 mutants caught, all                 29 of 30
 mutants caught, control logic       18 of 20
