@@ -56,12 +56,13 @@ first VDD strap                x = 50.78 to 52.98 um
 straps                         61 VDD, 61 VSS
 VSS strap ends                 y = 3.15 or 3.56 um to 601.65 um
 VDD strap ends                 y = 3.56 to 601.24 um
-static IR drop in the block    0.78% (run 08)
+static IR drop in the block    0.10% (run 15, both revisions)
 =============================  ==========================================
 
 The requirement allows 3% of static drop per rail, and the drops of the chip
-grid and of the block add. With 0.78% used inside the block, the chip grid
-may drop at most 2.2% at the block's TopMetal1 pins.
+grid and of the block add. The block's figure comes from sign-off with every
+TopMetal1 pin as an ideal source. With 0.10% used inside the block, the chip
+grid may drop at most 2.9% at the block's TopMetal1 pins.
 
 The core is inset from the die by one site and one row. It is
 4607.04 x 597.24 um with its lower left corner at (0.48, 3.78) um, and the
@@ -281,9 +282,37 @@ slow corner.
 9 Revisions
 ===========
 
-The base revision (run 12, RTL frozen at commit 45a8bda) is the one to
-integrate. The ECO revision adds the truncation mode. It is specified,
-reviewed and proved equivalent to the base with the mode off, but its layout
-is not yet signed off, so it has no hand-off views yet. Once it is signed
-off, its views are written by the same targets with VIEWS_DB_DIR set to its
-own database folder, and the chip selects which revision it instantiates.
+Both revisions have the same outline, pins, pin order and supply straps, so
+either can be placed in the same slot of the chip. The ECO revision adds the
+truncation mode (specification, section 12) as a functional ECO on the
+base's routed database. With CONTROL bit 0 at 0, its reset value, it
+behaves cycle for cycle as the base, so the chip should take the ECO
+revision. Software that never sets the bit sees the base.
+
+Release 1.0 (run 15) built the views of both revisions by make signoff, the
+base's under build/rdo_periphery/views/ and the ECO's under
+build/rdo_periphery_eco/views/. The figures of sections 3 and 8 are the
+base's from run 12, whose final database runs 14 and 15 rebuilt byte for
+byte. The ECO's differ only by its clock arrivals and its changed
+paths, as the next table shows. Each file of a revision must be used with
+that revision's netlist.
+
+==========================================  ==================  ==================
+Figure                                      Base                ECO
+==========================================  ==================  ==================
+clk mean arrival, slow and fast (ns)        2.471, 1.139        2.477, 1.142
+reg_clk mean arrival, slow and fast (ns)    2.593, 1.112        2.593, 1.112
+Liberty clock-to-output from clk, slow      2.770 to 4.626      2.772 to 4.664
+Liberty clock-to-output from clk, fast      1.259 to 2.089      1.260 to 2.104
+func setup and hold, slow (ns)              0.444, 0.112        0.460, 0.116
+func setup and hold, fast (ns)              2.492, 0.039        2.478, 0.039
+shift setup and hold, slow (ns)             19.148, 0.019       19.150, 0.024
+check-views                                 pass                pass
+==========================================  ==================  ==================
+
+The arrivals are those of the flow's extraction, as in table 3.1, and the
+setup and hold figures are those of the stand-alone SDC read back by
+check-views. Sign-off gives the ECO a setup slack of 0.031 ns at slow and a
+hold slack of 0.036 ns at fast in func mode. The ECO's stand-alone SDC
+resolves the port delays against the mean arrival, which lies 3.2 ps from
+the register that the committed SDC refers to.

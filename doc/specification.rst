@@ -540,6 +540,13 @@ bit 3 of the ready_count increment of      none, the count never exceeds        
 region 4 stuck at 0                        STROBE_SLOTS + 1                          and ``strobe_manager_slot_rule``
 =========================================  ========================================  ==================================
 
+The same check on the ECO revision draws two mutants of its new logic in
+region_unit that the first ECO testbench missed: the start gate's term NOT
+(truncation_mode AND almost_full) stuck at 0, and the end condition's
+~grant_valid term stuck at 1 in region 3. The ECO testbench runs
+``truncation_start_above_stop`` and ``mask_at_grant`` catch them (eco/plan.rst,
+sections 7.5 and 8.5), and the ECO's survivors are the base's proved ones.
+
 11.2 Proofs
 -----------
 
@@ -954,25 +961,29 @@ base's are.
 12.8.1 Results
 ~~~~~~~~~~~~~~
 
-Run 13 applied the ECO to the base's final database. The next table gives
-its final figures, from the ECO sign-off configuration run with the groups
-frozen, equiv, slack, electrical, placement, routing, antenna and
-parasitics, all of which passed.
+Run 15, the make signoff of release 1.0, applied the ECO to the base's final
+database and signed it off with the ECO's own configuration. The next table
+gives its figures against the base's.
 
-==================================  ====================  ==================
-Figure                              Limit                 Run 13 (run C)
-==================================  ====================  ==================
-cells added                         953                   609
-cells moved                         953                   0
-cells removed (swept)                                     120
-antenna nets                        0                     0
-setup slack, func, slow             0 ns                  0.034 ns
-hold slack, all modes and corners   0 ns                  0.013 ns
-==================================  ====================  ==================
+==================================  ====================  ==========  ==========
+Figure                              Limit                 Base        ECO
+==================================  ====================  ==========  ==========
+cells added                         953                               609
+cells moved                         953                               0
+cells removed (swept)                                                 120
+logic cells (synthesis)             93,000                35,028      35,318
+setup slack, func, slow             0 ns                  0.013 ns    0.031 ns
+hold slack, func, fast              10 ps (margin)        35.2 ps     36.4 ps
+hold slack, shift, fast             10 ps (margin)        12.5 ps     13.2 ps
+power on the workload, typical                            84.1 mW     84.6 mW
+wire length                                               2,643 mm    2,759 mm
+==================================  ====================  ==========  ==========
 
-The scan shift through every chain, check-topmetal, check-pins,
-check-floorplan and check-clock pass on the ECO database. The full ECO
-sign-off had not ended when run 13 was recorded. LVS had passed, and the
-gate-level bench (register-reset test) and the RTL comparison had failed,
-on the synthesized netlist as well as on the final one. DRC has no result
-yet.
+The 609 added cells, counted by the sign-off frozen check without fill and
+diodes, are 545 patch cells, 63 repair buffers of the changed nets and one
+buffer of the slew repair after routing. The antenna repair added 20
+diodes. Of the 116 mm of added wire, the 609 new nets carry 113 mm, most of
+it on the eight strobe_truncated flags and the mode bit between the regions
+and the central column. Every project check passes on the ECO database
+except the aspect ratio, as in the base.
+

@@ -19,7 +19,7 @@ ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
 ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: eco-netlist eco-place eco-route eco-timing eco-final eco-report eco-views eco-check-scan eco-check-topmetal \
-        eco-check-pins eco-check-floorplan eco-check-clock eco-checks eco-check-all
+        eco-check-pins eco-check-floorplan eco-check-clock eco-checks eco-check-all eco-image
 
 # ---------------------------------------------------------------- patched sources
 # eco-sources copies and patches the sources afresh every time, so its copy
@@ -47,8 +47,11 @@ $(ECO_FLOW_DIR)/1_synth.v: $(ECO_STAMPS)/synth
 $(ECO_STAMPS)/patch: flow-force $(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb
 	$(call stamp,$(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.json flow/eco/eco_patch.py flow/eco/netlist.py)
 
+# The patch walks sets of names, whose order follows Python's hash seed, and
+# the order of the new objects in the database steers placement and routing.
+# The seed is pinned so that the ECO repeats exactly.
 $(ECO_FLOW_DIR)/eco_1_patch.odb: $(ECO_STAMPS)/patch
-	$(ECO_PYTHON_OR) flow/eco/eco_patch.py --odb $(FLOW_DIR)/6_final.odb --synth $(ECO_FLOW_DIR)/1_synth.v \
+	PYTHONHASHSEED=0 $(ECO_PYTHON_OR) flow/eco/eco_patch.py --odb $(FLOW_DIR)/6_final.odb --synth $(ECO_FLOW_DIR)/1_synth.v \
 	    --chains $(FLOW_DIR)/scan_chains.json --liberty $(CELL_LIB) \
 	    --out-odb $@ --out-chains $(ECO_FLOW_DIR)/scan_chains.json --report $(ECO_FLOW_DIR)/eco_patch.json \
 	    > $(ECO_FLOW_DIR)/eco_1_patch.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_1_patch.log; exit 1; }
@@ -170,3 +173,9 @@ eco-check-all: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
 # the sources afresh while another branch of make signoff reads them.
 eco-views: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS_DB_DIR=$(ECO_FLOW_DIR) -o $(ECO_FLOW_DIR)/6_final.odb -o $(ECO_FLOW_DIR)/6_final.gds
+
+# ---------------------------------------------------------------- picture
+$(ECO_FLOW_DIR)/reports/final.png: $(ECO_FLOW_DIR)/6_final.odb flow/final_image.tcl
+	IMAGE_DB_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/final_image.log flow/final_image.tcl > /dev/null
+
+eco-image: $(ECO_FLOW_DIR)/reports/final.png

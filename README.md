@@ -11,85 +11,88 @@ in the bottom edge kept for the serializer's PLL.
 
 ![Routed layout of the base revision (run 12)](doc/layout.png)
 
-The base revision gives **SIGNOFF PASS** from a literal `make signoff`
-in a fresh clone, with an empty build folder and 8 threads (run 12, commit
-c7c0ff9). That run's own project checks then stopped on a crash of
-check-pins, a script fault fixed in commit 7c1f3dc. On a copy of run 12's
-build the project's checks end OPEN on the one listed miss, the aspect
-ratio (`signoff/pending`). The make signoff run must still be repeated at a
-commit with the fix. The RTL is frozen at commit 45a8bda (tag
-`rtl-freeze`). The truncation-mode ECO revision is specified, reviewed,
-patched, simulated and proved equivalent to the base with the mode off,
-and its layout is routed (609 cells added, none moved) and passes eight
-sign-off groups, but it is not signed off (see the open items).
+**Release 1.0 is commit c5345be** (tag `release-1.0`). One literal `make
+signoff` from a fresh clone of that commit, with an empty build folder, an
+empty HOME and 8 threads (run 15), built both revisions and gave **SIGNOFF
+PASS** for each. The project's checks on each ended OPEN on the one listed
+miss, the aspect ratio (`signoff/pending`), and every proof passed.
+`signoff run --release` passed for both revisions.
+
+The block has two revisions with the same outline, pins and pin order:
+
+- The base revision (`signoff/rdo_periphery.toml`, RTL frozen at commit
+  45a8bda, tag `rtl-freeze`).
+- The ECO revision (`signoff/rdo_periphery_eco.toml`), which adds the
+  truncation mode of specification section 12 as a functional ECO on the
+  base's routed database. With CONTROL bit 0 at 0 it behaves as the base,
+  which the equivalence checks of `make eco-equiv` prove unit by unit.
+
+The chip should take the ECO revision, which adds the mode without
+changing the base's function (doc/integration.rst, section 9).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that gave it. Run 12 is the literal
-`make signoff` of the base revision from a fresh clone.
+Each figure names the run in `runs/` that gave it. Run 15 is the literal
+`make signoff` of release 1.0. Its base database is byte for byte that of
+runs 12 and 14.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at slow | 7.518 ns | slack 0.013 ns (func), 19.13 ns (shift) | 12 |
-| Hold in both modes at slow and fast | slack >= 10 ps | 0.035 ns (func, fast), 0.140 ns (func, slow), 0.013 ns (shift, fast), 0.070 ns (shift, slow) | 12 |
-| Register port clock | 50 ns | met (sign-off slack check) | 12 |
-| Port budgets and skew at port registers | locked limits | pass, port skew 0.408 ns | 12 |
-| Clock slew at typical | <= 150 ps | 56 ps | 12 |
-| Output throughput | >= 0.99 words per cycle | 1.00 | 12, bench `test=workload` |
-| Header latency | <= 5 edges after launch | 4 edges | bench `test=latency` |
-| Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 12 |
-| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 52.0% | 12 |
-| Outline | 4608 x 604.80 um (locked), 12 to 1 within 10% | 4608 x 604.80 um, 7.62 to 1 (aspect missed) | 12 |
-| Static IR drop | <= 3% per rail | 0.10% | 12 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | 12 |
-| Notch and die edge | no cells, no Metal1 to Metal3 in the notch, every shape inside the die | clean (`make check-topmetal`) | 12 |
-| Keep-outs and legalization | keep-outs in place at every stage, moves <= 5 rows | largest move 15.4 um, mean 2.3 um | 12 |
-| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 12 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | 12 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20, the four survivors proved unobservable (run 09) | 12 |
-| Power on the workload | | 84.1 mW at typical | 12 |
+| Target | Required | Base | ECO | Run |
+|---|---|---|---|---|
+| Core clock, setup at slow | 7.518 ns | slack 0.013 ns (func), 19.13 ns (shift) | slack 0.031 ns (func), 19.13 ns (shift) | 15 |
+| Hold in both modes at slow and fast | slack >= 10 ps | 0.035 (func, fast), 0.140 (func, slow), 0.013 (shift, fast), 0.070 (shift, slow) ns | 0.036, 0.144, 0.013, 0.081 ns | 15 |
+| Register port clock | 50 ns | met | met | 15 |
+| Port budgets and skew at port registers | locked limits | pass, port skew 0.408 ns | pass, port skew 0.414 ns | 15 |
+| Clock slew at typical | <= 150 ps | 56 ps | 56 ps | 15 |
+| Output throughput | >= 0.99 words per cycle | 1.00 | 1.00 (also 1.00 with truncation on) | 15, bench `test=workload` |
+| Header latency | <= 5 edges after launch | 4 edges | 4 edges | bench `test=latency` |
+| Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 35,318 | 15 |
+| ECO size | <= 953 cells added, <= 953 moved | | 609 added, 0 moved, 120 removed | 15 |
+| Outline, pins and pin order | 4608 x 604.80 um (locked), 12 to 1 within 10% | 4608 x 604.80 um, 7.62 to 1 (aspect missed) | unchanged from the base | 15 |
+| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 52.0% | 52.2% | 15 |
+| Static IR drop | <= 3% per rail | 0.10% | 0.10% | 15 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | the same | 15 |
+| Notch and die edge | no cells, no Metal1 to Metal3 in the notch, every shape inside the die | clean (`check-topmetal`) | clean | 15 |
+| Keep-outs and legalization | keep-outs in place at every stage, moves <= 5 rows | largest move 15.4 um, mean 2.3 um | patch cells only, base cells locked | 12, 15 |
+| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 15 |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 15 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | 15 |
+| Power on the workload | | 84.1 mW at typical | 84.6 mW at typical | 15 |
+
+The surviving mutants of both revisions are the base's, and proofs show
+that no input the interface specification allows can expose them (`make
+proofs-mutants`, specification section 11).
 
 ## Open items
 
 - The aspect ratio is 7.62 to 1, not 12 to 1 within 10%, and check-aspect
-  fails on it (listed in `signoff/pending`). At 52% utilization run 08's
-  898,444 um2 of standard cells needed a height of 603.19 um, and 384 um
-  leaves 404,754 um2, less than the 525,902 um2 of the scan flops alone
-  (specification, section 10.5).
-- Setup at the slow corner passes by 13 ps. The worst path runs from
-  region 4's column_mask[0], whose output drives 212 fF with a 1.1 ns slew,
-  through the grant logic to grant_address[2], and ends in a 0.75 ns hold
-  delay cell that the capture registers' earlier clock made necessary
-  (runs/, run 10). The ECO must not lengthen region paths.
-- Hold in shift mode at fast passes by 12.5 ps on the reg_rst_n input to its
-  synchronizer's first stage.
+  fails on it in both revisions (listed in `signoff/pending`). At 52%
+  utilization run 08's 898,444 um2 of standard cells needed a height of
+  603.19 um, and 384 um leaves 404,754 um2, less than the 525,902 um2 of
+  the scan flops alone (specification, section 10.5).
+- Setup at the slow corner passes by 13 ps in the base and 31 ps in the
+  ECO. The worst path runs from region 4's column_mask[0], whose output
+  drives 212 fF with a 1.1 ns slew, through the grant logic to
+  grant_address[2], and ends in a 0.75 ns hold delay cell that the capture
+  registers' earlier clock made necessary (runs/, run 10).
+- Hold in shift mode at fast passes by 12.5 ps (base) and 13.2 ps (ECO) on
+  the reg_rst_n input to its synchronizer's first stage.
 - The flow's own final timing reads 0.444 ns of setup slack where sign-off
   reads 0.013 ns, because the flow extracts nominal wires and sign-off reads
   the slow corner at 1.12 times their capacitance. Only the capacitance
   limits are repaired at sign-off's scale (flow/route_eco.tcl), not setup.
-- The truncation-mode ECO revision is not signed off. Its specification,
-  review (design review E-1 to E-8), RTL, testbench and model patches and
-  the equivalence checks with the mode at 0 are done. Its layout (runs/,
-  run 13) adds 609 cells and moves none, against a budget of 953, and
-  passes the frozen, equiv, slack, electrical, placement, routing, antenna
-  and parasitics checks of sign-off, with setup slack of 0.034 ns and hold
-  slack of 13 ps. Its full sign-off failed gatesim and rtl, most likely
-  because the patched copy's design file still names the frozen RTL and an
-  older bench patch, and its DRC had not ended. The ECO is not yet part of
-  `make signoff`, its hand-off views are not built, and release 1.0 has not
-  been made.
-- Two mutants of the ECO RTL survive the ECO bench (the start gate's
-  almost-full term stuck at 0, and the end condition's grant term in
-  region 3), and need better tests.
-- Four mutants of the base survive the testbench. Proofs show that no
-  input the interface specification allows can expose them (`make
-  proofs-mutants`, specification section 11). The proofs on the ready
-  count assume the frame builder's rule of freeing only a finished slot,
-  which the bench checks by assertion but no proof covers.
-- DRC density was not checked.
-- The flow's SPEF is one nominal extraction used at both corners, as in
-  sign-off's own extraction, so the Liberty models and the stand-alone SDC
-  figures rest on nominal wires.
+  The SPEF and Liberty views rest on the same nominal wires.
+- The proofs on the ready count assume the frame builder's rule of freeing
+  only a finished slot, which the bench checks by assertion but no proof
+  covers.
+- The ECO bench's test of a start above the stop level covers regions 1 to
+  7, not region 0, and the test of a mask that meets a grant covers region
+  3 only (eco/plan.rst, section 8.5).
+- The ECO's new wires add 113 mm of wire (4.4%), most of it in the
+  per-region truncation flags and the mode bit between the central column
+  and the regions (runs/, run 15).
+- DRC density was not checked, and the SRAMs are black boxes in DRC and
+  LVS. A release run of the sign-off command leaves out the kit's extra DRC
+  rules above 10,000 cells, so those rules come from the plain runs.
 
 ## Running
 
@@ -105,7 +108,7 @@ to two cores, a clean clone of commit 0b7c69c with an empty HOME took
 | Target | What it does |
 |---|---|
 | `make ci` | everything that CI runs |
-| `make signoff` | every stage to the GDS, the sign-off command and the project's checks |
+| `make signoff` | both revisions to their GDS and views, the sign-off command and the project's checks on each, and every proof (three branches side by side: `signoff-base`, `signoff-eco`, `signoff-proofs`) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/` |
 | `make views` | hand-off views under `build/rdo_periphery/views/`: GDS, LEF, Liberty and SPEF at slow and fast, netlist, stand-alone SDC per mode and corner, pin order (`VIEWS_DB_DIR` selects another revision's database) |
 | `make check-all` | the project's own checks and their bad cases |
@@ -113,12 +116,20 @@ to two cores, a clean clone of commit 0b7c69c with an empty HOME took
 | `make eco-sources` | the ECO revision's sources: the frozen RTL, bench, model and tests with `eco/*.patch` applied, under `build/eco/src/` |
 | `make eco-test-model`, `eco-bench`, `eco-bench-bad` | the ECO's model tests and testbench (every base run with the mode off, the truncation runs with it on), and the bench's bad case |
 | `make eco-equiv`, `eco-equiv-bad` | bounded equivalence checks and proofs of every changed unit against the frozen RTL with the mode at 0 (about 30 minutes on two cores), and their bad case |
-| `make eco-final` | the layout ECO on the base's final database, under `build/rdo_periphery_eco/` (not yet clean, see the open items) |
+| `make eco-final` | the layout ECO on the base's final database, under `build/rdo_periphery_eco/` |
+| `make eco-views`, `eco-check-all` | the ECO's hand-off views, and every project check and bad case on the ECO's database, views and RTL |
 
-Every stage writes its database under `build/rdo_periphery/` and is redone
-only when the content of its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`
-and `THREADS` can be set on the make command line. A whole `make signoff`
-takes about two hours on 8 threads, most of it in the DRC deck.
+Every stage writes its database under `build/rdo_periphery/` (the ECO's
+under `build/rdo_periphery_eco/`) and is redone only when the content of
+its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`, `THREADS` (base flow, 8)
+and `ECO_THREADS` (ECO flow, 4) can be set on the make command line. The
+flows repeat exactly at a fixed thread count. The sign-off reports are
+written to `build/signoff/rdo_periphery/` and
+`build/signoff/rdo_periphery_eco/`, with their logs in
+`build/signoff-base.log` and `build/signoff-eco.log` and the checks' logs in
+`build/check-all-base.log` and `build/check-all-eco.log`. A whole `make
+signoff` takes about two and a half hours on 14 cores, most of it in the
+two DRC runs (run 15).
 
 The project's own checks cover what the sign-off command does not judge:
 
@@ -133,7 +144,7 @@ The project's own checks cover what the sign-off command does not judge:
 | aspect ratio against 12 to 1 within 10% | `check-aspect` (final) |
 | hand-off views read back (LEF, Liberty, SDC) | `check-views` |
 | ECO with the mode at 0 against the frozen RTL: bounded check and proof of each changed unit and the top-level wiring (`eco/equiv.mk`) | `eco-equiv`, `eco-equiv-bad` |
-| ECO layout on the base's final database, then the scan, top-metal, pin, floorplan and clock checks on it (`flow/eco/eco_flow.mk`, run 12) | `eco-final`, `eco-checks` |
+| every check above on the ECO's database, views and RTL (`flow/eco/eco_flow.mk`) | `eco-check-all` |
 
 The placed check in CI lists the aspect ratio as a miss without failing on
 it, and `check-aspect` fails on it. A failed check whose target names a row
