@@ -304,15 +304,15 @@ clk mean arrival, slow and fast (ns)        2.471, 1.139        2.477, 1.142
 reg_clk mean arrival, slow and fast (ns)    2.593, 1.112        2.593, 1.112
 Liberty clock-to-output from clk, slow      2.770 to 4.626      2.772 to 4.664
 Liberty clock-to-output from clk, fast      1.259 to 2.089      1.260 to 2.104
-func setup and hold, slow (ns)              0.444, 0.112        0.460, 0.116
-func setup and hold, fast (ns)              2.492, 0.039        2.478, 0.039
-shift setup and hold, slow (ns)             19.148, 0.019       19.150, 0.024
+func setup and hold, slow (ns)              0.444, 0.112        0.463, 0.115
+func setup and hold, fast (ns)              2.492, 0.039        2.478, 0.038
+shift setup and hold, slow (ns)             19.148, 0.019       19.148, 0.025
 check-views                                 pass                pass
 ==========================================  ==================  ==================
 
 The arrivals are those of the flow's extraction, as in table 3.1, and the
 setup and hold figures are those of the stand-alone SDC read back by
-check-views. Sign-off gives the ECO a setup slack of 0.031 ns at slow and a
-hold slack of 0.036 ns at fast in func mode. The ECO's stand-alone SDC
+check-views in run 15. Sign-off gives the ECO a setup slack of 0.034 ns at
+slow and a hold slack of 0.036 ns at fast in func mode. The ECO's stand-alone SDC
 resolves the port delays against the mean arrival, which lies 3.2 ps from
 the register that the committed SDC refers to.

@@ -972,18 +972,18 @@ cells added                         953                               609
 cells moved                         953                               0
 cells removed (swept)                                                 120
 logic cells (synthesis)             93,000                35,028      35,318
-setup slack, func, slow             0 ns                  0.013 ns    0.031 ns
-hold slack, func, fast              10 ps (margin)        35.2 ps     36.4 ps
+setup slack, func, slow             0 ns                  0.013 ns    0.034 ns
+hold slack, func, fast              10 ps (margin)        35.2 ps     35.7 ps
 hold slack, shift, fast             10 ps (margin)        12.5 ps     13.2 ps
-power on the workload, typical                            84.1 mW     84.6 mW
+power on the workload, typical                            84.1 mW     84.5 mW
 wire length                                               2,643 mm    2,759 mm
 ==================================  ====================  ==========  ==========
 
 The 609 added cells, counted by the sign-off frozen check without fill and
 diodes, are 545 patch cells, 63 repair buffers of the changed nets and one
 buffer of the slew repair after routing. The antenna repair added 20
-diodes. Of the 116 mm of added wire, the 609 new nets carry 113 mm, most of
-it on the eight strobe_truncated flags and the mode bit between the regions
+diodes. Of the 116 mm of added wire, the 609 new nets carried 113 mm in the
+development build of the same patch, most of it on the eight strobe_truncated flags and the mode bit between the regions
 and the central column. Every project check passes on the ECO database
 except the aspect ratio, as in the base.
 

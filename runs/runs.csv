@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 13_eco_layout,2026-12-25,see record,ECO run B routed (signoff quick FAIL: slack; electrical),-0.090,-0.090,0.013,n/a,n/a,889599,n/a
 13_eco_layout,2026-12-25,see record,ECO run C final (signoff quick PARTIAL: 8 groups pass),0.000,0.000,0.013,n/a,n/a,889727,n/a
 14_base_signoff,2026-12-25,3c40c5c,make signoff (SIGNOFF PASS; check-all OPEN: check-aspect),0.000,0.000,0.013,0,0,884711,52.01
+15_release,2026-12-25,c5345be,make signoff base (SIGNOFF PASS; check-all OPEN: check-aspect; --release PASS),0.000,0.000,0.013,0,0,884711,52.01
+15_release,2026-12-25,c5345be,make signoff ECO (SIGNOFF PASS; check-all OPEN: check-aspect),0.000,0.000,0.013,0,0,889727,52.18

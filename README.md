@@ -13,7 +13,7 @@ in the bottom edge kept for the serializer's PLL.
 
 **Release 1.0 is commit c5345be** (tag `release-1.0`). One literal `make
 signoff` from a fresh clone of that commit, with an empty build folder, an
-empty HOME and 8 threads (run 15), built both revisions and gave **SIGNOFF
+empty HOME, 8 threads and 14 cores (run 15), built both revisions and gave **SIGNOFF
 PASS** for each. The project's checks on each ended OPEN on the one listed
 miss, the aspect ratio (`signoff/pending`), and every proof passed.
 `signoff run --release` passed for both revisions.
@@ -38,8 +38,8 @@ runs 12 and 14.
 
 | Target | Required | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow | 7.518 ns | slack 0.013 ns (func), 19.13 ns (shift) | slack 0.031 ns (func), 19.13 ns (shift) | 15 |
-| Hold in both modes at slow and fast | slack >= 10 ps | 0.035 (func, fast), 0.140 (func, slow), 0.013 (shift, fast), 0.070 (shift, slow) ns | 0.036, 0.144, 0.013, 0.081 ns | 15 |
+| Core clock, setup at slow | 7.518 ns | slack 0.013 ns (func), 19.13 ns (shift) | slack 0.034 ns (func), 19.13 ns (shift) | 15 |
+| Hold in both modes at slow and fast | slack >= 10 ps | 0.035 (func, fast), 0.140 (func, slow), 0.013 (shift, fast), 0.070 (shift, slow) ns | 0.036, 0.143, 0.013, 0.081 ns | 15 |
 | Register port clock | 50 ns | met | met | 15 |
 | Port budgets and skew at port registers | locked limits | pass, port skew 0.408 ns | pass, port skew 0.414 ns | 15 |
 | Clock slew at typical | <= 150 ps | 56 ps | 56 ps | 15 |
@@ -56,7 +56,7 @@ runs 12 and 14.
 | DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 15 |
 | Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 15 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | 15 |
-| Power on the workload | | 84.1 mW at typical | 84.6 mW at typical | 15 |
+| Power on the workload | | 84.1 mW at typical | 84.5 mW at typical | 15 |
 
 The surviving mutants of both revisions are the base's, and proofs show
 that no input the interface specification allows can expose them (`make
@@ -69,7 +69,7 @@ proofs-mutants`, specification section 11).
   utilization run 08's 898,444 um2 of standard cells needed a height of
   603.19 um, and 384 um leaves 404,754 um2, less than the 525,902 um2 of
   the scan flops alone (specification, section 10.5).
-- Setup at the slow corner passes by 13 ps in the base and 31 ps in the
+- Setup at the slow corner passes by 13 ps in the base and 34 ps in the
   ECO. The worst path runs from region 4's column_mask[0], whose output
   drives 212 fF with a 1.1 ns slew, through the grant logic to
   grant_address[2], and ends in a 0.75 ns hold delay cell that the capture
@@ -87,9 +87,13 @@ proofs-mutants`, specification section 11).
 - The ECO bench's test of a start above the stop level covers regions 1 to
   7, not region 0, and the test of a mask that meets a grant covers region
   3 only (eco/plan.rst, section 8.5).
-- The ECO's new wires add 113 mm of wire (4.4%), most of it in the
-  per-region truncation flags and the mode bit between the central column
-  and the regions (runs/, run 15).
+- The ECO adds 116 mm of wire (4.4%), most of it on the per-region
+  truncation flags and the mode bit between the central column and the
+  regions (runs/, run 15).
+- The ECO's patch stage ordered its new objects by Python's hash seed, so
+  two builds of the same patch could differ in detail (runs/, run 15,
+  section 2.4). The seed is pinned since commit 0e4e1af, which follows the
+  release. Release 1.0's ECO database is run 15's.
 - DRC density was not checked, and the SRAMs are black boxes in DRC and
   LVS. A release run of the sign-off command leaves out the kit's extra DRC
   rules above 10,000 cells, so those rules come from the plain runs.
@@ -128,8 +132,7 @@ written to `build/signoff/rdo_periphery/` and
 `build/signoff/rdo_periphery_eco/`, with their logs in
 `build/signoff-base.log` and `build/signoff-eco.log` and the checks' logs in
 `build/check-all-base.log` and `build/check-all-eco.log`. A whole `make
-signoff` takes about two and a half hours on 14 cores, most of it in the
-two DRC runs (run 15).
+signoff` took 114 minutes on 14 cores in run 15, most of it in the two DRC runs.
 
 The project's own checks cover what the sign-off command does not judge:
 
