@@ -47,7 +47,7 @@ of specification section 11 answer.
 
 ``signoff run --release`` was then run on run 15's build for each
 revision, each with its own output folder. Both gave SIGNOFF PASS
-(base: 30 passed). The release runs leave out the kit's extra DRC rules
+(base 30 checks passed, ECO 31). The release runs leave out the kit's extra DRC rules
 above 10,000 cells, as their notes say.
 
 2.2 Base revision
