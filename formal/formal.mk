@@ -25,6 +25,7 @@ proofs-mutants:
 	$(call run_proof,region_unit_reset_release,proof,PASS)
 	$(call run_proof,region_unit_ready_count,proof,PASS)
 	$(call run_proof,strobe_manager_slot_rule,proof,PASS)
+	$(call run_proof,frame_builder_slot_release,proof,PASS)
 
 # ---------------------------------------------------------------- bad cases
 # Each proof with one rule of the interface dropped must fail.
@@ -35,3 +36,4 @@ proofs-mutants-bad:
 	$(call run_proof,region_unit_reset_release,level_free,FAIL as expected)
 	$(call run_proof,region_unit_ready_count,slots_unbounded,FAIL as expected)
 	$(call run_proof,strobe_manager_slot_rule,release_early,FAIL as expected)
+	$(call run_proof,frame_builder_slot_release,write_free,FAIL as expected)
