@@ -550,11 +550,13 @@ sections 7.5 and 8.5), and the ECO's survivors are the base's proved ones.
 11.2 Proofs
 -----------
 
-Each proof runs SymbiYosys on the RTL unit with smtbmc and Yices, by
-k-induction, and takes the interface's rules as assumptions. Each has a bad
-case, which drops one rule and must fail (``make proofs-mutants-bad``). The
-depth of each proof is derived in its own file. The proofs are given in the
-next table.
+Each proof runs SymbiYosys with smtbmc and Yices, by k-induction, on one
+RTL unit or on the strobe manager and the frame builder wired as at the top
+level. It takes the interface's rules, and the rules of the neighbouring
+units that this specification states, as assumptions. Each has a bad case,
+which drops one rule and must fail (``make proofs-mutants-bad``). The depth
+of each proof is derived in its own file. The proofs are given in the next
+table.
 
 ===============================  =====================================  ======================================
 Proof                            Rules assumed                          Bad case
@@ -571,6 +573,10 @@ region_unit_ready_count          at most STROBE_SLOTS + 1 strobes       up to 12
 strobe_manager_slot_rule         a region ends only announced strobes,  a slot freed before every region
                                  a slot is freed only when every        is done
                                  region is done
+frame_builder_slot_release       a region ends only announced strobes,  a region that writes after its done
+                                 and writes only while it has an        event
+                                 announced strobe that it has not
+                                 yet ended
 ===============================  =====================================  ======================================
 
 ``reg_port_retry`` shows that retry never holds back an acknowledge in
@@ -604,10 +610,51 @@ and its increment never reaches 8. It assumes that sum to be at most
 STROBE_SLOTS + 1. ``strobe_manager_slot_rule`` proves that bound at
 STROBE_SLOTS = 4: for each region, the strobes announced and not yet done
 equal the slots held, less the announcements still due and the slots that
-the region has already finished. Each proof assumes the other's guarantee,
-and both are safety properties, so together they hold from reset on. The
-frame builder's rule of freeing only a finished slot is assumed, and is
-checked in every bench run by the strobe manager's own assertion.
+the region has already finished. It assumes that the frame builder frees
+only a slot that every region has finished.
+
+``frame_builder_slot_release`` proves that rule at STROBE_SLOTS = 4, on the
+strobe manager and the frame builder together. The property is the strobe
+manager's own assertion released_slot_complete, which allows a slot to be
+freed only while it is held, every region is done with it and no counted
+word is left in it. The strobe, SETTLE, the read data and every region
+output are free, and rst_n is asserted in the first step. Two rules of
+section 3.7 are assumed for each region. A region sends a done event only
+while it has a strobe that has been announced and that it has not yet ended,
+and it writes a word only under the same condition. Besides the slot ring
+and the balance of ``strobe_manager_slot_rule``, the induction needs three
+invariants:
+
+* A counted write lands in a held slot that its region has not finished,
+  so a region that is done with the current slot gains no word in it.
+* A region that the frame builder has passed in the current frame is the
+  one being read, or it is done with the current slot and has no counted
+  word in it.
+* The frame builder holds a slot from the strobe header to the trailer.
+
+Without the write rule (the bad case) a region that is done with all
+STROBE_SLOTS + 1 slots can write once more. Its write slot has wrapped
+to the current slot, so the word is counted there after the frame builder
+has passed the region, and the trailer frees the slot with the word in it.
+The shortest such trace has 14 steps.
+
+The results of ``make proofs-mutants`` and ``make proofs-mutants-bad`` for
+this proof are given in the next table, from one run pinned to two cores.
+
+==========  ======  =====  ============  ========================
+Task        Mode    Depth  Engine        Result
+==========  ======  =====  ============  ========================
+proof       prove   1      smtbmc yices  PASS in 23 s
+write_free  bmc     20     smtbmc yices  fails at step 13 in 2 s
+==========  ======  =====  ============  ========================
+
+Every assumption of the two strobe manager proofs can be met in any state by
+the inputs of the step in which it is checked. Each of their guarantees in a
+step therefore rests on the other proofs' guarantees in earlier steps, and
+the three proofs together hold from reset on. The write rule follows from
+the region's own assertion write_after_done (a write only while the region
+reads a strobe) and the balance of ``region_unit_ready_count``. That
+assertion is checked in every bench run, but no proof covers it.
 
 12 ECO Revision: Truncation Mode
 ================================
