@@ -639,12 +639,12 @@ has passed the region, and the trailer frees the slot with the word in it.
 The shortest such trace has 14 steps.
 
 The results of ``make proofs-mutants`` and ``make proofs-mutants-bad`` for
-this proof are given in the next table, from one run pinned to two cores.
+this proof are given in the next table, from two runs pinned to two cores.
 
 ==========  ======  =====  ============  ========================
 Task        Mode    Depth  Engine        Result
 ==========  ======  =====  ============  ========================
-proof       prove   1      smtbmc yices  PASS in 23 s
+proof       prove   1      smtbmc yices  PASS in 23 to 26 s
 write_free  bmc     20     smtbmc yices  fails at step 13 in 2 s
 ==========  ======  =====  ============  ========================
 

@@ -81,10 +81,10 @@ proofs-mutants`, specification section 11).
   the slow corner at 1.12 times their capacitance. Only the capacitance
   limits are repaired at sign-off's scale (flow/route_eco.tcl), not setup.
   The SPEF and Liberty views rest on the same nominal wires.
-- A region's rule of writing only while it reads a strobe is checked by
-  the region's assertion write_after_done in every bench run, but no proof
+- A region's rule of writing only while it reads a strobe is checked by the
+  region's assertion write_after_done in every bench run, but no proof
   covers it. `frame_builder_slot_release` assumes it to prove the frame
-  builder's rule of freeing only a finished slot (PASS in 23 s by
+  builder's rule of freeing only a finished slot (PASS in 23 to 26 s by
   k-induction at depth 1, smtbmc with Yices, `make proofs-mutants`), and
   the proofs on the ready count assume that rule (specification, section
   11.2).
