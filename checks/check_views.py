@@ -128,6 +128,35 @@ def check_liberty(arguments, failures, notes):
                          f"{min(values):.3f} to {max(values):.3f} ns")
 
 
+# ---------------------------------------------------------------- SPEF
+def spef_capacitance(path):
+    unit, total, nets = 1.0, 0.0, 0
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                scale, name = line.split()[1:3]
+                unit = float(scale) * {"PF": 1.0, "FF": 1e-3}[name.upper()]
+            elif line.startswith("*D_NET"):
+                total += float(line.split()[2])
+                nets += 1
+    return nets, total * unit
+
+
+def check_spef(arguments, failures, notes):
+    slow, fast = arguments.spef_slow, arguments.spef_fast
+    if Path(slow).read_bytes() == Path(fast).read_bytes():
+        failures.append(f"spef: {slow} and {fast} are the same parasitics")
+        return
+    (slow_nets, slow_total), (fast_nets, fast_total) = spef_capacitance(slow), spef_capacitance(fast)
+    if not slow_nets or slow_nets != fast_nets:
+        failures.append(f"spef: {slow_nets} nets at slow and {fast_nets} at fast")
+        return
+    if slow_total <= fast_total:
+        failures.append(f"spef: {slow_total:.1f} pF of wire at slow, not more than the {fast_total:.1f} pF at fast")
+    notes.append(f"spef: {slow_nets} nets, {slow_total:.1f} pF at slow and {fast_total:.1f} pF at fast "
+                 f"({slow_total / fast_total:.4f} to 1)")
+
+
 # ---------------------------------------------------------------- SDC
 def check_sdc(arguments, failures, notes):
     for entry in arguments.sdc:
@@ -185,6 +214,8 @@ def main():
         check_lef(arguments, failures, notes)
     if arguments.liberty_slow and arguments.liberty_fast:
         check_liberty(arguments, failures, notes)
+    if arguments.spef_slow and arguments.spef_fast:
+        check_spef(arguments, failures, notes)
     if arguments.sdc:
         check_sdc(arguments, failures, notes)
     if not notes and not failures:

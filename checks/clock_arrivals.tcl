@@ -34,11 +34,10 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(CHECK_OUT).spef
-    read_spef $::env(CHECK_OUT).spef
-    set parasitics "extracted with the platform's rcx_patterns.rules"
+    source flow/parasitics.tcl
+    write_corner_spef $::env(CHECK_OUT)
+    read_spef $::env(CHECK_OUT)_$corner.spef
+    set parasitics "extracted with the platform's rcx_patterns.rules at the $corner corner's scale"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement

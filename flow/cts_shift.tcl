@@ -5,7 +5,8 @@ read_db build/rdo_periphery/4_1_cts.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 source flow/fence.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 

@@ -17,9 +17,5 @@ write_verilog $out/6_final.v
 write_sdc $out/6_final.sdc
 
 # ---------------------------------------------------------------- parasitics
-# The platform has one set of extraction rules, so both corners read the
-# same nominal parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final_slow.spef
-file copy -force $out/6_final_slow.spef $out/6_final_fast.spef
+source flow/parasitics.tcl
+write_corner_spef $out/6_final

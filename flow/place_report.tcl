@@ -4,7 +4,8 @@
 read_db build/rdo_periphery/3_place.odb
 source flow/kit.tcl
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 estimate_parasitics -placement
 
 file mkdir build/rdo_periphery/reports

@@ -5,7 +5,8 @@ set stage $::env(REPORT_STAGE)
 set mode  $::env(REPORT_MODE)
 read_db build/rdo_periphery/$stage.odb
 source flow/kit.tcl
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 if {[info exists ::env(REPORT_SPEF)]} {

@@ -5,7 +5,8 @@ read_db build/rdo_periphery/4_cts.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 source flow/fence.tcl
 
 # Scan enable stays free for hold repair, as in the tree stage.

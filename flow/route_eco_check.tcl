@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_eco_check.tcl  Capacitance of the routed database at sign-off's scale
+# route_eco_check.tcl  Routed parasitics at sign-off's corners
 # ----------------------------------------------------------------------------
 read_db build/rdo_periphery/5_route.odb
 source flow/kit.tcl
@@ -9,18 +9,20 @@ set reports build/rdo_periphery/reports
 
 # ---------------------------------------------------------------- extraction
 # Extraction rewrites the wires in a way that the detailed router then
-# refuses (DRT-1010), so it runs in a session of its own.
-#
-# Sign-off reads the slow corner's wires at 1.12 times the nominal
-# capacitance. The extraction is scaled by 1.12 / 0.97, so that every pin
-# that comes within 3% of its limit there shows as a violation here.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-adjust_rc -cc_factor 1.155 -gndc_factor 1.155
-write_spef build/rdo_periphery/5_2_eco_check.spef
-read_spef -corner slow build/rdo_periphery/5_2_eco_check.spef
+# refuses (DRT-1010), so it runs in a session of its own. The repair reads
+# the two corners' files.
+source flow/parasitics.tcl
+write_corner_spef build/rdo_periphery/5_2_eco_check
+
+# ---------------------------------------------------------------- capacitance
+# Every pin that comes within 3% of its limit at slow counts as a violation,
+# so the slow corner's capacitance is read 1 / 0.97 times higher here.
+adjust_rc -res_factor [dict get $parasitic_corners slow resistance] \
+    -cc_factor [expr {[dict get $parasitic_corners slow capacitance] / 0.97}] \
+    -gndc_factor [expr {[dict get $parasitic_corners slow capacitance] / 0.97}]
+write_spef build/rdo_periphery/5_2_eco_check_margin.spef
+read_spef -corner slow build/rdo_periphery/5_2_eco_check_margin.spef
 
 sta::redirect_file_begin $reports/eco_capacitance.rpt
 report_check_types -max_capacitance -violators -scenes slow -digits 4
 sta::redirect_file_end
-

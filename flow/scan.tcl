@@ -4,7 +4,8 @@
 read_db build/rdo_periphery/3_1_scan_stitched.odb
 source flow/kit.tcl
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 source flow/fence.tcl
 
 # Shift paths are timed with the functional clocks while the test inputs

@@ -8,7 +8,8 @@ read_db $antenna_in
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 set reports $eco/reports
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -15,8 +15,5 @@ write_verilog $eco/6_final.v
 write_sdc $eco/6_final.sdc
 
 # ---------------------------------------------------------------- parasitics
-# One set of extraction rules, as in the base
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/6_final_slow.spef
-file copy -force $eco/6_final_slow.spef $eco/6_final_fast.spef
+source flow/parasitics.tcl
+write_corner_spef $eco/6_final

@@ -6,7 +6,8 @@ read_db $eco/eco_1_patch.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 
 # Scan enable stays free for hold repair, as in the base's route stage.
 unset_case_analysis [get_ports scan_en]

@@ -8,7 +8,8 @@ read_db $route_in
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 set reports $eco/reports
 file mkdir $reports
 

@@ -6,7 +6,8 @@ read_db $eco/eco_3_route.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 set reports $eco/reports
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -15,8 +16,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Timed as sign-off times it, with extracted wires and 5% OCV. Coupling to
 # the new nets doubled the capacitance of some base wires that run beside
 # them, which no placement estimate shows.
-read_spef -corner slow $eco/eco_3_route.spef
-read_spef -corner fast $eco/eco_3_route.spef
+read_spef -corner slow $eco/eco_3_route_slow.spef
+read_spef -corner fast $eco/eco_3_route_fast.spef
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
 report_worst_slack -max -digits 3
