@@ -8,8 +8,10 @@ CHECKS_DIR      := build/checks
 FINAL_ODB       ?= $(FLOW_DIR)/6_final.odb
 FINAL_GDS       ?= $(FLOW_DIR)/6_final.gds
 SCAN_CHAINS     ?= $(FLOW_DIR)/scan_chains.json
-CLOCK_SPEF_SLOW ?=
-CLOCK_SPEF_FAST ?=
+CLOCK_SPEF_SLOW ?= $(dir $(FINAL_ODB))6_final_slow.spef
+CLOCK_SPEF_FAST ?= $(dir $(FINAL_ODB))6_final_fast.spef
+FINAL_REPORTS   ?= $(dir $(FINAL_ODB))reports
+SIGNOFF_REPORT  ?= build/signoff/rdo_periphery/report.json
 CHECK_CPUS      ?=
 CHECK_PIN       := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 CHECK_OPENROAD  := $(CHECK_PIN) openroad -no_init -exit -threads 1
@@ -20,8 +22,10 @@ PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan check-aspect check-views
-BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad check-die-edge-bad check-views-bad
+CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan check-aspect check-views \
+                check-correlation
+BAD_CHECKS   := check-scan-bad check-xprop-bad check-topmetal-bad check-die-edge-bad check-views-bad \
+                check-correlation-bad
 
 .PHONY: check-all $(CHECKS) $(BAD_CHECKS)
 
@@ -129,16 +133,40 @@ check-views:
 	    $(foreach mode,func shift,$(foreach corner,slow fast,--sdc $(mode):$(corner):$(CHECK_VIEW)_$(mode)_$(corner).sdc)) \
 	    --spef-slow $(CHECK_VIEW)_slow.spef --spef-fast $(CHECK_VIEW)_fast.spef --work $(CHECKS_DIR)/views
 
-# The planted abstract, the two models swapped and an SDC with absent
-# objects must each fail on their own rule.
+# The planted abstract, the two models swapped, one parasitics file for
+# both corners and an SDC with absent objects must each fail on their own
+# rule.
 check-views-bad:
 	$(CHECK_PIN) python3 checks/check_views.py $(VIEWS_LIBS) --netlist $(CHECK_VIEW).v \
 	    --lef tests/cases/views/bad_abstract.lef \
 	    --liberty-slow $(CHECK_VIEW)_fast.lib --liberty-fast $(CHECK_VIEW)_slow.lib \
+	    --spef-slow $(CHECK_VIEW)_slow.spef --spef-fast $(CHECK_VIEW)_slow.spef \
 	    --sdc func:slow:tests/cases/views/unmatched_object.sdc --work $(CHECKS_DIR)/views_bad \
 	    --expect-fail "shapes outside the die" --expect-fail "in the notch" --expect-fail "expected one POWER and one GROUND" \
 	    --expect-fail "supply pin VDD on Metal5" --expect-fail "pins without a shape" \
-	    --expect-fail "not faster at fast" --expect-fail "unmatched or refused"
+	    --expect-fail "not faster at fast" --expect-fail "are the same parasitics" --expect-fail "unmatched or refused"
+
+# ---------------------------------------------------------------- flow against sign-off
+# The flow's routed slack in each mode and corner must equal sign-off's
+# within 5 ps, so the run reads sign-off's report of the same database.
+check-correlation:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/correlation.py --reports $(FINAL_REPORTS) --signoff $(SIGNOFF_REPORT) \
+	    --table $(CHECKS_DIR)/correlation.txt
+
+# Sign-off's func setup at slow moved by 6 ps must fail the check.
+check-correlation-bad:
+	@mkdir -p $(CHECKS_DIR)/correlation_bad
+	@test -f $(SIGNOFF_REPORT) || { echo "CHECK correlation-bad FAIL: missing $(SIGNOFF_REPORT)"; exit 1; }
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); f = r["figures"]; \
+	    f["setup_slack_func_slow_1p08V_125C_ns"] += 0.006; json.dump(r, open(sys.argv[2], "w"))' \
+	    $(SIGNOFF_REPORT) $(CHECKS_DIR)/correlation_bad/report.json
+	@if python3 checks/correlation.py --reports $(FINAL_REPORTS) --signoff $(CHECKS_DIR)/correlation_bad/report.json \
+	    > $(CHECKS_DIR)/correlation_bad/log.txt 2>&1; then \
+	    echo "CHECK correlation-bad FAIL: a 6 ps shift passed"; exit 1; fi
+	@grep -q "FAIL: setup func slow" $(CHECKS_DIR)/correlation_bad/log.txt || \
+	    { echo "CHECK correlation-bad FAIL: failed for another reason (see $(CHECKS_DIR)/correlation_bad/log.txt)"; exit 1; }
+	@echo "CHECK correlation-bad PASS: a 6 ps shift of setup at slow fails the check"
 
 # ---------------------------------------------------------------- all
 # A failed check whose target names a row of signoff/pending is a listed

@@ -4,7 +4,8 @@
 read_db build/rdo_periphery/3_scan.odb
 source flow/kit.tcl
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
 source flow/fence.tcl
 
 set block   [ord::get_db_block]
@@ -205,6 +206,136 @@ clock_tree_synthesis -clk_nets [join $root_nets " "] \
     -repair_clock_nets
 
 # ---------------------------------------------------------------- legalize
+join_central_fence
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- balance
+# The capture trees are up to four levels shallower than their region's
+# tree, so their registers were clocked up to 0.5 ns before the rest of the
+# region at slow, and hold repair then delayed the grant paths behind them
+# (run 15). The region taps and the central tap differ by up to 0.2 ns as
+# well. Each of these roots gets buffers at its input until the mean clock
+# arrival of its registers is within half a buffer of the latest root's.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+set balance_roots [dict create central $central_tap]
+dict for {key net} $tap_net {
+    dict set balance_roots region_$key $net
+}
+dict for {key net} $capture_net {
+    dict set balance_roots capture_$key $net
+}
+
+# Registers below each root, through tree buffers and clock gates
+proc root_registers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_*lgcp_* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [sta::sta_to_db_inst [get_cells -of_objects $pin]] $pin
+}
+
+proc root_arrival {net} {
+    set total 0.0
+    set count 0
+    foreach inst [root_registers $net] {
+        if {[dict exists $::register_clock_pins $inst]} {
+            set total [expr {$total + [get_property [dict get $::register_clock_pins $inst] arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "balance: no register below [$net getName]"
+    }
+    return [expr {$total / $count}]
+}
+
+# A buffer at the root's input, which takes over every load of the root net
+proc delay_root {name net} {
+    global block dbu
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set output [tree_buffer $name sg13g2_buf_4 [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $output
+}
+
+# A buffer of the chain adds about 0.13 ns at slow. Each root's own figure
+# replaces that once it has buffers, and the target stays the latest root's
+# first mean, so that the chains do not chase each other.
+set arrivals [dict create]
+dict for {key net} $balance_roots {
+    dict set arrivals $key [root_arrival $net]
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set steps  [dict create]
+set counts [dict create]
+dict for {key net} $balance_roots {
+    dict set steps $key 0.13
+    dict set counts $key 0
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set added [dict create]
+    dict for {key net} $balance_roots {
+        set gap   [expr {$target - [dict get $arrivals $key]}]
+        set count [expr {max(0, int(round($gap / [dict get $steps $key])))}]
+        puts [format "balance pass %d: %-10s mean %.3f ns, %.3f ns early, %d buffers" $pass $key \
+            [dict get $arrivals $key] $gap $count]
+        for {set index 0} {$index < $count} {incr index} {
+            set net [delay_root clock_balance_${key}_${pass}_$index $net]
+        }
+        dict set balance_roots $key $net
+        dict set added $key $count
+    }
+    if {[tcl::mathop::+ {*}[dict values $added]] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    dict for {key net} $balance_roots {
+        set mean [root_arrival $net]
+        if {[dict get $added $key]} {
+            dict set steps $key [expr {max(0.05, ($mean - [dict get $arrivals $key]) / [dict get $added $key])}]
+        }
+        dict set arrivals $key $mean
+        dict incr counts $key [dict get $added $key]
+    }
+}
+dict for {key net} $balance_roots {
+    puts [format "balance: %-10s mean %.3f ns, target %.3f ns, %d buffers" $key [dict get $arrivals $key] $target [dict get $counts $key]]
+}
 join_central_fence
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement

@@ -73,13 +73,13 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # ---------------------------------------------------------------- placement
 $(FLOW_DIR)/stamps/place: flow-force $(FLOW_DIR)/2_floorplan.odb
-	$(call stamp,$(FLOW_DIR)/2_floorplan.odb flow/kit.tcl flow/place.tcl constraints/func.sdc)
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/place.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place
 	$(OPENROAD) -log $(FLOW_DIR)/3_place.log flow/place.tcl > /dev/null
 
 $(FLOW_DIR)/stamps/place_report: flow-force $(FLOW_DIR)/3_place.odb
-	$(call stamp,$(FLOW_DIR)/3_place.odb flow/kit.tcl flow/place_report.tcl flow/place_density.py constraints/func.sdc)
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/kit.tcl flow/parasitics.tcl flow/place_report.tcl flow/place_density.py constraints/func.sdc)
 
 $(FLOW_DIR)/reports/place_timing.rpt: $(FLOW_DIR)/stamps/place_report
 	$(OPENROAD) -log $(FLOW_DIR)/place_report.log flow/place_report.tcl > /dev/null
@@ -142,7 +142,7 @@ flow-early: $(FLOW_DIR)/3_place.odb
 
 # ---------------------------------------------------------------- scan chains
 $(FLOW_DIR)/stamps/scan: flow-force $(FLOW_DIR)/3_place.odb
-	$(call stamp,$(FLOW_DIR)/3_place.odb flow/kit.tcl flow/fence.tcl flow/scan_chains.py flow/scan.tcl constraints/func.sdc)
+	$(call stamp,$(FLOW_DIR)/3_place.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/scan_chains.py flow/scan.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/stamps/scan
 	$(OPENROAD_PY) flow/scan_chains.py $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_1_scan_stitched.odb \
@@ -158,7 +158,7 @@ REG_CLOCK_DELAY_BUFFERS ?= 22
 export REG_CLOCK_DELAY_BUFFERS
 
 $(FLOW_DIR)/stamps/cts: flow-force $(FLOW_DIR)/3_scan.odb
-	$(call stamp,$(FLOW_DIR)/3_scan.odb flow/kit.tcl flow/fence.tcl flow/cts.tcl flow/cts_shift.tcl \
+	$(call stamp,$(FLOW_DIR)/3_scan.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/cts.tcl flow/cts_shift.tcl \
 	    constraints/func.sdc constraints/shift.sdc,DIE_HEIGHT=$(DIE_HEIGHT) REG_CLOCK_DELAY_BUFFERS=$(REG_CLOCK_DELAY_BUFFERS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts
@@ -169,7 +169,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 # ---------------------------------------------------------------- routing
 $(FLOW_DIR)/stamps/route: flow-force $(FLOW_DIR)/4_cts.odb
-	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/kit.tcl flow/fence.tcl flow/route.tcl constraints/func.sdc)
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/route.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route
 	$(OPENROAD) -log $(FLOW_DIR)/5_route.log flow/route.tcl > /dev/null
@@ -178,7 +178,7 @@ route: $(FLOW_DIR)/5_route.odb
 
 # ---------------------------------------------------------------- last repairs on the routed database
 $(FLOW_DIR)/stamps/route_eco: flow-force $(FLOW_DIR)/5_route.odb
-	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/fence.tcl flow/route_eco_check.tcl flow/route_eco.tcl constraints/func.sdc)
+	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/route_eco_check.tcl flow/route_eco.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/stamps/route_eco
 	$(OPENROAD) -log $(FLOW_DIR)/5_2_eco_check.log flow/route_eco_check.tcl > /dev/null
@@ -192,7 +192,7 @@ SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAME   := RM_IHPSG13_2P_256x16_c2_bm_bist
 
 $(FLOW_DIR)/stamps/final: flow-force $(FLOW_DIR)/5_2_eco.odb
-	$(call stamp,$(FLOW_DIR)/5_2_eco.odb flow/kit.tcl flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl flow/report_setup.tcl \
+	$(call stamp,$(FLOW_DIR)/5_2_eco.odb flow/kit.tcl flow/parasitics.tcl flow/final.tcl flow/final_timing.tcl flow/timing_report.tcl flow/clock_report.tcl flow/report_setup.tcl \
 	    constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final
@@ -200,7 +200,13 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final
 	for mode in func shift; do \
 	    REPORT_STAGE=6_final REPORT_MODE=$$mode REPORT_SPEF=1 $(OPENROAD) -log $(FLOW_DIR)/6_report_$$mode.log flow/timing_report.tcl > /dev/null; \
 	    REPORT_STAGE=6_final REPORT_MODE=$$mode REPORT_SPEF=1 $(OPENROAD) -log $(FLOW_DIR)/6_clock_$$mode.log flow/clock_report.tcl > /dev/null; \
+	    for corner in slow fast; do \
+	        REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final_$$corner.spef \
+	        REPORT_OUT=$(FLOW_DIR)/reports/6_final_$${mode}_$${corner}.rpt \
+	            $(OPENROAD) -log $(FLOW_DIR)/6_timing_$${mode}_$${corner}.log flow/final_timing.tcl > /dev/null || exit 1; \
+	    done; \
 	done
+	@grep -h "^final timing:" $(FLOW_DIR)/reports/6_final_*_*.rpt
 
 # The technology file lists its LEFs by absolute path, because KLayout reads
 # relative ones from the DEF's folder and would drop the vias silently.

@@ -4,7 +4,9 @@
 read_db build/rdo_periphery/2_floorplan.odb
 source flow/kit.tcl
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
+set_corner_rc
+source flow/fence.tcl
 
 # Scan enable and test bypass stay free during placement and repair, so that
 # their nets get buffer trees and the shift paths are timed with the rest.
@@ -36,6 +38,85 @@ foreach bterm [$block getBTerms] {
 }
 
 global_placement -timing_driven -density 0.62
+
+# ---------------------------------------------------------------- mask hop registers
+# The placer leaves a region's mask hop registers near the register file
+# that feeds them, up to 730 um from the grant logic that they drive, which
+# then waits for a 1.1 ns edge on a 212 fF wire (run 15). Each is set at the
+# centre of its loads, so that the long wire is the one from the register
+# file, which has a whole cycle.
+set dbu   [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^g_region\[\d\]\.u_region\.column_mask\[\d+\]} [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+    }
+    if {$loads} {
+        $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+        incr moved
+    }
+}
+puts "mask hop registers: $moved set at their loads"
+
+# ---------------------------------------------------------------- SRAM ties
+# Each SRAM input that is tied has its own tie cell, which the placer pulls
+# into the keep-out over the SRAM row, and legalization then moved one by
+# 21.8 um. Each is set on the keep-out's top edge above its pin instead.
+set keep_outs {}
+foreach name {keep_out_left_srams keep_out_right_srams} {
+    lappend keep_outs [lindex [[$block findRegion $name] getBoundaries] 0]
+}
+set tied 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getInst] ne $inst} {
+                    lappend pins $load
+                }
+            }
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set on_sram 1
+    set sum_x 0
+    foreach pin $pins {
+        if {![[[$pin getInst] getMaster] isBlock]} {
+            set on_sram 0
+            break
+        }
+        set box [$pin getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {!$on_sram} {
+        continue
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    foreach keep_out $keep_outs {
+        if {$x >= [$keep_out xMin] && $x < [$keep_out xMax]} {
+            $inst setLocation $x [$keep_out yMax]
+            incr tied
+        }
+    }
+}
+puts "SRAM ties: $tied set above their pins"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- electrical repair
@@ -74,19 +155,7 @@ puts "notch: $moved repair buffers set at its edge"
 
 # Repair buffers join no fence group, so those that landed inside the central
 # column are added to it before legalization moves them out.
-set fence   [lindex [[$central getRegion] getBoundaries] 0]
-set joined  0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-        $central addInst $inst
-        incr joined
-    }
-}
-puts "central fence: $joined repair cells joined"
+join_central_fence
 
 # ---------------------------------------------------------------- detailed placement
 # Every legalization's largest and mean move go to a report that the
@@ -137,8 +206,11 @@ file delete build/rdo_periphery/reports/place_legalization.txt build/rdo_periphe
 legalize global
 
 # ---------------------------------------------------------------- setup repair
+# New buffers that land in the central column join its fence, or
+# legalization pushes them out of it (68.7 um for one in run 16).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
+join_central_fence
 legalize setup_repair
 optimize_mirroring
 check_placement -verbose

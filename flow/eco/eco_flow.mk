@@ -16,7 +16,7 @@ ECO_PIN       := $(if $(ECO_CPUS),taskset -c $(ECO_CPUS))
 ECO_OPENROAD  := $(ECO_PIN) openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
 ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
-ECO_TCL       := flow/kit.tcl constraints/func.sdc constraints/shift.sdc
+ECO_TCL       := flow/kit.tcl flow/parasitics.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: eco-netlist eco-place eco-route eco-timing eco-final eco-report eco-views eco-check-scan eco-check-topmetal \
         eco-check-pins eco-check-floorplan eco-check-clock eco-checks eco-check-all eco-image
@@ -103,10 +103,16 @@ eco-timing: $(ECO_FLOW_DIR)/eco_4_route.odb
 
 # ---------------------------------------------------------------- final database and parasitics
 $(ECO_STAMPS)/final: flow-force $(ECO_FLOW_DIR)/eco_4_route.odb
-	$(call stamp,$(ECO_FLOW_DIR)/eco_4_route.odb flow/eco/eco_final.tcl $(ECO_TCL))
+	$(call stamp,$(ECO_FLOW_DIR)/eco_4_route.odb flow/eco/eco_final.tcl flow/final_timing.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/6_final.odb: $(ECO_STAMPS)/final
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_final.log flow/eco/eco_final.tcl > /dev/null
+	for mode in func shift; do for corner in slow fast; do \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(ECO_FLOW_DIR)/6_final.odb REPORT_SPEF=$(ECO_FLOW_DIR)/6_final_$$corner.spef \
+	    REPORT_OUT=$(ECO_FLOW_DIR)/reports/6_final_$${mode}_$${corner}.rpt \
+	        $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_timing_$${mode}_$${corner}.log flow/final_timing.tcl > /dev/null || exit 1; \
+	done; done
+	@grep -h "^final timing:" $(ECO_FLOW_DIR)/reports/6_final_*_*.rpt
 
 $(ECO_FLOW_DIR)/6_final_slow.spef $(ECO_FLOW_DIR)/6_final_fast.spef: $(ECO_FLOW_DIR)/6_final.odb ;
 
@@ -163,7 +169,7 @@ ECO_SIGNOFF_CONFIG := signoff/rdo_periphery_eco.toml
 ECO_CHECK_VARS     := FINAL_ODB=$(ECO_FLOW_DIR)/6_final.odb FINAL_GDS=$(ECO_FLOW_DIR)/6_final.gds \
                       SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.json VIEWS_DB_DIR=$(ECO_FLOW_DIR) CHECKS_DIR=build/checks-eco \
                       CLOCK_SPEF_SLOW=$(ECO_FLOW_DIR)/6_final_slow.spef CLOCK_SPEF_FAST=$(ECO_FLOW_DIR)/6_final_fast.spef \
-                      XPROP_PATCH=eco/rtl.patch
+                      SIGNOFF_REPORT=build/signoff/rdo_periphery_eco/report.json XPROP_PATCH=eco/rtl.patch
 
 eco-check-all: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory check-all $(ECO_CHECK_VARS)
