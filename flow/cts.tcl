@@ -342,6 +342,28 @@ estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
+# ---------------------------------------------------------------- matrix input delay
+# The matrix inputs may change at the mean clock arrival, which the capture
+# registers now share, so each input path must carry the hold time and the
+# derates itself. Hold repair put a delay cell in front of each port buffer
+# (1,412 of 1,439 hold buffers in run 16). The port buffers become delay
+# cells instead, and hold repair adds only what they leave.
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set swapped 0
+foreach bterm [$block getBTerms] {
+    if {![string match mtx_valid* [$bterm getName]] && ![string match mtx_addr* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst swapMaster $delay_cell
+            incr swapped
+        }
+    }
+}
+puts "matrix inputs: $swapped port buffers made delay cells"
+
 # ---------------------------------------------------------------- timing repair
 # Port budgets follow the built tree, so the constraints are read again now.
 set ::clock_tree_built 1
