@@ -346,9 +346,10 @@ report_clock_skew -hold -scenes fast
 # The matrix inputs may change at the mean clock arrival, which the capture
 # registers now share, so each input path must carry the hold time and the
 # derates itself. Hold repair put a delay cell in front of each port buffer
-# (1,412 of 1,439 hold buffers in run 16). The port buffers become delay
-# cells instead, and hold repair adds only what they leave.
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+# (1,412 of 1,439 hold buffers in run 16). The port buffers become the same
+# delay cells instead, which saves a cell and 7.3 um2 on each input. The
+# smallest delay cell left 1,383 inputs short at fast in a trial.
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set swapped 0
 foreach bterm [$block getBTerms] {
     if {![string match mtx_valid* [$bterm getName]] && ![string match mtx_addr* [$bterm getName]]} {
