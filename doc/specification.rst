@@ -489,6 +489,17 @@ A longer move shows a cell left over a keep-out or outside its fence, so
 the placement gate (flow-check) fails on it. Each legalization's mean and
 largest move are reported in reports/place_legalization.txt.
 
+Three kinds of cell are placed by rule after global placement, because the
+placer leaves them where their nets pull. Each SRAM tie cell is set on the
+top edge of the SRAM keep-out above the pins that it ties, since the pins
+pulled one 21.8 um into the keep-out (run 16). Each region's mask hop
+registers (column_mask) are set at the centre of their loads, since the
+placer left them near the register file that feeds them, up to 730 um from
+the grant logic that they drive (run 15). The long wire is then the one
+from the register file, which has a whole cycle. Buffers that setup repair
+adds inside the central column join its fence before they are legalized,
+since one was pushed 68.7 um out of it (run 16).
+
 10.8 Clock tree and hold margin
 -------------------------------
 
