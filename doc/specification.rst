@@ -542,10 +542,13 @@ region 4 stuck at 0                        STROBE_SLOTS + 1                     
 
 The same check on the ECO revision draws two mutants of its new logic in
 region_unit that the first ECO testbench missed: the start gate's term NOT
-(truncation_mode AND almost_full) stuck at 0, and the end condition's
-~grant_valid term stuck at 1 in region 3. The ECO testbench runs
-``truncation_start_above_stop`` and ``mask_at_grant`` catch them (eco/plan.rst,
-sections 7.5 and 8.5), and the ECO's survivors are the base's proved ones.
+(truncation_mode AND almost_full) stuck at 0 in region 5, and the end
+condition's ~grant_valid term stuck at 1 in region 3. The ECO testbench runs
+``truncation_start_above_stop`` and ``mask_at_grant`` catch them, and the
+ECO's survivors are the base's proved ones. Both tests reach their case in
+all eight regions, and hand-made copies of the two mutants, placed in one
+region at a time, fail them in each region from 0 to 7 (ECO patch plan,
+sections 7.5 and 8.5).
 
 11.2 Proofs
 -----------

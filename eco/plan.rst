@@ -371,28 +371,39 @@ alone in ``make eco-bench`` and also joins a run of the design file.
 =====================================  ===================================================================
 Test                                   Stimulus and check
 =====================================  ===================================================================
-truncation_start_above_stop            region 0 holds the frame builder on strobe 0 while regions 1 to 7
-                                       end strobe 1 with 221 words (205 words of strobe 0 and 16 of
-                                       strobe 1), and strobe 2 is empty. With the mode off, each region
-                                       ends strobe 2 within 24 cycles of its advance pulse of strobe 1
-                                       and before any of its words leave. With the mode on at L 216, each
-                                       starts strobe 2 only once it holds 215 words or fewer, and frame
-                                       2 has no part of it
-mask_at_grant                          mode off, one hit in region 3 read alone after rst_n, and the
-                                       column's mask written with its request 1 to 14 cycles ahead of
-                                       the read pulse, twice over. A read that meets the mask is in the
-                                       frame of its strobe, and the sweep must find the offset at which
-                                       the mask stops the read to one cycle
+truncation_start_above_stop            two passes in each mode. In the first, region 0 holds the frame
+                                       builder on strobe 0 while regions 1 to 7 end strobe 1 with 221
+                                       words (205 of strobe 0 and 16 of strobe 1), and strobe 2 is
+                                       empty. In the second, region 7 holds it on a strobe 0 of its
+                                       own, regions 0 to 6 end strobe 2 with 221 words (205 of strobe
+                                       1 and 16 of strobe 2), and strobe 3 is empty. With the mode off,
+                                       each region ends the empty strobe within 24 cycles of its
+                                       advance pulse of the full one and before any of its words leave.
+                                       With the mode on at L 216, each starts the empty strobe only once
+                                       it holds 215 words or fewer, and its frame has no part of it
+mask_at_grant                          mode off, in each region from 0 to 7 in turn one hit read alone
+                                       after rst_n, and the column's mask written with its request 1 to
+                                       14 cycles ahead of the read pulse, once at each offset. A read
+                                       that meets the mask is in the frame of its strobe, and the sweep
+                                       in each region must find the offset at which the mask stops the
+                                       read to one cycle
 =====================================  ===================================================================
 
 With the mode off the start of a strobe does not depend on the fill level,
 so a region whose part is empty ends it a few cycles after the advance
 pulse of the previous strobe, 8 cycles in every run. With L at 216 the stop
 flag and the almost-full flag are set at the same fill level, so a region
-starts strobe 2 only with 215 words or fewer, and rule 1 of section 12.2 of
-the specification then allows no marker in a part without words. The test
-also checks that the region held 216 words or more when it ended strobe 1,
-because the case is not reached otherwise.
+starts the empty strobe only with 215 words or fewer, and rule 1 of section
+12.2 of the specification then allows no marker in a part without words.
+The test also checks that the region held 216 words or more when it ended
+the full strobe, because the case is not reached otherwise.
+
+The frame builder sends the regions of a frame in order and waits on the
+lowest region that has not ended the strobe. A region below the holding
+region therefore sends its part of strobe 0 at once, and it can reach 216
+words only with words of later strobes, which wait behind the held frame.
+Region 0 is below every other region, so the second pass holds the frame
+builder with region 7 and loads the other regions through strobes 1 and 2.
 
 The mask test rests on the outcome of a MASK write during a read (interface
 specification, section 7). The end condition can meet a valid grant only
@@ -400,7 +411,9 @@ when the granted column's mask register in the region is set at the grant
 edge. That edge is not seen at the ports, so the test places the request
 at every offset from 1 to 14 cycles ahead of the read pulse, and requires a
 read at one offset and none at the next. The read at the largest offset
-with a pulse is then granted as the mask takes effect.
+with a pulse is then granted as the mask takes effect. Each region's mask
+register has its own write, so the regions are swept one after another.
+Every trial starts from rst_n, because only rst_n clears a mask bit.
 
 8 Results
 =========
@@ -560,10 +573,9 @@ comparison with the mode off no longer holds.
 The following limits remain. truncation_high_level does not reach the
 case of review finding E-5, because region 7 stops at the stop level within
 S and is drained to 209 words before it starts S + 1.
-truncation_start_above_stop reaches that case in regions 1 to 7, but not
-in region 0, which holds the frame builder. mask_at_grant masks a column of
-region 3 only. truncation_start_drain cannot see the start cycle of S, so a
-read in exactly that cycle is shown only by sweeping the hold.
+truncation_start_above_stop reaches that case in every region (section
+7.5). truncation_start_drain cannot see the start cycle of S, so a read in
+exactly that cycle is shown only by sweeping the hold.
 truncation_high_level reads STATUS at the times of its own register reads,
 so it compares the sequence of slot counts and not their cycles.
 ID 0x4FFF with the mode off or on without truncation is left to the frame
@@ -600,42 +612,75 @@ region that held 216 words or more. In region 3, the end condition with
 its ~grant_valid term stuck at 1 survived because no run set a mask at the
 grant edge of a column whose read was the only one in flight in its region.
 
-The tests of section 7.5 answer both. Each mutant was first made by hand
-in a copy of the patched sources, with a region parameter on region_unit so
-that the change acts in the drawn region alone, and each test was run on
-the mutant and on the patched copy. A third mutant that the command did not
-draw, start_room held at 1 in every region, was run as well. The results
-are given in the next table.
+The tests of section 7.5 answer both. The mutants were made by hand in a
+scratch copy of the patched sources and never in the design. In that copy
+region_unit takes a REGION parameter from the generate loop, and two
+run-time options choose the mutant and the region in which it acts, so one
+build serves every mutant and region. A third mutant that the command did
+not draw, start_room held at 1, was run as well. The copy's bench was built
+and run with the options and the 40 s limit of eco/bench.mk, and with no
+mutant chosen it passed all 42 runs of ``make eco-bench``. The results are
+given in the next table. Seeds 38 and 23 are the run of
+truncation_start_above_stop alone and the run of the design file that
+holds it, and seeds 39 and 1 are the same two runs for mask_at_grant. The
+further seeds are runs of the test alone.
 
-=============================================  ============================  ===================================================  ==========================
-Mutant                                         Test                          On the mutant                                        On the patched copy
-=============================================  ============================  ===================================================  ==========================
-start_room term stuck at 0, region 5           truncation_start_above_stop   fail (seeds 38, 23): region 5 ended empty strobe 2   pass, every region ended
-                                                                             1,291 cycles and 6 words after strobe 1               strobe 2 after 8 cycles
-start_room held at 1, every region             truncation_start_above_stop   fail (seeds 38, 23): region 1 started strobe 2       pass, strobe 2 started
-                                                                             with none of its 219 words sent, and frame 2 has     after 4 words had left
-                                                                             its marker
-end condition ~grant_valid stuck at 1,         mask_at_grant                 fail (seeds 39 and 1 to 8): the read's word missing  pass (same seeds), read at
-region 3                                                                     from frame 0 of region 3                             offset 4, none at 5
-=============================================  ============================  ===================================================  ==========================
+=========================================  ============================  ===================================================  ==========================
+Mutant                                     Test                          On the mutant                                        On the patched copy
+=========================================  ============================  ===================================================  ==========================
+start_room term stuck at 0, region 0       truncation_start_above_stop   fail (seeds 38, 23 and 1 to 10): region 0 ended      pass (seeds 1 to 30), every
+                                                                         empty strobe 3 462 cycles and 6 words after          region ended the empty
+                                                                         strobe 2                                             strobe after 8 cycles
+start_room term stuck at 0, each of        truncation_start_above_stop   fail (seeds 38, 23): the region ended empty strobe   pass, as above
+regions 1 to 7 alone                                                     2 467 to 1,703 cycles and 6 words after strobe 1
+start_room held at 1, region 0             truncation_start_above_stop   fail (seeds 38, 23 and 1 to 10): region 0 started    pass, the empty strobe
+                                                                         strobe 3 with none of its 219 words sent             started after 4 words had
+                                                                                                                              left
+start_room held at 1, every region         truncation_start_above_stop   fail (seeds 38, 23): region 1 started strobe 2       pass, as above
+                                                                         with none of its 219 words sent
+end condition ~grant_valid stuck at 1,     mask_at_grant                 fail (seeds 39, 1 and 1 to 10): the read's word      pass (seeds 1 to 30), read
+each of regions 0 to 7 alone                                             missing from frame 0 of the mutated region           at offset 4 and none at 5
+                                                                                                                              in every region
+=========================================  ============================  ===================================================  ==========================
 
-The full ``make eco-bench`` then passed every one of its 42 runs (12 base
-runs, 18 runs of single ECO tests and the 12 runs of the design file), and
-the comparison at ALMOST_FULL 200 failed as it must. ``make eco-bench-bad``
-passed. On the frozen RTL truncation_start_above_stop failed on busy and on
-the start of strobe 2, and mask_at_grant passed there, since the end
-condition is the base one, so it is listed with truncation_high_level as a
-run that must pass on the frozen RTL. Both targets were run on the first
-version of the tests and again after the sweep's variable in mask_at_grant
-was renamed, with the same results. Each took 8 to 10 minutes on three
-cores, most of it building the bench. The hand-made mutant of the end condition was run again with the
-renamed test and failed as before.
+Each mutant failed the two runs that hold its test and passed the other 40.
+The previous version of the two tests missed most of these mutants. Its
+bench, built on the same scratch copy, passed all 42 runs with either
+start_room mutant in region 0 and with the end condition mutant in regions
+0, 1, 2 and 4 to 7. It failed only with the end condition mutant in region
+3, in the two runs that hold mask_at_grant.
 
-The sign-off configuration was run again with ``signoff run
-signoff/rdo_periphery_eco.toml --only design,bench,coverage,mutants --out
-build/sig-eco-function``, pinned to three cores beside the make targets, on
-both versions of the tests (8 min 34 s and 8 min 14 s). Both runs gave the
-figures of the next table, with 21.3 s and 21.6 s of simulation.
+With the present tests ``make eco-bench`` passed all 42 of its runs (12
+base runs, 18 runs of single ECO tests and the 12 runs of the design file),
+and the comparison at ALMOST_FULL 200 failed as it must. ``make
+eco-bench-bad`` passed. On the frozen RTL 16 of the 18 mode runs failed on
+a check of frames or busy. truncation_start_above_stop failed on busy in
+both passes with the mode on, and on the start of the empty strobe in all
+seven regions of each. truncation_high_level and mask_at_grant passed
+there as they must, since the mask test keeps the mode off and the end
+condition is the base one. Of the base runs, eleven passed and regreset
+failed at its CONTROL read-back alone. Pinned to four cores, the two
+targets took 11 min 33 s and 11 min 47 s, most of it building the bench.
+
+The runs that hold the two tests grew as the next table shows. The figures
+are the cycle counts of each run's summary line, for the previous bench
+and for the present one, both under ``make eco-bench``.
+
+===========================================================  ==========  ==========
+Run                                                          Previous    Present
+===========================================================  ==========  ==========
+truncation_start_above_stop alone, seed 38                   5,276       10,164
+mask_at_grant alone, seed 39                                 4,884       19,129
+design file run with mask_at_grant, seed 1                   10,449      24,669
+design file run with truncation_start_above_stop, seed 23    8,929       13,824
+all twelve runs of the design file                           483,449     502,564
+===========================================================  ==========  ==========
+
+The sign-off configuration was run again on the present bench with
+``signoff run signoff/rdo_periphery_eco.toml --only
+design,bench,coverage,mutants --out build/sig-eco-function``, pinned to
+four cores beside ``make eco-bench-bad``, in 8 min 15 s. It gave the
+figures of the next table.
 
 ==================================  =====================================
 Check                               Result
@@ -647,7 +692,16 @@ mutants caught, all                 29 of 30
 mutants caught, control logic       18 of 20
 ==================================  =====================================
 
-Both new survivors were caught, the start gate by the run that holds
-truncation_start_above_stop and the end condition by the run that holds
-mask_at_grant. The three survivors of the base remain. The two joined runs
-that hold the new tests took 10,449 and 8,929 cycles.
+The draw is the earlier one. The start gate mutant of region 5 was caught
+by the run that holds truncation_start_above_stop and the end condition
+mutant of region 3 by the run that holds mask_at_grant. The three
+survivors of the base remain.
+
+The command measured 32.2 s of simulation in that run and 32.6 s in a
+second run of ``--only design,bench``. Earlier runs on the previous bench
+had measured 21.3 s and 21.6 s, but the machine carried other work this
+time, and the previous bench measured 39.4 s and 31.1 s in the same check
+under that load. The times therefore follow the load more than the bench.
+Of the 32.6 s, the two runs that hold the new tests took 1.55 s and 0.67 s.
+In the 39.4 s run of the previous bench the same two runs took 0.45 s and
+0.59 s.

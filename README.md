@@ -84,9 +84,6 @@ proofs-mutants`, specification section 11).
 - The proofs on the ready count assume the frame builder's rule of freeing
   only a finished slot, which the bench checks by assertion but no proof
   covers.
-- The ECO bench's test of a start above the stop level covers regions 1 to
-  7, not region 0, and the test of a mask that meets a grant covers region
-  3 only (eco/plan.rst, section 8.5).
 - The ECO adds 116 mm of wire (4.4%), most of it on the per-region
   truncation flags and the mode bit between the central column and the
   regions (runs/, run 15).
