@@ -506,24 +506,84 @@ since one was pushed 68.7 um out of it (run 16).
 The clk tree is built by hand from the pin at the foot of the central
 column. A trunk climbs beside the notch to a spine at 75% of the height and
 a fishbone of three balanced levels reaches the eight region taps, with one
-more tap for the central column. Below each tap the tree builder makes
+more tap for the central column. Each region's capture registers
+(column_valid and column_address, 176 in each region) hang on a tree of
+their own beside the region tap. Below each tap the tree builder makes
 leaves of at most six sinks.
 
+The trees below the taps differ in depth. A capture tree is three to four
+levels shallower than its region's tree, and the taps of regions 2 and 3,
+which share their span with the central column, drive fewer sinks. In
+release 1.0 the capture registers were therefore clocked up to 0.55 ns
+before the rest of their region at slow, and hold repair delayed the grant
+paths that they start (runs/, run 16). Once the tree is built, the flow
+measures the mean clock arrival of the registers below each of 17 roots
+(eight region taps, eight capture trees and the central tap) and adds
+buffers at the input of each root until it is within half a buffer
+(0.065 ns) of the latest root's first mean. A buffer adds about 0.13 ns at
+slow, and the count for each root is taken from its own measured step.
+
 The matrix inputs have a minimum input delay of 0 ns, counted from the mean
-clock arrival at the registers. A capture register (column_valid and
-column_address, 176 in each region) therefore meets hold only if its clock
-arrives no later than the mean plus its input path and hold time allow,
-about 0.14 ns at fast. In the region trees the capture registers sit at the
-far leaves. In run 08 they were clocked 0.12 to 0.16 ns after the mean at
-fast in six regions, and 1,131 of the 1,181 hold buffers were on matrix
-inputs. Each region's capture registers now hang on a tree of their own
-beside the region tap, which is two levels shallower.
+clock arrival at the registers, which the capture registers now share. Each
+matrix input path must therefore carry the capture register's hold time and
+the derates itself, which is about 0.1 ns at fast. The port buffer of each
+matrix input is made the delay cell sg13g2_dlygate4sd3_1 before hold repair,
+which carries that delay in a cell that is there anyway.
 
 Hold slack at sign-off must be at least 10 ps in both modes at both
 corners, because flat timing at the chip reads a block's hold a few
 picoseconds worse than the block alone, and the ECO must not start from
-zero. Hold repair works to 60 ps after the tree, in both modes, and to
-50 ps after global routing.
+zero. The hold margins of the repairs are given in section 10.9.
+
+10.9 Parasitic corners and repair margins
+-----------------------------------------
+
+The kit's extraction rules are nominal. Sign-off times the slow corner with
+the extracted capacitance scaled by 1.12 and the fast corner with it scaled
+by 0.88, and keeps the resistance, which is the spread of the kit's other
+extraction rule sets (the sign-off command's note on its corners check). The
+factors and the wire capacitance that sign-off extracted from release 1.0's
+database (runs/, run 15) are given in the next table.
+
+==========  ===================  ====================  ======================
+Corner      Resistance factor    Capacitance factor    Wire capacitance (pF)
+==========  ===================  ====================  ======================
+slow        1.00                 1.12                  473.9
+typical     1.00                 1.00                  423.1
+fast        1.00                 0.88                  372.4
+==========  ===================  ====================  ======================
+
+The flow holds the two factors once, in flow/parasitics.tcl. Every stage
+scales the platform's layer values by them for the estimates of each corner,
+so repair times setup at slow with maximum capacitance and hold at fast with
+minimum capacitance, and repair_design judges slew and capacitance at
+sign-off's scale. Every extraction writes one SPEF for each corner from one
+extraction: the final database, the post-route repair and the ECO's
+extraction. The final timing of each mode and corner is read in a session
+that holds only that corner, and must equal sign-off's within 5 ps
+(``make check-correlation``).
+
+Repair keeps the margins of the next table.
+
+================  ===========================  =============  ============
+Stage             Parasitics                   Setup (ns)     Hold (ns)
+================  ===========================  =============  ============
+after the tree    placement estimate           0.05           0.06
+global routing    routing estimate             0.03           0.05
+post-route        extracted, sign-off's scale  0.02           0.02
+================  ===========================  =============  ============
+
+The post-route repair reads sign-off's parasitics for every net that it does
+not change, so the gap that remains between it and sign-off is the wiring of
+the nets that it changes, which have no parasitics until the final
+extraction. Its margins of 20 ps cover that wiring, and hold keeps the 10 ps
+that sign-off requires. The estimates of the earlier stages read the 500
+endpoints with the least routed setup slack 0.25 ns (after the tree) and
+0.50 ns (global routing) worse than routing on average, but some long wires
+far lighter. One 552 um net was estimated at 58 fF and extracted at 135 fF
+at slow (runs/, run 16). The earlier margins are therefore not derived from
+the gap. They keep the estimate clear of zero, and the post-route repair
+closes timing on sign-off's parasitics.
 
 11 Verification
 ===============

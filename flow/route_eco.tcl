@@ -3,10 +3,20 @@
 # ----------------------------------------------------------------------------
 read_db build/rdo_periphery/5_route.odb
 source flow/kit.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_corner_rc
+
+# ---------------------------------------------------------------- parasitics
+# The routed wires at sign-off's scale, extracted by route_eco_check.tcl.
+# They are read before the constraints, because the SDC picks the register
+# nearest the mean clock arrival as the port delays' reference when it is
+# read. Read before the SPEF, it picked one 21 ps off sign-off's (run 17).
+# Nets that the repair changes lose their annotation until the final
+# extraction.
+read_spef -corner slow build/rdo_periphery/5_2_eco_check_slow.spef
+read_spef -corner fast build/rdo_periphery/5_2_eco_check_fast.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 source flow/fence.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block   [ord::get_db_block]
@@ -18,12 +28,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# ---------------------------------------------------------------- parasitics
-# The routed wires at sign-off's scale, extracted by route_eco_check.tcl.
-# Nets that the repair changes lose their annotation until the final
-# extraction.
-read_spef -corner slow build/rdo_periphery/5_2_eco_check_slow.spef
-read_spef -corner fast build/rdo_periphery/5_2_eco_check_fast.spef
 puts "route_eco: before repair"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
