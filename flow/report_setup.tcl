@@ -7,8 +7,10 @@ read_db build/rdo_periphery/$stage.odb
 source flow/kit.tcl
 source flow/parasitics.tcl
 set_corner_rc
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+
+# The parasitics come before the constraints, because the SDC picks the
+# register nearest the mean clock arrival as its port reference when it is
+# read.
 if {[info exists ::env(REPORT_SPEF)]} {
     read_spef -corner slow build/rdo_periphery/6_final_slow.spef
     read_spef -corner fast build/rdo_periphery/6_final_fast.spef
@@ -17,3 +19,5 @@ if {[info exists ::env(REPORT_SPEF)]} {
 } else {
     estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc

@@ -67,11 +67,11 @@ keep   = ["outline", "pins", "pin_order"]
 reason = "the functional patch adds and sweeps logic, places it with its repair buffers and antenna diodes among the locked base cells, places the fill anew, hangs its flops on existing clock leaves and reroutes the nets whose pins changed; no outline, pin or pin-order change is expected, so nothing is excepted"
 
 # ---------------------------------------------------------------- ECO size
-# 2% of the 47,659 cells of the base's final database, fill left out
+# 2% of the 46,685 placed cells of the base's final database, fill left out
 [[goal]]
 figure = "cells_added"
-max    = 953
+max    = 933
 
 [[goal]]
 figure = "cells_moved"
-max    = 953
+max    = 933
