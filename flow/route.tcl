@@ -74,13 +74,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Sign-off reads slow-corner wires with 12% more capacitance than the
-# extraction rules, and the SRAM outputs' 64 fF limit was missed by up to
-# 16 fF on long read-data wires (run 07), so capacitance is repaired with a
-# margin.
+# The SRAM outputs' 64 fF limit was missed by up to 16 fF on long read-data
+# wires (run 07), so capacitance is repaired with a margin. The timing
+# margins cover the routing estimate's optimism on nine in ten of the
+# endpoints nearest to failing (specification, section 10.9).
 global_route -start_incremental
 repair_design -cap_margin 30 -slew_margin 20
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 join_central_fence
 detailed_placement -max_displacement {1000 200}
