@@ -66,7 +66,7 @@ grid may drop at most 2.9% at the block's TopMetal1 pins.
 
 The core is inset from the die by one site and one row. It is
 4607.04 x 597.24 um with its lower left corner at (0.48, 3.78) um, and the
-straps end within the 604.80 um height of the die. The LEF abstract of run 12
+straps end within the 604.80 um height of the die. The LEF abstract of run 17
 has no shape outside the die (section 8.2).
 
 3 Clocks and Port Timing
@@ -79,75 +79,76 @@ The port budgets of the interface specification count from the mean clock
 arrival at the block's registers. The chip sees the clock at the clk and
 reg_clk pins, so the latency from these pins to the registers enters every
 port figure. The arrivals in the next table were measured on the routed
-database of run 12 with the flow's extracted parasitics. Early and late
-carry the 5% derates of the block's SDC.
+database of run 17 with the flow's parasitics, which are sign-off's (section
+8.2). Early and late carry the 5% derates of the block's SDC.
 
 =========  ======  =======  =======  =======  =====================================
 Clock      Corner  Early    Mean     Late     Liberty clock tree path, min to max
 =========  ======  =======  =======  =======  =====================================
-clk        slow    2.347    2.471    2.594    1.730 to 2.565 ns (rise)
-clk        fast    1.082    1.139    1.196    0.821 to 1.189 ns (rise)
-reg_clk    slow    2.464    2.593    2.723    2.564 to 2.572 ns (rise)
-reg_clk    fast    1.056    1.112    1.168    1.101 to 1.106 ns (rise)
-scan_clk   slow    2.348    2.471    2.595    (shift mode, both clock pins)
-scan_clk   fast    1.082    1.139    1.196
+clk        slow    2.552    2.686    2.820    1.803 to 2.706 ns (rise)
+clk        fast    1.112    1.170    1.229    0.802 to 1.183 ns (rise)
+reg_clk    slow    2.509    2.641    2.773    2.611 to 2.621 ns (rise)
+reg_clk    fast    1.055    1.110    1.166    1.099 to 1.104 ns (rise)
+scan_clk   slow    2.551    2.686    2.820    (shift mode, both clock pins)
+scan_clk   fast    1.112    1.170    1.229
 =========  ======  =======  =======  =======  =====================================
 
 All arrivals are in ns. The Liberty clock tree path of clk starts lower
 than the registers' arrivals because the SRAM clock pins, which hang on
-their region's tap, are reached earlier (0.853 to 0.892 ns at fast in the
-clock report of run 12). The capture registers of the matrix inputs hang on
-a clock tree of their own beside each region's tap. The reg_clk tree
-carries a delay chain at its pin, so its registers reach the latency of the
-clk registers and the two clocks can share the scan clock in shift mode.
-
-Sign-off extracts its own parasitics for each corner and finds the mean
-arrival at the registers later at slow and earlier at fast than the flow
-does. In run 12 it gives 2.537 ns (slow), 1.108 ns (fast) and 1.615 ns
-(typical) for clk, and 2.616 ns (slow) and 1.103 ns (fast) for reg_clk.
+their region's tap, are reached earlier (0.833 to 0.876 ns at fast in the
+clock report of run 17). Every register of a region, the capture
+registers of the matrix inputs included, is clocked within 0.3 ns of the
+others at slow, and the mean arrivals of the region taps, the capture trees
+and the central tap lie within 0.07 ns of each other (specification,
+section 10.8). The reg_clk tree carries a delay chain at its pin, so its
+registers reach the latency of the clk registers and the two clocks can
+share the scan clock in shift mode.
 
 3.2 Port timing
 ---------------
 
-The next table gives the timing that the Liberty models of run 12 show at
-the block's pins, against the clock edge at the clock pin. Setup and hold
-are the worst over the bits of a port and over rise and fall. Clock-to-output
-is the range over the bits, read in OpenSTA with no load beyond the pin's
-own capacitance. The models hold the nominal delays of their corner,
-without the block's 5% derates and without clock uncertainty, so the chip's
-own derates and uncertainty apply to the block as to any cell.
+The next table gives the timing that the Liberty models of run 17 show at
+the block's pins, against the clock edge at the clock pin
+(flow/port_timing.py). Setup and hold are the worst over the bits of a port
+and over rise and fall. Clock-to-output is the range over the bits, read at
+the pin's own capacitance. The models hold the delays of their corner at
+its parasitics, without the block's 5% derates and without clock
+uncertainty, so the chip's own derates and uncertainty apply to the block as
+to any cell.
 
 ===============  =======  ========================  ========================
 Port             Clock    Slow                      Fast
 ===============  =======  ========================  ========================
-mtx_valid        clk      setup -1.400, hold 1.820  setup -0.700, hold 0.868
-mtx_addr         clk      setup -1.342, hold 1.835  setup -0.683, hold 0.874
-strobe           clk      setup -1.397, hold 1.511  setup -0.708, hold 0.745
-reg_req          reg_clk  setup -0.723, hold 2.050  setup -0.351, hold 0.885
-reg_we, addr     reg_clk  setup -1.796, hold 2.098  setup -0.790, hold 0.904
-reg_wdata        reg_clk  setup -1.358, hold 2.112  setup -0.594, hold 0.910
-mtx_read         clk      2.770 to 3.210            1.259 to 1.452
-ser_data         clk      2.947 to 3.031            1.339 to 1.371
-ser_valid        clk      3.015                     1.364
-busy             clk      3.237                     1.457
-reg_ack          reg_clk  3.902                     1.639
-reg_rdata        reg_clk  3.179 to 3.822            1.355 to 1.623
+mtx_valid        clk      setup -1.465, hold 1.885  setup -0.690, hold 0.830
+mtx_addr         clk      setup -1.208, hold 1.889  setup -0.616, hold 0.832
+strobe           clk      setup -1.527, hold 1.653  setup -0.713, hold 0.749
+reg_req          reg_clk  setup -0.486, hold 2.101  setup -0.268, hold 0.888
+reg_we           reg_clk  setup -1.876, hold 2.006  setup -0.812, hold 0.864
+reg_addr         reg_clk  setup -1.888, hold 2.140  setup -0.816, hold 0.902
+reg_wdata        reg_clk  setup -1.864, hold 2.128  setup -0.809, hold 0.899
+mtx_read         clk      3.057 to 3.541            1.320 to 1.495
+ser_data         clk      3.051 to 3.097            1.329 to 1.342
+ser_valid        clk      3.079                     1.336
+busy             clk      3.473                     1.467
+reg_ack          reg_clk  4.059                     1.686
+reg_rdata        reg_clk  3.826 to 3.952            1.588 to 1.631
 ===============  =======  ========================  ========================
 
 All figures are in ns. A negative setup means that the data may arrive
 after the clock edge at the pin, because the registers see that edge later.
 The hold figures are the other side of the same latency. Data at the matrix
-inputs must stay stable for 1.84 ns (slow) after clk reaches the block, so a
+inputs must stay stable for 1.89 ns (slow) after clk reaches the block, so a
 matrix clocked from an earlier tap of the chip's clock must be delayed or
-padded at the chip level.
+padded at the chip level. Each matrix input passes a delay cell at its port
+(specification, section 10.8), which the hold figures include.
 
 The stand-alone SDC of each mode and corner (section 8) states the same
 budgets as plain numbers against the clock pin. A maximum input delay is the
 budget plus the late arrival of table 3.1 and a minimum input delay the
 budget plus the early arrival. An output delay is the budget minus the same
 arrivals. At the slow corner in func mode, for example, mtx_addr has a
-maximum input delay of 4.1 + 2.5943 = 6.6943 ns and mtx_read a maximum output
-delay of 3.8 - 2.5943 = 1.2057 ns.
+maximum input delay of 4.1 + 2.8202 = 6.9202 ns and mtx_read a maximum output
+delay of 3.8 - 2.8202 = 0.9798 ns.
 
 3.3 Resets
 ----------
@@ -214,7 +215,7 @@ rdo_periphery.lef                     abstract with pins, supply pins and obstru
 rdo_periphery.v                       netlist of the routed database
 rdo_periphery_slow.lib                timing model at slow, 1.08 V, 125 C
 rdo_periphery_fast.lib                timing model at fast, 1.32 V, -40 C (SRAM -55 C)
-rdo_periphery_{slow,fast}.spef        parasitics of the routed database
+rdo_periphery_{slow,fast}.spef        parasitics of the routed database at each corner
 rdo_periphery_func_{slow,fast}.sdc    func mode constraints, stand-alone
 rdo_periphery_shift_{slow,fast}.sdc   shift mode constraints, stand-alone
 rdo_periphery_pins.txt                pin order with edge, order, position and layer
@@ -233,6 +234,13 @@ set_driving_cell lines, because write_timing_model would add the clock
 pin's driver into every arc. A model written with and without the SDC's
 derates and clock uncertainty gives the same tables, so neither is in it.
 
+The two SPEF files come from one extraction with the kit's rules, written
+at each corner's scale: the capacitance times 1.12 at slow and times 0.88 at
+fast, with the resistance unchanged. That is the scale at which sign-off
+reads the same extraction (specification, section 10.9). Each Liberty model
+rests on its own corner's SPEF, and each stand-alone SDC takes its arrivals
+from it.
+
 The SDC files stand alone. They are written by flow/handoff_sdc.tcl from the
 routed database and the committed constraints, with every variable,
 expression and collection resolved and the reference pins of the port
@@ -245,39 +253,31 @@ arrivals differ between the corners, each mode has one SDC per corner.
 
 ``make check-views`` reads every view back once: the abstract with the kit's
 technology LEF in OpenROAD, the two models in OpenSTA under a one-instance
-stub, and each SDC in OpenSTA against the hand-off netlist with the SPEF of
-its corner. ``make check-views-bad`` must fail on a planted abstract, on the
-two models swapped and on an SDC that names absent objects. The results on
-run 12 are given in the next table.
+stub, the two SPEF files, and each SDC in OpenSTA against the hand-off
+netlist with the SPEF of its corner. ``make check-views-bad`` must fail on a
+planted abstract, on the two models swapped, on one SPEF file given for both
+corners and on an SDC that names absent objects. The results on run 17 are
+given in the next table.
 
 =====================================  ============================================
-Check                                  Result (run 12)
+Check                                  Result (run 17)
 =====================================  ============================================
 LEF parses with the technology LEF     yes, 1622 pins (VDD and VSS on TopMetal1)
 no shape outside the die               passes
 no Metal1 to Metal3 in the notch       passes
 every output faster at fast            passes, 172 outputs
+SPEF files distinct                    480.5 pF of wire at slow, 377.5 pF at fast
 SDC read back, unmatched objects       0 in each of the four files
-func setup and hold, slow              0.444 ns and 0.112 ns
-func setup and hold, fast              2.492 ns and 0.039 ns
-shift setup and hold, slow             19.148 ns and 0.019 ns
-shift setup and hold, fast             19.514 ns and 0.038 ns
-check-views-bad                        fails on all 7 planted faults, as it must
+func setup and hold, slow              0.594 ns and 0.213 ns
+func setup and hold, fast              2.528 ns and 0.027 ns
+shift setup and hold, slow             19.067 ns and 0.147 ns
+shift setup and hold, fast             19.503 ns and 0.026 ns
+check-views-bad                        fails on all 8 planted faults, as it must
 =====================================  ============================================
 
-The committed SDC, read after the same database and SPEF at both corners,
-gives a setup slack of 0.444 ns and a hold slack of 0.039 ns in func mode,
-and 19.148 ns and 0.020 ns in shift mode (run 12). The stand-alone files
-agree within 1 ps, which is the offset of the committed SDC's reference
-register from the mean arrival.
-
-Note that the flow extracts one set of nominal parasitics and uses it at
-both corners, so the SPEF files are equal and the Liberty models rest on
-nominal wires. Sign-off extracts its own parasitics for each corner and
-gives less margin (setup 0.013 ns at slow and hold 0.035 ns at fast in func
-mode, run 12). It also places the clk arrival 0.066 ns later at slow
-(section 3.1). The port figures of section 3 are therefore optimistic at the
-slow corner.
+These are the flow's final figures and sign-off's, which agree within 1 ps
+in each mode and corner (``make check-correlation``). The same check on
+release 1.0's views failed, because its two SPEF files were one file copied.
 
 9 Revisions
 ===========

@@ -1071,7 +1071,8 @@ placed anew in this step.
 
 New wires can run beside base wires for hundreds of micrometres, and their
 coupling is seen only after routing. The routed ECO is therefore timed
-again with its own extraction and a 5% derate. Every driver whose net is
+again with its own extraction at the two corners' scale (section 10.9) and
+a 5% derate. Every driver whose net is
 over the slew limit at slow gets a buf_4 beside it, and every patch cell
 whose output slew at slow exceeds 1 ns gets the next drive strength. The
 edited cells are legalized with all other cells locked, and their nets are

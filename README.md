@@ -114,7 +114,7 @@ to two cores, a clean clone of commit 0b7c69c with an empty HOME took
 |---|---|
 | `make ci` | everything that CI runs |
 | `make signoff` | both revisions to their GDS and views, the sign-off command and the project's checks on each, and every proof (three branches side by side: `signoff-base`, `signoff-eco`, `signoff-proofs`) |
-| `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/` |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/`; `final` also times each mode and corner as sign-off does (`reports/6_final_MODE_CORNER.rpt`) |
 | `make views` | hand-off views under `build/rdo_periphery/views/`: GDS, LEF, Liberty and SPEF at slow and fast, netlist, stand-alone SDC per mode and corner, pin order (`VIEWS_DB_DIR` selects another revision's database) |
 | `make check-all` | the project's own checks and their bad cases |
 | `make proofs-mutants`, `proofs-mutants-bad` | the SBY proofs of the surviving mutants, and their bad cases |
@@ -146,7 +146,8 @@ The project's own checks cover what the sign-off command does not judge:
 | pin sides and order on the final database | `check-pins` |
 | floorplan, utilization, keep-outs, legalization moves, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
 | aspect ratio against 12 to 1 within 10% | `check-aspect` (final) |
-| hand-off views read back (LEF, Liberty, SDC) | `check-views` |
+| hand-off views read back (LEF, Liberty, SDC), slow and fast SPEF distinct | `check-views` |
+| the flow's routed slack in each mode and corner within 5 ps of sign-off's (after `signoff run`) | `check-correlation` |
 | ECO with the mode at 0 against the frozen RTL: bounded check and proof of each changed unit and the top-level wiring (`eco/equiv.mk`) | `eco-equiv`, `eco-equiv-bad` |
 | every check above on the ECO's database, views and RTL (`flow/eco/eco_flow.mk`) | `eco-check-all` |
 
