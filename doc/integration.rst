@@ -56,12 +56,12 @@ first VDD strap                x = 50.78 to 52.98 um
 straps                         61 VDD, 61 VSS
 VSS strap ends                 y = 3.15 or 3.56 um to 601.65 um
 VDD strap ends                 y = 3.56 to 601.24 um
-static IR drop in the block    0.10% (run 15, both revisions)
+static IR drop in the block    0.11% (run 18, both revisions)
 =============================  ==========================================
 
 The requirement allows 3% of static drop per rail, and the drops of the chip
 grid and of the block add. The block's figure comes from sign-off with every
-TopMetal1 pin as an ideal source. With 0.10% used inside the block, the chip
+TopMetal1 pin as an ideal source. With 0.11% used inside the block, the chip
 grid may drop at most 2.9% at the block's TopMetal1 pins.
 
 The core is inset from the die by one site and one row. It is
@@ -289,30 +289,31 @@ base's routed database. With CONTROL bit 0 at 0, its reset value, it
 behaves cycle for cycle as the base, so the chip should take the ECO
 revision. Software that never sets the bit sees the base.
 
-Release 1.0 (run 15) built the views of both revisions by make signoff, the
+Release 1.1 (run 18) built the views of both revisions by make signoff, the
 base's under build/rdo_periphery/views/ and the ECO's under
 build/rdo_periphery_eco/views/. The figures of sections 3 and 8 are the
-base's from run 12, whose final database runs 14 and 15 rebuilt byte for
-byte. The ECO's differ only by its clock arrivals and its changed
-paths, as the next table shows. Each file of a revision must be used with
-that revision's netlist.
+base's from run 17, whose final database run 18 rebuilt byte for byte. The
+ECO's differ only by its clock arrivals and its changed paths, as the next
+table shows. Each file of a revision must be used with that revision's
+netlist.
 
 ==========================================  ==================  ==================
 Figure                                      Base                ECO
 ==========================================  ==================  ==================
-clk mean arrival, slow and fast (ns)        2.471, 1.139        2.477, 1.142
-reg_clk mean arrival, slow and fast (ns)    2.593, 1.112        2.593, 1.112
-Liberty clock-to-output from clk, slow      2.770 to 4.626      2.772 to 4.664
-Liberty clock-to-output from clk, fast      1.259 to 2.089      1.260 to 2.104
-func setup and hold, slow (ns)              0.444, 0.112        0.463, 0.115
-func setup and hold, fast (ns)              2.492, 0.039        2.478, 0.038
-shift setup and hold, slow (ns)             19.148, 0.019       19.148, 0.025
+clk mean arrival, slow and fast (ns)        2.686, 1.170        2.693, 1.173
+reg_clk mean arrival, slow and fast (ns)    2.641, 1.110        2.641, 1.110
+Liberty clock-to-output from clk, slow      3.049 to 4.399      3.055 to 4.434
+Liberty clock-to-output from clk, fast      1.320 to 1.790      1.320 to 1.799
+wire capacitance, slow and fast (pF)        480.5, 377.5        507.0, 398.3
+func setup and hold, slow (ns)              0.594, 0.213        0.420, 0.213
+func setup and hold, fast (ns)              2.528, 0.027        2.526, 0.026
+shift setup and hold, slow (ns)             19.067, 0.147       19.076, 0.154
+shift setup and hold, fast (ns)             19.503, 0.026       19.506, 0.025
 check-views                                 pass                pass
 ==========================================  ==================  ==================
 
-The arrivals are those of the flow's extraction, as in table 3.1, and the
+The arrivals are those of table 3.1, at sign-off's parasitics, and the
 setup and hold figures are those of the stand-alone SDC read back by
-check-views in run 15. Sign-off gives the ECO a setup slack of 0.034 ns at
-slow and a hold slack of 0.036 ns at fast in func mode. The ECO's stand-alone SDC
-resolves the port delays against the mean arrival, which lies 3.2 ps from
-the register that the committed SDC refers to.
+check-views. Sign-off gives the same slack in each mode and corner. Release
+1.0's views (run 15) rested on nominal wires at both corners and are
+replaced by these.

@@ -1083,29 +1083,31 @@ base's are.
 12.8.1 Results
 ~~~~~~~~~~~~~~
 
-Run 15, the make signoff of release 1.0, applied the ECO to the base's final
-database and signed it off with the ECO's own configuration. The next table
-gives its figures against the base's.
+Run 18, the make signoff of release 1.1, applied the ECO to the base's final
+database and signed it off with the ECO's own configuration. The ECO stages
+were those of release 1.0, except that each extraction writes one SPEF per
+corner at sign-off's scale (section 10.9) and the final database is timed
+in each mode and corner. The size goal is 2% of the base's 46,685 placed
+cells. The next table gives the figures against the base's.
 
 ==================================  ====================  ==========  ==========
 Figure                              Limit                 Base        ECO
 ==================================  ====================  ==========  ==========
-cells added                         953                               609
-cells moved                         953                               0
-cells removed (swept)                                                 120
+cells added                         933                               622
+cells moved                         933                               0
+cells removed (swept)                                                 121
 logic cells (synthesis)             93,000                35,028      35,318
-setup slack, func, slow             0 ns                  0.013 ns    0.034 ns
-hold slack, func, fast              10 ps (margin)        35.2 ps     35.7 ps
-hold slack, shift, fast             10 ps (margin)        12.5 ps     13.2 ps
-power on the workload, typical                            84.1 mW     84.5 mW
-wire length                                               2,643 mm    2,759 mm
+setup slack, func, slow             0 ns                  0.594 ns    0.420 ns
+hold slack, func, fast              10 ps (margin)        26.6 ps     25.8 ps
+hold slack, shift, fast             10 ps (margin)        26.2 ps     25.5 ps
+power on the workload, typical                            85.4 mW     85.8 mW
+wire length                                               2,672 mm    2,788 mm
 ==================================  ====================  ==========  ==========
 
-The 609 added cells, counted by the sign-off frozen check without fill and
-diodes, are 545 patch cells, 63 repair buffers of the changed nets and one
-buffer of the slew repair after routing. The antenna repair added 20
-diodes. Of the 116 mm of added wire, the 609 new nets carried 113 mm in the
-development build of the same patch, most of it on the eight strobe_truncated flags and the mode bit between the regions
-and the central column. Every project check passes on the ECO database
-except the aspect ratio, as in the base.
+The 622 added cells are counted by the sign-off frozen check without fill
+and diodes. Most of the 115 mm of added wire runs on the eight
+strobe_truncated flags and the mode bit between the regions and the
+central column. Two builds of the ECO from the same base, at the pinned
+hash seed and 4 threads, gave byte-identical databases (runs/, run 17).
+Release 1.0's figures are in runs/, run 15.
 

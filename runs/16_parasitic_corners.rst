@@ -191,4 +191,5 @@ post-route repair, which reads sign-off's parasitics, closes timing.
 =============
 
 Only sign-off's timing groups were run. DRC, LVS, the function checks and
-the project's checks were not run on this database, which was not kept.
+the project's checks were not run on this database, which run 17
+replaces.

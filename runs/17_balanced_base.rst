@@ -128,8 +128,51 @@ its setup repair on this run's tree database read 0.0572 ns before the
 repair, which then found no violation at 0.05 ns either, so the raise
 changes nothing in this database.
 
-3 Not Checked
-=============
+3 Sign-off
+==========
 
-The database was signed off in full in the development build, with the
-results of run 18's record. Run 17 alone gives no figure of the ECO.
+``signoff run signoff/rdo_periphery.toml --record`` on run 17's database
+gave SIGNOFF PASS with 29 checks passed (DRC 0 markers in 3,945 s, LVS
+pass, goals 2 of 2; record not applicable because it wrote
+runs/signoff.csv). The flow's final slack equalled sign-off's in all eight
+figures (``make check-correlation``, 0.0 ps). Sign-off's clock figures were
+2.686 ns of latency, 0.358 ns of skew, 0.255 ns of port skew and 46 ps of
+clock slew, against run 15's 2.616, 0.591, 0.408 ns and 56 ps. Power on
+the workload was 85.4 mW and the static drop 0.11%.
+
+The hand-off views of run 17 were written by ``make views`` and read back by
+``make check-views`` (pass, with the two SPEF files at 480.5 pF and
+377.5 pF of wire) and ``make check-views-bad`` (fails on all 8 planted
+faults). The project's checks were run by ``make check-all``.
+
+4 ECO on Run 17
+===============
+
+The ECO stages took the new parasitic corners: each of their
+extractions writes one SPEF per corner, the repair after routing reads the
+two corners' files, and the final database is timed in each mode and corner
+as the base is. Nothing else changed. The size goal follows the base, 2% of
+its 46,685 placed cells (933). ``make eco-final`` ran twice from run 17's
+final database, each with 4 threads on four cores of its own, and gave the
+same final database (MD5 1c99ab7017bb971a858e13efd780d932) and the same
+database after every stage. The two GDS files differ only by the dates that
+they carry.
+
+The patch and its repair added 622 cells (609 in release 1.0), the
+repair after routing resized 16 patch cells, and 1 antenna net was
+repaired. The final timing is given in the next table.
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ns)  Hold (ns)
+======  ======  ==========  =========
+func    slow        0.4204     0.2131
+func    fast        2.5262     0.0258
+shift   slow       19.0765     0.1540
+shift   fast       19.5062     0.0255
+======  ======  ==========  =========
+
+``signoff run signoff/rdo_periphery_eco.toml --record`` with every group but
+drc and lvs passed all 28 (SIGNOFF PARTIAL, as --only gives): cells added
+622 and moved 0 against 933, coverage 100% and 100%, mutants 29 of 30 and
+18 of 20, and it wrote the ECO's rows of runs/signoff.csv. DRC and LVS of
+the ECO come from run 18.

@@ -9,14 +9,19 @@ strip 4608 um wide under the matrix, with eight region units, a central
 column for the strobe manager, frame builder and register file, and a notch
 in the bottom edge kept for the serializer's PLL.
 
-![Routed layout of the base revision (run 12)](doc/layout.png)
+![Routed layout of the base revision (run 17)](doc/layout.png)
 
-**Release 1.0 is commit c5345be** (tag `release-1.0`). One literal `make
-signoff` from a fresh clone of that commit, with an empty build folder, an
-empty HOME, 8 threads and 14 cores (run 15), built both revisions and gave **SIGNOFF
-PASS** for each. The project's checks on each ended OPEN on the one listed
-miss, the aspect ratio (`signoff/pending`), and every proof passed.
-`signoff run --release` passed for both revisions.
+**Release 1.1 is commit 1b8c9ab.** One literal `make signoff` from a fresh
+clone of that commit, with an empty build folder, an empty HOME, 8 threads
+and 12 cores (run 18), built both revisions and gave RUN18_VERDICT. RUN18_CHECKS
+`signoff run --release` RUN18_RELEASE. Release 1.0 is commit c5345be (run 15).
+
+Release 1.1 keeps the frozen RTL and the outline, pins and pin order of
+release 1.0. The flow now extracts and estimates at sign-off's parasitic
+corners, so the slow and fast views differ and the flow's final slack
+equals sign-off's, and the clock arrives at every region's registers
+together, so the worst setup path no longer ends in a hold delay cell
+(specification, sections 10.8 and 10.9).
 
 The block has two revisions with the same outline, pins and pin order:
 
@@ -32,31 +37,34 @@ changing the base's function (doc/integration.rst, section 9).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that gave it. Run 15 is the literal
-`make signoff` of release 1.0. Its base database is byte for byte that of
-runs 12 and 14.
+Each figure names the run in `runs/` that gave it. Run 18 is the literal
+`make signoff` of release 1.1. Its base database is byte for byte that of
+run 17, which was signed off in full beforehand, and its ECO database is
+byte for byte that of the two development builds of the ECO on run 17.
 
 | Target | Required | Base | ECO | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow | 7.518 ns | slack 0.013 ns (func), 19.13 ns (shift) | slack 0.034 ns (func), 19.13 ns (shift) | 15 |
-| Hold in both modes at slow and fast | slack >= 10 ps | 0.035 (func, fast), 0.140 (func, slow), 0.013 (shift, fast), 0.070 (shift, slow) ns | 0.036, 0.143, 0.013, 0.081 ns | 15 |
-| Register port clock | 50 ns | met | met | 15 |
-| Port budgets and skew at port registers | locked limits | pass, port skew 0.408 ns | pass, port skew 0.414 ns | 15 |
-| Clock slew at typical | <= 150 ps | 56 ps | 56 ps | 15 |
-| Output throughput | >= 0.99 words per cycle | 1.00 | 1.00 (also 1.00 with truncation on) | 15, bench `test=workload` |
+| Core clock, setup at slow | 7.518 ns | slack 0.594 ns (func), 19.07 ns (shift) | slack 0.420 ns (func), 19.08 ns (shift) | 18 |
+| Hold in both modes at slow and fast | slack >= 10 ps | 0.027 (func, fast), 0.213 (func, slow), 0.026 (shift, fast), 0.147 (shift, slow) ns | 0.026, 0.213, 0.025, 0.154 ns | 18 |
+| Flow's final slack against sign-off's | within 5 ps | 0.0 ps in all 8 figures | 0.0 ps in all 8 | 18, `check-correlation` |
+| Register port clock | 50 ns | met | met | 18 |
+| Port budgets and skew at port registers | locked limits | pass, port skew 0.255 ns | pass, port skew 0.254 ns | 18 |
+| Clock slew at typical | <= 150 ps | 46 ps | 46 ps | 18 |
+| Clock skew at the registers (sign-off) | | 0.358 ns, latency 2.686 ns | 0.352 ns, latency 2.693 ns | 18 |
+| Output throughput | >= 0.99 words per cycle | 1.00 | 1.00 (also 1.00 with truncation on) | 18, bench `test=workload` |
 | Header latency | <= 5 edges after launch | 4 edges | 4 edges | bench `test=latency` |
-| Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 35,318 | 15 |
-| ECO size | <= 953 cells added, <= 953 moved | | 609 added, 0 moved, 120 removed | 15 |
-| Outline, pins and pin order | 4608 x 604.80 um (locked), 12 to 1 within 10% | 4608 x 604.80 um, 7.62 to 1 (aspect missed) | unchanged from the base | 15 |
-| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 52.0% | 52.2% | 15 |
-| Static IR drop | <= 3% per rail | 0.10% | 0.10% | 15 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | the same | 15 |
-| Notch and die edge | no cells, no Metal1 to Metal3 in the notch, every shape inside the die | clean (`check-topmetal`) | clean | 15 |
-| Keep-outs and legalization | keep-outs in place at every stage, moves <= 5 rows | largest move 15.4 um, mean 2.3 um | patch cells only, base cells locked | 12, 15 |
-| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 15 |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 15 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | 15 |
-| Power on the workload | | 84.1 mW at typical | 84.5 mW at typical | 15 |
+| Cell count (logic cells) | about 31,000 | 35,028 at STROBE_SLOTS = 4 | 35,318 | 18 |
+| ECO size | <= 933 cells added, <= 933 moved (2% of the base's 46,685) | | 622 added, 0 moved, 121 removed | 18 |
+| Outline, pins and pin order | 4608 x 604.80 um (locked), 12 to 1 within 10% | 4608 x 604.80 um, 7.62 to 1 (aspect missed) | unchanged from the base | 18 |
+| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 52.4% | 52.6% | 18 |
+| Static IR drop | <= 3% per rail | 0.11% | 0.11% | 18 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | the same | 18 |
+| Notch and die edge | no cells, no Metal1 to Metal3 in the notch, every shape inside the die | clean (`check-topmetal`) | clean | 18 |
+| Keep-outs and legalization | keep-outs in place at every stage, moves <= 5 rows | largest move 14.1 um, mean 2.4 um | patch cells only, base cells locked | 17 |
+| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 18 |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 18 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | 29 of 30, 18 of 20 | 18 |
+| Power on the workload | | 85.4 mW at typical | 85.8 mW at typical | 18 |
 
 The surviving mutants of both revisions are the base's, and proofs show
 that no input the interface specification allows can expose them (`make
@@ -69,18 +77,25 @@ proofs-mutants`, specification section 11).
   utilization run 08's 898,444 um2 of standard cells needed a height of
   603.19 um, and 384 um leaves 404,754 um2, less than the 525,902 um2 of
   the scan flops alone (specification, section 10.5).
-- Setup at the slow corner passes by 13 ps in the base and 34 ps in the
-  ECO. The worst path runs from region 4's column_mask[0], whose output
-  drives 212 fF with a 1.1 ns slew, through the grant logic to
-  grant_address[2], and ends in a 0.75 ns hold delay cell that the capture
-  registers' earlier clock made necessary (runs/, run 10).
-- Hold in shift mode at fast passes by 12.5 ps (base) and 13.2 ps (ECO) on
-  the reg_rst_n input to its synchronizer's first stage.
-- The flow's own final timing reads 0.444 ns of setup slack where sign-off
-  reads 0.013 ns, because the flow extracts nominal wires and sign-off reads
-  the slow corner at 1.12 times their capacitance. Only the capacitance
-  limits are repaired at sign-off's scale (flow/route_eco.tcl), not setup.
-  The SPEF and Liberty views rest on the same nominal wires.
+- The estimates before routing read some long wires far lighter than
+  extraction: a 552 um net was estimated at 58 fF and extracted at 135 fF at
+  slow (runs/, run 16). The margins of the tree and global-routing repairs
+  cover the estimates' optimism on nine in ten of the endpoints nearest to
+  failing, and the post-route repair, which reads sign-off's parasitics,
+  closes the rest (specification, section 10.9).
+- The global-routing stage reads its constraints before any parasitics, so
+  its port delays count from a register picked on ideal wires. The
+  post-route stage had the same fault, which moved its hold reading by
+  21 ps (runs/, run 17), and now reads the SPEF first. The global-routing
+  stage was left as it is, because the post-route repair reads the ports
+  as sign-off does.
+- The post-route repair times func mode with the scan enable free, which
+  covers the shift paths with the functional clocks but not shift mode as
+  its own SDC states it. Hold in shift mode at fast is 26 ps in both
+  revisions.
+- The balance buffers raised the mean clock arrival at the registers by
+  0.15 ns at slow (2.536 to 2.686 ns, sign-off's parasitics), which the
+  port figures of doc/integration.rst, section 3, carry.
 - A region's rule of writing only while it reads a strobe is checked by the
   region's assertion write_after_done in every bench run, but no proof
   covers it. `frame_builder_slot_release` assumes it to prove the frame
@@ -88,13 +103,9 @@ proofs-mutants`, specification section 11).
   k-induction at depth 1, smtbmc with Yices, `make proofs-mutants`), and
   the proofs on the ready count assume that rule (specification, section
   11.2).
-- The ECO adds 116 mm of wire (4.4%), most of it on the per-region
+- The ECO adds 115 mm of wire (4.3%), most of it on the per-region
   truncation flags and the mode bit between the central column and the
-  regions (runs/, run 15).
-- The ECO's patch stage ordered its new objects by Python's hash seed, so
-  two builds of the same patch could differ in detail (runs/, run 15,
-  section 2.4). The seed is pinned since commit 0e4e1af, which follows the
-  release. Release 1.0's ECO database is run 15's.
+  regions (runs/, run 18).
 - DRC density was not checked, and the SRAMs are black boxes in DRC and
   LVS. A release run of the sign-off command leaves out the kit's extra DRC
   rules above 10,000 cells, so those rules come from the plain runs.
