@@ -563,27 +563,34 @@ extraction. The final timing of each mode and corner is read in a session
 that holds only that corner, and must equal sign-off's within 5 ps
 (``make check-correlation``).
 
-Repair keeps the margins of the next table.
+Each repair keeps a margin above the gap that remains between its own
+reading and sign-off's. The gaps were measured on run 17 with
+flow/endpoint_slack.tcl and flow/stage_margin.py, over the 500 endpoints
+with the least routed slack in each check. The next table gives, for each
+stage, the amount by which nine in ten of those endpoints read better there
+than on the routed database, and the margins that repair keeps.
 
-================  ===========================  =============  ============
-Stage             Parasitics                   Setup (ns)     Hold (ns)
-================  ===========================  =============  ============
-after the tree    placement estimate           0.05           0.06
-global routing    routing estimate             0.03           0.05
-post-route        extracted, sign-off's scale  0.02           0.02
-================  ===========================  =============  ============
+================  ===========================  ==========  ==========  ==========  ==========
+Stage             Parasitics                   Setup gap   Setup       Hold gap    Hold
+                                                           margin                  margin
+================  ===========================  ==========  ==========  ==========  ==========
+after the tree    placement estimate           0.032       0.05        0.025       0.06
+global routing    routing estimate             0.042       0.05        0.045       0.05
+post-route        extracted, sign-off's scale  0.000       0.02        0.001       0.02
+================  ===========================  ==========  ==========  ==========  ==========
 
-The post-route repair reads sign-off's parasitics for every net that it does
-not change, so the gap that remains between it and sign-off is the wiring of
-the nets that it changes, which have no parasitics until the final
-extraction. Its margins of 20 ps cover that wiring, and hold keeps the 10 ps
-that sign-off requires. The estimates of the earlier stages read the 500
-endpoints with the least routed setup slack 0.25 ns (after the tree) and
-0.50 ns (global routing) worse than routing on average, but some long wires
-far lighter. One 552 um net was estimated at 58 fF and extracted at 135 fF
-at slow (runs/, run 16). The earlier margins are therefore not derived from
-the gap. They keep the estimate clear of zero, and the post-route repair
-closes timing on sign-off's parasitics.
+All figures are in ns. The post-route repair reads sign-off's parasitics
+for every net that it does not change, and its reading of run 17 equalled
+sign-off's within 1 ps. What remains is the wiring of the nets that it
+changes, which have no parasitics until the final extraction, and 20 ps
+covers that wiring. Hold keeps the 10 ps that sign-off requires on top.
+The estimates of the earlier stages read the same endpoints 0.36 ns (after
+the tree) and 0.75 ns (global routing) worse than routing at the median,
+but some long wires far lighter. One 552 um net was estimated at 58 fF and
+extracted at 135 fF at slow (runs/, run 16), and one endpoint in a hundred
+read 0.14 ns (tree) or 0.35 ns (global routing) better than routed. No
+margin at those stages covers such a net at a reasonable cost, so the
+post-route repair closes timing on sign-off's parasitics.
 
 11 Verification
 ===============
