@@ -78,8 +78,9 @@ file behind clock gates and did not change. Regions 6 and 7 keep 0.25 and
 Run 15 had 257 hold buffers, 5 of them on paths with less than 0.3 ns of
 setup slack, among them the 0.75 ns delay cell that ended its worst path.
 Run 17 has 31, none on such a path (flow/final_timing.tcl). The ten worst
-setup endpoints in func mode at slow are given in the next table, run 15's
-from sign-off's own SPEF files.
+setup endpoints in func mode at slow are given in the next table. Both
+columns were read by flow/final_timing.tcl on each run's database with
+sign-off's own SPEF files, where the worst slack equals sign-off's.
 
 =====  ============================================  ========  ============================================  ========
 Rank   Run 15 endpoint                               Slack     Run 17 endpoint                               Slack
