@@ -118,8 +118,8 @@ that answer the surviving mutants and their bad cases, the ECO's model
 tests, testbench and bad cases, the four-state check and the bad cases of
 the project's own checks, the flow through placement with its gate and
 floorplan check, and the early sign-off run on the placed database. Pinned
-to two cores, a clean clone of commit 0b7c69c with an empty HOME took
-40 minutes.
+to two cores beside a running make signoff, a clean clone of commit 27382cb
+with an empty HOME took 42 minutes.
 
 | Target | What it does |
 |---|---|
