@@ -1116,5 +1116,6 @@ and diodes. Most of the 115 mm of added wire runs on the eight
 strobe_truncated flags and the mode bit between the regions and the
 central column. Two builds of the ECO from the same base, at the pinned
 hash seed and 4 threads, gave byte-identical databases (runs/, run 17).
-Release 1.0's figures are in runs/, run 15.
+Every project check passes on the ECO database except the aspect ratio,
+as in the base. Release 1.0's figures are in runs/, run 15.
 

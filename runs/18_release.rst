@@ -23,12 +23,53 @@ and project checks, on 4 threads; and every proof with its bad case.
 2.1 Verdicts
 ------------
 
-@VERDICTS@
+The base reached its final database in 36 minutes and its GDS in 39, and
+the ECO its final database 58 minutes after that. Every proof and its bad case passed (7 mutant proofs, 6 bad
+cases, 11 equivalence checks and their bad case), the region unit's bounded
+equivalence check being the longest at 27 minutes. The base's sign-off and
+project checks ended::
+
+    PASS  drc          3 of 3 items passed, 4384 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rdo_periphery: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    CHECK correlation PASS: 8 slacks within 5 ps of sign-off
+    CHECK views PASS
+    CHECK all OPEN, listed in signoff/pending: check-aspect
+
+The ECO's sign-off and project checks ended::
+
+    PASS  frozen       3 of 3 items passed, 226 s
+    PASS  drc          3 of 3 items passed, 4101 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rdo_periphery_eco: 31 passed; not applicable: rebuilt, levels, faults
+    CHECK views PASS
+    CHECK correlation PASS: 8 slacks within 5 ps of sign-off
+    CHECK all OPEN, listed in signoff/pending: check-aspect
+
+make signoff ended with exit 0 after 172 minutes.
+
+``signoff run --release`` was run on run 18's build for each revision, each
+with its own output folder, beside the make::
+
+    SIGNOFF PASS rdo_periphery: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rdo_periphery_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs leave out the kit's extra DRC rules above 10,000 cells, as
+their notes say (DRC took 1,445 s there for the base and 947 s for the ECO).
 
 2.2 Repeatability
 -----------------
 
-@REPEAT@
+The base's final database is byte for byte that of run 17 (MD5
+d18c006f1e61a01e5ac1c1df566a26db), which was signed off in full in its own
+build, so the figures of run 17 and of its views are run 18's. The ECO's
+final database is byte for byte that of the two builds of the ECO on run 17
+(MD5 1c99ab7017bb971a858e13efd780d932), and so was the ECO's database after
+its repair after routing (eco_4_edit.odb). Three builds of the ECO from the
+same base, at 4 threads and the pinned hash seed, have thus given the same
+bytes.
 
 2.3 Before and after
 --------------------

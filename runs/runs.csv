@@ -24,3 +24,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 16_parasitic_corners,2026-12-26,c260d3e,final at sign-off's corners (signoff --only timing PARTIAL: 8 groups pass; placement gate would fail),0.000,0.000,0.052,0,n/a,906237,52.84
 17_balanced_base,2026-12-26,4100495,final base (SIGNOFF PASS: 29 passed),0.000,0.000,0.026,0,0,896234,52.44
 17_balanced_base,2026-12-26,4100495,ECO on run 17 twice (byte-identical; signoff without drc and lvs PARTIAL: 28 passed),0.000,0.000,0.025,n/a,n/a,901450,52.64
+18_release,2026-12-26,1b8c9ab,make signoff base (SIGNOFF PASS; check-all OPEN: check-aspect; --release PASS),0.000,0.000,0.026,0,0,896234,52.44
+18_release,2026-12-26,1b8c9ab,make signoff ECO (SIGNOFF PASS; check-all OPEN: check-aspect; --release PASS),0.000,0.000,0.025,0,0,901450,52.64

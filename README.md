@@ -13,8 +13,10 @@ in the bottom edge kept for the serializer's PLL.
 
 **Release 1.1 is commit 1b8c9ab.** One literal `make signoff` from a fresh
 clone of that commit, with an empty build folder, an empty HOME, 8 threads
-and 12 cores (run 18), built both revisions and gave RUN18_VERDICT. RUN18_CHECKS
-`signoff run --release` RUN18_RELEASE. Release 1.0 is commit c5345be (run 15).
+and 12 cores (run 18), built both revisions and gave **SIGNOFF
+PASS** for each. The project's checks on each ended OPEN on the one listed
+miss, the aspect ratio (`signoff/pending`), and every proof passed.
+`signoff run --release` passed for both revisions. Release 1.0 is commit c5345be (run 15).
 
 Release 1.1 keeps the frozen RTL and the outline, pins and pin order of
 release 1.0. The flow now extracts and estimates at sign-off's parasitic
@@ -144,7 +146,7 @@ written to `build/signoff/rdo_periphery/` and
 `build/signoff/rdo_periphery_eco/`, with their logs in
 `build/signoff-base.log` and `build/signoff-eco.log` and the checks' logs in
 `build/check-all-base.log` and `build/check-all-eco.log`. A whole `make
-signoff` took 114 minutes on 14 cores in run 15, most of it in the two DRC runs.
+signoff` took 172 minutes on 12 cores in run 18, most of it in the two DRC runs.
 
 The project's own checks cover what the sign-off command does not judge:
 
