@@ -61,12 +61,18 @@ ECO_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13
                   -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-# same simulator options as the sign-off command's bench check
+# Same simulator options as the sign-off command's bench check. The bench's
+# main process is one coroutine of about 180,000 lines, on which gcc -O1
+# takes ten minutes and -O0 half a minute. The C++ is therefore split into
+# files of at most 5,000 statements, so that the coroutine stands nearly
+# alone, and eco/bench_compile.mk compiles it at -O0 and every other file at
+# -O1 as sign-off does. The runs take as long as with every file at -O1.
 ECO_VERILATOR := verilator --binary --timing --timescale 1ns/1ps \
                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
                  --output-groups 2 --output-split-cfuncs 1000 --top-module rdo_periphery_tb \
-                 -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+                 -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+                 --output-split 5000 -MAKEFLAGS "-f $(CURDIR)/eco/bench_compile.mk"
 
 # ---------------------------------------------------------------- build and run
 # Builds the bench of the tree $(1) into $(2).
