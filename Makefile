@@ -23,10 +23,20 @@ include eco/bench.mk
 include flow/eco/eco_flow.mk
 
 # ---------------------------------------------------------------- continuous integration
-.PHONY: ci test-model function early
+# CI has two cores, and nearly every target below uses one, so two targets
+# run side by side. Each target's output is printed whole when it ends, and
+# a failure stops the run once the other running target has ended.
+.PHONY: ci ci-targets test-model function early
 
-ci: test-model function proofs-mutants proofs-mutants-bad gating-equiv-fast gating-equiv-bad eco-test-model eco-sources-bad eco-equiv-bad eco-bench eco-bench-bad \
-    check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad flow-check check-scan-stitched early
+CI_JOBS ?= 2
+
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-targets
+
+# The flow comes first, because placement holds up the most work.
+ci-targets: check-scan-stitched flow-check early function test-model proofs-mutants proofs-mutants-bad \
+    gating-equiv-fast gating-equiv-bad eco-test-model eco-sources-bad eco-equiv-bad eco-bench \
+    check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad
 
 test-model:
 	python3 -m pytest -q tests
@@ -57,8 +67,9 @@ signoff-eco: eco-final eco-views
 	$(MAKE) --no-print-directory eco-check-all > build/check-all-eco.log 2>&1 || status=1; tail -1 build/check-all-eco.log; \
 	exit $$status
 
-# The proofs run in a make of their own with two jobs. Sharing the three
-# jobs of the whole run, the long bounded checks held every slot and the
-# base flow waited behind them.
+# The proofs, and the bad cases that CI leaves out, run in a make of their
+# own with two jobs. Sharing the three jobs of the whole run, the long
+# bounded checks held every slot and the base flow waited behind them.
 signoff-proofs:
-	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad
+	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad \
+	    eco-bench-bad
