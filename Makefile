@@ -23,20 +23,23 @@ include eco/bench.mk
 include flow/eco/eco_flow.mk
 
 # ---------------------------------------------------------------- continuous integration
-# CI has two cores, and nearly every target below uses one, so two targets
-# run side by side. Each target's output is printed whole when it ends, and
-# a failure stops the run once the other running target has ended.
-.PHONY: ci ci-targets test-model function early
+# CI has two cores, and nearly every target uses one, so two run side by
+# side. The flow runs in a make of its own, because one make would start
+# every other ready target before each flow stage. Each target's output is
+# printed whole when it ends, and a failure stops the run once the running
+# targets have ended.
+.PHONY: ci ci-targets ci-flow test-model function early
 
 CI_JOBS ?= 2
 
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-targets
 
-# The flow comes first, because placement holds up the most work.
-ci-targets: check-scan-stitched flow-check early function test-model proofs-mutants proofs-mutants-bad \
-    gating-equiv-fast gating-equiv-bad eco-test-model eco-sources-bad eco-equiv-bad eco-bench \
-    check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad
+ci-targets: ci-flow function proofs-mutants proofs-mutants-bad eco-bench gating-equiv-fast gating-equiv-bad \
+    eco-test-model eco-sources-bad eco-equiv-bad test-model check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad
+
+ci-flow:
+	$(MAKE) --no-print-directory check-scan-stitched flow-check early
 
 test-model:
 	python3 -m pytest -q tests
