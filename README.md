@@ -133,35 +133,62 @@ The test command is `make ci`. It runs the model tests, the function
 checks of `signoff` (lock, design, bench, coverage, mutants), the proofs
 that answer the surviving mutants and their bad cases, the fast equivalence
 checks of the gated units and their bad case, the ECO's model tests,
-testbench and bad cases, the four-state check and the bad cases of the
-project's own checks, the flow through placement with its gate and
-floorplan check, the scan check and its capture bad case on the stitched
-database, and the early sign-off run on the placed database.
+testbench and the bad cases of its patches and equivalence checks, the
+four-state check and the bad cases of the project's own checks, the flow
+through placement with its gate and floorplan check, the scan check and its
+capture bad case on the stitched database, and the early sign-off run on
+the placed database.
+
+CI has two cores, and nearly every target uses one, so `make ci` runs two
+targets side by side. The flow runs in a make of its own beside the other
+targets, so that its stages never wait behind them. Each target's output
+is printed whole when the target ends, and a failure fails the run once
+the targets still running have ended. The ECO testbench's bad case on the
+frozen RTL (`eco-bench-bad`) has moved from `make ci` to `make signoff`,
+where it runs with the proofs. It only needs to be seen to fail, and it
+takes 2.0 minutes on two cores.
+
+The ECO testbench used to take about 10 minutes to build, nearly all of it
+in gcc -O1 on the bench's main process, a single coroutine of about 180,000
+lines. Verilator now splits its C++ into smaller files, so that the
+coroutine stands nearly alone, and that file is compiled at -O0 and every
+other at -O1, as the sign-off command compiles them
+(`eco/bench_compile.mk`). The bench builds in under a minute, and its runs
+take as long as before. The simulation options are otherwise those of the
+sign-off command's bench check.
 
 A clean clone of commit e30e33d with an empty HOME, pinned to two cores
 while other runs used the rest of the machine, passed in 44 minutes (2,658
-s). The next table gives where the time went. The two ECO bench targets
-take more than half of it: each builds the whole bench with Verilator on
-one core (about 7 minutes) and then runs it, and the bad case runs the
-frozen RTL's truncation runs until their watchdogs.
+s), one target after another. A clean clone of commit 558d792, run the same
+way, passed in 10.6 minutes (637 s). The next table gives each part's own
+minutes. In the second run two parts ran at a time, so its minutes add up
+to more than the total.
 
-| Part of `make ci` | Minutes |
-|---|---|
-| model tests and the function checks of `signoff` | 2.0 |
-| mutant proofs and their bad cases | 3.8 |
-| fast equivalence checks of the gated units and their bad case | 1.5 |
-| ECO model tests, patch and equivalence bad cases | 0.2 |
-| `eco-bench` | 11.4 |
-| `eco-bench-bad` | 13.2 |
-| four-state check and the layout checks' bad cases | 0.1 |
-| synthesis, floorplan, placement and `flow-check` | 7.6 |
-| scan stage and `check-scan-stitched` | 3.1 |
-| early sign-off run | 1.3 |
+| Part of `make ci` | e30e33d | 558d792 |
+|---|---|---|
+| model tests and the function checks of `signoff` | 2.0 | 2.3 |
+| mutant proofs and their bad cases | 3.8 | 3.3 |
+| fast equivalence checks of the gated units and their bad case | 1.5 | 1.3 |
+| ECO model tests, patch and equivalence bad cases | 0.2 | 0.1 |
+| `eco-bench` | 11.4 | 2.4 |
+| `eco-bench-bad` | 13.2 | in `make signoff` |
+| four-state check and the layout checks' bad cases | 0.1 | 0.1 |
+| synthesis, floorplan, placement and `flow-check` | 7.6 | 6.8 |
+| scan stage and `check-scan-stitched` | 3.1 | 3.4 |
+| early sign-off run | 1.3 | 1.4 |
+| whole run | 44.3 | 10.6 |
+
+Neither run drew mutants, because the function checks stop before the
+draw while bench run `test=regreset` with seed 11 fails (listed in
+`signoff/pending`). In a run with a testbench on which every run passes,
+the draw made the function checks take 12.1 minutes beside the flow, and
+the whole run took 15.9 minutes. In release 1.1, one target after another,
+the function checks took 8.0 minutes, 5.9 of them in the draw.
 
 | Target | What it does |
 |---|---|
 | `make ci` | everything that CI runs |
-| `make signoff` | both revisions to their GDS and views, the sign-off command and the project's checks on each, and every proof (three branches side by side: `signoff-base`, `signoff-eco`, `signoff-proofs`) |
+| `make signoff` | both revisions to their GDS and views, the sign-off command and the project's checks on each, every proof and the ECO testbench's bad case (three branches side by side: `signoff-base`, `signoff-eco`, `signoff-proofs`) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `route`, `final` | one flow stage each, under `build/rdo_periphery/`; `final` also times each mode and corner as sign-off does (`reports/6_final_MODE_CORNER.rpt`) |
 | `make views` | hand-off views under `build/rdo_periphery/views/`: GDS, LEF, Liberty and SPEF at slow and fast, netlist, stand-alone SDC per mode and corner, pin order (`VIEWS_DB_DIR` selects another revision's database) |
 | `make check-all` | the project's own checks and their bad cases |
@@ -170,7 +197,7 @@ frozen RTL's truncation runs until their watchdogs.
 | `make proofs-mutants`, `proofs-mutants-bad` | the SBY proofs of the surviving mutants, and their bad cases |
 | `make gating-equiv`, `gating-equiv-fast`, `gating-equiv-bad` | bounded equivalence checks, covers and proofs of every clock-gated unit, the gate wrapper and the top-level wiring against the frozen RTL of commit 45a8bda (about 11 minutes on two cores), the fast ones that CI runs, and their bad case |
 | `make eco-sources` | the ECO revision's sources: the frozen RTL, bench, model and tests with `eco/*.patch` applied, under `build/eco/src/` |
-| `make eco-test-model`, `eco-bench`, `eco-bench-bad` | the ECO's model tests and testbench (every base run with the mode off, the truncation runs with it on), and the bench's bad case |
+| `make eco-test-model`, `eco-bench`, `eco-bench-bad` | the ECO's model tests and testbench (every base run with the mode off, the truncation runs with it on), and the bench's bad case, which `make signoff` runs |
 | `make eco-equiv`, `eco-equiv-bad` | bounded equivalence checks and proofs of every changed unit against the base RTL with the mode at 0 (the region unit's bounded check alone takes about 40 minutes), and their bad case |
 | `make eco-final` | the layout ECO on the base's final database, under `build/rdo_periphery_eco/` |
 | `make eco-views`, `eco-check-all` | the ECO's hand-off views, and every project check and bad case on the ECO's database, views and RTL |
