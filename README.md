@@ -204,8 +204,9 @@ the function checks took 8.0 minutes, 5.9 of them in the draw.
 
 Every stage writes its database under `build/rdo_periphery/` (the ECO's
 under `build/rdo_periphery_eco/`) and is redone only when the content of
-its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`, `THREADS` (base flow, 8)
-and `ECO_THREADS` (ECO flow, 4) can be set on the make command line. The
+its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`, `THREADS` (base flow, 8),
+`ECO_THREADS` (ECO flow, 4) and `CI_JOBS` (targets side by side in `make
+ci`, 2) can be set on the make command line. The
 flows repeat exactly at a fixed thread count. The sign-off reports are
 written to `build/signoff/rdo_periphery/` and
 `build/signoff/rdo_periphery_eco/`, with their logs in
