@@ -25,7 +25,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECKS       := check-scan check-xprop check-clock check-topmetal check-pins check-floorplan check-aspect check-views \
                 check-correlation
 BAD_CHECKS   := check-scan-bad check-scan-capture-bad check-xprop-bad check-topmetal-bad check-die-edge-bad check-views-bad \
-                check-correlation-bad check-gating-bad
+                check-correlation-bad check-gating-bad check-fanout-bad
 
 .PHONY: check-all check-scan-stitched $(CHECKS) $(BAD_CHECKS)
 
@@ -103,6 +103,22 @@ check-gating-bad:
 	    $(CHECKS_DIR)/gating_bad/log.txt || \
 	    { echo "CHECK gating-bad FAIL: failed for another reason (see $(CHECKS_DIR)/gating_bad/log.txt)"; exit 1; }
 	@echo "CHECK gating-bad PASS: tests/cases/flow/gate_unchecked.sdc fails on the settle gate"
+
+# The final timing also fails when a driver is over its fanout limit, with
+# antenna diodes counted as loads. One diode on a net of 8 loads must fail.
+check-fanout-bad:
+	@mkdir -p $(CHECKS_DIR)/fanout_bad
+	@test -f $(FINAL_ODB) || { echo "CHECK fanout-bad FAIL: missing $(FINAL_ODB)"; exit 1; }
+	$(CHECK_PYTHON_OR) tests/cases/flow/diode_over_fanout.py --odb $(FINAL_ODB) --out $(CHECKS_DIR)/fanout_bad/final.odb
+	@if REPORT_MODE=func REPORT_CORNER=slow REPORT_DB=$(CHECKS_DIR)/fanout_bad/final.odb REPORT_SPEF=$(CLOCK_SPEF_SLOW) \
+	    REPORT_OUT=$(CHECKS_DIR)/fanout_bad/timing.rpt \
+	    $(CHECK_OPENROAD) flow/final_timing.tcl > $(CHECKS_DIR)/fanout_bad/log.txt 2>&1; then \
+	    echo "CHECK fanout-bad FAIL: a driver over its fanout limit passed"; exit 1; fi
+	@pin="$$(cat $(CHECKS_DIR)/fanout_bad/final.odb.expect)"; \
+	grep -q "drivers over their fanout limit, first" $(CHECKS_DIR)/fanout_bad/log.txt && \
+	grep -qF "Pin $$pin " $(CHECKS_DIR)/fanout_bad/timing.rpt || \
+	    { echo "CHECK fanout-bad FAIL: failed for another reason (see $(CHECKS_DIR)/fanout_bad/log.txt)"; exit 1; }; \
+	echo "CHECK fanout-bad PASS: a diode on the 8 loads of $$pin fails the final timing"
 
 # ---------------------------------------------------------------- top metal, notch and die edge
 check-topmetal:

@@ -30,9 +30,22 @@ if {[info exists ::env(REPORT_SDC)]} {
 # ---------------------------------------------------------------- slack
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# ---------------------------------------------------------------- fanout
+# The Liberty's count, in which an antenna diode's pin is a load, so the
+# flow holds each driver to a stricter count than sign-off, which sets the
+# diodes aside.
+sta::redirect_string_begin
+report_check_types -max_fanout -violators -verbose
+set fanout_report [sta::redirect_string_end]
+set fanout_over   [regexp -all -inline -line {^Pin \S+} $fanout_report]
+set fanout_line   [format "final fanout: mode %s corner %s drivers over their limit %d" $mode $corner [llength $fanout_over]]
+
 file mkdir [file dirname $report]
 if {![info exists ::env(REPORT_TERMINAL)]} { sta::redirect_file_begin $report }
 puts [format "final timing: mode %s corner %s setup %.4f hold %.4f ns" $mode $corner $setup $hold]
+puts $fanout_line
+puts -nonewline $fanout_report
 puts "database $db"
 puts "parasitics $spef"
 report_tns -digits 4
@@ -98,6 +111,10 @@ report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance sl
 if {![info exists ::env(REPORT_TERMINAL)]} { sta::redirect_file_end }
 puts [format "final timing: mode %s corner %s setup %.4f hold %.4f ns" $mode $corner $setup $hold]
 puts $gating_line
+puts $fanout_line
 if {[llength $unchecked]} {
     error "final timing: [llength $unchecked] clock gates without a check on their enable, first [lindex $unchecked 0]"
+}
+if {[llength $fanout_over]} {
+    error "final timing: [llength $fanout_over] drivers over their fanout limit, first [lindex $fanout_over 0 1]"
 }

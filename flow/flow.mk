@@ -215,10 +215,10 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/final
 	    for corner in slow fast; do \
 	        REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final_$$corner.spef \
 	        REPORT_OUT=$(FLOW_DIR)/reports/6_final_$${mode}_$${corner}.rpt \
-	            $(OPENROAD) -log $(FLOW_DIR)/6_timing_$${mode}_$${corner}.log flow/final_timing.tcl > /dev/null || exit 1; \
+	            $(OPENROAD) -log $(FLOW_DIR)/6_timing_$${mode}_$${corner}.log flow/final_timing.tcl > /dev/null || { rm -f $@; exit 1; }; \
 	    done; \
 	done
-	@grep -h "^final timing:\|^final gating:" $(FLOW_DIR)/reports/6_final_*_*.rpt
+	@grep -h "^final timing:\|^final gating:\|^final fanout:" $(FLOW_DIR)/reports/6_final_*_*.rpt
 
 # The technology file lists its LEFs by absolute path, because KLayout reads
 # relative ones from the DEF's folder and would drop the vias silently.

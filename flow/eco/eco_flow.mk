@@ -110,9 +110,9 @@ $(ECO_FLOW_DIR)/6_final.odb: $(ECO_STAMPS)/final
 	for mode in func shift; do for corner in slow fast; do \
 	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(ECO_FLOW_DIR)/6_final.odb REPORT_SPEF=$(ECO_FLOW_DIR)/6_final_$$corner.spef \
 	    REPORT_OUT=$(ECO_FLOW_DIR)/reports/6_final_$${mode}_$${corner}.rpt \
-	        $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_timing_$${mode}_$${corner}.log flow/final_timing.tcl > /dev/null || exit 1; \
+	        $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_timing_$${mode}_$${corner}.log flow/final_timing.tcl > /dev/null || { rm -f $@; exit 1; }; \
 	done; done
-	@grep -h "^final timing:" $(ECO_FLOW_DIR)/reports/6_final_*_*.rpt
+	@grep -h "^final timing:\|^final fanout:" $(ECO_FLOW_DIR)/reports/6_final_*_*.rpt
 
 $(ECO_FLOW_DIR)/6_final_slow.spef $(ECO_FLOW_DIR)/6_final_fast.spef: $(ECO_FLOW_DIR)/6_final.odb ;
 
