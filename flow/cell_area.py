@@ -21,7 +21,7 @@ CLASSES = [
     ("clock tree",     re.compile(r"(clkbuf_|clock_(trunk|level|root|central|register_delay))")),
     ("port buffers",   re.compile(r"(input|output)\d+$|scan_(in|out)_buffer_\d+$")),
     ("repair buffers", re.compile(r"(place|wire|load_slew|fanout|rebuffer|split|max_cap|max_length)\d+$"
-                                  r"|sram_output_buffer_\d+$")),
+                                  r"|(sram_output|fanout)_buffer_\d+$")),
     ("hold buffers",   re.compile(r"hold\d+$")),
 ]
 UNITS = [

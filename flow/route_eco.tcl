@@ -67,6 +67,59 @@ foreach driver $drivers {
 }
 puts "route_eco: [llength $drivers] drivers buffered"
 
+# ---------------------------------------------------------------- fanout
+# The Liberty counts an antenna diode's pin as a load (default_fanout_load
+# 1), so the routing stage's diodes can take a driver that repair left at
+# the limit of 8 over it (place14757 in run 21, 8 loads and 3 diodes). Each
+# such driver gets a buffer beside it that takes the farther half of its
+# loads. A diode lies beside the gate that it guards, so the two move
+# together and each long wire keeps its diode.
+sta::redirect_string_begin
+report_check_types -max_fanout -violators -verbose
+set violators [sta::redirect_string_end]
+set limits [regexp -all -inline -line {^max fanout\s+(\d+)} $violators]
+set index  0
+foreach {line pin_name} [regexp -all -inline -line {^Pin (\S+)} $violators] {line limit} $limits {
+    set inst NULL
+    if {[regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "route_eco: $pin_name is not an instance pin"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        error "route_eco: clock net [$net getName] is over its fanout limit"
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+        }
+    }
+    set count [llength $loads]
+    set moved [expr {($count + 1) / 2}]
+    if {$moved > $limit || $count - $moved + 1 > $limit} {
+        error "route_eco: $pin_name drives $count loads, too many for one buffer"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] fanout_buffer_$index]
+    set output [odb::dbNet_create $block fanout_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach load [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$moved - 1}]] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "route_eco: $pin_name drove $count loads against $limit, fanout_buffer_$index took $moved"
+    incr index
+}
+puts "route_eco: $index drivers over their fanout limit buffered"
+
 # ---------------------------------------------------------------- timing
 # Setup at slow on maximum wires and hold at fast on minimum wires, with the
 # margins of specification section 10. Shift mode follows in
