@@ -674,6 +674,20 @@ define_scene), but such a session crashed in the arrival search while the
 second mode's constraints set their port delays from a reference register,
 so the modes are repaired one after the other.
 
+The fanout limit is the Liberty's default of 8 loads for every cell, and
+every input pin without a fanout load of its own counts as one, the
+antenna diode's included. Sign-off sets the diodes aside and counts them
+as capacitance only. The routing stage adds its diodes after the last
+repair of fanout, so a driver that placement repair left at 8 loads can
+end over the limit by the Liberty's count while sign-off passes it. In
+run 21 (runs/) a reset buffer of region 0 (place14757) drove 6 reset pins, 2
+buffers and 3 diodes over 600 um, and the flow's final report read 11
+against 8. The post-route repair therefore gives every driver over its
+limit, diodes counted, a buf_4 beside it that takes the farther half of
+its loads, so that each diode stays on the net of the gate that it guards.
+The final timing of each mode and corner then fails if any driver is over
+its limit by the Liberty's count, which is stricter than sign-off's.
+
 10.10 Clock gating
 ------------------
 

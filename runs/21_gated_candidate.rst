@@ -240,3 +240,68 @@ The literal ``make signoff`` of a release commit and ``signoff run
 reach SIGNOFF PASS while the locked bench's test-mode check fails. The
 official mutant draw and coverage were not made. A draw with the failing
 run left out is recorded in specification section 11.1, for information.
+
+
+5 Fanout After the Antenna Repair
+=================================
+
+The flow's final report of both revisions listed one repair buffer over
+the fanout limit, while sign-off's electrical check passed with the same
+buffer as its worst pin::
+
+    place14757/X                              8     11     -3 (VIOLATED)
+    fanout/func/slow_1p08V_125C  pass  0 pins over; worst place14757/X 8 (at most 8)
+
+Placement repair made place14757 (sg13g2_buf_1) carry region 0's reset to
+six flops and two buffers over 600 um, at exactly the limit of 8. The
+routing stage's first antenna repair then put three diodes on that net, one
+beside each of the three farthest gates, and no later stage repairs
+fanout. Both tools count the same 11 pins. The Liberty gives every input
+pin a fanout load of 1 by default, the diode's included, and the flow's
+timer applies it. Sign-off sets the diodes aside and counts them as
+capacitance, so its reading of 8 against 8 is right by its own rule, and
+the flow's reading is the Liberty's literal count. No other driver of
+either revision was over by either count.
+
+The post-route repair now gives each driver that the diodes take over its
+limit a buf_4 beside it, which takes the farther half of its loads
+together with their diodes, and the final timing fails in every mode and
+corner if any driver is over its limit by the Liberty's count. The bad
+case (``check-fanout-bad``) puts one diode on a net of 8 loads in the final
+database and fails, and run 21's own final databases fail the new check on
+place14757. A copy of run 21's base folder was run again from the
+post-route repair on cores 8 to 11 at 8 threads, which took 12 minutes
+(the detailed router 3 of them), and the ECO from its patch stage on the
+new base at 4 threads, which took 38 minutes. Synthesis and every stage up
+to detailed routing were not run again.
+
+The next table gives the flow's final figures before and after (ns, fanout
+in pins). The base's slack is unchanged in every mode and corner. The
+ECO's patch is the same (577 cells added), but its routing differs with
+the base, and its setup at slow rose from 0.087 to 0.175 ns while its hold
+at fast fell from 27.0 to 24.2 ps, on region 1's SRAM data input, which is
+also the base's worst hold pin.
+
+==========================  ================  ================  ================  ================
+Figure                      Base run 21       Base rerun        ECO run 21        ECO rerun
+==========================  ================  ================  ================  ================
+place14757/X fanout         11 of 8           6 of 8            11 of 8           6 of 8
+fanout_buffer_0/X fanout                      6 of 8                              6 of 8
+drivers over their limit    1                 0                 1                 0
+func slow setup, hold       0.6763, 0.1275    0.6763, 0.1275    0.0871, 0.1252    0.1746, 0.1236
+func fast setup, hold       2.5301, 0.0250    2.5301, 0.0250    2.5324, 0.0270    2.5321, 0.0242
+shift slow setup, hold      19.1566, 0.1274   19.1566, 0.1274   19.1566, 0.1251   19.1566, 0.1235
+shift fast setup, hold      19.5240, 0.0251   19.5240, 0.0251   19.5240, 0.0270   19.5240, 0.0243
+cells (without physical)    36,662            36,663            37,084            37,085
+utilization                 52.00%            52.00%            52.19%            52.19%
+==========================  ================  ================  ================  ================
+
+The worst transition at slow on the two reset nets is 0.50 ns, against
+1.33 ns on the one net before, and place14757 drives 79 fF instead of
+211 fF. The worst recovery slack through the two buffers rose from 3.50 to
+3.72 ns and the worst removal slack fell from 2.24 to 1.54 ns. Sign-off was
+not run on the new databases, so check-correlation was not run either, and
+neither were the hand-off views, DRC, LVS or the other project checks. Of
+those, check-floorplan, check-pins, check-gating-bad and check-fanout-bad
+passed on the new base, and check-floorplan and check-fanout-bad on the
+new ECO.

@@ -32,3 +32,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 21_gated_candidate,2026-12-26,2518fd0,make signoff stopped 14 min in: proofs held all three make jobs and the base flow waited,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 21_gated_candidate,2026-12-26,2518fd0,base final at DIE_HEIGHT=559.44 (sign-off --record FAIL: gatesim on the listed regreset run; open: bench coverage mutants; check-all OPEN: check-aspect),0.000,0.000,0.025,0,0,782393,52.00
 21_gated_candidate,2026-12-26,2518fd0,ECO final on run 21's base (sign-off --record FAIL: gatesim on the listed regreset run; open: bench coverage mutants; 577 cells added),0.000,0.000,0.027,0,0,787154,n/a
+21_gated_candidate,2026-12-26,ed6d820,base rerun from the post-route repair on a copy of run 21 (fanout_buffer_0 splits place14757; 0 drivers over the fanout limit; sign-off not run),0.000,0.000,0.025,0,n/a,782407,52.00
+21_gated_candidate,2026-12-26,ed6d820,ECO rerun from its patch on that base (577 cells added; 0 drivers over the fanout limit; sign-off not run),0.000,0.000,0.024,0,n/a,786871,n/a

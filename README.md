@@ -119,10 +119,6 @@ release 1.1, given for comparison.
   covers that case on the netlist (`check-scan-capture-bad`).
 - The equivalence harnesses of the gated units and of the ECO share about
   60 lines of unit port shells and miters (formal/gating and eco/equiv).
-- The flow's own final report lists one repair buffer, place14757, driving
-  11 loads against the Liberty fanout limit of 8 in both revisions of run
-  21, while sign-off's electrical check passed. The difference between the
-  two readings was not traced.
 - DRC density was not checked, and the SRAMs are black boxes in DRC and
   LVS. A release run of the sign-off command leaves out the kit's extra DRC
   rules above 10,000 cells, so those rules come from the plain runs.
@@ -197,6 +193,7 @@ The project's own checks cover what the sign-off command does not judge:
 | pin sides and order on the final database | `check-pins` |
 | floorplan, utilization, keep-outs, legalization moves, macro orientation and scan targets | `flow-check` (placed), `check-floorplan` (final) |
 | aspect ratio against 12 to 1 within 10% | `check-aspect` (final) |
+| every clock gate's enable checked, and every driver within the Liberty's fanout limit with antenna diodes counted, in each mode and corner of the final timing | `final`, `eco-final`, `check-gating-bad`, `check-fanout-bad` |
 | hand-off views read back (LEF, Liberty, SDC), slow and fast SPEF distinct | `check-views` |
 | the flow's routed slack in each mode and corner within 5 ps of sign-off's (after `signoff run`) | `check-correlation` |
 | clock-gated RTL against the frozen RTL: bounded check and proof of each changed unit, the gate wrapper and the top-level wiring (`formal/equiv.mk`) | `gating-equiv`, `gating-equiv-bad` |
