@@ -12,6 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # ---------------------------------------------------------------- flow stages and own checks
 include flow/flow.mk
 include checks/checks.mk
+include checks/bench.mk
 include formal/formal.mk
 include formal/equiv.mk
 include flow/power.mk

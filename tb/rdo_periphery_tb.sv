@@ -2084,8 +2084,9 @@ module rdo_periphery_tb;
     wait_rst_release();
   endtask
 
-  // Every clock gate is open in test mode, so a configuration register takes the write data
-  // of the current transfer at each clk edge, and a read returns its own reg_wdata.
+  // In test mode each clock gate follows its write enable, as in operation, so a configuration
+  // register keeps the value last written. Each read carries other write data, which a gate
+  // opened by test_mode would load.
   task automatic test_mode_registers();
     logic [15:0] value;
     logic [15:0] data;
@@ -2095,12 +2096,18 @@ module rdo_periphery_tb;
       do
         value = 16'(random_word()) & register_field(6'(a));
       while (value == register_reset(6'(a)));
-      register_access(1'b0, 6'(a), value, data);
-      if (data !== value)
-        fail($sformatf("register %02h reads %04h in test mode, expected its read's write data %04h",
-                       a, data, value));
+      register_write(6'(a), value);
     end
-    $display("test mode: %0d configuration registers read back their read's write data",
+    for (int a = 0; a <= ADDR_ALMOST_FULL; a++) begin
+      do
+        value = 16'(random_word());
+      while ((value & register_field(6'(a))) == shadow[a]);
+      register_access(1'b0, 6'(a), value, data);
+      if (data !== shadow[a])
+        fail($sformatf("register %02h reads %04h in test mode, expected %04h as last written",
+                       a, data, shadow[a]));
+    end
+    $display("test mode: %0d configuration registers read back the value last written",
              ADDR_ALMOST_FULL + 1);
     set_test_mode(1'b0);
   endtask
