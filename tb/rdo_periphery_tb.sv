@@ -193,6 +193,8 @@ module rdo_periphery_tb;
   int            started_words [REGIONS];
   int            out_words     [REGIONS];
   int            almost_full_run [REGIONS];
+  longint        region_header_step [int];
+  int            region_words       [int];
 
   int column_scratch [COLUMNS][$];
   int injected_count [COLUMNS];
@@ -342,6 +344,8 @@ module rdo_periphery_tb;
     advanced.delete();
     complete_step.delete();
     region_advance.delete();
+    region_header_step.delete();
+    region_words.delete();
     injected.delete();
     read_log.delete();
     fault_strobe.delete();
@@ -799,6 +803,8 @@ module rdo_periphery_tb;
               fail($sformatf("region %0d sent without words", current_region));
             current_region    = int'(word[15:12]);
             region_word_count = 0;
+            if (current_region < REGIONS)
+              region_header_step[frames_done * REGIONS + current_region] = cycle;
           end
           KIND_TRAILER: begin
             if (current_region >= 0 && region_word_count == 0)
@@ -813,6 +819,7 @@ module rdo_periphery_tb;
             else begin
               frame_words.push_back((current_region << 16) | int'(word));
               region_word_count++;
+              region_words[frames_done * REGIONS + current_region] = region_word_count;
               out_words[current_region]++;
               total_clusters++;
               if (region_word_count > region_words_max)
@@ -1477,6 +1484,9 @@ module rdo_periphery_tb;
     int stage;
     int address;
     int busy_before;
+    int first_id;
+    int step;
+    int entries;
 
     watchdog_us = 1500.0;
     set_settle(16);
@@ -1520,7 +1530,58 @@ module rdo_periphery_tb;
       fail($sformatf("no region exceeded 256 words in one strobe (largest %0d)", region_words_max));
     if (busy_cycles - busy_before < 20)
       fail("almost-full never held busy");
+
+    // Six strobes in a row with 144 clusters in every region, whose words pile up while the
+    // frames before them are sent. ALMOST_FULL above the buffer size leaves busy to the slots.
+    register_write(ADDR_ALMOST_FULL, 16'h01FF);
+    first_id = accepted_total;
+    for (int i = 0; i < 6; i++) begin
+      stage = new_stage();
+      for (int c = 0; c < COLUMNS; c++) begin
+        step = random_range(3, 100);
+        stage_run(stage, c, random_range(0, 1023 - 8 * step), 9, step);
+      end
+      request_strobe(PATTERN_STAGED, stage);
+    end
+
+    // the trigger stops once every slot entry is held, the spare included
+    while (request_queue.size() > 1)
+      @(clk_stepped);
+    wait_cycles(20);
+    entries = accepted_total - first_id;
+    if (request_queue.size() != 1)
+      fail("six strobes launched without busy, so they cannot reach every slot");
+    drain(5000);
+    word_count_check(first_id, entries);
   endtask
+
+  // A word count of the strobe manager passes 128 and drains when a region ends a strobe with
+  // at least 128 words before the frame builder reaches it. The slots are filled in turn from
+  // rst_n on, so frame ID k uses slot entry k modulo the number of entries.
+  function automatic void word_count_check(int first_id, int entries);
+    bit reached [int];
+    int key;
+    int missing;
+
+    for (int id = first_id; id < frames_done; id++)
+      for (int r = 0; r < REGIONS; r++) begin
+        key = id * REGIONS + r;
+        // eight cycles cover the event hop into the counts and the frame builder's output
+        if (region_words.exists(key) && region_words[key] >= 128 && region_advance.exists(key)
+            && region_advance[key] + 8 <= region_header_step[key])
+          reached[(id % entries) * REGIONS + r] = 1'b1;
+      end
+
+    missing = 0;
+    for (int s = 0; s < entries; s++)
+      for (int r = 0; r < REGIONS; r++)
+        if (!reached.exists(s * REGIONS + r)) begin
+          fail($sformatf("word count of slot %0d and region %0d never held 128 words and drained", s, r));
+          missing++;
+        end
+    $display("buffer full: %0d of %0d word counts held 128 words of one strobe and drained",
+             entries * REGIONS - missing, entries * REGIONS);
+  endfunction
 
   // ---------------------------------------------------------------- test: slots, spare slot and lost strobes
   task automatic test_slots();
