@@ -132,8 +132,7 @@ eco-bench: eco-sources
 # The same bench on the frozen RTL, where CONTROL bit 0 does nothing. Every run with the
 # mode on must fail on a check of frames or busy, not only on the CONTROL read-back, except
 # the runs that pass on the frozen RTL too. The base runs must pass, except
-# regreset, which expects CONTROL bit 0 to read back, and whose test-mode
-# register check fails on both revisions (listed in signoff/pending).
+# regreset, which expects CONTROL bit 0 to read back.
 eco-bench-bad:
 	@test -n "$(ECO_BASE_RUNS)" || { echo "ECO BENCH FAIL: no base runs read from design.json"; exit 1; }
 	rm -rf $(ECO_FROZEN_SRC)
@@ -160,8 +159,8 @@ eco-bench-bad:
 	done; \
 	regreset=$(ECO_BAD_DIR)/run.$(filter test=regreset%,$(ECO_BASE_RUNS)).log; \
 	if ! grep '^BENCH FAIL at' $$regreset | grep -q -e '(0a) reads' -e 'register 0a reads' || \
-	   grep '^BENCH FAIL at' $$regreset | grep -q -v -e '(0a) reads' -e 'register 0a reads' -e 'in test mode, expected its read'; then \
-	    echo "ECO BENCH FAIL: regreset did not fail at the CONTROL read-back and the listed test-mode check alone"; status=1; \
+	   grep '^BENCH FAIL at' $$regreset | grep -q -v -e '(0a) reads' -e 'register 0a reads'; then \
+	    echo "ECO BENCH FAIL: regreset did not fail at the CONTROL read-back alone"; status=1; \
 	fi; \
 	[ $$status -eq 0 ] && echo "ECO BENCH PASS: the mode-on runs fail on the frozen RTL" || exit 1
 
