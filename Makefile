@@ -58,8 +58,10 @@ signoff-eco: eco-final eco-views
 	$(MAKE) --no-print-directory eco-check-all > build/check-all-eco.log 2>&1 || status=1; tail -1 build/check-all-eco.log; \
 	exit $$status
 
-# The proofs run in a make of their own with two jobs. Sharing the three
-# jobs of the whole run, the long bounded checks held every slot and the
-# base flow waited behind them.
+# The proofs run in a make of their own with two jobs, and the bench's runs
+# on the frozen and mutated RTL with them. Sharing the three jobs of the
+# whole run, the long bounded checks held every slot and the base flow
+# waited behind them.
 signoff-proofs:
-	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad
+	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad \
+	    bench-test-mode-bad bench-count-mutants bench-count-check-bad

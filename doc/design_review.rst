@@ -292,8 +292,9 @@ fix column gives the reason.
 
 The clock gating and the new height of release 1.2 (specification 10.4,
 10.5 and 10.10) were reviewed in the same way before the RTL changed, and
-gave findings DR-15 to DR-19. Each test or run in the last column is run by
-``make signoff``, and those marked CI also on every landing.
+gave findings DR-15 to DR-19. The implementation of DR-19 gave DR-19b. Each
+test or run in the last column is run by ``make signoff``, and those marked
+CI also on every landing.
 
 .. list-table:: Findings on release 1.2
    :header-rows: 1
@@ -357,9 +358,24 @@ gave findings DR-15 to DR-19. Each test or run in the last column is run by
      - The test enable is scan_en alone, the register file's gates
        included, and test_mode keeps only the reset bypass. Enables are
        judged by the clock-gating checks at the gate's rising edge. The
-       locked bench's test-mode register check expects the old behaviour
-       and is listed in signoff/pending.
+       bench's test-mode register check follows (DR-19b).
      - capture pulse of ``make check-scan`` and its bad case ``make
        check-scan-capture-bad``, both also on the stitched database in
        CI (``check-scan-stitched``); ``make gating-equiv`` (reg_file);
        clock-gating lines of the final timing
+   * - DR-19b
+     - The fix of DR-19 contradicted the locked testbench. Its run
+       ``test=regreset`` with seed 11 ended by reading every
+       configuration register in capture mode and expected each read's
+       own write data, because test_mode opened every gate up to release
+       1.1. The run failed on the RTL and both netlists, so bench,
+       gate-level simulation, coverage and mutants could not pass.
+     - medium
+     - The check follows the test mode of interface section 8. Every
+       configuration register is written in test mode and then read with
+       other write data, and each read must return the value last
+       written. The reset-release check of test mode is unchanged.
+     - bench run ``test=regreset`` (seed 11) on the RTL and both
+       netlists; its bad case ``make bench-test-mode-bad``, the same run
+       on the frozen RTL of commit 45a8bda, which must fail on the
+       test-mode check alone

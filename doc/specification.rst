@@ -810,19 +810,23 @@ control logic. On the frozen RTL five of them survived the testbench
 mode the testbench catches 29 of 30 and 17 of 20 (runs/, run 09), and the
 four survivors left are the four that are proved.
 
-On the gated RTL of release 1.2 the official draw cannot run, because bench
-run ``test=regreset`` with seed 11 fails its test-mode register check by
-design (``signoff/pending``). A draw with that run left out was made for
-information only. It caught 27 of 30 and 16 of 20, and seven mutants
-survived. Four of them are rows of the frozen RTL's draw (the reset
-synchronizer, retry, trailer_sent and ready_count rows), and the last three
-rows of the table are its own.
+On the gated RTL of release 1.2 the testbench catches 28 of 30 and 17 of
+20, and one more mutant over all modules is proved to change no output and
+is replaced (``signoff run signoff/rdo_periphery.toml --only
+lock,design,bench,coverage,mutants``). The five survivors are the proved
+rows of the next table. Before the bench's test-mode check followed the
+gates of release 1.2, a draw had to leave run ``test=regreset`` out and
+caught 27 of 30 and 16 of 20. The register port mutant and the word count
+mutant survived it, and runs ``test=regreset`` and ``test=bufferfull``
+now catch them.
 
 =========================================  ========================================  ==================================
 Mutant                                     Change at the ports                       Answered by
 =========================================  ========================================  ==================================
 SCE of the MASK4 clock gate stuck at 0     MASK4 stops following the write data      bench run ``test=regreset``,
-                                           in test mode                              reads in test mode
+(frozen RTL)                               in test mode                              reads in test mode; in release
+                                                                                     1.2 SCE is scan_en, which the
+                                                                                     check holds at 0 and sets aside
 stage1_q of region 1's reset               none in operation, region 1 leaves        proof ``region_unit_reset_release``
 synchronizer never reset                   reset one edge early
 u_reg_port.retry stuck at 0                none in operation                         proof ``reg_port_retry``
@@ -830,13 +834,14 @@ u_frame_builder.trailer_sent never reset   none in operation                    
 bit 3 of the ready_count increment of      none, the count never exceeds             proofs ``region_unit_ready_count``
 region 4 stuck at 0                        STROBE_SLOTS + 1                          and ``strobe_manager_slot_rule``
 u_reg_port.xfer_req inverted in the        reg_ack rises without a request after     bench run ``test=regreset``,
-voided term                                an rst_n that cut an acknowledge          seed 11, left out of the draw
+voided term                                an rst_n that cut an acknowledge          seed 11
 pending gate of column 0 in region 6       none, the closed cluster is written       proof ``region_unit_pending_gate``
 enabled on NOT close_now                   in the cycle after its close
-bit 7 inverted at every load of one        has_word stays set after the last word    not answered, visible from 128
-word count of the strobe manager           once that count has reached 128           words, proof
+bit 7 inverted at every load of one        has_word stays set after the last word    bench run ``test=bufferfull``,
+word count of the strobe manager           once that count has reached 128           which takes every count to 144
+                                                                                     words, proof
                                                                                      ``strobe_manager_count_bit7``
-                                                                                     below that
+                                                                                     below 128
 =========================================  ========================================  ==================================
 
 A hand-made copy of the register port mutant fails run ``test=regreset``
@@ -855,18 +860,49 @@ The word count mutant holds the true count with bit 7 inverted exactly when
 the true count is even, so has_word, the count's only reader, stays right
 while the count stays below 128. A decrement from 128 borrows into bit 8,
 and after the last word of that slot and region has_word stays set, so the
-frame builder reads an empty buffer. A hand-made copy with the mutation in
-slot 0 of region 7 fails run ``test=bufferfull`` on region 7's
-read_when_empty assertion, and a copy in slot 3 of region 2 passes it. The
-draw does not name the slot and region. Of the 40 counts at STROBE_SLOTS = 4
-only three reach 128 in the testbench, all in ``test=bufferfull`` (slot 0 of
-region 7 and slot 1 of regions 0 and 3, 220 to 226 words), and every other
-count stays at 64 or below. The mutant needs a run in which every count of
-every slot reaches at least 128 and then drains to zero. Six strobes in a
-row with at least 130 clusters in every region should do this at
-STROBE_SLOTS = 4, because each region's words of a strobe pile up while the
-frame builder still sends the frame before. The testbench is locked, so
-this run is not added and the mutant stays open.
+frame builder reads an empty buffer and sends stale words. The draw does
+not name the slot and region, and of the 40 counts at STROBE_SLOTS = 4 only
+three reached 128 in the testbench of release 1.1 (slot 0 of region 7 and
+slot 1 of regions 0 and 3, all in ``test=bufferfull``).
+
+Run ``test=bufferfull`` therefore ends with six strobes in a row of 144
+clusters in every region, nine hits in each column at least three addresses
+apart. ALMOST_FULL is set above the buffer size, so that only the slots hold
+the trigger. The first five strobes take the four slots and the spare, and
+the sixth follows when two frames have been sent. Each region writes a
+strobe while the frame builder still sends the frames before it, so it ends
+the strobe with all 144 words counted before the frame builder reaches it.
+Regions 0 and 1 in the first of the six strobes are the exception, and the
+sixth strobe takes their slot again. The strobe manager fills its slots in
+turn from rst_n on, so frame ID k uses slot k modulo STROBE_SLOTS + 1. The
+run fails unless each of the 40 slot and region pairs has a frame in which
+the region sent at least 128 words and ended the strobe at least eight
+cycles before its region header, which covers the event hop into the counts
+and the output buffer of the frame builder. The run takes 9,738 cycles.
+
+Hand-made copies of the mutant, each in one count chosen by plusargs, were
+run with assertions off, as in the mutant check (``make
+bench-count-mutants``). The next table gives the outcome. Each copy fails
+on the scoreboard, which finds the stale words that the frame builder reads
+after the region's last word.
+
+=============================  =============================  ====================================
+Count mutated                  Testbench of release 1.1       Revised testbench
+=============================  =============================  ====================================
+slot 3 of region 2             passes                         fails, frame 8, region 2
+slot 0 of region 7             fails, frame 0, region 7       fails, frame 0, region 7
+slot 1 of regions 0 and 3      fails, frame 1                 fails, frame 1
+slot 0 of region 0             passes                         fails, frame 10, region 0
+slot 4 of region 7             passes                         fails, frame 9, region 7
+the other 34 counts            passes                         fails, frames 6 to 10
+none                           passes                         passes
+=============================  =============================  ====================================
+
+The draw's own copy, bit 7 of the value loaded into one count, fails run
+``test=bufferfull`` at frame 9 in region 7, as the copy in slot 4 of region
+7 does. With one more slot entry (STROBE_SLOTS = 5, ``make
+bench-count-check-bad``) the six strobes reach slot 0 only in the first of
+them, and the run fails on its check for slot 0 of regions 0 and 1.
 
 The same check on the ECO revision draws two mutants of its new logic in
 region_unit that the first ECO testbench missed: the start gate's term NOT
