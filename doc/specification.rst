@@ -914,6 +914,13 @@ all eight regions, and hand-made copies of the two mutants, placed in one
 region at a time, fail them in each region from 0 to 7 (ECO patch plan,
 sections 7.5 and 8.5).
 
+With the revised testbench the ECO revision's draw catches 28 of 30 and 17
+of 20, with one more mutant proved to change no output, and its five
+survivors are the proved rows of the table above (``signoff run
+signoff/rdo_periphery_eco.toml --only bench,coverage,mutants,gatesim``). Its
+word count mutant fails a truncation run that comes before
+``test=bufferfull`` in the draw's order.
+
 11.2 Proofs
 -----------
 
