@@ -18,6 +18,11 @@ ECO_PYTHON_OR := $(ECO_PIN) openroad -python -exit -threads $(ECO_THREADS)
 ECO_ENV       := ECO_DIR=$(ECO_FLOW_DIR) THREADS=$(ECO_THREADS)
 ECO_TCL       := flow/kit.tcl flow/parasitics.tcl constraints/func.sdc constraints/shift.sdc
 
+# Every session's console is its log, written as it comes, and ends with
+# the session's exit status, signal, time and peak memory. OpenROAD's own
+# -log file is written only at exit, so a killed session left it empty.
+ECO_SESSION   := sh flow/eco/session.sh
+
 .PHONY: eco-netlist eco-place eco-route eco-timing eco-final eco-report eco-views eco-check-scan eco-check-topmetal \
         eco-check-pins eco-check-floorplan eco-check-clock eco-checks eco-check-all eco-image
 
@@ -51,10 +56,10 @@ $(ECO_STAMPS)/patch: flow-force $(ECO_FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.od
 # the order of the new objects in the database steers placement and routing.
 # The seed is pinned so that the ECO repeats exactly.
 $(ECO_FLOW_DIR)/eco_1_patch.odb: $(ECO_STAMPS)/patch
-	PYTHONHASHSEED=0 $(ECO_PYTHON_OR) flow/eco/eco_patch.py --odb $(FLOW_DIR)/6_final.odb --synth $(ECO_FLOW_DIR)/1_synth.v \
+	PYTHONHASHSEED=0 $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_1_patch.log \
+	    $(ECO_PYTHON_OR) flow/eco/eco_patch.py --odb $(FLOW_DIR)/6_final.odb --synth $(ECO_FLOW_DIR)/1_synth.v \
 	    --chains $(FLOW_DIR)/scan_chains.json --liberty $(CELL_LIB) \
-	    --out-odb $@ --out-chains $(ECO_FLOW_DIR)/scan_chains.json --report $(ECO_FLOW_DIR)/eco_patch.json \
-	    > $(ECO_FLOW_DIR)/eco_1_patch.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_1_patch.log; exit 1; }
+	    --out-odb $@ --out-chains $(ECO_FLOW_DIR)/scan_chains.json --report $(ECO_FLOW_DIR)/eco_patch.json
 	@grep "^eco:" $(ECO_FLOW_DIR)/eco_1_patch.log | grep -v " on clk"
 
 eco-netlist: $(ECO_FLOW_DIR)/eco_1_patch.odb
@@ -64,7 +69,7 @@ $(ECO_STAMPS)/place: flow-force $(ECO_FLOW_DIR)/eco_1_patch.odb
 	$(call stamp,$(ECO_FLOW_DIR)/eco_1_patch.odb flow/eco/eco_place.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/eco_2_place.odb: $(ECO_STAMPS)/place
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_2_place.log flow/eco/eco_place.tcl > /dev/null
+	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_2_place.log $(ECO_OPENROAD) flow/eco/eco_place.tcl
 	@grep "^eco:\|^worst slack\|^tns" $(ECO_FLOW_DIR)/eco_2_place.log
 
 eco-place: $(ECO_FLOW_DIR)/eco_2_place.odb
@@ -74,9 +79,9 @@ $(ECO_STAMPS)/route: flow-force $(ECO_FLOW_DIR)/eco_2_place.odb
 	$(call stamp,$(ECO_FLOW_DIR)/eco_2_place.odb flow/eco/eco_route.tcl flow/eco/eco_antennas.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/eco_3_route.odb: $(ECO_STAMPS)/route
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_3_route.log flow/eco/eco_route.tcl > /dev/null
+	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_3_route.log $(ECO_OPENROAD) flow/eco/eco_route.tcl
 	@grep "^eco:\|^worst slack\|DRT-0199\|ANT-0002" $(ECO_FLOW_DIR)/eco_3_route.log
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_3_antennas.log flow/eco/eco_antennas.tcl > /dev/null
+	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_3_antennas.log $(ECO_OPENROAD) flow/eco/eco_antennas.tcl
 	@grep "^eco:\|DRT-0199\|ANT-0002\|GRT-0015" $(ECO_FLOW_DIR)/eco_3_antennas.log
 
 eco-route: $(ECO_FLOW_DIR)/eco_3_route.odb
@@ -92,11 +97,11 @@ $(ECO_STAMPS)/timing: flow-force $(ECO_FLOW_DIR)/eco_3_route.odb
 	$(call stamp,$(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_extract.tcl flow/eco/eco_timing.tcl flow/eco/eco_route.tcl flow/eco/eco_antennas.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/eco_4_route.odb: $(ECO_STAMPS)/timing
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_3_extract.log flow/eco/eco_extract.tcl > /dev/null
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_4_timing.log flow/eco/eco_timing.tcl > /dev/null
+	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_3_extract.log $(ECO_OPENROAD) flow/eco/eco_extract.tcl
+	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_4_timing.log $(ECO_OPENROAD) flow/eco/eco_timing.tcl
 	@grep "^eco:\|^worst slack" $(ECO_FLOW_DIR)/eco_4_timing.log
-	$(ECO_ENV) $(ECO_TIMING_ROUTE) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_4_route.log flow/eco/eco_route.tcl > /dev/null
-	$(ECO_ENV) $(ECO_TIMING_ROUTE) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/eco_4_antennas.log flow/eco/eco_antennas.tcl > /dev/null
+	$(ECO_ENV) $(ECO_TIMING_ROUTE) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_4_route.log $(ECO_OPENROAD) flow/eco/eco_route.tcl
+	$(ECO_ENV) $(ECO_TIMING_ROUTE) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_4_antennas.log $(ECO_OPENROAD) flow/eco/eco_antennas.tcl
 	@grep "^eco:\|DRT-0199\|ANT-0002\|GRT-0015" $(ECO_FLOW_DIR)/eco_4_antennas.log
 
 eco-timing: $(ECO_FLOW_DIR)/eco_4_route.odb
@@ -106,11 +111,11 @@ $(ECO_STAMPS)/final: flow-force $(ECO_FLOW_DIR)/eco_4_route.odb
 	$(call stamp,$(ECO_FLOW_DIR)/eco_4_route.odb flow/eco/eco_final.tcl flow/final_timing.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/6_final.odb: $(ECO_STAMPS)/final
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_final.log flow/eco/eco_final.tcl > /dev/null
+	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/6_final.log $(ECO_OPENROAD) flow/eco/eco_final.tcl
 	for mode in func shift; do for corner in slow fast; do \
 	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_DB=$(ECO_FLOW_DIR)/6_final.odb REPORT_SPEF=$(ECO_FLOW_DIR)/6_final_$$corner.spef \
 	    REPORT_OUT=$(ECO_FLOW_DIR)/reports/6_final_$${mode}_$${corner}.rpt \
-	        $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/6_timing_$${mode}_$${corner}.log flow/final_timing.tcl > /dev/null || exit 1; \
+	        $(ECO_SESSION) $(ECO_FLOW_DIR)/6_timing_$${mode}_$${corner}.log $(ECO_OPENROAD) flow/final_timing.tcl || exit $$?; \
 	done; done
 	@grep -h "^final timing:" $(ECO_FLOW_DIR)/reports/6_final_*_*.rpt
 
@@ -123,7 +128,7 @@ $(ECO_FLOW_DIR)/reports/%_func_timing.rpt $(ECO_FLOW_DIR)/reports/%_shift_timing
 	@mkdir -p $(@D)
 	for mode in func shift; do \
 	    REPORT_DIR=build/$* REPORT_MODE=$$mode REPORT_FILE=$(@D)/$*_$${mode}_timing.rpt \
-	        $(ECO_OPENROAD) -log $(@D)/report_$*_$$mode.log flow/eco/eco_report.tcl > /dev/null || exit 1; \
+	        $(ECO_SESSION) $(@D)/report_$*_$$mode.log $(ECO_OPENROAD) flow/eco/eco_report.tcl || exit $$?; \
 	done
 
 eco-report: $(ECO_REPORTS)
@@ -136,12 +141,13 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.odb
 	sed -e 's|<lef-files></lef-files>|<lef-files>$(PLATFORM_DIR)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef</lef-files><lef-files>$(SRAM_VIEWS)/lef/$(SRAM_NAME).lef</lef-files>|' \
 	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' \
 	    $(PLATFORM_DIR)/sg13g2.lyt > $(ECO_FLOW_DIR)/klayout/sg13g2.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' $(ECO_PIN) klayout -zz -rd design_name=rdo_periphery \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' $(ECO_SESSION) $(ECO_FLOW_DIR)/6_gds.log \
+	    $(ECO_PIN) klayout -zz -rd design_name=rdo_periphery \
 	    -rd in_def=$(abspath $(ECO_FLOW_DIR))/6_final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds" \
 	    -rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(ECO_FLOW_DIR))/klayout/sg13g2.lyt \
 	    -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW_DIR)/6_gds.log 2>&1
+	    -r $(FLOW_HOME)/util/def2stream.py
 	@if grep -q "Invalid via name" $(ECO_FLOW_DIR)/6_gds.log; then \
 	    echo "eco gds: vias lost while streaming, see $(ECO_FLOW_DIR)/6_gds.log"; rm -f $@; exit 1; fi
 
@@ -182,6 +188,6 @@ eco-views: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
 
 # ---------------------------------------------------------------- picture
 $(ECO_FLOW_DIR)/reports/final.png: $(ECO_FLOW_DIR)/6_final.odb flow/final_image.tcl
-	IMAGE_DB_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) -log $(ECO_FLOW_DIR)/final_image.log flow/final_image.tcl > /dev/null
+	IMAGE_DB_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen $(ECO_SESSION) $(ECO_FLOW_DIR)/final_image.log $(ECO_OPENROAD) flow/final_image.tcl
 
 eco-image: $(ECO_FLOW_DIR)/reports/final.png
