@@ -120,7 +120,14 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
+
+# The patch maps every gate at drive strength 1, and repair_design buffers
+# for fanout with buf_1, so the mode bit reached the regions, up to 2.9 mm
+# away, through weak drivers. Setup repair therefore sizes the patch's
+# cells to a margin of 0.6 ns. Base endpoints under that margin at this
+# estimate (grant loops at 0.47 ns, 0.68 ns at sign-off) may not change,
+# and repair_timing reports them as RSZ-0062.
+repair_timing -setup -setup_margin 0.6 -repair_tns 100
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 

@@ -21,6 +21,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -violators -max_slew -max_capacitance -max_fanout
-report_checks -path_delay max -scenes slow -group_path_count 3 -digits 3
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
