@@ -63,8 +63,12 @@ lock-listed-bad:
 	    if python3 checks/lock_listed.py $$report signoff/pending; then echo "LOCK BAD FAIL: $$report passed"; exit 1; fi; \
 	done; echo "LOCK BAD PASS: every bad report failed"
 
+# The early run always includes the lock, whose listed difference is
+# judged as in function-lock; every other check must pass.
 early: $(FLOW_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early
+	@signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early > build/signoff-early.log 2>&1; \
+	status=$$?; cat build/signoff-early.log; \
+	[ $$status -eq 0 ] || python3 checks/lock_listed.py build/signoff-early/report.json signoff/pending
 
 # ---------------------------------------------------------------- sign-off
 # The whole run rebuilds both revisions to their GDS and views, signs each

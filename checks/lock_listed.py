@@ -2,8 +2,9 @@
 # ----------------------------------------------------------------------------
 # lock_listed.py  Lock differences against signoff/pending rows
 # ----------------------------------------------------------------------------
-"""Exit 0 when the sign-off lock check failed only on locked files that a
-'lock:files PATH ...' row of signoff/pending names, 1 otherwise."""
+"""Exit 0 when a sign-off run failed only in its lock check, and only on
+locked files that a 'lock:files PATH ...' row of signoff/pending names, 1
+otherwise."""
 
 import json
 import re
@@ -24,10 +25,14 @@ def listed_files(pending_path):
 
 def main(report_path, pending_path):
     with open(report_path) as report:
-        lock = json.load(report)["checks"]["lock"]
+        checks = json.load(report)["checks"]
+    lock = checks["lock"]
     listed = listed_files(pending_path)
 
     errors = []
+    for name, check in checks.items():
+        if name != "lock" and check["status"] not in ("pass", "n/a"):
+            errors.append(f"check {name} ended {check['status']}")
     changed = []
     for item in lock["items"]:
         if item["status"] == "pass":
