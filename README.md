@@ -179,7 +179,10 @@ Every stage writes its database under `build/rdo_periphery/` (the ECO's
 under `build/rdo_periphery_eco/`) and is redone only when the content of
 its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`, `THREADS` (base flow, 8)
 and `ECO_THREADS` (ECO flow, 4) can be set on the make command line. The
-flows repeat exactly at a fixed thread count. The sign-off reports are
+flows repeat exactly at a fixed thread count. Each session of the ECO flow
+writes its console to its log as it runs and ends the log with its exit
+status, the signal that ended it, its time and its peak memory, and a
+failed session prints the log's last lines. The sign-off reports are
 written to `build/signoff/rdo_periphery/` and
 `build/signoff/rdo_periphery_eco/`, with their logs in
 `build/signoff-base.log` and `build/signoff-eco.log` and the checks' logs in
@@ -217,6 +220,7 @@ The block is flat, so no flat-timing script across a hierarchy applies.
 The project needs the installed `signoff` command, which is the project's
 sign-off, and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog,
 KLayout, Python 3 with pytest, and the IHP SG13G2 PDK with its SRAM macros.
+GNU time, where installed, gives the peak memory in the ECO flow's logs.
 `PDK_ROOT` and `FLOW_HOME` default to `/opt/pdk` and `/opt/orfs/flow`.
 
 ## Contents
