@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# session.sh  One ECO session with its console kept as its log
+# session.sh  Runs one ECO session and keeps its console
 # ----------------------------------------------------------------------------
 
 # OpenROAD writes its -log file only when it exits, so a session that is
