@@ -1493,7 +1493,10 @@ works only on the nets whose pins changed, and clock nets are left alone.
 Slew, capacitance and fanout repair may buffer in front of base loads on
 those nets and could resize a base driver, so the stage reports how many
 base cells changed their master. Setup and hold repair then change only
-the patch cells and their own buffers. The fill is set
+the patch cells and their own buffers. The patch maps every gate at drive
+strength 1 and the fanout repair uses buf_1, so setup repair sizes them to
+a margin of 0.6 ns. Base endpoints under that margin at the placement
+estimate cannot change and are left as they are. The fill is set
 aside for legalization. Every fill cell that no new cell overlaps is put
 back under its own name and place, and only the rest of each overlapped
 fill cell's span gets new fill.
@@ -1554,3 +1557,9 @@ base, at the pinned hash seed and 4 threads, gave byte-identical databases
 at every ECO stage (runs/, run 21). Every project check passes on the ECO
 database except the aspect ratio, as in the base. Release 1.1's figures are
 in runs/, run 18, and release 1.0's in run 15.
+
+Run 22 applied the ECO with setup repair to the margin of 0.6 ns to the
+same base. The same path then has 0.587 ns of setup slack at slow, with
+582 cells added, none moved and 155 removed, and the worst hold is 24.3 ps
+at fast. Sign-off's frozen and timing checks and its two cell goals passed
+on that database, and the whole sign-off was not run (runs/, run 22).

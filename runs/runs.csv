@@ -32,3 +32,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 21_gated_candidate,2026-12-26,2518fd0,make signoff stopped 14 min in: proofs held all three make jobs and the base flow waited,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 21_gated_candidate,2026-12-26,2518fd0,base final at DIE_HEIGHT=559.44 (sign-off --record FAIL: gatesim on the listed regreset run; open: bench coverage mutants; check-all OPEN: check-aspect),0.000,0.000,0.025,0,0,782393,52.00
 21_gated_candidate,2026-12-26,2518fd0,ECO final on run 21's base (sign-off --record FAIL: gatesim on the listed regreset run; open: bench coverage mutants; 577 cells added),0.000,0.000,0.027,0,0,787154,n/a
+22_eco_drive,2026-12-26,2322632,ECO final repeated on run 21's base with the unchanged flow (every database equal to run 21's),0.000,0.000,0.027,0,0,n/a,n/a
+22_eco_drive,2026-12-26,uncommitted,ECO final on run 21's base with setup repair to 0.45 ns (trial; worst path a base grant path at 0.549 ns; 579 cells added),0.000,0.000,0.024,0,0,n/a,n/a
+22_eco_drive,2026-12-26,ff010c8,ECO final on run 21's base with setup repair to 0.6 ns (sign-off --only frozen goals timing and --only placement routing antenna: PASS except goals ERROR on two figures of checks not run; 582 cells added; two builds equal),0.000,0.000,0.024,0,0,787197,n/a
