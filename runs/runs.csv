@@ -34,3 +34,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 21_gated_candidate,2026-12-26,2518fd0,ECO final on run 21's base (sign-off --record FAIL: gatesim on the listed regreset run; open: bench coverage mutants; 577 cells added),0.000,0.000,0.027,0,0,787154,n/a
 21_gated_candidate,2026-12-26,ed6d820,base rerun from the post-route repair on a copy of run 21 (fanout_buffer_0 splits place14757; 0 drivers over the fanout limit; sign-off not run),0.000,0.000,0.025,0,n/a,782407,52.00
 21_gated_candidate,2026-12-26,ed6d820,ECO rerun from its patch on that base (577 cells added; 0 drivers over the fanout limit; sign-off not run),0.000,0.000,0.024,0,n/a,786871,n/a
+22_eco_drive,2026-12-26,2322632,ECO final repeated on run 21's base with the unchanged flow (every database equal to run 21's),0.000,0.000,0.027,0,0,n/a,n/a
+22_eco_drive,2026-12-26,uncommitted,ECO final on run 21's base with setup repair to 0.45 ns (trial; worst path a base grant path at 0.549 ns; 579 cells added),0.000,0.000,0.024,0,0,n/a,n/a
+22_eco_drive,2026-12-26,ff010c8,ECO final on run 21's base with setup repair to 0.6 ns (sign-off --only frozen goals timing and --only placement routing antenna: PASS except goals ERROR on two figures of checks not run; 582 cells added; two builds equal),0.000,0.000,0.024,0,0,787197,n/a
