@@ -278,16 +278,16 @@ stub, the two SPEF files, and each SDC in OpenSTA against the hand-off
 netlist with the SPEF of its corner. ``make check-views-bad`` must fail on a
 planted abstract, on the two models swapped, on one SPEF file given for both
 corners and on an SDC that names absent objects. The results on the base's
-views of run 21 are given in the next table.
+views of run 23 are given in the next table.
 
 =====================================  ============================================
-Check                                  Result (run 21)
+Check                                  Result (run 23)
 =====================================  ============================================
 LEF parses with the technology LEF     yes, 1622 pins (VDD and VSS on TopMetal1)
 no shape outside the die               passes
 no Metal1 to Metal3 in the notch       passes
 every output faster at fast            passes, 172 outputs
-SPEF files distinct                    419.1 pF of wire at slow, 329.3 pF at fast
+SPEF files distinct                    419.2 pF of wire at slow, 329.4 pF at fast
 SDC read back, unmatched objects       0 in each of the four files
 func setup and hold, slow              0.676 ns and 0.127 ns
 func setup and hold, fast              2.530 ns and 0.025 ns
@@ -310,8 +310,8 @@ base's routed database. With CONTROL bit 0 at 0, its reset value, it
 behaves cycle for cycle as the base, so the chip should take the ECO
 revision. Software that never sets the bit sees the base.
 
-Run 21, the candidate build of release 1.2, built the views of both
-revisions by make signoff, the base's under build/rdo_periphery/views/ and
+Run 23, the development build of release 1.2, built the views of both
+revisions, the base's under build/rdo_periphery/views/ and
 the ECO's under build/rdo_periphery_eco/views/. The figures of sections 3
 and 8 are the base's. The ECO's differ only by its clock arrivals and its
 changed paths, as the next table shows. Each file of a revision must be used
@@ -320,15 +320,15 @@ with that revision's netlist.
 ==========================================  ==================  ==================
 Figure                                      Base                ECO
 ==========================================  ==================  ==================
-clk mean arrival, slow and fast (ns)        2.603, 1.132        2.607, 1.134
+clk mean arrival, slow and fast (ns)        2.603, 1.132        2.606, 1.133
 reg_clk mean arrival, slow and fast (ns)    2.541, 1.080        2.541, 1.080
-Liberty clock-to-output from clk, slow      2.804 to 4.560      2.810 to 4.567
-Liberty clock-to-output from clk, fast      1.221 to 1.809      1.224 to 1.811
-wire capacitance, slow and fast (pF)        419.1, 329.3        441.3, 346.8
-func setup and hold, slow (ns)              0.676, 0.127        0.087, 0.125
-func setup and hold, fast (ns)              2.530, 0.025        2.532, 0.027
-shift setup and hold, slow (ns)             19.157, 0.127       19.157, 0.125
-shift setup and hold, fast (ns)             19.524, 0.025       19.524, 0.027
+Liberty clock-to-output from clk, slow      2.804 to 4.560      2.808 to 4.561
+Liberty clock-to-output from clk, fast      1.221 to 1.809      1.223 to 1.809
+wire capacitance, slow and fast (pF)        419.2, 329.4        441.4, 346.8
+func setup and hold, slow (ns)              0.676, 0.127        0.662, 0.124
+func setup and hold, fast (ns)              2.530, 0.025        2.532, 0.024
+shift setup and hold, slow (ns)             19.157, 0.127       19.157, 0.123
+shift setup and hold, fast (ns)             19.524, 0.025       19.524, 0.024
 check-views                                 pass                pass
 ==========================================  ==================  ==================
 
@@ -336,7 +336,7 @@ The arrivals are measured as in table 3.1, at sign-off's parasitics, and the
 other figures are those of check-views, which reads the models in OpenSTA
 over every output of clk, the scan outputs included, and times the
 stand-alone SDC of each mode and corner. Sign-off gives the same slack in
-each mode and corner. The ECO's worst setup path at slow runs from the mode
-bit of the register file (truncation_mode) to the ready count of region 1.
+each mode and corner. The ECO's worst setup path at slow runs from region
+6's truncation flag below_stop into the region's grant loop.
 These views replace those of release 1.1 (run 18), whose block was 604.80 um
 high.

@@ -826,9 +826,8 @@ four survivors left are the four that are proved.
 
 On the gated RTL of release 1.2 the testbench catches 28 of 30 and 17 of
 20, and one more mutant over all modules is proved to change no output and
-is replaced (``signoff run signoff/rdo_periphery.toml --only
-lock,design,bench,coverage,mutants``). The five survivors are the proved
-rows of the next table. Before the bench's test-mode check followed the
+is replaced (runs/, run 23, in the sign-off of both revisions). The five
+survivors are the proved rows of the next table. Before the bench's test-mode check followed the
 gates of release 1.2, a draw had to leave run ``test=regreset`` out and
 caught 27 of 30 and 16 of 20. The register port mutant and the word count
 mutant survived it, and runs ``test=regreset`` and ``test=bufferfull``
@@ -896,7 +895,7 @@ and the output buffer of the frame builder. The run takes 9,738 cycles.
 
 Hand-made copies of the mutant, each in one count chosen by plusargs, were
 run with assertions off, as in the mutant check (``make
-bench-count-mutants``). The next table gives the outcome. Each copy fails
+bench-count-mutants``, runs/, run 23). The next table gives the outcome. Each copy fails
 on the scoreboard, which finds the stale words that the frame builder reads
 after the region's last word.
 
@@ -1620,3 +1619,11 @@ same base. The same path then has 0.587 ns of setup slack at slow, with
 582 cells added, none moved and 155 removed, and the worst hold is 24.3 ps
 at fast. Sign-off's frozen and timing checks and its two cell goals passed
 on that database, and the whole sign-off was not run (runs/, run 22).
+Run 23 built both revisions again from synthesis, with the fanout split
+after the antenna repair in the base and the revised testbench, and signed
+both off with every check. The ECO added 582 cells, moved none and removed
+155. Its worst setup path at slow, 0.662 ns, runs from region 6's
+truncation flag below_stop into the region's grant loop, the mode bit's
+path to region 1's ready count has 0.746 ns, and the worst hold is 24.2 ps
+at fast. Every sign-off check passed on both revisions except the lock on
+the revised testbench file (runs/, run 23).

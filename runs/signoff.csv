@@ -1,7 +1,7 @@
 name,figure,value
 rdo_periphery,bench_cycles,7491
 rdo_periphery,bench_output_words_per_cycle,1
-rdo_periphery,cell_area_um2,782578
+rdo_periphery,cell_area_um2,782592
 rdo_periphery,core_area_um2,2.54253e+06
 rdo_periphery,die_area_um2,2.5779e+06
 rdo_periphery,excepted_endpoints,448
@@ -9,24 +9,24 @@ rdo_periphery,exceptions,10
 rdo_periphery,hold_slack_ns,0.025047
 rdo_periphery,max_delays_ns,7.518
 rdo_periphery,period_ns,7.518
-rdo_periphery,power_mw,52.0056
-rdo_periphery,setup_slack_ns,0.676286
+rdo_periphery,power_mw,52.0055
+rdo_periphery,setup_slack_ns,0.676298
 rdo_periphery,synth_cells,29101
 rdo_periphery,timed_endpoints,46263
-rdo_periphery,wire_length_um,2.33395e+06
+rdo_periphery,wire_length_um,2.33416e+06
 rdo_periphery_eco,bench_cycles,10683
 rdo_periphery_eco,bench_output_words_per_cycle,1
 rdo_periphery_eco,bench_truncation_words_per_cycle,1
-rdo_periphery_eco,cell_area_um2,787154
+rdo_periphery_eco,cell_area_um2,787225
 rdo_periphery_eco,core_area_um2,2.54253e+06
 rdo_periphery_eco,die_area_um2,2.5779e+06
 rdo_periphery_eco,excepted_endpoints,450
 rdo_periphery_eco,exceptions,10
-rdo_periphery_eco,hold_slack_ns,0.026962
+rdo_periphery_eco,hold_slack_ns,0.024229
 rdo_periphery_eco,max_delays_ns,7.518
 rdo_periphery_eco,period_ns,7.518
-rdo_periphery_eco,power_mw,52.7056
-rdo_periphery_eco,setup_slack_ns,0.087116
+rdo_periphery_eco,power_mw,52.7025
+rdo_periphery_eco,setup_slack_ns,0.662431
 rdo_periphery_eco,synth_cells,29453
 rdo_periphery_eco,timed_endpoints,46329
-rdo_periphery_eco,wire_length_um,2.44059e+06
+rdo_periphery_eco,wire_length_um,2.44106e+06
