@@ -133,11 +133,16 @@ the gated base (the region unit's bounded check 36 minutes 49 s).
 2.4 CI
 ------
 
-``.ci/run`` on a clean clone of commit cc344b7, with an empty HOME and
-``../shared`` beside it, pinned to cores 12 and 13, passed in 1,072 s. For
-its first five minutes another CI timing shared the two cores. The lock
-fails in ``function-lock`` and in the early run on the revised bench file,
-and both take it as the listed miss of ``signoff/pending``::
+``.ci/run`` on a clean clone of commit 79f106b, whose later commits change
+only documents and records, with an empty HOME and the locked files beside
+it, pinned to
+cores 12 and 13, passed in 932 s. For its first three minutes
+``eco-check-all`` still ran on cores 0 to 7, and the machine was idle
+after. The function checks took 11.3 minutes beside the flow, 8.8 of them
+in the mutant draw. An earlier run on commit cc344b7 passed in 1,072 s
+while another timing shared its two cores for five minutes. The lock fails
+in ``function-lock`` and in the early run on the revised bench file, and
+both take it as the listed miss of ``signoff/pending``::
 
     LOCK OPEN: changed against the locked copy and listed in signoff/pending: tb/rdo_periphery_tb.sv
 

@@ -121,6 +121,11 @@ release 1.1, given for comparison.
   covers that case on the netlist (`check-scan-capture-bad`).
 - The equivalence harnesses of the gated units and of the ECO share about
   60 lines of unit port shells and miters (formal/gating and eco/equiv).
+- Three gate-level runs of the bench take more than the 40 s that the
+  design file gives a run at RTL: regreset on the base's final netlist
+  (about 50 s), and regreset (55 s) and the truncation mode run with
+  truncation_id_codes (93 s) on the ECO's. The sign-off command gives a
+  gate-level run 20 minutes, so they pass.
 - DRC density was not checked, and the SRAMs are black boxes in DRC and
   LVS. A release run of the sign-off command leaves out the kit's extra DRC
   rules above 10,000 cells, so those rules come from the plain runs.
@@ -176,12 +181,14 @@ to more than the total.
 | early sign-off run | 1.3 | 1.4 |
 | whole run | 44.3 | 10.6 |
 
-Neither run drew mutants, because the function checks stop before the
-draw while bench run `test=regreset` with seed 11 fails (listed in
-`signoff/pending`). In a run with a testbench on which every run passes,
-the draw made the function checks take 12.1 minutes beside the flow, and
-the whole run took 15.9 minutes. In release 1.1, one target after another,
-the function checks took 8.0 minutes, 5.9 of them in the draw.
+Neither run drew mutants, because a bench run failed then and the
+function checks stop before the draw. With the revised testbench every run
+passes and the draw runs. A clean clone of commit 79f106b, with an empty
+HOME, pinned to two cores on an otherwise idle
+machine after its first three minutes, passed in 15.5 minutes (932 s) (runs/,
+run 23). Its function checks took 11.3 minutes beside the flow, 8.8 of
+them in the mutant draw after the bench and coverage. In release 1.1, one target after another, the function
+checks took 8.0 minutes, 5.9 of them in the draw.
 
 | Target | What it does |
 |---|---|
