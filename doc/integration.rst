@@ -278,10 +278,10 @@ stub, the two SPEF files, and each SDC in OpenSTA against the hand-off
 netlist with the SPEF of its corner. ``make check-views-bad`` must fail on a
 planted abstract, on the two models swapped, on one SPEF file given for both
 corners and on an SDC that names absent objects. The results on the base's
-views of run 23 are given in the next table.
+views of release 1.2 (run 24) are given in the next table.
 
 =====================================  ============================================
-Check                                  Result (run 23)
+Check                                  Result (run 24)
 =====================================  ============================================
 LEF parses with the technology LEF     yes, 1622 pins (VDD and VSS on TopMetal1)
 no shape outside the die               passes
@@ -310,10 +310,13 @@ base's routed database. With CONTROL bit 0 at 0, its reset value, it
 behaves cycle for cycle as the base, so the chip should take the ECO
 revision. Software that never sets the bit sees the base.
 
-Run 23, the development build of release 1.2, built the views of both
-revisions, the base's under build/rdo_periphery/views/ and
-the ECO's under build/rdo_periphery_eco/views/. The figures of sections 3
-and 8 are the base's. The ECO's differ only by its clock arrivals and its
+Release 1.2 (run 24) built the views of both revisions by make signoff,
+the base's under build/rdo_periphery/views/ and the ECO's under
+build/rdo_periphery_eco/views/. The final databases of both revisions are
+byte for byte those of run 23, and the base's those of run 21 as well. The
+views equal run 23's apart from the date line of each SPEF file and the
+GDS header dates, so the figures measured on runs 21 and 23 in sections 2
+and 3 are release 1.2's. The figures of sections 3 and 8 are the base's. The ECO's differ only by its clock arrivals and its
 changed paths, as the next table shows. Each file of a revision must be used
 with that revision's netlist.
 
@@ -340,3 +343,43 @@ each mode and corner. The ECO's worst setup path at slow runs from region
 6's truncation flag below_stop into the region's grant loop.
 These views replace those of release 1.1 (run 18), whose block was 604.80 um
 high.
+
+10 Changes for the Chip Since Release 1.1
+=========================================
+
+Release 1.2 (run 24) changes the block for the chip in the ways the next
+table lists, against release 1.1 (run 18). Both figures of a row are the
+base revision's unless the row says otherwise.
+
+==========================================  ======================  ======================
+Item                                        Release 1.1 (run 18)    Release 1.2 (run 24)
+==========================================  ======================  ======================
+die height (um)                             604.80                  559.44
+notch height (um)                           362.88                  335.66
+supply strap tops, VSS and VDD (um)         601.65, 601.24          556.29, 555.88
+clock gates in the tree                     10                      338
+clk mean arrival, slow and fast (ns)        2.686, 1.170            2.603, 1.132
+reg_clk mean arrival, slow and fast (ns)    2.641, 1.110            2.541, 1.080
+power on the workload, base and ECO (mW)    85.39, 85.78            52.0, 52.7
+test_mode opens the clock gates             yes                     no, scan_en alone
+==========================================  ======================  ======================
+
+The width, the notch's x span, the pins, their order and their positions
+along each edge are those of release 1.1: the pin order files of the two
+releases are the same file. The pins on the top edge sit at the new height,
+so the matrix abuts the block 45.36 um lower. The LEF abstract has the same
+1,622 pins.
+
+Test. In release 1.1 test_mode opened every clock gate. In release 1.2 a
+gate's test enable is scan_en alone (design review, DR-19), so every flop
+shifts in shift mode, and in a capture cycle (scan_en at 0, test_mode at 1)
+each of the 338 gates follows its functional enable. A pattern generator
+must model the gates as latch-based gates with that enable (section 7).
+
+Timing. The clock arrives earlier at the registers, so the port figures of
+table 3.2 and the arrivals of the stand-alone SDC files differ from release
+1.1's. The views of release 1.1 must not be mixed with those of release 1.2.
+
+Power. The workload power at typical falls from 85.39 to 52.0 mW on the base
+and from 85.78 to 52.7 mW on the ECO (specification, section 10.10), which
+the chip's supply budget may take back.

@@ -146,6 +146,11 @@ both take it as the listed miss of ``signoff/pending``::
 
     LOCK OPEN: changed against the locked copy and listed in signoff/pending: tb/rdo_periphery_tb.sv
 
+That handling ended when the revised bench became the locked copy: the
+``lock:files`` row, ``checks/lock_listed.py`` and its bad case were
+removed, and ``function`` and ``early`` take the sign-off command's own
+verdict again (runs/, run 24).
+
 3 Before and After
 ==================
 

@@ -39,3 +39,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 22_eco_drive,2026-12-26,ff010c8,ECO final on run 21's base with setup repair to 0.6 ns (sign-off --only frozen goals timing and --only placement routing antenna: PASS except goals ERROR on two figures of checks not run; 582 cells added; two builds equal),0.000,0.000,0.024,0,0,787197,n/a
 23_revised_bench,2026-12-26,4a3de35,base from synthesis with the fanout split after the antenna repair (sign-off --record FAIL: lock on the revised bench file alone; check-all OPEN: check-aspect),0.000,0.000,0.025,0,0,782407,52.00
 23_revised_bench,2026-12-26,3a47fa9,ECO with setup repair to 0.6 ns on that base (sign-off --record FAIL: lock on the revised bench file alone; 582 cells added; eco-check-all OPEN: check-aspect),0.000,0.000,0.024,0,0,786931,52.19
+24_release,2026-12-26,c905f89,make signoff base (SIGNOFF PASS; check-all OPEN: check-aspect; --release PASS; final database equal to run 23's),0.000,0.000,0.025,0,0,782407,52.00
+24_release,2026-12-26,c905f89,make signoff ECO (SIGNOFF PASS; eco-check-all OPEN: check-aspect; --release PASS; 582 cells added; final database equal to run 23's),0.000,0.000,0.024,0,0,786931,52.19

@@ -9,28 +9,26 @@ strip 4608 um wide under the matrix, with eight region units, a central
 column for the strobe manager, frame builder and register file, and a notch
 in the bottom edge kept for the serializer's PLL.
 
-![Routed layout of release 1.2's base revision (run 23)](doc/layout.png)
+![Routed layout of release 1.2's base revision (runs 23 and 24, one database)](doc/layout.png)
 
-**Release 1.1 is commit 1b8c9ab** (run 18: one literal `make signoff` from
+**Release 1.2 is commit c905f89** (run 24: one literal `make signoff` from
 a fresh clone gave SIGNOFF PASS for both revisions, and `signoff run
---release` passed for both). **Release 1.0 is commit c5345be** (run 15).
-Each builds from its own commit.
+--release` passed for both). **Release 1.1 is commit 1b8c9ab** (run 18),
+and **release 1.0 is commit c5345be** (run 15). Each builds from its own
+commit.
 
-**Release 1.2 is on main and is not released.** It gates the clock of the
-register groups that hold most of the time, 338 gates over 3,689 of the
-7,545 flops, drops 736 assertion history registers that drove nothing,
-shares tie cells between neighbouring pins, and returns the recovered area
-as height: the die is 559.44 um high instead of 604.80 um. The power on the
-workload falls from 85.4 to 52.0 mW at typical (specification, sections
-10.4, 10.5 and 10.10). Release 1.2 opens the clock gates with scan_en alone,
-so that a capture pattern tests each gate's enable (design review, DR-19).
-The testbench's test-mode register check follows that test mode (DR-19b),
-and its run `test=bufferfull` now takes every word count past 128 words and
-back to zero (specification, section 11.1). The development build of run 23
-signed off both revisions with `--record`, and every check passed except
-the lock, on the revised testbench file, and check-aspect, both listed in
-`signoff/pending`. The literal `make signoff` of a release commit follows
-once the revised testbench is the locked copy.
+Release 1.2 gates the clock of the register groups that hold most of the
+time, 338 gates over 3,689 of the 7,545 flops, drops 736 assertion history
+registers that drove nothing, shares tie cells between neighbouring pins,
+and returns the recovered area as height: the die is 559.44 um high
+instead of 604.80 um. The power on the workload falls from 85.4 to 52.0 mW
+at typical (specification, sections 10.4, 10.5 and 10.10). Release 1.2
+opens the clock gates with scan_en alone, so that a capture pattern tests
+each gate's enable (design review, DR-19). The testbench's test-mode
+register check follows that test mode (DR-19b), and its run
+`test=bufferfull` takes every word count past 128 words and back to zero
+(specification, section 11.1). The chip-level changes since release 1.1
+are listed in the integration notes (doc/integration.rst, section 10).
 
 The block has two revisions with the same outline, pins and pin order:
 
@@ -48,11 +46,13 @@ changing the base's function (doc/integration.rst, section 9).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that gave it. Run 23 is the
-development build of release 1.2. Run 18 is the literal `make signoff` of
-release 1.1, given for comparison.
+Each figure names the run in `runs/` that gave it. Run 24 is the literal
+`make signoff` of release 1.2. Its final databases are byte for byte those
+of run 23, the development build, and every sign-off figure of both is the
+same. Run 18 is the literal `make signoff` of release 1.1, given for
+comparison.
 
-| Target | Required | Base (run 23) | ECO (run 23) | Release 1.1 base (run 18) |
+| Target | Required | Base (run 24) | ECO (run 24) | Release 1.1 base (run 18) |
 |---|---|---|---|---|
 | Core clock, setup at slow | 7.518 ns | slack 0.676 ns (func), 19.16 ns (shift) | slack 0.662 ns (func), 19.16 ns (shift) | 0.594 ns, 19.07 ns |
 | Hold in both modes at slow and fast | slack >= 10 ps | 0.025 (func, fast), 0.127 (func, slow), 0.025 (shift, fast), 0.127 (shift, slow) ns | 0.024, 0.124, 0.024, 0.124 ns | 0.027, 0.213, 0.026, 0.147 ns |
@@ -80,26 +80,18 @@ release 1.1, given for comparison.
 
 ## Open items
 
-- `tb/rdo_periphery_tb.sv` differs from its locked copy by the revised
-  test-mode check and the word-count run (DR-19b). The sign-off command
-  cannot hold a lock item open, so its lock check fails on that file and
-  every whole run ends SIGNOFF FAIL on the lock alone. The row `lock:files`
-  of `signoff/pending` names the file, and CI's `function-lock` and `early`
-  take that one difference as a listed miss (`checks/lock_listed.py`, bad
-  case `lock-listed-bad`). The row and that handling go once the revised
-  bench is the locked copy.
 - The aspect ratio is 8.24 to 1, not 12 to 1 within 10%, and check-aspect
   fails on it in both revisions (listed in `signoff/pending`). At 52%
-  utilization run 23's 782,407 um2 of standard cells need 559.43 um, and
+  utilization the 782,407 um2 of standard cells need 559.43 um, and
   384 um leaves 387,356 um2, less than the 479,210 um2 of the scan flops
   alone (specification, section 10.5).
-- The literal `make signoff` of release 1.2 has not been run, so no commit
-  is named release 1.2 and `signoff run --release` has not been run on it.
 - The cause of one exit with status 1 of the ECO's eco_final.tcl stage in
   run 21, whose log was empty, was not found. Its files show no failed run
   of the stage, only a second make started in the same folder, and OpenROAD
   writes its `-log` file only at exit (runs/, run 22). Every ECO session now
-  keeps its console as its log, with its exit status and signal.
+  keeps its console as its log, with its exit status and signal. In run 24
+  every ECO session ran once and ended with status 0, so the cause is still
+  open.
 - The estimates before routing read some long wires far lighter than
   extraction: a 552 um net was estimated at 58 fF and extracted at 135 fF at
   slow (runs/, run 16). The margins of the tree and global-routing repairs
@@ -202,7 +194,6 @@ checks took 8.0 minutes, 5.9 of them in the draw.
 | `make proofs-mutants`, `proofs-mutants-bad` | the SBY proofs of the surviving mutants, and their bad cases |
 | `make bench-test-mode-bad` | bench run `test=regreset,seed=11` on the frozen RTL of commit 45a8bda, which must fail on the test-mode register check alone (`make signoff`) |
 | `make bench-count-mutants`, `bench-count-check-bad` | run `test=bufferfull` on 40 copies with bit 7 of one word count inverted, each of which must fail, and the word-count check on five slot entries, which must fail (`make signoff`) |
-| `make function-lock`, `lock-listed-bad` | the lock check alone, with a file named by a `lock:files` row of `signoff/pending` taken as a listed miss, and three sign-off reports that must fail that judgement (CI) |
 | `make gating-equiv`, `gating-equiv-fast`, `gating-equiv-bad` | bounded equivalence checks, covers and proofs of every clock-gated unit, the gate wrapper and the top-level wiring against the frozen RTL of commit 45a8bda (about 11 minutes on two cores), the fast ones that CI runs, and their bad case |
 | `make eco-sources` | the ECO revision's sources: the frozen RTL, bench, model and tests with `eco/*.patch` applied, under `build/eco/src/` |
 | `make eco-test-model`, `eco-bench`, `eco-bench-bad` | the ECO's model tests and testbench (every base run with the mode off, the truncation runs with it on), and the bench's bad case, which `make signoff` runs |
@@ -223,7 +214,8 @@ written to `build/signoff/rdo_periphery/` and
 `build/signoff/rdo_periphery_eco/`, with their logs in
 `build/signoff-base.log` and `build/signoff-eco.log` and the checks' logs in
 `build/check-all-base.log` and `build/check-all-eco.log`. A whole `make
-signoff` took 172 minutes on 12 cores in run 18, most of it in the two DRC runs.
+signoff` took 123 minutes on 12 cores in run 24 (172 minutes in run 18),
+most of it in the two DRC runs.
 
 The project's own checks cover what the sign-off command does not judge:
 
