@@ -313,10 +313,12 @@ revision. Software that never sets the bit sees the base.
 Release 1.2 (run 24) built the views of both revisions by make signoff,
 the base's under build/rdo_periphery/views/ and the ECO's under
 build/rdo_periphery_eco/views/. The final databases of both revisions are
-byte for byte those of run 23, and the base's those of run 21 as well. The
-views equal run 23's apart from the date line of each SPEF file and the
-GDS header dates, so the figures measured on runs 21 and 23 in sections 2
-and 3 are release 1.2's. The figures of sections 3 and 8 are the base's. The ECO's differ only by its clock arrivals and its
+byte for byte those of run 23, and the views equal run 23's apart from the
+date line of each SPEF file and the GDS header dates. The port table of
+section 3.2, read again from run 24's models with flow/port_timing.py, and
+sign-off's mean clock arrivals of run 24 (2.603 and 1.132 ns for clk, 2.541
+and 1.080 ns for reg_clk) equal the figures that sections 3.1 and 3.2 give
+from run 21. The figures of sections 3 and 8 are the base's. The ECO's differ only by its clock arrivals and its
 changed paths, as the next table shows. Each file of a revision must be used
 with that revision's netlist.
 

@@ -210,8 +210,11 @@ limit.
 ``.ci/run`` on a clean clone of c905f89, with an empty HOME and the locked
 files beside it, pinned to cores 12 and 13, passed in 968 s (16.1 minutes)
 while run 24's make used cores 0 to 11. The function checks' lock passed
-(3 of 3 items), and the mutant draw took 665 s of them. The README gives
-the time of a second run on an otherwise idle machine.
+(3 of 3 items), and the mutant draw took 665 s of them. A second run, the
+same way after run 24 had ended, on an otherwise idle machine, passed in
+903 s (15.1 minutes), with the function checks ending at 11.6 minutes (the
+draw 689 s) and the fast equivalence checks of the gated units last. Both
+are within the 20 minutes aimed at.
 
 5 Not Checked
 =============

@@ -152,35 +152,27 @@ other at -O1, as the sign-off command compiles them
 take as long as before. The simulation options are otherwise those of the
 sign-off command's bench check.
 
-A clean clone of commit e30e33d with an empty HOME, pinned to two cores
-while other runs used the rest of the machine, passed in 44 minutes (2,658
-s), one target after another. A clean clone of commit 558d792, run the same
-way, passed in 10.6 minutes (637 s). The next table gives each part's own
-minutes. In the second run two parts ran at a time, so its minutes add up
-to more than the total.
+A clean clone of release 1.2's commit c905f89, with an empty HOME and the
+locked files beside it, pinned to two cores of an otherwise idle machine,
+passed in 15.1 minutes (903 s) (runs/, run 24). The two parallel lines of
+`make ci` ended as the next table gives, in minutes from the start, read
+from the times at which each target's output was printed (the flow's
+first stages were not timed apart).
 
-| Part of `make ci` | e30e33d | 558d792 |
-|---|---|---|
-| model tests and the function checks of `signoff` | 2.0 | 2.3 |
-| mutant proofs and their bad cases | 3.8 | 3.3 |
-| fast equivalence checks of the gated units and their bad case | 1.5 | 1.3 |
-| ECO model tests, patch and equivalence bad cases | 0.2 | 0.1 |
-| `eco-bench` | 11.4 | 2.4 |
-| `eco-bench-bad` | 13.2 | in `make signoff` |
-| four-state check and the layout checks' bad cases | 0.1 | 0.1 |
-| synthesis, floorplan, placement and `flow-check` | 7.6 | 6.8 |
-| scan stage and `check-scan-stitched` | 3.1 | 3.4 |
-| early sign-off run | 1.3 | 1.4 |
-| whole run | 44.3 | 10.6 |
+| Part of `make ci` | Ended at |
+|---|---|
+| synthesis, floorplan, placement and `flow-check` | 7.2 |
+| early sign-off run on the placed database | 9.1 |
+| function checks of `signoff` (the mutant draw alone 689 s) | 11.6 |
+| model tests, the ECO's model tests, patch and equivalence bad cases, the gating bad case, the four-state check and the layout checks' bad cases | 11.7 |
+| scan stage, `check-scan-stitched` and its capture bad case | 11.9 |
+| mutant proofs and their bad cases | 13.9 |
+| `eco-bench` (42 runs) | 14.5 |
+| fast equivalence checks of the gated units | 15.1 |
 
-Neither run drew mutants, because a bench run failed then and the
-function checks stop before the draw. With the revised testbench every run
-passes and the draw runs. A clean clone of commit 79f106b, with an empty
-HOME, pinned to two cores on an otherwise idle
-machine after its first three minutes, passed in 15.5 minutes (932 s) (runs/,
-run 23). Its function checks took 11.3 minutes beside the flow, 8.8 of
-them in the mutant draw after the bench and coverage. In release 1.1, one target after another, the function
-checks took 8.0 minutes, 5.9 of them in the draw.
+The function checks are the longest target, and the mutant draw is most of
+them. Run beside run 24's make on the machine's other cores, the same
+commit passed in 16.1 minutes (968 s).
 
 | Target | What it does |
 |---|---|
