@@ -118,6 +118,11 @@ comparison.
   (about 50 s), and regreset (55 s) and the truncation mode run with
   truncation_id_codes (93 s) on the ECO's. The sign-off command gives a
   gate-level run 20 minutes, so they pass.
+- The ECO's RTL bench runs took 47.9 s in all in run 24's sign-off, while
+  the make's other branches and a release run shared the machine, and the
+  sign-off command noted that over 40 s its gate-level and mutant checks
+  are slow; both passed. The same runs took 30.1 s in the ECO's release
+  run and 31.6 s in run 23.
 - DRC density was not checked, and the SRAMs are black boxes in DRC and
   LVS. A release run of the sign-off command leaves out the kit's extra DRC
   rules above 10,000 cells, so those rules come from the plain runs.
