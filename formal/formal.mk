@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# formal.mk  Proofs that answer the surviving mutants
+# formal.mk  Proofs that answer the surviving mutants, and the proofs of the
+# rules that they assume
 # ----------------------------------------------------------------------------
 
 FORMAL_DIR  ?= build/formal
@@ -39,14 +40,55 @@ formal-mutant-tree:
 	done
 	cp rtl/*.sv formal/*.sv formal/*.v formal/*.sby $(MUTANT_DIR)/
 
+# A proof in a tree of its own: $(1) the tree, $(2) the proof, $(3) the
+# task, $(4) the verdict to print.
+define run_tree_proof
+	cd $(1) && $(FORMAL_PIN) sby -f $(2).sby $(3) > /dev/null || \
+	    { echo "PROOF $(2) $(3) FAIL (see $(1)/$(2)_$(3)/logfile.txt)"; exit 1; }
+	@echo "PROOF $(2) $(3) $(4)"
+endef
+
 define run_mutant_proof
-	cd $(MUTANT_DIR) && $(FORMAL_PIN) sby -f $(1).sby $(2) > /dev/null || \
-	    { echo "PROOF $(1) $(2) FAIL (see $(MUTANT_DIR)/$(1)_$(2)/logfile.txt)"; exit 1; }
-	@echo "PROOF $(1) $(2) $(3)"
+	$(call run_tree_proof,$(MUTANT_DIR),$(1),$(2),$(3))
+endef
+
+# ---------------------------------------------------------------- write rule tree
+# The write rule is proved on the region as written and on the ECO
+# revision's region, which is the frozen RTL with the ECO patches applied to
+# a copy as eco-sources does. Each bad case is a copy of one of the two with
+# a patch that lets the strobe end before the write stage is idle. A patch
+# that no longer applies stops the target.
+WRITE_RULE_DIR := $(FORMAL_DIR)/write_rule
+
+.PHONY: formal-write-rule-tree
+
+formal-write-rule-tree:
+	rm -rf $(WRITE_RULE_DIR)
+	mkdir -p $(WRITE_RULE_DIR)/eco
+	cp -R $(ECO_COPY) $(WRITE_RULE_DIR)/eco/
+	$(call apply_patches,$(WRITE_RULE_DIR)/eco,$(ECO_PATCHES))
+	cp rtl/*.sv formal/region_unit_write_rule.sby formal/region_unit_write_rule.sv formal/region_unit_write_rule.v \
+	    formal/rm_ihpsg13_2p_256x16.v formal/sg13g2_slgcp_1.v $(WRITE_RULE_DIR)/
+	cp $(WRITE_RULE_DIR)/eco/rtl/region_unit.sv $(WRITE_RULE_DIR)/eco_region_unit.sv
+	cd $(WRITE_RULE_DIR) && patch --batch -s -o bad_region_unit.sv region_unit.sv $(CURDIR)/formal/region_unit_write_rule_bad.patch || \
+	    { echo "PROOF FAIL: formal/region_unit_write_rule_bad.patch does not apply"; exit 1; }
+	cd $(WRITE_RULE_DIR) && patch --batch -s -o eco_bad_region_unit.sv eco_region_unit.sv $(CURDIR)/formal/region_unit_write_rule_eco_bad.patch || \
+	    { echo "PROOF FAIL: formal/region_unit_write_rule_eco_bad.patch does not apply"; exit 1; }
+
+# A bad case of the write rule must fail on the rule's own assertions, and
+# the step of the failure is printed. $(1) is the task.
+define run_write_rule_bad
+	@cd $(WRITE_RULE_DIR) && $(FORMAL_PIN) sby -f region_unit_write_rule.sby $(1) > /dev/null; status=$$?; \
+	    log=region_unit_write_rule_$(1)/logfile.txt; \
+	    failed=$$(sed -n 's/.*failed assertion region_unit_write_rule_top\.u_region\.\(write_[a-z_]*\) at .* step \([0-9]*\)$$/\1 at step \2/p' $$log | paste -sd, | sed 's/,/, /g'); \
+	    if [ $$status -ne 0 ] || [ -z "$$failed" ] || grep -q "failed assertion.*u_write_rule_check" $$log; then \
+	        echo "PROOF region_unit_write_rule $(1) FAIL: not caught on the rule (see $(WRITE_RULE_DIR)/$$log)"; exit 1; \
+	    fi; \
+	    echo "PROOF region_unit_write_rule $(1) FAIL as expected: $$failed"
 endef
 
 # ---------------------------------------------------------------- proofs
-proofs-mutants: formal-mutant-tree
+proofs-mutants: formal-mutant-tree formal-write-rule-tree
 	@mkdir -p $(FORMAL_DIR)
 	$(call run_proof,reg_port_retry,proof,PASS)
 	$(call run_proof,reg_port_retry,reach,PASS)
@@ -57,11 +99,15 @@ proofs-mutants: formal-mutant-tree
 	$(call run_proof,frame_builder_slot_release,proof,PASS)
 	$(call run_mutant_proof,region_unit_pending_gate,proof,PASS)
 	$(call run_mutant_proof,strobe_manager_count_bit7,proof,PASS)
+	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,proof,PASS)
+	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,eco_proof,PASS)
+	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,reach,PASS)
+	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,eco_reach,PASS)
 
 # ---------------------------------------------------------------- bad cases
 # Each proof with one rule of the interface dropped, or against a mutant
 # that shows at the outputs, must fail.
-proofs-mutants-bad: formal-mutant-tree
+proofs-mutants-bad: formal-mutant-tree formal-write-rule-tree
 	@mkdir -p $(FORMAL_DIR)
 	$(call run_proof,reg_port_retry,short_reset,FAIL as expected)
 	$(call run_proof,frame_builder_trailer_reset,short_reset,FAIL as expected)
@@ -71,3 +117,5 @@ proofs-mutants-bad: formal-mutant-tree
 	$(call run_proof,frame_builder_slot_release,write_free,FAIL as expected)
 	$(call run_mutant_proof,region_unit_pending_gate,column_one,FAIL as expected)
 	$(call run_mutant_proof,strobe_manager_count_bit7,bit_zero,FAIL as expected)
+	$(call run_write_rule_bad,done_early)
+	$(call run_write_rule_bad,eco_done_early)
