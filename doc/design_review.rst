@@ -207,8 +207,9 @@ fix column gives the reason.
        0, and the part is complete, as rule 1 allows. The window and
        this timing are now stated (specification 12.2).
      - base assertions write_after_done and write_with_done in every ECO
-       bench run; ``truncation_empty_strobes``,
-       ``truncation_level_edges``; the formal property is open
+       bench run, and proved for every cycle with the mode free by
+       ``region_unit_write_rule`` (specification, section 11.2);
+       ``truncation_empty_strobes``, ``truncation_level_edges``
    * - E-2
      - The equivalence plan asked every added register to stay 0, but
        next_is_id follows each strobe header in mode 0 too. The ID guard

@@ -943,8 +943,9 @@ level. It takes the interface's rules, and the rules of the neighbouring
 units that this specification states, as assumptions. A proof against a
 mutant reads the unit as written beside a copy with the mutation patched in
 (``formal/*.patch``) and its modules renamed, and compares the two. Each
-proof has a bad case, which drops one rule or moves the mutation to where
-it shows, and must fail (``make proofs-mutants-bad``). The depth of each
+proof has a bad case, which drops one rule, moves the mutation to where it
+shows or breaks the unit under proof, and must fail (``make
+proofs-mutants-bad``). The depth of each
 proof is derived in its own file. The proofs are given in the next table.
 
 Every proof drives clk from the solver's global clock with multiclock on,
@@ -981,6 +982,9 @@ strobe_manager_count_bit7        the frame builder takes only counted   bit 0 in
                                  slot filled since reset, and, as the
                                  limit of the proof, no count reaches
                                  128
+region_unit_write_rule           rst_n low in the first clk cycle; in   in each revision, the strobe ended
+                                 the ECO revision CONTROL bit 0 free    before the write stage is idle
+                                 at every clk edge
 ===============================  =====================================  ======================================
 
 ``reg_port_retry`` shows that retry never holds back an acknowledge in
@@ -1042,13 +1046,106 @@ to the current slot, so the word is counted there after the frame builder
 has passed the region, and the trailer frees the slot with the word in it.
 The shortest such trace has 26 steps.
 
-Every assumption of the two strobe manager proofs can be met in any state by
-the inputs of the step in which it is checked. Each of their guarantees in a
-step therefore rests on the other proofs' guarantees in earlier steps, and
-the three proofs together hold from reset on. The write rule follows from
-the region's own assertion write_after_done (a write only while the region
-reads a strobe) and the balance of ``region_unit_ready_count``. That
-assertion is checked in every bench run, but no proof covers it.
+``region_unit_write_rule`` proves the region's own assertions
+write_after_done and write_with_done for every cycle: a region writes a
+word only while it reads a strobe, and never in the cycle of its done
+event. Task ``proof`` runs on the region of release 1.2, and task
+``eco_proof`` on the ECO revision's region, which is the frozen RTL with
+the eco/ patches applied to a copy, as ``make eco-sources`` does. The
+matrix, masks, ALMOST_FULL, ready pulses and read enables are free. rst_n
+is low in the first clk cycle and free after it, so it may fall and rise
+again at any step. The matrix contract of the interface specification,
+section 2, is not assumed, so the rule holds whatever the columns present.
+In the ECO revision CONTROL bit 0 is a register that takes a free value at
+every clk edge and powers up free. This covers every write of the register
+port under the rules of section 12.3, whatever the order of the register
+file's and the region's resets, and with it the marker's write.
+
+Induction closes in one step with two invariants, which the same run
+asserts and proves:
+
+* Outside a strobe the grant and merge stages, every open and pending
+  cluster and both write stages are empty.
+* The done event is never raised while the region reads.
+
+A strobe ends only with all of them empty and with every unmasked column
+that is not faulty showing no hit, so no grant follows, and nothing is
+granted outside a strobe. Without the invariants induction fails at depth
+20, because an open cluster outside a strobe, a state that reset never
+leaves, stays open for as long as its column is unmasked. Two covers show
+that the rule is tight. A write in one cycle and the done event in the
+next are reached at step 25, and in the ECO revision with the marker as
+that write at step 11.
+
+The bad cases are copies of each revision's region whose strobe end does
+not wait for write_idle (``formal/region_unit_write_rule_bad.patch`` and
+``formal/region_unit_write_rule_eco_bad.patch``). The done event can then
+be raised while a word is in the buffer's write-enable stage. With the
+invariants dropped, both copies fail on write_after_done and
+write_with_done. In the base copy, at step 25, the strobe's only cluster
+closes when its column shows no hit, and the strobe ends while that
+cluster is in the write stage. In the ECO copy, at step 11, the marker is
+requested while the almost-full flag is set, and the strobe ends in the
+next cycle, when the flag has dropped.
+
+The proofs assume one another's guarantees. The next table gives each rule
+that a proof assumes and what guarantees it.
+
+=======================================  ==============================  =======================================
+Rule assumed                             Assumed by                      Guaranteed by
+=======================================  ==============================  =======================================
+rst_n low at the start: in the first     every proof                     the interface specification,
+step or clk cycle, or for 8 clk edges                                    section 6
+and more
+six or seven clk edges per reg_clk       reg_port_retry                  the interface specification,
+cycle, reset lengths, four-phase                                         sections 5 and 6
+master
+a region writes only while it reads a    (the next two rows)             ``region_unit_write_rule``, from
+strobe, and never with its done event                                    reset alone, in both revisions
+a region ends only announced strobes     strobe_manager_slot_rule,       ``region_unit_ready_count``: the done
+                                         frame_builder_slot_release      event is a term of the balance, which
+                                                                         equals the strobes announced and not
+                                                                         yet done
+a region writes only while it has an     frame_builder_slot_release      ``region_unit_write_rule`` (a write
+announced strobe that it has not yet                                     only while reading, never with the
+ended                                                                    done event) and the balance of
+                                                                         ``region_unit_ready_count``, in which
+                                                                         reading is a term
+at most STROBE_SLOTS + 1 strobes         region_unit_ready_count         ``strobe_manager_slot_rule``, at
+announced and not yet done                                               STROBE_SLOTS = 4
+a slot is freed only while it is held,   strobe_manager_slot_rule        ``frame_builder_slot_release`` (the
+every region is done with it and no                                      strobe manager's assertion
+counted word is left in it                                               released_slot_complete)
+a write is counted only in a slot        strobe_manager_count_bit7       ``frame_builder_slot_release``'s
+filled since reset                                                       invariant that a counted write lands
+                                                                         in a held slot
+the frame builder takes only counted     strobe_manager_count_bit7       no proof: the strobe manager's
+words                                                                    assertion taken_word_counted, in
+                                                                         bench runs
+no count reaches 128                     strobe_manager_count_bit7       none: the limit of that proof; run
+                                                                         ``test=bufferfull`` answers the
+                                                                         mutant (section 11.1)
+the central units' outputs at their      region_unit_reset_release       no proof: read from the central
+reset values for the first four edges                                    units' RTL
+after rst_n
+=======================================  ==============================  =======================================
+
+``region_unit_write_rule`` assumes nothing of another unit, so its
+guarantee holds in every step from reset on. Every assumption of the two
+strobe manager proofs can be met in any state by the inputs of the step in
+which it is checked. Each of their guarantees in a step therefore rests on
+the other proofs' guarantees in earlier steps, and with the write rule the
+slot proofs and the ready count proof together hold from reset on. No rule
+of that chain is left to a bench run. The chain counts a region's ready
+pulses and events as both the region and the strobe manager see them. They
+are wired directly, and the chain needs both to count from the same point
+after rst_n: the regions leave reset at the first or the second edge, the
+central units at the second, and no ready pulse comes before the fifth.
+That is the last row of the table, read from the RTL and not proved. The
+strobe manager and frame builder proofs run on the base revision's units.
+In the ECO revision the region's link is proved with the mode free, while
+the other links are proved on the base units, and the ECO's equivalence
+checks (section 12.7) tie the ECO units to them with the mode at 0 only.
 
 ``region_unit_pending_gate`` compares the region as written with a copy in
 which column 0's pending gate is enabled on NOT close_now. The matrix,
@@ -1075,8 +1172,9 @@ and the first write 3, so has_word stays set after the only word of a
 region is taken.
 
 The results of ``make proofs-mutants`` and ``make proofs-mutants-bad`` are
-given in the next table, from two runs pinned to two cores. Depths and
-failure steps count half clk cycles.
+given in the next table, from two runs pinned to two cores (runs/, run 25,
+for ``region_unit_write_rule``). Depths and failure steps count half clk
+cycles.
 
 ===============================  ===============  ======  =====  ==================================
 Proof                            Task             Mode    Depth  Result
@@ -1098,6 +1196,12 @@ region_unit_pending_gate         proof            prove   7      PASS in 6 to 8 
 region_unit_pending_gate         column_one       bmc     32     fails at step 25 in 133 to 140 s
 strobe_manager_count_bit7        proof            prove   1      PASS in 6 s
 strobe_manager_count_bit7        bit_zero         bmc     40     fails at step 9 in 4 to 5 s
+region_unit_write_rule           proof            prove   1      PASS in 1 s
+region_unit_write_rule           eco_proof        prove   1      PASS in 1 s
+region_unit_write_rule           reach            cover   40     reached at step 25 in 4 to 5 s
+region_unit_write_rule           eco_reach        cover   40     both reached at step 11 in 1 to 2 s
+region_unit_write_rule           done_early       bmc     40     fails at step 25 in 5 to 7 s
+region_unit_write_rule           eco_done_early   bmc     40     fails at step 11 in 2 to 3 s
 ===============================  ===============  ======  =====  ==================================
 
 11.3 Equivalence of the Gated Units
@@ -1280,7 +1384,8 @@ m + 3  earliest done event
 
 The marker is therefore written and counted before the done event, as
 every last word is, and no SRAM write is requested between an end cycle and
-the next start.
+the next start. The proof ``region_unit_write_rule`` shows this for every
+cycle from reset with the mode free (section 11.2).
 
 Every word kept before the marker is a closed cluster, which is final when
 it is written. The words of a truncated part are therefore some of the

@@ -119,7 +119,9 @@ Each region adds the following logic beside its existing strobe sequence.
 No marker assertion is added. A marker request in the end cycle would give
 a write event after reading falls (base assertion write_after_done), and an
 end that did not wait for write_idle would give a write event with the done
-event (write_with_done). The ECO bench runs both.
+event (write_with_done). The ECO bench runs both, and the proof
+region_unit_write_rule proves both for every cycle from reset with the
+mode free (specification, section 11.2).
 
 The marker's data mux is 16 gates in each region, most of the gate count.
 It is needed because the writer can hand over a cluster in the marker's

@@ -17,6 +17,13 @@ a fresh clone gave SIGNOFF PASS for both revisions, and `signoff run
 and **release 1.0 is commit c5345be** (run 15). Each builds from its own
 commit.
 
+After release 1.2, main adds the proof `region_unit_write_rule` (commit
+fd3ae62, runs/, run 25): a region writes only while it reads a strobe and
+never in the cycle of its done event, proved for every cycle on the region
+of both revisions (specification, section 11.2). It changes no RTL,
+constraint or flow file, so the layout was not rebuilt for it, and every
+design figure below is release 1.2's (run 24).
+
 Release 1.2 gates the clock of the register groups that hold most of the
 time, 338 gates over 3,689 of the 7,545 flops, drops 736 assertion history
 registers that drove nothing, shares tie cells between neighbouring pins,
@@ -102,11 +109,15 @@ comparison.
   repairs func and then shift hold in sessions of their own and reads func
   again (specification, section 10.9); a shift repair is not timed against
   func in its own session.
-- A region's rule of writing only while it reads a strobe is checked by the
-  region's assertion write_after_done in every bench run, but no proof
-  covers it. `frame_builder_slot_release` assumes it to prove the frame
-  builder's rule of freeing only a finished slot, and the proofs on the
-  ready count assume it too (specification, section 11.2).
+- Two rules that proofs assume are not proved (specification, section
+  11.2). `strobe_manager_count_bit7` assumes that the frame builder takes
+  only counted words, which the strobe manager's assertion
+  taken_word_counted checks in bench runs. `region_unit_reset_release`
+  assumes that the central units' outputs keep their reset values for four
+  edges after rst_n, and the slot proofs need the same to count a region's
+  strobes from one point after reset; this is read from the RTL. The
+  region's write rule, which the slot proofs assume, is proved in both
+  revisions (`region_unit_write_rule`, run 25).
 - The top-level equivalence check shows only that each unit's scan enable
   and the register file's test_mode are 0 in functional mode, so a scan
   enable wired to test_mode would pass it. The scan check's capture pulse
@@ -131,7 +142,8 @@ comparison.
 
 The test command is `make ci`. It runs the model tests, the function
 checks of `signoff` (lock, design, bench, coverage, mutants), the proofs
-that answer the surviving mutants and their bad cases, the fast equivalence
+that answer the surviving mutants and the proofs of the rules that they
+assume, with their bad cases, the fast equivalence
 checks of the gated units and their bad case, the ECO's model tests,
 testbench and the bad cases of its patches and equivalence checks, the
 four-state check and the bad cases of the project's own checks, the flow
@@ -188,7 +200,7 @@ commit passed in 16.1 minutes (968 s).
 | `make check-all` | the project's own checks and their bad cases |
 | `make power-report`, `load-activity` | the workload power of a sign-off power folder (`POWER_DIR`) by group and unit with the flops' clock-pin share, and the fraction of workload cycles in which each register group loads (specification, section 10.10) |
 | `make cell-area` | the final standard-cell area by class and unit, and the height that 52% needs |
-| `make proofs-mutants`, `proofs-mutants-bad` | the SBY proofs of the surviving mutants, and their bad cases |
+| `make proofs-mutants`, `proofs-mutants-bad` | the SBY proofs of the surviving mutants and of the rules that they assume, the region's write rule on both revisions among them, and their bad cases |
 | `make bench-test-mode-bad` | bench run `test=regreset,seed=11` on the frozen RTL of commit 45a8bda, which must fail on the test-mode register check alone (`make signoff`) |
 | `make bench-count-mutants`, `bench-count-check-bad` | run `test=bufferfull` on 40 copies with bit 7 of one word count inverted, each of which must fail, and the word-count check on five slot entries, which must fail (`make signoff`) |
 | `make gating-equiv`, `gating-equiv-fast`, `gating-equiv-bad` | bounded equivalence checks, covers and proofs of every clock-gated unit, the gate wrapper and the top-level wiring against the frozen RTL of commit 45a8bda (about 11 minutes on two cores), the fast ones that CI runs, and their bad case |
@@ -263,4 +275,5 @@ GNU time, where installed, gives the peak memory in the ECO flow's logs.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records and `signoff.csv` |
 | `tests/` | model tests and hand-written cases |
+| `formal/` | SBY proofs of the surviving mutants and of the rules that they assume, and the equivalence checks of the gated units (`formal/gating`) |
 | `eco/` | truncation-mode ECO: patch plan, RTL and model patches, equivalence and patch-point checks |
