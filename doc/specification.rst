@@ -1100,7 +1100,7 @@ and more
 six or seven clk edges per reg_clk       reg_port_retry                  the interface specification,
 cycle, reset lengths, four-phase                                         sections 5 and 6
 master
-a region writes only while it reads a    (the next two rows)             ``region_unit_write_rule``, from
+a region writes only while it reads a    the two rows on writes below    ``region_unit_write_rule``, from
 strobe, and never with its done event                                    reset alone, in both revisions
 a region ends only announced strobes     strobe_manager_slot_rule,       ``region_unit_ready_count``: the done
                                          frame_builder_slot_release      event is a term of the balance, which
