@@ -32,6 +32,26 @@ second run shared its cores with a CI run). The task times below are from
 the fresh clone, and the ranges in specification section 11.2 from all
 three runs.
 
+The proofs branch of ``make signoff`` was run the same way from another
+fresh clone of fd3ae62, pinned to cores 0 to 3::
+
+    env -u PDK_ROOT -u FLOW_HOME -u PDK HOME=<empty folder> taskset -c 0-3 \
+        make --no-print-directory signoff-proofs
+
+It ended with exit 0 in 2,797 s (46.6 min). Every proof passed and every
+bad case failed as it must, the new ones with the lines of section 2;
+``GATING PASS: 17 checks`` and ``EQUIV PASS: 11 checks`` (the ECO region's
+bounded check alone 2,241 s), and the bench's bad cases as in run 24.
+
+CI (``.ci/run``) on a clean clone of fb38961, which differs from fd3ae62
+only in doc/, runs/ and the README, with an empty HOME and the locked files
+beside it, pinned to cores 12 and 13, passed in 905 s (15.1 min), while
+the signoff-proofs run's solvers were busy on cores 0 to 3. The mutant
+proofs with the write rule's ended at 12.4 min and their
+bad cases at 14.5 min. A first CI run on fd3ae62 passed in 999 s, but it
+shared cores 12 and 13 with the second working-tree run above for its first
+three minutes, so its time is not a measure.
+
 2 Proof
 =======
 
@@ -112,8 +132,9 @@ These probes were run once in the working tree and are not targets:
 4 Not Run
 =========
 
-* ``make signoff`` and the sign-off command on the layout: no input of the
-  flow changed, and the final databases are those of run 24.
+* ``make signoff`` as a whole and the sign-off command on the layout: no
+  input of the flow changed, and the final databases are those of run 24.
+  Only its proofs branch was run.
 * The matrix contract of the interface specification, section 2, is not
   assumed, so the proof covers any matrix behaviour; no task assumes it.
 * The strobe manager and frame builder proofs run on the base units only,

@@ -169,27 +169,31 @@ other at -O1, as the sign-off command compiles them
 take as long as before. The simulation options are otherwise those of the
 sign-off command's bench check.
 
-A clean clone of release 1.2's commit c905f89, with an empty HOME and the
-locked files beside it, pinned to two cores of an otherwise idle machine,
-passed in 15.1 minutes (903 s) (runs/, run 24). The two parallel lines of
-`make ci` ended as the next table gives, in minutes from the start, read
-from the times at which each target's output was printed (the flow's
-first stages were not timed apart).
+A clean clone of main at fb38961, which adds the proof of the region's
+write rule to release 1.2, passed in 15.1 minutes (905 s) with an empty
+HOME and the locked files beside it, pinned to two cores, while another
+run's solvers were busy on other cores (runs/, run 25). The two
+parallel lines of `make ci` ended as the next table gives, in minutes from
+the start, read from the times at which each target's output was printed
+(the flow's first stages were not timed apart).
 
 | Part of `make ci` | Ended at |
 |---|---|
-| synthesis, floorplan, placement and `flow-check` | 7.2 |
-| early sign-off run on the placed database | 9.1 |
-| function checks of `signoff` (the mutant draw alone 689 s) | 11.6 |
-| model tests, the ECO's model tests, patch and equivalence bad cases, the gating bad case, the four-state check and the layout checks' bad cases | 11.7 |
-| scan stage, `check-scan-stitched` and its capture bad case | 11.9 |
-| mutant proofs and their bad cases | 13.9 |
-| `eco-bench` (42 runs) | 14.5 |
+| synthesis, floorplan, placement and `flow-check` | 7.3 |
+| early sign-off run on the placed database | 8.5 |
+| function checks of `signoff` (the mutant draw alone 645 s) | 10.9 |
+| model tests, the ECO's model tests, patch and equivalence bad cases, the gating bad case, the four-state check and the layout checks' bad cases | 11.1 |
+| scan stage, `check-scan-stitched` and its capture bad case | 12.0 |
+| mutant proofs and the proofs of the rules that they assume, the write rule among them | 12.4 |
+| `eco-bench` (42 runs) | 14.4 |
+| the proofs' bad cases | 14.5 |
 | fast equivalence checks of the gated units | 15.1 |
 
 The function checks are the longest target, and the mutant draw is most of
-them. Run beside run 24's make on the machine's other cores, the same
-commit passed in 16.1 minutes (968 s).
+them. The six tasks of the write rule's proof take 12 s in all (their
+elapsed times in runs/, run 25). Release 1.2's commit c905f89 passed in 15.1
+minutes (903 s) alone on an idle machine, and in 16.1 minutes (968 s)
+beside run 24's make (runs/, run 24).
 
 | Target | What it does |
 |---|---|
@@ -240,6 +244,7 @@ The project's own checks cover what the sign-off command does not judge:
 | every clock gate's enable checked, and every driver within the Liberty's fanout limit with antenna diodes counted, in each mode and corner of the final timing | `final`, `eco-final`, `check-gating-bad`, `check-fanout-bad` |
 | hand-off views read back (LEF, Liberty, SDC), slow and fast SPEF distinct | `check-views` |
 | the flow's routed slack in each mode and corner within 5 ps of sign-off's (after `signoff run`) | `check-correlation` |
+| the proofs of specification section 11.2 (the surviving mutants, the slot and ready-count rules and the region's write rule on both revisions), each with its bad case (`formal/formal.mk`) | `proofs-mutants`, `proofs-mutants-bad` |
 | clock-gated RTL against the frozen RTL: bounded check and proof of each changed unit, the gate wrapper and the top-level wiring (`formal/equiv.mk`) | `gating-equiv`, `gating-equiv-bad` |
 | ECO with the mode at 0 against the base RTL: bounded check and proof of each changed unit and the top-level wiring (`eco/equiv.mk`) | `eco-equiv`, `eco-equiv-bad` |
 | every check above on the ECO's database, views and RTL (`flow/eco/eco_flow.mk`) | `eco-check-all` |
