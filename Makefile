@@ -9,6 +9,14 @@ SIGNOFF_CONFIG := signoff/rdo_periphery.toml
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# ---------------------------------------------------------------- the one setting
+# STROBE_SLOTS is read from rtl/rdo_config_pkg.sv, which the RTL's defaults
+# follow, so that every make fragment takes the same value. A value on the
+# command line (a sizing run) overrides it for the flow's synthesis alone.
+STROBE_SLOTS_SET := $(shell sed -n 's/^ *localparam int STROBE_SLOTS *= *\([0-9][0-9]*\);.*/\1/p' rtl/rdo_config_pkg.sv)
+$(if $(filter 1,$(words $(STROBE_SLOTS_SET))),,$(error STROBE_SLOTS could not be read from rtl/rdo_config_pkg.sv))
+STROBE_SLOTS ?= $(STROBE_SLOTS_SET)
+
 # ---------------------------------------------------------------- flow stages and own checks
 include flow/flow.mk
 include checks/checks.mk

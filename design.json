@@ -1,6 +1,7 @@
 {
   "top": "rdo_periphery",
   "files": [
+    "rtl/rdo_config_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

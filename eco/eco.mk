@@ -56,7 +56,6 @@ eco-test-model: eco-sources
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-STROBE_SLOTS ?= 4
 ECO_CPUS     ?=
 ECO_PIN      := $(if $(ECO_CPUS),taskset -c $(ECO_CPUS))
 ECO_SYNTH    := $(ECO_DIR)/synth

@@ -6,7 +6,6 @@
 # The height is set from a full pass's final cell area at 52% utilization,
 # rounded up to whole rows of 3.78 um (148 rows since release 1.2).
 DIE_HEIGHT   ?= 559.44
-STROBE_SLOTS ?= 4
 THREADS      ?= 8
 
 FLOW_DIR     := build/rdo_periphery
