@@ -209,12 +209,15 @@ launch edge E.
 4.1 Slots
 ---------
 
-The strobe manager has STROBE_SLOTS + 1 slots. Each holds the strobe's
-16-bit ID, the done flag and fault bit of every region, and a 9-bit word
-count for every region. An accepted strobe takes the next free slot and the
-next ID. The first strobe after rst_n has ID 0, and IDs count up by one for
-each accepted strobe and wrap at 2^16. The slot is freed when its trailer is
-sent.
+The strobe manager has STROBE_SLOTS + 1 slot entries, nine at
+STROBE_SLOTS = 8. An entry holds the done flag, the has-word bit and the
+9-bit word count of every region, the strobe's fault bit and its 8-bit
+settle count, 97 bits at eight regions. It holds no ID. The first strobe
+after rst_n has ID 0, and IDs count up by one for each accepted strobe and
+wrap at 2^16. An accepted strobe takes the next entry in turn, so the k-th
+strobe accepted since rst_n (counting from 0) uses entry k modulo the entry
+count. The entry does not follow the ID, because 2^16 is not a multiple of
+nine. The entry is freed when its trailer is sent.
 
 A strobe that finds every slot taken is lost. It is counted in LOST_COUNT,
 and it sets the lost flag, which stays in every trailer and in STATUS until
@@ -307,9 +310,13 @@ reset_sync                     reset synchronizer with test bypass
 10.1 Strobe slots
 -----------------
 
-STROBE_SLOTS is 4. The first synthesis was run at 4, 8 and 16, and the
-value whose logic-cell count (cells without buffers and ties) came nearest
-31,000 was taken. The counts are given in the next table (runs/, run 01).
+STROBE_SLOTS is 8 from release 1.3, and 4 in releases 1.0 to 1.2. It is
+set in the package rdo_config_pkg, which the RTL's defaults, the flow and
+every proof harness read. The value is the one of 4, 8 and 16 whose
+logic-cell count (cells without buffers and ties) comes nearest 31,000.
+
+The first synthesis gave the counts of the next table (runs/, run 01), and
+4 was taken.
 
 =================================  ==========  ==========  ==========
 Figure                             4           8           16
@@ -319,15 +326,34 @@ flops                              8,258       8,662       9,458
 central units with scan (um2)      119,943     170,562     278,160
 =================================  ==========  ==========  ==========
 
-The region units hold about four fifths of the cells and do not change with
-STROBE_SLOTS, so no value reaches 31,000. At 4 the central units fill 43% of
-the central column before the clock tree and repairs.
+Those counts held cells that release 1.2 removed: the hold multiplexers of
+the enabled registers, 736 assertion history registers that drove nothing,
+and a tie cell for each tied pin. The rule was therefore applied again to
+release 1.2's RTL, with the flow's synthesis at each value, which gave the
+next table (runs/, run 26). Eight is nearest, and it is also the number of
+strobes that the sensor buffers before busy.
+
+=================================  ==========  ==========  ==========
+Figure                             4           8           16
+=================================  ==========  ==========  ==========
+logic cells                        27,250      30,111      35,809
+buffers                            1,835       2,231       3,032
+flops                              7,545       7,949       8,745
+central units with scan (um2)      113,486     162,394     258,717
+=================================  ==========  ==========  ==========
+
+Each step from 4 adds about 700 logic cells and 12,000 um2 with scan per
+slot, nearly all in the strobe manager. The region units do not change.
 
 10.2 Storage
 ------------
 
-The word counts hold 0 to 256 words, so they are 9 bits wide. With
-STROBE_SLOTS = 4 there are 5 slots of 8 counts, 360 count bits in all.
+The word counts hold 0 to 256 words, so they are 9 bits wide. Each slot
+entry holds 97 bits at eight regions (section 4.1): 8 done flags, 8 has-word
+bits, a fault bit, an 8-bit settle count and 8 word counts. At
+STROBE_SLOTS = 8 the nine entries hold 873 bits, 648 of them count bits,
+against 485 and 360 at 4. An entry follows the strobes accepted since rst_n
+modulo the entry count, not the strobe's ID.
 
 10.3 Floorplan
 --------------

@@ -11,7 +11,8 @@ source flow/fence.tcl
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set central [$block findGroup central]
-set fence   [lindex [[$central getRegion] getBoundaries] 0]
+# The column is the fence's box that starts at the core's foot.
+set fence   [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} [[$central getRegion] getBoundaries]] 0]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
               sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -29,7 +30,7 @@ set segment_limit 400.0
 # Inside the central column it joins the fence, and it is kept from repair so
 # that the fishbone stays balanced.
 proc tree_buffer {name master x y input} {
-    global block dbu central fence
+    global block dbu central
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -39,7 +40,7 @@ proc tree_buffer {name master x y input} {
     set y [expr {round($y * $dbu)}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+    if {[in_central_fence $central $x $y]} {
         $central addInst $inst
     }
     return $output

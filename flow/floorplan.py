@@ -22,6 +22,12 @@ ROUTING_KEEP_OUT = ("Metal1", "Metal2", "Metal3")
 # about 75 um deep at 60% density.
 CAPTURE_STRIP = 75.0
 
+# The three left SRAMs and their gaps fill the core up to the central
+# column, so its left edge cannot move. At nine slot entries the fence takes
+# a second box of this width above the left SRAM keep-out, over region 2's
+# logic, which keeps the central units near 60% density.
+SIDE_BOX_WIDTH = 120.0
+
 source, target = sys.argv[1], sys.argv[2]
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
@@ -176,6 +182,8 @@ for index in range(row_count):
 region = odb.dbRegion_create(block, "central")
 region.setRegionType("EXCLUSIVE")
 odb.dbBox_create(region, to_dbu(CENTRAL_LEFT), core.yMin(), to_dbu(NOTCH_LEFT), to_dbu(central_top))
+left_keep_out_top = keep_outs[1][3]
+odb.dbBox_create(region, to_dbu(CENTRAL_LEFT - SIDE_BOX_WIDTH), left_keep_out_top, to_dbu(CENTRAL_LEFT), to_dbu(central_top))
 group = odb.dbGroup_create(region, "central")
 members = 0
 for inst in block.getInsts():
@@ -184,6 +192,8 @@ for inst in block.getInsts():
         members += 1
 if not members:
     sys.exit("floorplan: no cell of the central units found")
-print(f"central fence x = {CENTRAL_LEFT} .. {NOTCH_LEFT} um, y = 0 .. {central_top:.2f} um, {members} cells")
+print(f"central fence x = {CENTRAL_LEFT} .. {NOTCH_LEFT} um, y = 0 .. {central_top:.2f} um, and "
+      f"x = {CENTRAL_LEFT - SIDE_BOX_WIDTH:.2f} .. {CENTRAL_LEFT} um, y = {microns(left_keep_out_top):.2f} .. {central_top:.2f} um, "
+      f"{members} cells")
 
 odb.write_db(db, target)

@@ -4,8 +4,8 @@
 
 # ---------------------------------------------------------------- settings
 # The height is set from a full pass's final cell area at 52% utilization,
-# rounded up to whole rows of 3.78 um (148 rows since release 1.2).
-DIE_HEIGHT   ?= 559.44
+# rounded up to whole rows of 3.78 um (156 rows since release 1.3).
+DIE_HEIGHT   ?= 589.68
 THREADS      ?= 8
 
 FLOW_DIR     := build/rdo_periphery

@@ -69,6 +69,32 @@ for row in reversed(range(ROWS)):
 lines.append("")
 lines.append(f"peak bin density      {100 * peak:.1f}%")
 lines.append(f"central fence density {100 * central_cells / central_sites:.1f}%")
+
+# Region 2's logic stands over its SRAM, between the SRAM keep-out and the
+# capture strip and left of the fence's side box. Every cell there counts.
+sram = next(inst for inst in block.getInsts()
+            if inst.getMaster().isBlock() and "g_region[2]" in inst.getName().replace("\\", ""))
+keep_out = block.findRegion("keep_out_left_srams").getBoundaries()[0]
+fence_left = min(boundary.xMin() for boundary in central_region.getBoundaries())
+fence_top = max(boundary.yMax() for boundary in central_region.getBoundaries())
+area_box = (sram.getBBox().xMin(), keep_out.yMax(), fence_left, fence_top)
+area_cells = area_sites = region_cells = 0.0
+for row in block.getRows():
+    box = row.getBBox()
+    x_low, x_high = max(box.xMin(), area_box[0]), min(box.xMax(), area_box[2])
+    y_low, y_high = max(box.yMin(), area_box[1]), min(box.yMax(), area_box[3])
+    if x_high > x_low and y_high > y_low:
+        area_sites += (x_high - x_low) * (y_high - y_low)
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if inst.getMaster().isBlock() or not (area_box[0] <= box.xMin() < area_box[2] and area_box[1] <= box.yMin() < area_box[3]):
+        continue
+    area_cells += box.getDX() * box.getDY()
+    if "g_region[2]" in inst.getName().replace("\\", ""):
+        region_cells += box.getDX() * box.getDY()
+lines.append(f"region 2 logic density {100 * area_cells / area_sites:.1f}% "
+             f"(x = {area_box[0] / dbu:.2f} .. {area_box[2] / dbu:.2f} um, y = {area_box[1] / dbu:.2f} .. {area_box[3] / dbu:.2f} um, "
+             f"{100 * region_cells / max(area_cells, 1.0):.0f}% of it region 2's own cells)")
 with open(target, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))

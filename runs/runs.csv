@@ -42,3 +42,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 24_release,2026-12-26,c905f89,make signoff base (SIGNOFF PASS; check-all OPEN: check-aspect; --release PASS; final database equal to run 23's),0.000,0.000,0.025,0,0,782407,52.00
 24_release,2026-12-26,c905f89,make signoff ECO (SIGNOFF PASS; eco-check-all OPEN: check-aspect; --release PASS; 582 cells added; final database equal to run 23's),0.000,0.000,0.024,0,0,786931,52.19
 25_write_rule,2026-12-26,fd3ae62,proofs region_unit_write_rule on the base and ECO regions (proof and eco_proof PASS by k-induction in one step; bad cases fail at steps 25 and 11; make proofs-mutants proofs-mutants-bad from a fresh clone on two cores in 127.6 s; make signoff-proofs from a fresh clone exit 0 in 2797 s; CI on fb38961 905 s; layout not rebuilt),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+26_slots_recount,2026-12-26,87398c1,synth STROBE_SLOTS=4 (release 1.2 RTL; 27250 logic cells),n/a,n/a,n/a,n/a,n/a,568057,n/a
+26_slots_recount,2026-12-26,87398c1,synth STROBE_SLOTS=8 (release 1.2 RTL; 30111 logic cells; nearest 31000),n/a,n/a,n/a,n/a,n/a,608953,n/a
+26_slots_recount,2026-12-26,87398c1,synth STROBE_SLOTS=16 (release 1.2 RTL; 35809 logic cells),n/a,n/a,n/a,n/a,n/a,696816,n/a

@@ -66,7 +66,7 @@ eco-netlist: $(ECO_FLOW_DIR)/eco_1_patch.odb
 
 # ---------------------------------------------------------------- placement and repair
 $(ECO_STAMPS)/place: flow-force $(ECO_FLOW_DIR)/eco_1_patch.odb
-	$(call stamp,$(ECO_FLOW_DIR)/eco_1_patch.odb flow/eco/eco_place.tcl $(ECO_TCL))
+	$(call stamp,$(ECO_FLOW_DIR)/eco_1_patch.odb flow/eco/eco_place.tcl flow/fence.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/eco_2_place.odb: $(ECO_STAMPS)/place
 	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_2_place.log $(ECO_OPENROAD) flow/eco/eco_place.tcl

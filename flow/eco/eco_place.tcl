@@ -4,6 +4,7 @@
 set eco $::env(ECO_DIR)
 read_db $eco/eco_1_patch.odb
 source flow/kit.tcl
+source flow/fence.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
@@ -39,13 +40,12 @@ foreach name [split [string trim [read [open $eco/eco_cells.txt]]] "\n"] {
 # base's own proc would also take in the fill there.
 proc join_patch_fence {block base_cells} {
     set central [$block findGroup central]
-    set fence   [lindex [[$central getRegion] getBoundaries] 0]
     foreach inst [$block getInsts] {
         if {[dict exists $base_cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
             continue
         }
         lassign [$inst getLocation] x y
-        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        if {[in_central_fence $central $x $y]} {
             $central addInst $inst
         }
     }
