@@ -73,7 +73,9 @@ edge E.
 The trigger samples busy on every edge and stops launching strobes within
 one cycle of sampling it high. A strobe launched at the edge at which busy
 is first sampled high is accepted into the spare slot. The matrix must
-buffer STROBE_SLOTS + 1 strobes.
+buffer STROBE_SLOTS + 1 strobes. STROBE_SLOTS is 8 from release 1.3 (4 up to
+release 1.2), so busy rises once eight strobes are held and the matrix must
+buffer nine.
 
 busy is 1 while rst_n is asserted, while STROBE_SLOTS strobes are held and
 while any region's buffer is at or above its almost-full level. In the ECO
@@ -194,7 +196,8 @@ Address    Name          Access  Reset      Contents
 0x0A       CONTROL       RW      0x0000     bit 0 truncation mode in the ECO revision (section 9),
                                             reserved and read as 0 in the base revision
 0x0B       STATUS        RO      0x0002     bit 0 lost flag, bit 1 busy, bit 2 any faulty
-                                            column, bits 8:4 slots held
+                                            column, bits 8:4 slots held (0 to
+                                            STROBE_SLOTS + 1, 9 at most from 1.3)
 0x0C       STROBE_COUNT  RO      0x0000     accepted strobes, wraps at 2^16
 0x0D       LOST_COUNT    RO      0x0000     lost strobes, stops at 0xFFFF
 0x0E       FRAME_COUNT   RO      0x0000     trailers sent, wraps at 2^16
