@@ -1480,13 +1480,21 @@ module rdo_periphery_tb;
   endtask
 
   // ---------------------------------------------------------------- test: region buffer full
+  // STROBE_SLOTS is accepted from 4 to 16, so at most 17 slot entries. A ready strobe reaches
+  // the regions a few cycles after its settle time, and 32 cycles leave room for that.
+  localparam int MAX_ENTRIES  = 17;
+  localparam int READY_MARGIN = 32;
+
   task automatic test_buffer_full();
-    int stage;
-    int address;
-    int busy_before;
-    int first_id;
-    int step;
-    int entries;
+    int          stage;
+    int          address;
+    int          busy_before;
+    int          first_id;
+    int          entries;
+    int          strobe_limit;
+    int          waited;
+    bit          stopped;
+    logic [15:0] status;
 
     watchdog_us = 1500.0;
     set_settle(16);
@@ -1531,33 +1539,64 @@ module rdo_periphery_tb;
     if (busy_cycles - busy_before < 20)
       fail("almost-full never held busy");
 
-    // Six strobes in a row with 144 clusters in every region, whose words pile up while the
-    // frames before them are sent. ALMOST_FULL above the buffer size leaves busy to the slots.
+    // Strobes of 144 clusters in every region, queued one at a time until the trigger stops on
+    // busy. ALMOST_FULL above the buffer size leaves busy to the slots, so the trigger stops with
+    // every entry held, the spare included, and one strobe still queued. That strobe follows
+    // once two frames have been sent and takes the entry of the first again. Each region reads
+    // the first strobe for at least 144 cycles while the ready strobes of every other entry
+    // arrive, and ends each later one while the frames before it are still sent.
     register_write(ADDR_ALMOST_FULL, 16'h01FF);
     first_id = accepted_total;
-    for (int i = 0; i < 6; i++) begin
-      stage = new_stage();
-      for (int c = 0; c < COLUMNS; c++) begin
-        step = random_range(3, 100);
-        stage_run(stage, c, random_range(0, 1023 - 8 * step), 9, step);
+    strobe_limit = MAX_ENTRIES + 1;
+    void'($value$plusargs("full_strobes=%d", strobe_limit));
+    stopped = 1'b0;
+    while (!stopped && accepted_total - first_id < strobe_limit) begin
+      request_full_strobe();
+      waited = 0;
+      while (request_queue.size() > 0 && waited < 20) begin
+        @(clk_stepped);
+        waited++;
       end
-      request_strobe(PATTERN_STAGED, stage);
+      stopped = request_queue.size() > 0;
     end
 
-    // the trigger stops once every slot entry is held, the spare included
-    while (request_queue.size() > 1)
-      @(clk_stepped);
-    wait_cycles(20);
-    entries = accepted_total - first_id;
-    if (request_queue.size() != 1)
-      fail("six strobes launched without busy, so they cannot reach every slot");
+    // the entry count is the slots held when the trigger has stopped
+    register_read(ADDR_STATUS, status);
+    entries = int'(status[8:4]);
+    $display("buffer full: %0d strobes launched, then STATUS %04h with %0d slot entries held",
+             accepted_total - first_id, status, entries);
+    if (entries != accepted_total - first_id || status[1] !== 1'b1)
+      fail($sformatf("STATUS %04h with %0d strobes of 144 clusters held, expected them all and busy",
+                     status, accepted_total - first_id));
+    if (!stopped && strobe_limit > MAX_ENTRIES)
+      fail($sformatf("%0d strobes launched without busy", accepted_total - first_id));
+    if (entries < 1)
+      return;
+
     drain(5000);
+    for (int r = 0; r < REGIONS; r++)
+      if (frames_done < accepted_total && !region_advance.exists(frames_done * REGIONS + r))
+        fail($sformatf("frame %0d waits on region %0d, which never ended that strobe", frames_done, r));
     word_count_check(first_id, entries);
+    ready_trail_check(first_id, entries);
+  endtask
+
+  task automatic request_full_strobe();
+    int stage;
+    int step;
+    stage = new_stage();
+    for (int c = 0; c < COLUMNS; c++) begin
+      step = random_range(3, 100);
+      stage_run(stage, c, random_range(0, 1023 - 8 * step), 9, step);
+    end
+    request_strobe(PATTERN_STAGED, stage);
   endtask
 
   // A word count of the strobe manager passes 128 and drains when a region ends a strobe with
-  // at least 128 words before the frame builder reaches it. The slots are filled in turn from
-  // rst_n on, so frame ID k uses slot entry k modulo the number of entries.
+  // at least 128 words before the frame builder reaches it. An entry follows the number of
+  // strobes accepted since rst_n modulo the entry count, not the strobe ID, so frame k (counted
+  // from 0 after rst_n) uses entry k modulo the entries. The two part after an ID wrap, since
+  // 65,536 modulo 9 is 7.
   function automatic void word_count_check(int first_id, int entries);
     bit reached [int];
     int key;
@@ -1581,6 +1620,42 @@ module rdo_periphery_tb;
         end
     $display("buffer full: %0d of %0d word counts held 128 words of one strobe and drained",
              entries * REGIONS - missing, entries * REGIONS);
+  endfunction
+
+  // A region trails by n ready strobes when it ends a strobe after the n strobes launched behind
+  // it are past their settle time, so that it holds n strobe starts. With every entry held that
+  // is one less than the entries, and each region must reach it once.
+  function automatic void ready_trail_check(int first_id, int entries);
+    int key;
+    int trail;
+    int    longest [REGIONS];
+    int    shortest;
+    string trails;
+
+    shortest = entries;
+    trails   = "";
+    for (int r = 0; r < REGIONS; r++) begin
+      longest[r] = 0;
+      for (int id = first_id; id < frames_done; id++) begin
+        key = id * REGIONS + r;
+        if (!region_advance.exists(key))
+          continue;
+        trail = 0;
+        for (int later = id + 1; later < matrix_strobes; later++)
+          if (visible_from[later] + READY_MARGIN <= region_advance[key])
+            trail++;
+        if (trail > longest[r])
+          longest[r] = trail;
+      end
+      if (longest[r] < entries - 1)
+        fail($sformatf("region %0d trailed by at most %0d ready strobes, expected %0d", r,
+                       longest[r], entries - 1));
+      if (longest[r] < shortest)
+        shortest = longest[r];
+      trails = {trails, $sformatf(" %0d", longest[r])};
+    end
+    $display("buffer full: regions 0 to 7 trailed by%s ready strobes, at least %0d expected", trails,
+             entries - 1);
   endfunction
 
   // ---------------------------------------------------------------- test: slots, spare slot and lost strobes
