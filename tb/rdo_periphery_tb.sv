@@ -1626,14 +1626,12 @@ module rdo_periphery_tb;
   // it are past their settle time, so that it holds n strobe starts. With every entry held that
   // is one less than the entries, and each region must reach it once.
   function automatic void ready_trail_check(int first_id, int entries);
-    int key;
-    int trail;
+    int    key;
+    int    trail;
     int    longest [REGIONS];
-    int    shortest;
     string trails;
 
-    shortest = entries;
-    trails   = "";
+    trails = "";
     for (int r = 0; r < REGIONS; r++) begin
       longest[r] = 0;
       for (int id = first_id; id < frames_done; id++) begin
@@ -1650,8 +1648,6 @@ module rdo_periphery_tb;
       if (longest[r] < entries - 1)
         fail($sformatf("region %0d trailed by at most %0d ready strobes, expected %0d", r,
                        longest[r], entries - 1));
-      if (longest[r] < shortest)
-        shortest = longest[r];
       trails = {trails, $sformatf(" %0d", longest[r])};
     end
     $display("buffer full: regions 0 to 7 trailed by%s ready strobes, at least %0d expected", trails,
