@@ -106,8 +106,9 @@ bench-count-check-bad:
 # plusarg ready_region names (region 4 is the draw's). Once every slot entry
 # is held behind the strobe that a region reads, its count passes 7, so the
 # region drops STROBE_SLOTS strobe starts and the frame builder waits on it
-# with busy high. Assertions are off, as in the sign-off mutant check. The
-# copy with no region chosen must pass.
+# with busy high. Assertions are off, as in the sign-off mutant check. Each
+# run must fail with a frame waiting on the mutated region, and the copy
+# with no region chosen must pass.
 bench-ready-mutant:
 	rm -rf $(BENCH_DIR)/ready-src
 	mkdir -p $(BENCH_DIR)/ready-src
@@ -121,10 +122,14 @@ bench-ready-mutant:
 	grep -q '^PASS' $(BENCH_DIR)/ready/results.unmutated || \
 	    { echo "BENCH FAIL: $(BENCH_READY_NONE) fails with no region mutated"; status=1; }; \
 	for run in $(BENCH_READY_RUNS); do \
+	    log=$(BENCH_DIR)/ready/run.$$run.log; \
+	    region=$${run##*=}; \
 	    if grep -q "^PASS $$run$$" $(BENCH_DIR)/ready/results; then \
 	        echo "BENCH FAIL: not caught: $$run"; status=1; \
+	    elif ! grep -q "^BENCH FAIL at .*waits on region $$region," $$log; then \
+	        echo "BENCH FAIL: $$run failed, but not waiting on region $$region (see $$log)"; status=1; \
 	    else \
-	        echo "caught: $$run at $$(grep -m 1 '^BENCH FAIL at' $(BENCH_DIR)/ready/run.$$run.log | sed 's/^BENCH FAIL at //')"; \
+	        echo "caught in region $$region: $$(grep -m 1 "waits on region $$region," $$log | sed 's/^BENCH FAIL at //')"; \
 	    fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "BENCH PASS: the ready count mutant fails $(BENCH_COUNT_RUN) in each of regions 0 to 7" || exit 1
