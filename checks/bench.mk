@@ -78,7 +78,9 @@ bench-count-mutants:
 # Every strobe then finds a slot, none takes the entry of the first again,
 # and regions 0 and 1 of that entry are read while they still read the
 # strobe. The run must fail on the word count check alone, and the same run
-# without the limit must pass on the same RTL.
+# without the limit must pass on the same RTL. A frame map held at nine
+# entries would not fail, because ten strobes reach each of nine entries
+# once in a region that had ended its strobe.
 bench-count-check-bad:
 	rm -rf $(BENCH_DIR)/slots-src
 	mkdir -p $(BENCH_DIR)/slots-src
