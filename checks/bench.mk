@@ -79,8 +79,8 @@ bench-count-mutants:
 # and regions 0 and 1 of that entry are read while they still read the
 # strobe. The run must fail on the word count check alone, and the same run
 # without the limit must pass on the same RTL. A frame map held at nine
-# entries would not fail, because ten strobes reach each of nine entries
-# once in a region that had ended its strobe.
+# entries would not fail, because it maps the tenth strobe to the entry of
+# the first, so each of its 72 counts would be seen to drain.
 bench-count-check-bad:
 	rm -rf $(BENCH_DIR)/slots-src
 	mkdir -p $(BENCH_DIR)/slots-src
