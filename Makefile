@@ -37,7 +37,7 @@ include flow/eco/eco_flow.mk
 # every other ready target before each flow stage. Each target's output is
 # printed whole when it ends, and a failure stops the run once the running
 # targets have ended.
-.PHONY: ci ci-targets ci-flow test-model function early
+.PHONY: ci ci-targets ci-flow test-model function function-lock lock-listed-bad early
 
 CI_JOBS ?= 2
 
@@ -45,7 +45,7 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-targets
 
 ci-targets: ci-flow function proofs-mutants proofs-mutants-bad eco-bench gating-equiv-fast gating-equiv-bad \
-    eco-test-model eco-sources-bad eco-equiv-bad test-model check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad
+    eco-test-model eco-sources-bad eco-equiv-bad test-model lock-listed-bad check-xprop check-xprop-bad check-topmetal-bad check-die-edge-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory check-scan-stitched flow-check early
@@ -53,11 +53,30 @@ ci-flow:
 test-model:
 	python3 -m pytest -q tests
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+function: function-lock
+	signoff run $(SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out build/signoff-function
 
+# The lock runs on its own. The sign-off command cannot hold a lock item
+# open, so a locked file revised ahead of its relock fails it. That
+# difference alone, named by a 'lock:files PATH' row of signoff/pending, is
+# a listed miss here.
+function-lock:
+	@mkdir -p build
+	@signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff-lock > build/signoff-lock.log 2>&1; status=$$?; \
+	cat build/signoff-lock.log; \
+	[ $$status -eq 0 ] || python3 checks/lock_listed.py build/signoff-lock/report.json signoff/pending
+
+lock-listed-bad:
+	@for report in tests/cases/lock/*.json; do \
+	    if python3 checks/lock_listed.py $$report signoff/pending; then echo "LOCK BAD FAIL: $$report passed"; exit 1; fi; \
+	done; echo "LOCK BAD PASS: every bad report failed"
+
+# The early run always includes the lock, whose listed difference is
+# judged as in function-lock; every other check must pass.
 early: $(FLOW_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early
+	@signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff-early > build/signoff-early.log 2>&1; \
+	status=$$?; cat build/signoff-early.log; \
+	[ $$status -eq 0 ] || python3 checks/lock_listed.py build/signoff-early/report.json signoff/pending
 
 # ---------------------------------------------------------------- sign-off
 # The whole run rebuilds both revisions to their GDS and views, signs each
@@ -85,4 +104,4 @@ signoff-eco: eco-final eco-views
 # checks held every slot and the base flow waited behind them.
 signoff-proofs:
 	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad \
-	    bench-test-mode-bad bench-count-mutants bench-count-check-bad eco-bench-bad
+	    bench-test-mode-bad bench-count-mutants bench-count-check-bad bench-ready-mutant eco-bench-bad
