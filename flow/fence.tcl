@@ -15,31 +15,78 @@ proc in_central_fence {central x y} {
     return 0
 }
 
-# A buffer or inverter whose every neighbour is a fence member joins too,
-# wherever it stands. Repair puts such cells just outside the column, in the
-# SRAM keep-out, and legalization would take them past the side box.
-proc central_only_neighbours {central inst} {
-    set neighbours 0
+# A buffer or inverter outside the fence whose loads are all fence members
+# joins too, wherever it stands, and so in turn does each buffer that only
+# feeds such buffers. Repair puts them just outside the column, in the SRAM
+# keep-out, where legalization would take them past the side box. Clock
+# nets are left alone, so that the hand-built trunk keeps its places.
+proc feeds_central_only {central inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            if {[[$other getInst] getGroup] ne $central} {
+                return 0
+            }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
+# A buffer joined from outside is set at the centre of its loads, or at the
+# nearest point of the nearest box if that centre lies outside,
+# so that legalization only has to fit it into a row there. The corner
+# nearest the SRAM keep-out is already the densest part of the column.
+proc move_into_central_fence {central inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
-            if {$other_inst eq $inst} {
-                continue
+            if {$other_inst ne $inst && [$other_inst getGroup] eq $central} {
+                lassign [$other_inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
             }
-            if {[$other_inst getGroup] ne $central} {
-                return 0
-            }
-            incr neighbours
-        }
-        if {[llength [$net getBTerms]]} {
-            return 0
         }
     }
-    return [expr {$neighbours > 0}]
+    if {$count} {
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+    } else {
+        lassign [$inst getLocation] x y
+    }
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    foreach box [[$central getRegion] getBoundaries] {
+        set new_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set new_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+        set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $new_x $new_y]
+        }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
 }
 
 proc join_central_fence {{insts {}}} {
@@ -63,15 +110,15 @@ proc join_central_fence {{insts {}}} {
         }
     }
 
-    # Chains of buffers join from the fence outwards.
     set adjacent 0
     set changed 1
     while {$changed} {
         set changed 0
         set left {}
         foreach inst $outside {
-            if {[central_only_neighbours $central $inst]} {
+            if {[feeds_central_only $central $inst]} {
                 $central addInst $inst
+                move_into_central_fence $central $inst
                 incr adjacent
                 set changed 1
             } else {
@@ -80,5 +127,5 @@ proc join_central_fence {{insts {}}} {
         }
         set outside $left
     }
-    puts "central fence: $joined cells joined inside it, $adjacent buffers joined by their nets"
+    puts "central fence: $joined cells joined inside it, $adjacent buffers joined by their loads"
 }

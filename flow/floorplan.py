@@ -184,6 +184,10 @@ region.setRegionType("EXCLUSIVE")
 odb.dbBox_create(region, to_dbu(CENTRAL_LEFT), core.yMin(), to_dbu(NOTCH_LEFT), to_dbu(central_top))
 left_keep_out_top = keep_outs[1][3]
 odb.dbBox_create(region, to_dbu(CENTRAL_LEFT - SIDE_BOX_WIDTH), left_keep_out_top, to_dbu(CENTRAL_LEFT), to_dbu(central_top))
+# The global placer places a fence's cells in the bounding box of its
+# boxes, which takes in the keep-out corner under the side box. A hard
+# blockage there, where no row runs, keeps them out of it.
+odb.dbBlockage_create(block, to_dbu(CENTRAL_LEFT - SIDE_BOX_WIDTH), core.yMin(), to_dbu(CENTRAL_LEFT), left_keep_out_top)
 group = odb.dbGroup_create(region, "central")
 members = 0
 for inst in block.getInsts():

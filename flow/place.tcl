@@ -45,25 +45,62 @@ global_placement -timing_driven -density 0.62
 # then waits for a 1.1 ns edge on a 212 fF wire (run 15). Each is set at the
 # centre of its loads, so that the long wire is the one from the register
 # file, which has a whole cycle.
-set dbu   [$block getDbUnitsPerMicron]
-set moved 0
+#
+# The loads of a region's sixteen registers have nearly the same centre, and
+# the registers set one on top of the other left a pile that legalization
+# spread by up to 19.4 um. Each keeps its own centre's height, and they are
+# spread along it in the order of their centres, 24 um apart about the mean.
+# Loads are followed through the buffers that timing-driven placement put
+# on the net, which move with the register.
+set dbu     [$block getDbUnitsPerMicron]
+set pitch   [expr {round(24.0 * $dbu)}]
+set targets [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^g_region\[\d\]\.u_region\.column_mask\[\d+\]} [string map {\\ {}} [$inst getName]]]} {
+    if {![regexp {^g_region\[(\d)\]\.u_region\.column_mask\[\d+\]} [string map {\\ {}} [$inst getName]] -> region]} {
         continue
     }
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
-            lassign [[$iterm getInst] getLocation] x y
+    set sum_x   0
+    set sum_y   0
+    set loads   0
+    set buffers {}
+    set nets    [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || $load eq $inst} {
+                continue
+            }
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                lappend buffers $load
+                lappend nets [[$load findITerm X] getNet]
+                continue
+            }
+            lassign [$load getLocation] x y
             incr sum_x $x
             incr sum_y $y
             incr loads
         }
     }
     if {$loads} {
-        $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+        dict lappend targets $region [list $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}] $buffers]
+    }
+}
+set moved 0
+dict for {region entries} $targets {
+    set count  [llength $entries]
+    set mean_x 0.0
+    foreach entry $entries {
+        set mean_x [expr {$mean_x + [lindex $entry 1] / double($count)}]
+    }
+    set rank 0
+    foreach entry [lsort -integer -index 1 $entries] {
+        lassign $entry inst x y buffers
+        set x [expr {round($mean_x + ($rank - ($count - 1) / 2.0) * $pitch)}]
+        foreach cell [list $inst {*}$buffers] {
+            $cell setLocation $x $y
+        }
+        incr rank
         incr moved
     }
 }
