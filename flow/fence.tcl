@@ -15,11 +15,26 @@ proc in_central_fence {central x y} {
     return 0
 }
 
-# A buffer or inverter outside the fence whose loads are all fence members
-# joins too, wherever it stands, and so in turn does each buffer that only
-# feeds such buffers. Repair puts them just outside the column, in the SRAM
-# keep-out, where legalization would take them past the side box. Clock
-# nets are left alone, so that the hand-built trunk keeps its places.
+# A buffer or inverter within 60 um of the fence whose loads are all fence
+# members joins too, and so in turn does each such buffer that only feeds
+# them. Repair puts them just outside the column, in the SRAM keep-out,
+# where legalization would take them past the side box. Repeaters farther
+# out keep their places, or a long wire into the column loses its chain
+# (run 27). Clock nets are left alone, so that the hand-built trunk keeps
+# its places.
+proc near_central_fence {central inst} {
+    lassign [$inst getLocation] x y
+    set reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach box [[$central getRegion] getBoundaries] {
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$dx + $dy <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc feeds_central_only {central inst} {
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -105,7 +120,7 @@ proc join_central_fence {{insts {}}} {
         if {[in_central_fence $central $x $y]} {
             $central addInst $inst
             incr joined
-        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && [near_central_fence $central $inst]} {
             lappend outside $inst
         }
     }

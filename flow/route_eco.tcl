@@ -99,24 +99,31 @@ foreach {line pin_name} [regexp -all -inline -line {^Pin (\S+)} $violators] {lin
             lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
         }
     }
-    set count [llength $loads]
-    set moved [expr {($count + 1) / 2}]
-    if {$moved > $limit || $count - $moved + 1 > $limit} {
-        error "route_eco: $pin_name drives $count loads, too many for one buffer"
+    # The farthest loads go to buffers of up to limit loads each, until the
+    # driver's own loads and its buffers are within the limit. Antenna
+    # repair put 13 diodes on one reset net in run 27.
+    set count  [llength $loads]
+    set sorted [lsort -real -decreasing -index 0 $loads]
+    set taken  0
+    set added  0
+    while {$count - $taken + $added > $limit} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] fanout_buffer_$index]
+        set output [odb::dbNet_create $block fanout_net_$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set group [lrange $sorted $taken [expr {$taken + $limit - 1}]]
+        foreach load $group {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "route_eco: $pin_name drove $count loads against $limit, fanout_buffer_$index took [llength $group]"
+        incr taken [llength $group]
+        incr added
+        incr index
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] fanout_buffer_$index]
-    set output [odb::dbNet_create $block fanout_net_$index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach load [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$moved - 1}]] {
-        set iterm [lindex $load 1]
-        $iterm disconnect
-        $iterm connect $output
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "route_eco: $pin_name drove $count loads against $limit, fanout_buffer_$index took $moved"
-    incr index
 }
 puts "route_eco: $index drivers over their fanout limit buffered"
 
