@@ -380,3 +380,80 @@ CI also on every landing.
        netlists; its bad case ``make bench-test-mode-bad``, the same run
        on the frozen RTL of commit 45a8bda, which must fail on the
        test-mode check alone
+
+5 Review of Release 1.3: Eight Strobe Slots
+===========================================
+
+The move to STROBE_SLOTS = 8 (specification 10.1) was reviewed before the
+RTL's value changed, and gave findings DR-20 to DR-24. Each test or run in
+the last column is run by ``make signoff``, and those marked CI also on
+every landing.
+
+.. list-table:: Findings on release 1.3
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The bench's buffer-full run was written for five slot entries. It
+       queued six strobes and failed unless the trigger stopped with one
+       still queued, and its word-count check mapped frame k to entry k
+       modulo 5. At 8 busy cannot rise before the ninth strobe, so the
+       run failed on the RTL and both netlists.
+     - high
+     - The run reads the entry count from STATUS when the trigger stops,
+       launches STROBE_SLOTS + 2 strobes and takes every word count of
+       every entry past 128 words and back to zero, judged at the ports.
+       It passes at 4 on release 1.2's RTL and at 8.
+     - bench run ``test=bufferfull`` on the RTL and both netlists; ``make
+       bench-count-mutants`` (every count of every entry) and ``make
+       bench-count-check-bad`` (STROBE_SLOTS = 9)
+   * - DR-21
+     - Bounded depths and covers were derived for five entries. The
+       strobe manager's gating check ran 24 steps for a cover at step 17,
+       which nine entries push to step 25, and the ECO's strobe manager
+       check ran 40 steps, which at nine entries never loses a strobe.
+     - high
+     - Every depth and cover is derived again for nine entries, and a
+       check that cannot reach its derived depth is listed as a miss
+       (specification 11.2, 11.3 and 12.7).
+     - ``make gating-equiv``, ``make eco-equiv``, ``make proofs-mutants``
+       with their covers, timed on two cores
+   * - DR-22
+     - The ready-count proof assumed at most five strobes held and
+       asserted a count below 8. At 8 nine strobes can be held while a
+       region still reads the first, so its count reaches 8, and the
+       surviving mutant with bit 3 of the increment stuck at 0 drops
+       eight strobes and leaves busy high for ever.
+     - medium
+     - The proof's bound follows STROBE_SLOTS + 1, with its bad case at
+       2 x STROBE_SLOTS + 1 held, and the bench's buffer-full run makes
+       every region trail by eight ready strobes, which kills the mutant.
+     - proof ``region_unit_ready_count`` and its bad case (CI); ``make
+       bench-ready-mutant`` (the mutant in each region)
+   * - DR-23
+     - The central fence's left edge cannot move, because the three left
+       SRAMs and their gaps fill the core up to it. At 589.68 um one box
+       holds 259,970 um2, which the central units at 8 would fill to 63
+       to 73%, and the fence steps read only the first box.
+     - medium
+     - The fence gains a 120 um side box above the left SRAM keep-out,
+       over region 2's logic, and every step that joins or reads the
+       fence reads all its boxes. Repair buffers that only connect fence
+       members join it where they stand.
+     - placed density report of the central fence and region 2's logic
+       (``make place``), ``make flow-check`` (CI)
+   * - DR-24
+     - The plan counted a 16-bit ID in every slot entry. The RTL stores
+       no ID and holds 97 bits an entry, and an entry follows the strobes
+       accepted since rst_n modulo the entry count, not the ID, because
+       2^16 is not a multiple of nine.
+     - low
+     - Specification 4.1, 10.1 and 10.2 and the bench's comments state
+       both from the RTL.
+     - bench runs ``test=slots`` and ``test=bufferfull`` across a wrap of
+       the entries

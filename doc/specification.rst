@@ -370,6 +370,14 @@ between 51% and 53%. The height follows from that area (section 10.4).
 The floorplan follows the data flow from the matrix at the top down to the
 SRAMs and across to the serializer at the bottom left.
 
+The central units are held in an exclusive fence. Its left edge cannot
+move, because the three left SRAMs and their 30 um gaps fill the core up to
+it, so from release 1.3 the fence has a second box, 120 um wide, above the
+left SRAM keep-out and over region 2's logic. At STROBE_SLOTS = 8 the column
+alone would hold the central units at 63% to 73%. Repair buffers and
+inverters that connect only fence members join the fence wherever repair
+puts them, and are set at the centre of their neighbours.
+
 ===================================  =============================================
 Area                                 Place
 ===================================  =============================================
@@ -378,6 +386,8 @@ SRAMs                                bottom row, flush with the core edge, MX
 SRAM sites                           regions 0 to 2 left of the notch, 3 to 7 right
 region logic                         above its SRAM, under its columns
 central column                       x = 1330.56 to 1843.2 um, core bottom to capture
+central side box (from release 1.3)  x = 1210.56 to 1330.56 um, left SRAM keep-out
+                                     to capture
 bottom-edge pins                     foot of the central column, clk by the notch
 ===================================  =============================================
 
@@ -870,8 +880,12 @@ stage1_q of region 1's reset               none in operation, region 1 leaves   
 synchronizer never reset                   reset one edge early
 u_reg_port.retry stuck at 0                none in operation                         proof ``reg_port_retry``
 u_frame_builder.trailer_sent never reset   none in operation                         proof ``frame_builder_trailer_reset``
-bit 3 of the ready_count increment of      none, the count never exceeds             proofs ``region_unit_ready_count``
-region 4 stuck at 0                        STROBE_SLOTS + 1                          and ``strobe_manager_slot_rule``
+bit 3 of the ready_count increment of      at STROBE_SLOTS = 8 nine strobes can be   bench run ``test=bufferfull``, in
+region 4 stuck at 0                        held while region 4 reads the oldest, so  which every region trails by eight
+                                           its count goes from 7 to 0, it drops      ready strobes; at STROBE_SLOTS = 4
+                                           eight strobes and the frame builder       the count never exceeds 5, proofs
+                                           waits on it with busy high                ``region_unit_ready_count`` and
+                                                                                     ``strobe_manager_slot_rule``
 u_reg_port.xfer_req inverted in the        reg_ack rises without a request after     bench run ``test=regreset``,
 voided term                                an rst_n that cut an acknowledge          seed 11
 pending gate of column 0 in region 6       none, the closed cluster is written       proof ``region_unit_pending_gate``
@@ -904,44 +918,66 @@ not name the slot and region, and of the 40 counts at STROBE_SLOTS = 4 only
 three reached 128 in the testbench of release 1.1 (slot 0 of region 7 and
 slot 1 of regions 0 and 3, all in ``test=bufferfull``).
 
-Run ``test=bufferfull`` therefore ends with six strobes in a row of 144
-clusters in every region, nine hits in each column at least three addresses
-apart. ALMOST_FULL is set above the buffer size, so that only the slots hold
-the trigger. The first five strobes take the four slots and the spare, and
-the sixth follows when two frames have been sent. Each region writes a
+Run ``test=bufferfull`` therefore ends with a group of 144-cluster strobes
+in every region, nine hits in each column at least three addresses apart.
+ALMOST_FULL is set above the buffer size, so that only the slots hold the
+trigger. The run queues strobes one at a time until the trigger stops on
+busy, and then reads the entry count from the slots-held field of STATUS
+(nine entries and STATUS 0x0092 at STROBE_SLOTS = 8). The strobe still
+queued is the (STROBE_SLOTS + 2)-th, and it follows when two frames have
+been sent and takes the first strobe's entry again. Each region writes a
 strobe while the frame builder still sends the frames before it, so it ends
 the strobe with all 144 words counted before the frame builder reaches it.
-Regions 0 and 1 in the first of the six strobes are the exception, and the
-sixth strobe takes their slot again. The strobe manager fills its slots in
-turn from rst_n on, so frame ID k uses slot k modulo STROBE_SLOTS + 1. The
-run fails unless each of the 40 slot and region pairs has a frame in which
-the region sent at least 128 words and ended the strobe at least eight
-cycles before its region header, which covers the event hop into the counts
-and the output buffer of the frame builder. The run takes 9,738 cycles.
+The strobe manager fills its entries in turn from rst_n on, so the k-th
+strobe accepted since rst_n uses entry k modulo STROBE_SLOTS + 1, whatever
+its ID (section 4.1). The run fails unless every entry and region pair, 72
+at STROBE_SLOTS = 8, has a frame in which the region sent at least 128
+words and ended the strobe at least eight cycles before its region header,
+which covers the event hop into the counts and the output buffer of the
+frame builder. It also fails unless every region has trailed by
+STROBE_SLOTS ready strobes, which is judged at the ports from the launch
+edges, SETTLE and the region's read pulses. The run takes 14,394 cycles at
+8 and 9,738 cycles on release 1.2's RTL at 4, where it also passes.
 
-Hand-made copies of the mutant, each in one count chosen by plusargs, were
-run with assertions off, as in the mutant check (``make
-bench-count-mutants``, runs/, run 23). The next table gives the outcome. Each copy fails
-on the scoreboard, which finds the stale words that the frame builder reads
-after the region's last word.
+Hand-made copies of the word count mutant, each in one count chosen by
+plusargs, were run with assertions off, as in the mutant check (``make
+bench-count-mutants``, runs/, run 27). All 72 fail, and the unmutated copy
+passes. Each copy fails on the scoreboard, which finds the stale words that
+the frame builder reads after the region's last word. The next table gives
+the frame in which each fails. The testbench of release 1.1 (commit d11d67d)
+catches only the first two rows.
 
-=============================  =============================  ====================================
-Count mutated                  Testbench of release 1.1       Revised testbench
-=============================  =============================  ====================================
-slot 3 of region 2             passes                         fails, frame 8, region 2
-slot 0 of region 7             fails, frame 0, region 7       fails, frame 0, region 7
-slot 1 of regions 0 and 3      fails, frame 1                 fails, frame 1
-slot 0 of region 0             passes                         fails, frame 10, region 0
-slot 4 of region 7             passes                         fails, frame 9, region 7
-the other 34 counts            passes                         fails, frames 6 to 10
-none                           passes                         passes
-=============================  =============================  ====================================
+=================================  =====================================
+Count mutated                      Revised testbench
+=================================  =====================================
+entry 0 of region 7                fails, frame 0, region 7
+entry 1 of regions 0 and 3         fails, frame 1
+entry 0 of regions 0 to 6          fails, frame 9
+entry 1 of the other regions       fails, frame 10
+entries 2 to 5, every region       fails, frames 11 to 14
+entry 6 of region 0                fails, frame 15
+entry 6 of regions 1 to 7          fails, frame 6
+entries 7 and 8, every region      fails, frames 7 and 8
+none                               passes
+=================================  =====================================
 
 The draw's own copy, bit 7 of the value loaded into one count, fails run
-``test=bufferfull`` at frame 9 in region 7, as the copy in slot 4 of region
-7 does. With one more slot entry (STROBE_SLOTS = 5, ``make
-bench-count-check-bad``) the six strobes reach slot 0 only in the first of
-them, and the run fails on its check for slot 0 of regions 0 and 1.
+``test=bufferfull``. With one more slot entry (STROBE_SLOTS = 9, ``make
+bench-count-check-bad``) the run passes as it must, with 80 of 80 counts.
+Held to ten strobes by a plusarg, no strobe retakes the first entry, and
+the run fails on its check for entry 6 of regions 0 and 1 alone.
+
+The ready-count mutant reaches the ports from STROBE_SLOTS = 8 on (design
+review, DR-22). Hand-made copies with bit 3 of the increment stuck at 0, one
+in each region, fail run ``test=bufferfull`` with frame 7 waiting on the
+mutated region, and the unmutated copy passes (``make bench-ready-mutant``).
+Runs ``test=slots``, ``test=backtoback`` and ``test=workload`` also fail on
+the copy in region 4.
+
+On the RTL at STROBE_SLOTS = 8 the sign-off draw catches 28 of 30 and 18
+of 20, with one more mutant proved to change no output (runs/, run 27).
+The four survivors are the pending gate, reset synchronizer, register port
+and trailer rows of the table above, each proved.
 
 The same check on the ECO revision draws two mutants of its new logic in
 region_unit that the first ECO testbench missed: the start gate's term NOT
