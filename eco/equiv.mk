@@ -16,13 +16,18 @@ BASE_MODULES    := clock_gate|cluster_builder|frame_builder|rdo_periphery|reg_fi
 
 # ---------------------------------------------------------------- check trees
 # Both revisions are read into one design, so the base modules take the
-# prefix base_ in a copy of rtl/. $(1) is the tree, $(2) the ECO RTL.
+# prefix base_ in a copy of rtl/. The package of STROBE_SLOTS is read once
+# by both, and the ECO copy must leave it as it is. $(1) is the tree, $(2)
+# the ECO RTL.
 define equiv_tree
 	rm -rf $(1)
 	mkdir -p $(1)
 	for source in rtl/*.sv; do \
+	    [ $$(basename $$source .sv) = $(CONFIG_PACKAGE) ] && continue; \
 	    sed -E 's/\<($(BASE_MODULES))\>/base_\1/g' $$source > $(1)/base_$$(basename $$source) || exit 1; \
 	done
+	@cmp -s rtl/$(CONFIG_PACKAGE).sv $(2)/$(CONFIG_PACKAGE).sv || \
+	    { echo "EQUIV FAIL: the ECO copy of $(CONFIG_PACKAGE).sv differs from rtl/"; exit 1; }
 	cp $(2)/*.sv eco/equiv/*.sv eco/equiv/*.v eco/equiv/*.sby $(1)/
 endef
 

@@ -29,7 +29,10 @@ GATING_CHECKS := $(GATING_FAST) $(GATING_SLOW)
 # The frozen RTL comes from its commit, not from the working tree, and its
 # modules take the prefix base_ so that both revisions read into one design.
 # Every other file of rtl/ must equal its frozen text, so that no change
-# goes unchecked. $(1) is the tree.
+# goes unchecked. The package of STROBE_SLOTS is newer than the frozen RTL
+# and is exempt, provided that it declares nothing else. Both revisions
+# then read the one value, which each harness passes to both copies,
+# because the frozen top has its own default of 4. $(1) is the tree.
 define gating_tree
 	@git cat-file -e $(GATING_FROZEN)^{commit} 2> /dev/null || \
 	    { echo "GATING FAIL: commit $(GATING_FROZEN) is not in this clone (a shallow clone needs git fetch --unshallow)"; exit 1; }
@@ -39,6 +42,12 @@ define gating_tree
 	@for source in $(GATING_RTL)/*.sv; do \
 	    unit=$$(basename $$source .sv); \
 	    case " $(GATING_UNITS) " in *" $$unit "*) continue ;; esac; \
+	    if [ $$unit = $(CONFIG_PACKAGE) ]; then \
+	        sed -e 's|//.*||; s/[[:space:]]\+/ /g; s/^ //; s/ $$//; /^$$/d' $$source | \
+	            grep -qvxE 'package $(CONFIG_PACKAGE);|localparam int STROBE_SLOTS = [0-9]+;|endpackage' && \
+	            { echo "GATING FAIL: $$source declares more than STROBE_SLOTS"; exit 1; }; \
+	        continue; \
+	    fi; \
 	    cmp -s $$source $(1)/frozen/rtl/$$unit.sv || \
 	        { echo "GATING FAIL: $$source differs from the frozen RTL and has no check"; exit 1; }; \
 	done

@@ -7,6 +7,9 @@ FORMAL_DIR  ?= build/formal
 FORMAL_CPUS ?=
 FORMAL_PIN  := $(if $(FORMAL_CPUS),taskset -c $(FORMAL_CPUS))
 
+# the package that holds STROBE_SLOTS and nothing else
+CONFIG_PACKAGE := rdo_config_pkg
+
 .PHONY: proofs-mutants proofs-mutants-bad
 
 # sby returns 0 only for the outcome that the task expects, so an undecided
@@ -20,7 +23,9 @@ endef
 # ---------------------------------------------------------------- mutant copies
 # A proof against a mutant reads the RTL beside a copy with the mutation
 # patched in and every module renamed with the prefix mutant_, in a tree of
-# its own. A patch that no longer applies stops the target.
+# its own. A patch that no longer applies stops the target. The package
+# that holds STROBE_SLOTS is neither renamed nor copied, so both copies
+# read one value.
 MUTANT_DIR     := $(FORMAL_DIR)/mutants
 MUTANT_PATCHES := formal/region_unit_pending_gate.patch formal/strobe_manager_count_bit7.patch
 
@@ -34,8 +39,9 @@ formal-mutant-tree:
 	    patch -p1 --batch --forward --no-backup-if-mismatch -s -d $(MUTANT_DIR)/patched -i $(CURDIR)/$$patch || \
 	        { echo "PROOF FAIL: $$patch does not apply"; exit 1; }; \
 	done
-	modules=$$(ls rtl/*.sv | sed 's|.*/||; s|\.sv$$||' | paste -sd '|'); \
+	modules=$$(ls rtl/*.sv | sed 's|.*/||; s|\.sv$$||' | grep -vx $(CONFIG_PACKAGE) | paste -sd '|'); \
 	for source in $(MUTANT_DIR)/patched/rtl/*.sv; do \
+	    [ $$(basename $$source .sv) = $(CONFIG_PACKAGE) ] && continue; \
 	    sed -E "s/\<($$modules)\>/mutant_\1/g" $$source > $(MUTANT_DIR)/mutant_$$(basename $$source) || exit 1; \
 	done
 	cp rtl/*.sv formal/*.sv formal/*.v formal/*.sby $(MUTANT_DIR)/

@@ -4,9 +4,9 @@
 
 // ---------------------------------------------------------------- slot ring and region rules
 module slot_release_ring #(
-  parameter int SLOTS           = 5,
-  parameter int SLOT_BITS       = 3,
-  parameter int SLOT_COUNT_BITS = 3
+  parameter int SLOTS           = rdo_config_pkg::STROBE_SLOTS + 1,
+  parameter int SLOT_BITS       = $clog2(SLOTS),
+  parameter int SLOT_COUNT_BITS = $clog2(SLOTS + 1)
 ) (
   input logic                                clk,
   input logic                                rst_n,
@@ -168,7 +168,7 @@ endmodule
 // Wired as in rdo_periphery, with scan_en low. The region outputs, the
 // strobe, SETTLE and the read data are free.
 module frame_builder_slot_release #(
-  parameter int STROBE_SLOTS = 4
+  parameter int STROBE_SLOTS = rdo_config_pkg::STROBE_SLOTS
 ) (
   input logic         clk,
   input logic         rst_n,

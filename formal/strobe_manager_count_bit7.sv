@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module strobe_manager_count_bit7 #(
-  parameter int STROBE_SLOTS = 4
+  parameter int STROBE_SLOTS = rdo_config_pkg::STROBE_SLOTS
 ) (
   input logic       clk,
   input logic       rst_n,
@@ -175,10 +175,10 @@ module strobe_manager_count_bit7 #(
   // An index past the last slot would read a settle count that neither
   // copy has, so the two could part on a state that reset never reaches.
   always_comb begin
-    tail_in_range  : assert (u_design.tail_index < 3'(SLOTS));
-    ready_in_range : assert (u_design.ready_index < 3'(SLOTS));
+    tail_in_range  : assert (int'(u_design.tail_index) < SLOTS);
+    ready_in_range : assert (int'(u_design.ready_index) < SLOTS);
     for (int r = 0; r < REGIONS; r++) begin
-      assert (u_design.write_slot[r] < 3'(SLOTS));
+      assert (int'(u_design.write_slot[r]) < SLOTS);
     end
   end
 

@@ -3,9 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module strobe_manager_slot_rule #(
-  parameter int SLOTS           = 5,
-  parameter int SLOT_BITS       = 3,
-  parameter int SLOT_COUNT_BITS = 3
+  parameter int SLOTS           = rdo_config_pkg::STROBE_SLOTS + 1,
+  parameter int SLOT_BITS       = $clog2(SLOTS),
+  parameter int SLOT_COUNT_BITS = $clog2(SLOTS + 1)
 ) (
   input logic                                clk,
   input logic                                rst_n,

@@ -75,7 +75,7 @@ endmodule
 
 // ---------------------------------------------------------------- strobe manager
 module base_strobe_manager #(
-  parameter  int STROBE_SLOTS    = 8,
+  parameter  int STROBE_SLOTS    = rdo_config_pkg::STROBE_SLOTS,
   localparam int SLOT_COUNT_BITS = $clog2(STROBE_SLOTS + 2)
 ) (
   input  logic                       clk,
@@ -122,7 +122,7 @@ module base_strobe_manager #(
 endmodule
 
 module strobe_manager #(
-  parameter  int STROBE_SLOTS    = 8,
+  parameter  int STROBE_SLOTS    = rdo_config_pkg::STROBE_SLOTS,
   localparam int SLOT_COUNT_BITS = $clog2(STROBE_SLOTS + 2)
 ) (
   input  logic                       clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module equiv_reg_file #(
-  parameter int SLOT_COUNT_BITS = 3
+  parameter int SLOT_COUNT_BITS = $clog2(rdo_config_pkg::STROBE_SLOTS + 2)
 ) (
   input logic                       clk,
   input logic                       rst_n,

@@ -23,7 +23,7 @@ smtbmc yices
 
 [script]
 read_verilog -formal sg13g2_slgcp_1.v equiv_free_value.v
-read_slang base_sync_2ff.sv base_reset_sync.sv base_clock_gate.sv base_reg_port.sv base_reg_file.sv base_rdo_periphery.sv sync_2ff.sv reset_sync.sv clock_gate.sv reg_port.sv reg_file.sv rdo_periphery.sv equiv_cut_units.sv equiv_rdo_periphery.sv --top equiv_rdo_periphery
+read_slang rdo_config_pkg.sv base_sync_2ff.sv base_reset_sync.sv base_clock_gate.sv base_reg_port.sv base_reg_file.sv base_rdo_periphery.sv sync_2ff.sv reset_sync.sv clock_gate.sv reg_port.sv reg_file.sv rdo_periphery.sv equiv_cut_units.sv equiv_rdo_periphery.sv --top equiv_rdo_periphery
 chformal -remove -assert equiv_rdo_periphery/u_eco.* equiv_rdo_periphery/u_base.*
 prep -top equiv_rdo_periphery
 # The gates stay latches and ANDs. The default clk2fflogic would first turn
@@ -31,6 +31,7 @@ prep -top equiv_rdo_periphery
 clk2fflogic -nopeepopt
 
 [files]
+rdo_config_pkg.sv
 sg13g2_slgcp_1.v
 equiv_free_value.v
 base_sync_2ff.sv

@@ -23,7 +23,7 @@ smtbmc yices
 
 [script]
 read_verilog -formal sg13g2_slgcp_1.v
-read_slang base_sync_2ff.sv base_clock_gate.sv base_reg_file.sv sync_2ff.sv clock_gate.sv reg_file.sv equiv_reg_file.sv --top equiv_reg_file
+read_slang rdo_config_pkg.sv base_sync_2ff.sv base_clock_gate.sv base_reg_file.sv sync_2ff.sv clock_gate.sv reg_file.sv equiv_reg_file.sv --top equiv_reg_file
 chformal -remove -assert equiv_reg_file/u_eco.* equiv_reg_file/u_base.*
 prep -top equiv_reg_file
 # The gates stay latches and ANDs. The default clk2fflogic would first turn
@@ -31,6 +31,7 @@ prep -top equiv_reg_file
 clk2fflogic -nopeepopt
 
 [files]
+rdo_config_pkg.sv
 sg13g2_slgcp_1.v
 base_sync_2ff.sv
 base_clock_gate.sv

@@ -25,7 +25,7 @@ prove: smtbmc yices
 
 [script]
 read_verilog -formal equiv_clock.v sg13g2_slgcp_1.v
-read_slang base_clock_gate.sv base_strobe_manager.sv clock_gate.sv strobe_manager.sv equiv_strobe_manager.sv --top equiv_strobe_manager
+read_slang rdo_config_pkg.sv base_clock_gate.sv base_strobe_manager.sv clock_gate.sv strobe_manager.sv equiv_strobe_manager.sv --top equiv_strobe_manager
 chformal -remove -assert equiv_strobe_manager/u_eco.* equiv_strobe_manager/u_base.*
 prep -flatten -top equiv_strobe_manager
 # The gates stay latches and ANDs. The default clk2fflogic would first turn
@@ -33,6 +33,7 @@ prep -flatten -top equiv_strobe_manager
 clk2fflogic -nopeepopt
 
 [files]
+rdo_config_pkg.sv
 equiv_clock.v
 sg13g2_slgcp_1.v
 base_clock_gate.sv

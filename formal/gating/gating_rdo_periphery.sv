@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gating_rdo_periphery #(
-  parameter int STROBE_SLOTS = 4
+  parameter int STROBE_SLOTS = rdo_config_pkg::STROBE_SLOTS
 ) (
   input logic          clk,
   input logic          rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gating_reg_file #(
-  parameter int SLOT_COUNT_BITS = 3
+  parameter int SLOT_COUNT_BITS = $clog2(rdo_config_pkg::STROBE_SLOTS + 2)
 ) (
   input logic                       rst_n,
   input logic                       xfer_req,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gating_strobe_manager #(
-  parameter  int STROBE_SLOTS    = 4,
+  parameter  int STROBE_SLOTS    = rdo_config_pkg::STROBE_SLOTS,
   localparam int SLOT_COUNT_BITS = $clog2(STROBE_SLOTS + 2)
 ) (
   input logic       rst_n,
