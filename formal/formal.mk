@@ -101,6 +101,7 @@ proofs-mutants: formal-mutant-tree formal-write-rule-tree
 	$(call run_proof,frame_builder_trailer_reset,proof,PASS)
 	$(call run_proof,region_unit_reset_release,proof,PASS)
 	$(call run_proof,region_unit_ready_count,proof,PASS)
+	$(call run_proof,region_unit_ready_count,reach,PASS)
 	$(call run_proof,strobe_manager_slot_rule,proof,PASS)
 	$(call run_proof,frame_builder_slot_release,proof,PASS)
 	$(call run_mutant_proof,region_unit_pending_gate,proof,PASS)
