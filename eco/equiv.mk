@@ -8,7 +8,7 @@ EQUIV_PIN         := $(if $(EQUIV_CPUS),taskset -c $(EQUIV_CPUS))
 EQUIV_CHECK_UNITS := region_unit strobe_manager reg_file frame_builder rdo_periphery
 EQUIV_CHECK_TASKS := bmc prove
 EQUIV_CHECKS      := $(foreach unit,$(EQUIV_CHECK_UNITS),$(foreach task,$(EQUIV_CHECK_TASKS),equiv-$(unit)-$(task)))
-EQUIV_CHECKS      += equiv-region_marker-prove
+EQUIV_CHECKS      += equiv-region_marker-prove equiv-strobe_manager-reach
 EQUIV_BAD_CASE    := tests/cases/eco/busy_mode_inverted.patch
 BASE_MODULES    := clock_gate|cluster_builder|frame_builder|rdo_periphery|reg_file|reg_port|region_arbiter|region_buffer|region_unit|reset_sync|sram_2p_256x16|strobe_manager|sync_2ff
 
@@ -32,12 +32,14 @@ define equiv_tree
 endef
 
 # sby returns 0 only for the expected answer, so a failed, undecided or
-# broken check stops the target. $(1) tree, $(2) unit, $(3) task.
+# broken check stops the target, and a cover that is not reached fails.
+# $(1) tree, $(2) unit, $(3) task.
 define run_check
 	@cd $(1) && $(EQUIV_PIN) sby -f $(2).sby $(3) > $(2)_$(3).out 2>&1; status=$$?; \
 	    elapsed=$$(sed -n 's/.*summary: Elapsed clock time \[H:MM:SS (secs)\]: //p' $(2)_$(3)/logfile.txt 2>/dev/null); \
+	    reached=$$(sed -n 's/.*reached cover statement \([^ ]*\) .* step \([0-9]*\)$$/, \1 at step \2/p' $(2)_$(3)/logfile.txt 2>/dev/null | tr -d '\n'); \
 	    if [ $$status -eq 0 ]; then \
-	        echo "EQUIV $(2) $(3) PASS in $$elapsed"; \
+	        echo "EQUIV $(2) $(3) PASS in $$elapsed$$reached"; \
 	    else \
 	        echo "EQUIV $(2) $(3) FAIL: $$(cat $(2)_$(3)/status 2>/dev/null || echo no status) (see $(1)/$(2)_$(3)/logfile.txt)"; exit 1; \
 	    fi

@@ -10,7 +10,7 @@ FORMAL_PIN  := $(if $(FORMAL_CPUS),taskset -c $(FORMAL_CPUS))
 # the package that holds STROBE_SLOTS and nothing else
 CONFIG_PACKAGE := rdo_config_pkg
 
-.PHONY: proofs-mutants proofs-mutants-bad
+.PHONY: proofs-mutants proofs-mutants-bad proofs-slots
 
 # sby returns 0 only for the outcome that the task expects, so an undecided
 # proof or a missing tool fails the target.
@@ -102,14 +102,26 @@ proofs-mutants: formal-mutant-tree formal-write-rule-tree
 	$(call run_proof,region_unit_reset_release,proof,PASS)
 	$(call run_proof,region_unit_ready_count,proof,PASS)
 	$(call run_proof,region_unit_ready_count,reach,PASS)
-	$(call run_proof,strobe_manager_slot_rule,proof,PASS)
-	$(call run_proof,frame_builder_slot_release,proof,PASS)
 	$(call run_mutant_proof,region_unit_pending_gate,proof,PASS)
 	$(call run_mutant_proof,strobe_manager_count_bit7,proof,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,proof,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,eco_proof,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,reach,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,eco_reach,PASS)
+
+# ---------------------------------------------------------------- slot ring proofs
+# The induction steps over the nine-entry slot ring take minutes each, so
+# these two run in make signoff and not in CI, which keeps their bad cases.
+# make -j2 runs them side by side.
+SLOT_PROOFS := proof-strobe_manager_slot_rule proof-frame_builder_slot_release
+
+.PHONY: $(SLOT_PROOFS)
+
+proofs-slots: $(SLOT_PROOFS)
+
+$(SLOT_PROOFS): proof-%:
+	@mkdir -p $(FORMAL_DIR)
+	$(call run_proof,$*,proof,PASS)
 
 # ---------------------------------------------------------------- bad cases
 # Each proof with one rule of the interface dropped, or against a mutant

@@ -71,6 +71,13 @@ module strobe_manager_slot_rule #(
   end
 
   // ---------------------------------------------------------------- slot ring
+  // A sum of two ring positions lies below 2 x SLOTS, so one subtraction
+  // takes it modulo SLOTS. The solver handles that far faster than a
+  // division by nine.
+  function automatic int ring(int position);
+    return (position >= SLOTS) ? position - SLOTS : position;
+  endfunction
+
   int head;
   int held;
   int distance [SLOTS];
@@ -85,7 +92,7 @@ module strobe_manager_slot_rule #(
     end
     held = int'(held_count);
     for (int s = 0; s < SLOTS; s++) begin
-      distance[s] = (s - head + SLOTS) % SLOTS;
+      distance[s] = ring(s - head + SLOTS);
     end
     for (int r = 0; r < REGIONS; r++) begin
       finished[r] = 0;
@@ -102,10 +109,10 @@ module strobe_manager_slot_rule #(
     if (rst_n) begin
       head_one_hot   : assert (head_select != '0 && (head_select & (head_select - 1'b1)) == '0);
       held_in_range  : assert (held <= SLOTS);
-      tail_after_held : assert (int'(tail_index) == (head + held) % SLOTS);
+      tail_after_held : assert (int'(tail_index) == ring(head + held));
       pending_held   : assert (int'(ready_pending) + int'(strobe_ready) <= held);
       for (int r = 0; r < REGIONS; r++) begin
-        assert (int'(write_slot[r]) == (head + finished[r]) % SLOTS);
+        assert (int'(write_slot[r]) == ring(head + finished[r]));
         for (int s = 0; s < SLOTS; s++) begin
           if (distance[s] < held) begin
             assert (done_flag[s][r] == (distance[s] < finished[r]));

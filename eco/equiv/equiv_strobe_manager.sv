@@ -161,4 +161,30 @@ module equiv_strobe_manager #(
       u_eco.done_flag  == u_base.done_flag  && u_eco.fault_flag == u_base.fault_flag);
   end
 
+  // ---------------------------------------------------------------- reach
+  // Strobes fill every entry with no release, the next one is lost, and
+  // entry 0 is filled again after a release. Without the first condition a
+  // release from an empty ring would wrap held_count and lose a strobe at
+  // once, because the release input is free.
+  logic released  = 1'b0;
+  logic ring_lost = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released  <= 1'b0;
+      ring_lost <= 1'b0;
+    end else begin
+      if (slot_release) begin
+        released <= 1'b1;
+      end
+      if (u_base.lost && !released) begin
+        ring_lost <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    refilled_after_loss : cover (ring_lost && u_base.slot_fill[0]);
+  end
+
 endmodule

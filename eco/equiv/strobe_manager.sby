@@ -5,23 +5,29 @@
 [tasks]
 bmc
 prove
+reach
 
 [options]
 # clk changes at every step, so a step is half a clk cycle. Reset in the
-# first cycle, then six strobes two edges apart fill the five slots and lose
-# one, and a ready pulse with SETTLE at 2 follows each: 1 + 2 x 6 + 4 = 17
-# cycles, rounded up to 20 so that the released slots and region events wrap
-# the slot indices too, 40 steps. Settle counts up to 255 and the 16-bit
-# counters are left to the induction.
+# first cycle, then ten strobes two edges apart fill the nine entries and
+# lose one, and a ready pulse with SETTLE at 2 follows each: 1 + 2 x 10 + 4
+# = 25 cycles, 50 steps, in which the released entries and region events
+# also wrap the slot indices. Settle counts up to 255 and the 16-bit
+# counters are left to the induction. With a strobe in every cycle the
+# reach task finds nine strobes filling every entry, the tenth lost and
+# entry 0 filled again at step 23, well inside the bound.
 bmc: mode bmc
-bmc: depth 40
+bmc: depth 50
 prove: mode prove
 prove: depth 4
+reach: mode cover
+reach: depth 50
 multiclock on
 
 [engines]
 bmc: abc bmc3
 prove: smtbmc yices
+reach: smtbmc yices
 
 [script]
 read_verilog -formal equiv_clock.v sg13g2_slgcp_1.v
