@@ -948,6 +948,14 @@ shows or breaks the unit under proof, and must fail (``make
 proofs-mutants-bad``). The depth of each
 proof is derived in its own file. The proofs are given in the next table.
 
+Every harness takes STROBE_SLOTS from the package rdo_config_pkg, as the
+RTL does, so the proofs run at STROBE_SLOTS = 8, which is nine slot
+entries. The two inductions over the slot ring (``strobe_manager_slot_rule``
+and ``frame_builder_slot_release``) take two to three minutes each at nine
+entries, against 15 to 18 s at five, so they run in ``make proofs-slots``,
+which ``make signoff`` runs and CI does not. Their bad cases stay in
+``make proofs-mutants-bad``.
+
 Every proof drives clk from the solver's global clock with multiclock on,
 so a step is half a clk cycle, clk rises in every other step and the other
 inputs may change in any step. A clock gate is read as its cell, a latch
@@ -966,8 +974,8 @@ frame_builder_trailer_reset      rst_n low for at least 8 clk edges     rst_n be
 region_unit_reset_release        ready, read enable and masks at 0      ALMOST_FULL free during the release
                                  and ALMOST_FULL at 0x0C0 for the
                                  first four edges after rst_n
-region_unit_ready_count          at most STROBE_SLOTS + 1 strobes       up to 12 strobes announced and
-                                 announced and not yet done             not yet done
+region_unit_ready_count          at most STROBE_SLOTS + 1 strobes       up to 2 x STROBE_SLOTS + 1 (17)
+                                 announced and not yet done             strobes announced and not yet done
 strobe_manager_slot_rule         a region ends only announced strobes,  a slot freed before every region
                                  a slot is freed only when every        is done
                                  region is done
@@ -1014,14 +1022,24 @@ follows at the fifth. This is read from their RTL and is not proved.
 ``region_unit_ready_count`` shows that the ready count, the ready register,
 the reading flag and the done event of a region add up to the strobes
 announced and not yet done, so the count never exceeds STROBE_SLOTS + 1
-and its increment never reaches 8. It assumes that sum to be at most
+and no increment takes it further. It assumes that sum to be at most
 STROBE_SLOTS + 1. ``strobe_manager_slot_rule`` proves that bound at
-STROBE_SLOTS = 4: for each region, the strobes announced and not yet done
+STROBE_SLOTS = 8: for each region, the strobes announced and not yet done
 equal the slots held, less the announcements still due and the slots that
 the region has already finished. It assumes that the frame builder frees
 only a slot that every region has finished.
 
-``frame_builder_slot_release`` proves that rule at STROBE_SLOTS = 4, on the
+At STROBE_SLOTS = 4 the count stayed at 5 or below, so bit 3 of its
+increment was never set and the mutant with that bit stuck at 0 changed no
+output. At STROBE_SLOTS = 8 the count reaches 9. The proof's cover task
+(reach) finds an increment from 7 under the same bound at step 19, where
+the mutant loads 0 in place of 8, so that region drops eight strobes. The
+mutant is therefore not equivalent at 8, and a bench run must catch it
+(section 11.1). The proof still bounds the count, which keeps the 5-bit
+count from wrapping. The bad case allows 2 x STROBE_SLOTS + 1 strobes and
+fails when the count passes STROBE_SLOTS + 1.
+
+``frame_builder_slot_release`` proves that rule at STROBE_SLOTS = 8, on the
 strobe manager and the frame builder together. The property is the strobe
 manager's own assertion released_slot_complete, which allows a slot to be
 freed only while it is held, every region is done with it and no counted
@@ -1044,7 +1062,8 @@ Without the write rule (the bad case) a region that is done with all
 STROBE_SLOTS + 1 slots can write once more. Its write slot has wrapped
 to the current slot, so the word is counted there after the frame builder
 has passed the region, and the trailer frees the slot with the word in it.
-The shortest such trace has 26 steps.
+Each slot entry adds one clk cycle to the shortest such trace, which has
+34 steps at nine entries (26 at five).
 
 ``region_unit_write_rule`` proves the region's own assertions
 write_after_done and write_with_done for every cycle: a region writes a
@@ -1112,7 +1131,7 @@ ended                                                                    done ev
                                                                          ``region_unit_ready_count``, in which
                                                                          reading is a term
 at most STROBE_SLOTS + 1 strobes         region_unit_ready_count         ``strobe_manager_slot_rule``, at
-announced and not yet done                                               STROBE_SLOTS = 4
+announced and not yet done                                               STROBE_SLOTS = 8
 a slot is freed only while it is held,   strobe_manager_slot_rule        ``frame_builder_slot_release`` (the
 every region is done with it and no                                      strobe manager's assertion
 counted word is left in it                                               released_slot_complete)
@@ -1218,6 +1237,12 @@ into one miter for each unit. The target fails when the commit is not in
 the clone (a shallow clone), and when a file of rtl/ other than the checked
 units differs from its frozen text.
 
+The package rdo_config_pkg, which holds STROBE_SLOTS, is newer than the
+frozen RTL. It is exempt from that comparison for as long as it declares
+STROBE_SLOTS and nothing else, and the target fails otherwise. The frozen
+top level has its own default of 4, so every harness passes the package's
+value to both copies, and both revisions are checked at STROBE_SLOTS = 8.
+
 Each miter drives both copies with the same free inputs and holds rst_n
 asserted in the first step. Every output is asserted equal in every step,
 and so is every register of the frozen unit against its namesake in the
@@ -1268,14 +1293,20 @@ region_buffer    24 steps  a write, its read-back through the data gate, and
                            writes and reads together and alone (step 17)
 region_unit      32 steps  a strobe with one hit: write, write event and the
                            read data of that word (step 29, reach)
-strobe_manager   24 steps  a write counted in slot 0, read back, the slot
-                           refilled after the tail wraps and counted again
-                           (step 17, reach)
+strobe_manager   32 steps  a write counted in entry 0, read back, the entry
+                           refilled by the tenth strobe after the tail has
+                           passed all nine entries, and counted again (step
+                           25, reach)
 reg_file         40 steps  a write and a read-back through the request
                            synchronizer, twice
 rdo_periphery    40 steps  a register write and read-back across both
                            synchronizers after both resets
 ===============  ========  ===================================================
+
+Of these chains only the strobe manager's grows with the slot entries, by
+one clk cycle for each. It needed 18 steps at five entries and needs 26 at
+nine, and the depth keeps the six steps of room that it had. The other
+depths do not depend on STROBE_SLOTS and stay as they were.
 
 ``make gating-equiv-bad`` applies
 tests/cases/gating/read_pointer_on_write.patch to a copy of the tree. The
@@ -1504,7 +1535,9 @@ mode is held at 0 in each check.
 ``make eco-equiv`` runs the checks (eco/equiv.mk) on the ECO sources. Each
 check reads the base RTL, whose modules take the prefix base\_, and the
 patched copy into one miter. From release 1.2 the base RTL is the gated RTL
-of section 10.10, which section 11.3 checks against the frozen RTL. The two
+of section 10.10, which section 11.3 checks against the frozen RTL. The
+package rdo_config_pkg is read once for both copies, so both hold
+STROBE_SLOTS = 8, and the target fails if the ECO copy changes it. The two
 copies share every input and are reset together in the first cycle. Every
 output is asserted equal in every cycle, and so is every register of the
 base unit against its namesake in the ECO unit. The added registers truncation_mode, strobe_truncated and
@@ -1538,9 +1571,9 @@ Check           Mode held at 0 by                          Depth        Reason f
 ==============  =========================================  ===========  ========================================
 region_unit     mode input tied to 0                       80 steps     reset, two strobes of 19 cycles with
                                                                         one hit each, and a read-back
-strobe_manager  mode input tied to 0                       40 steps     six strobes fill the five slots and lose
-                                                                        one, the ready pulses and the wrap of
-                                                                        the slot indices
+strobe_manager  mode input tied to 0                       50 steps     ten strobes fill the nine slot entries
+                                                                        and lose one, the ready pulses and the
+                                                                        wrap of the slot indices
 reg_file        no write to 0x0A with bit 0 set            40 steps     a write and a read-back through the
                                                                         request synchronizer (9 edges), twice
 frame_builder   no region word equal to 0x0FFA             24 cycles    two frames of one region word wrap the
@@ -1548,6 +1581,14 @@ frame_builder   no region word equal to 0x0FFA             24 cycles    two fram
 rdo_periphery   no port write to 0x0A with bit 0 set       40 steps     a write and a read-back across both
                                                                         synchronizers after both resets
 ==============  =========================================  ===========  ========================================
+
+Only the strobe manager's depth depends on the slot entries. Five entries
+needed six strobes, 1 + 2 x 6 + 4 = 17 cycles rounded up to 20, and nine
+need ten, 1 + 2 x 10 + 4 = 25 cycles or 50 steps, in which the releases and
+region events also wrap the slot indices. With a strobe in every cycle, a
+cover task (reach) finds nine strobes filling the ring, the tenth lost and
+entry 0 filled again at step 23, well within the bound. The other depths
+do not depend on STROBE_SLOTS.
 
 The bounded depths do not reach the stop level of 216 words, the wrap of
 the SRAM pointers, a full ready count, a SETTLE of 255, the 16-bit
