@@ -1190,38 +1190,47 @@ words on (section 11.1). With bit 0 inverted (the bad case) a fill loads 1
 and the first write 3, so has_word stays set after the only word of a
 region is taken.
 
-The results of ``make proofs-mutants`` and ``make proofs-mutants-bad`` are
-given in the next table, from two runs pinned to two cores (runs/, run 25,
-for ``region_unit_write_rule``). Depths and failure steps count half clk
-cycles.
+The results at STROBE_SLOTS = 8 are given in the next table. ``make
+proofs-mutants proofs-mutants-bad`` ran with the other formal targets of CI
+on commit 9b0d281, pinned to two cores with two jobs, and all of them ended
+in 188 s. ``make -j2 proofs-slots`` ran alone on two cores in 167 s.
+Depths and failure steps count half clk cycles.
 
 ===============================  ===============  ======  =====  ==================================
 Proof                            Task             Mode    Depth  Result
 ===============================  ===============  ======  =====  ==================================
 reg_port_retry                   proof            prove   30     PASS in 1 s
-reg_port_retry                   reach            cover   200    reached at step 109 in 10 to 12 s
-reg_port_retry                   short_reset      bmc     160    fails at step 97 in 5 to 6 s
+reg_port_retry                   reach            cover   200    reached at step 109 in 9 s
+reg_port_retry                   short_reset      bmc     160    fails at step 97 in 4 s
 frame_builder_trailer_reset      proof            prove   2      PASS in under 1 s
 frame_builder_trailer_reset      short_reset      bmc     12     fails at step 8 in under 1 s
-region_unit_reset_release        proof            prove   9      PASS in 2 s
-region_unit_reset_release        level_free       bmc     28     fails at step 19 in 4 s
-region_unit_ready_count          proof            prove   1      PASS in under 1 s
-region_unit_ready_count          slots_unbounded  bmc     80     fails at step 19 in 3 s
-strobe_manager_slot_rule         proof            prove   1      PASS in 14 to 15 s
-strobe_manager_slot_rule         release_early    bmc     60     fails at step 7 in 2 s
-frame_builder_slot_release       proof            prove   1      PASS in 17 to 18 s
-frame_builder_slot_release       write_free       bmc     40     fails at step 25 in 4 to 5 s
-region_unit_pending_gate         proof            prove   7      PASS in 6 to 8 s
-region_unit_pending_gate         column_one       bmc     32     fails at step 25 in 133 to 140 s
-strobe_manager_count_bit7        proof            prove   1      PASS in 6 s
-strobe_manager_count_bit7        bit_zero         bmc     40     fails at step 9 in 4 to 5 s
+region_unit_reset_release        proof            prove   9      PASS in 3 s
+region_unit_reset_release        level_free       bmc     28     fails at step 19 in 3 s
+region_unit_ready_count          proof            prove   1      PASS in 1 s
+region_unit_ready_count          reach            cover   40     increment from 7 reached at step
+                                                                 19 in 3 s, so the bit 3 mutant is
+                                                                 not equivalent at 8
+region_unit_ready_count          slots_unbounded  bmc     80     fails at step 23 in 3 s
+strobe_manager_slot_rule         proof            prove   1      PASS in 2 min 45 s (proofs-slots)
+strobe_manager_slot_rule         release_early    bmc     60     fails at step 7 in 3 s
+frame_builder_slot_release       proof            prove   1      PASS in 2 min 0 s (proofs-slots)
+frame_builder_slot_release       write_free       bmc     48     fails at step 33 in 20 s
+region_unit_pending_gate         proof            prove   7      PASS in 8 s
+region_unit_pending_gate         column_one       bmc     32     fails at step 25 in 2 min 0 s
+strobe_manager_count_bit7        proof            prove   1      PASS in 15 s
+strobe_manager_count_bit7        bit_zero         bmc     40     fails at step 9 in 6 s
 region_unit_write_rule           proof            prove   1      PASS in 1 s
 region_unit_write_rule           eco_proof        prove   1      PASS in 1 s
-region_unit_write_rule           reach            cover   40     reached at step 25 in 4 to 5 s
-region_unit_write_rule           eco_reach        cover   40     both reached at step 11 in 1 to 2 s
-region_unit_write_rule           done_early       bmc     40     fails at step 25 in 5 to 7 s
-region_unit_write_rule           eco_done_early   bmc     40     fails at step 11 in 2 to 3 s
+region_unit_write_rule           reach            cover   40     reached at step 25 in 6 s
+region_unit_write_rule           eco_reach        cover   40     both reached at step 11 in 2 s
+region_unit_write_rule           done_early       bmc     40     fails at step 25 in 3 s
+region_unit_write_rule           eco_done_early   bmc     40     fails at step 11 in 3 s
 ===============================  ===============  ======  =====  ==================================
+
+At five entries the two slot ring inductions took 14 to 18 s, the bad case
+write_free failed at step 25 in 4 to 5 s and the count proof took 6 s. The
+proofs that do not read the strobe manager give the same results as at
+STROBE_SLOTS = 4.
 
 11.3 Equivalence of the Gated Units
 -----------------------------------
@@ -1317,38 +1326,43 @@ buffer's bounded check must fail on the SRAM read address
 11.3.2 Results
 ~~~~~~~~~~~~~~
 
-The checks were run with ``make -j2 GATING_CPUS=8,9 gating-equiv`` on
-commit e641468, whose RTL is that of commit 5017296, two checks at a time
-on two cores, in 10 min 37 s. Every check passed, as the next table shows.
-Depths count half clk cycles.
+The checks were run at STROBE_SLOTS = 8 with ``make -j2 GATING_CPUS=8,9
+gating-equiv`` on commit 9b0d281, two checks at a time on two cores, in
+19 min 53 s. Every check passed, as the next table shows. Depths count
+half clk cycles.
 
 ===============  ========  ===================  ===================  ==================
 Unit             Depth     Bounded check        Proof (k-induction,  Cover (reach)
                                                 depth 4)
 ===============  ========  ===================  ===================  ==================
 clock_gate       8         pass in under 1 s    pass in under 1 s
-cluster_builder  24        pass in 23 s         pass in 5 s          step 13 in 2 s
+cluster_builder  24        pass in 23 s         pass in 4 s          step 13 in 2 s
 region_buffer    24        pass in under 1 s    pass in under 1 s
-region_unit      32        pass in 2 min 58 s   pass in 8 s          step 29 in 10 s
-strobe_manager   24        pass in 2 min 29 s   pass in 11 s         step 17 in 3 s
+region_unit      32        pass in 3 min 59 s   pass in 10 s         step 29 in 12 s
+strobe_manager   32        pass in 18 min 51 s  pass in 42 s         step 25 in 11 s
 reg_file         40        pass in 9 s          pass in under 1 s
-rdo_periphery    40        pass in 7 min 34 s   pass in 3 s
+rdo_periphery    40        pass in 7 min 24 s   pass in 2 s
 ===============  ========  ===================  ===================  ==================
 
 The bounded checks of cluster_builder, region_buffer, region_unit and
 strobe_manager run on abc bmc3, the others and every proof and cover on
 smtbmc with Yices. The wrapper's proof has depth 2. The bad case fails as
-required, at step 3 on read_address_equal, in under 1 s.
-Run one at a time on two cores, the checks that CI runs (``make
-gating-equiv-fast``, every proof and cover and the bounded checks of
-clock_gate, cluster_builder, region_buffer and reg_file) and the bad case
-took 1 min 37 s on commit 46891ce.
+required, at step 3 on read_address_equal, in under 1 s. The checks that
+CI runs (``make gating-equiv-fast``, every proof and cover and the bounded
+checks of clock_gate, cluster_builder, region_buffer and reg_file) took
+59 s with two jobs on two cores.
 
-With the clock free in every step, as first written, the region unit's
-bounded check had reached only 22 of its 32 steps after 18 minutes, and
-the strobe manager's took 30 min 25 s at 40 steps on a draft of the same
-RTL. Driving clk from the global clock brought them to the figures above.
-Every cover was reached at the same step with either clock.
+At five entries the strobe manager's bounded check took 2 min 29 s at 24
+steps, its proof 11 s and its cover 3 s, and the whole run 10 min 37 s.
+Its bounded check is now the longest one, and the strobe manager's proof
+and cover are the only checks of CI that grew.
+
+With the clock free in every step, as first written at five entries, the
+region unit's bounded check had reached only 22 of its 32 steps after 18
+minutes, and the strobe manager's took 30 min 25 s at 40 steps on a draft
+of the same RTL. Driving clk from the global clock brought them to 2 min
+58 s and 2 min 29 s. Every cover was reached at the same step with either
+clock.
 
 12 ECO Revision: Truncation Mode
 ================================
