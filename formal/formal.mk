@@ -7,7 +7,10 @@ FORMAL_DIR  ?= build/formal
 FORMAL_CPUS ?=
 FORMAL_PIN  := $(if $(FORMAL_CPUS),taskset -c $(FORMAL_CPUS))
 
-.PHONY: proofs-mutants proofs-mutants-bad
+# the package that holds STROBE_SLOTS and nothing else
+CONFIG_PACKAGE := rdo_config_pkg
+
+.PHONY: proofs-mutants proofs-mutants-bad proofs-slots
 
 # sby returns 0 only for the outcome that the task expects, so an undecided
 # proof or a missing tool fails the target.
@@ -20,7 +23,9 @@ endef
 # ---------------------------------------------------------------- mutant copies
 # A proof against a mutant reads the RTL beside a copy with the mutation
 # patched in and every module renamed with the prefix mutant_, in a tree of
-# its own. A patch that no longer applies stops the target.
+# its own. A patch that no longer applies stops the target. The package
+# that holds STROBE_SLOTS is neither renamed nor copied, so both copies
+# read one value.
 MUTANT_DIR     := $(FORMAL_DIR)/mutants
 MUTANT_PATCHES := formal/region_unit_pending_gate.patch formal/strobe_manager_count_bit7.patch
 
@@ -34,8 +39,9 @@ formal-mutant-tree:
 	    patch -p1 --batch --forward --no-backup-if-mismatch -s -d $(MUTANT_DIR)/patched -i $(CURDIR)/$$patch || \
 	        { echo "PROOF FAIL: $$patch does not apply"; exit 1; }; \
 	done
-	modules=$$(ls rtl/*.sv | sed 's|.*/||; s|\.sv$$||' | paste -sd '|'); \
+	modules=$$(ls rtl/*.sv | sed 's|.*/||; s|\.sv$$||' | grep -vx $(CONFIG_PACKAGE) | paste -sd '|'); \
 	for source in $(MUTANT_DIR)/patched/rtl/*.sv; do \
+	    [ $$(basename $$source .sv) = $(CONFIG_PACKAGE) ] && continue; \
 	    sed -E "s/\<($$modules)\>/mutant_\1/g" $$source > $(MUTANT_DIR)/mutant_$$(basename $$source) || exit 1; \
 	done
 	cp rtl/*.sv formal/*.sv formal/*.v formal/*.sby $(MUTANT_DIR)/
@@ -95,14 +101,27 @@ proofs-mutants: formal-mutant-tree formal-write-rule-tree
 	$(call run_proof,frame_builder_trailer_reset,proof,PASS)
 	$(call run_proof,region_unit_reset_release,proof,PASS)
 	$(call run_proof,region_unit_ready_count,proof,PASS)
-	$(call run_proof,strobe_manager_slot_rule,proof,PASS)
-	$(call run_proof,frame_builder_slot_release,proof,PASS)
+	$(call run_proof,region_unit_ready_count,reach,PASS)
 	$(call run_mutant_proof,region_unit_pending_gate,proof,PASS)
 	$(call run_mutant_proof,strobe_manager_count_bit7,proof,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,proof,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,eco_proof,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,reach,PASS)
 	$(call run_tree_proof,$(WRITE_RULE_DIR),region_unit_write_rule,eco_reach,PASS)
+
+# ---------------------------------------------------------------- slot ring proofs
+# The induction steps over the nine-entry slot ring take minutes each, so
+# these two run in make signoff and not in CI, which keeps their bad cases.
+# make -j2 runs them side by side.
+SLOT_PROOFS := proof-strobe_manager_slot_rule proof-frame_builder_slot_release
+
+.PHONY: $(SLOT_PROOFS)
+
+proofs-slots: $(SLOT_PROOFS)
+
+$(SLOT_PROOFS): proof-%:
+	@mkdir -p $(FORMAL_DIR)
+	$(call run_proof,$*,proof,PASS)
 
 # ---------------------------------------------------------------- bad cases
 # Each proof with one rule of the interface dropped, or against a mutant

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module equiv_strobe_manager #(
-  parameter  int STROBE_SLOTS    = 4,
+  parameter  int STROBE_SLOTS    = rdo_config_pkg::STROBE_SLOTS,
   localparam int SLOT_COUNT_BITS = $clog2(STROBE_SLOTS + 2)
 ) (
   input logic       rst_n,
@@ -159,6 +159,32 @@ module equiv_strobe_manager #(
     counts_registers_equal : assert (
       u_eco.word_count == u_base.word_count && u_eco.has_word   == u_base.has_word &&
       u_eco.done_flag  == u_base.done_flag  && u_eco.fault_flag == u_base.fault_flag);
+  end
+
+  // ---------------------------------------------------------------- reach
+  // Strobes fill every entry with no release, the next one is lost, and
+  // entry 0 is filled again after a release. Without the first condition a
+  // release from an empty ring would wrap held_count and lose a strobe at
+  // once, because the release input is free.
+  logic released  = 1'b0;
+  logic ring_lost = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released  <= 1'b0;
+      ring_lost <= 1'b0;
+    end else begin
+      if (slot_release) begin
+        released <= 1'b1;
+      end
+      if (u_base.lost && !released) begin
+        ring_lost <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    refilled_after_loss : cover (ring_lost && u_base.slot_fill[0]);
   end
 
 endmodule
