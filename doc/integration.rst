@@ -9,7 +9,8 @@ rdo_periphery: Integration Notes
 1 Placement in the Chip
 =======================
 
-The block is a strip 4608 um wide and 559.44 um high that abuts the matrix
+The block is a strip 4608 um wide and 559.44 um high (585.90 um from
+release 1.3, section 11) that abuts the matrix
 along its top edge. Double column c of the matrix meets the block's pins in
 the 36 um slot from x = 36c to 36c + 36. The serializer, the trigger
 interface, the register port, the clocks, the resets and the test pins meet
@@ -183,8 +184,10 @@ edges after its release.
 The matrix must be reset together with rst_n, because a reset of clk alone
 restarts the readout at strobe 0 and clears the masks. The matrix must
 buffer STROBE_SLOTS + 1 strobes, one more than the strobes held before busy
-is asserted, so that a strobe launched in the busy latency is kept. The
-base revision has STROBE_SLOTS = 4, so the matrix must buffer 5 strobes.
+is asserted, so that a strobe launched in the busy latency is kept. Up to
+release 1.2 STROBE_SLOTS is 4 and the matrix must buffer 5 strobes. From
+release 1.3 it is 8 in both revisions, so busy rises once eight strobes are
+held and the matrix must buffer 9 (section 11).
 The SETTLE register must be at least the matrix's settle time after a
 strobe. A column is unmasked only together with a matrix reset.
 
@@ -385,3 +388,32 @@ table 3.2 and the arrivals of the stand-alone SDC files differ from release
 Power. The workload power at typical falls from 85.39 to 52.0 mW on the base
 and from 85.78 to 52.7 mW on the ECO (specification, section 10.10), which
 the chip's supply budget may take back.
+
+11 Changes for the Chip in Release 1.3
+======================================
+
+Release 1.3 moves the block to STROBE_SLOTS = 8 (specification, section
+10.1). It is not signed off yet. Its first full pass (runs/, run 27) was
+built at 589.68 um, and the height of release 1.3 is 585.90 um, which that
+pass's cell area gives by the rule of specification section 10.4. The next
+table lists every change that the chip sees, against release 1.2 (run 24).
+
+==========================================  ======================  ======================
+Item                                        Release 1.2 (run 24)    Release 1.3
+==========================================  ======================  ======================
+strobes held before busy rises              4                       8
+strobes the matrix must buffer              5                       9
+STATUS slots held, largest value            5                       9
+die height (um)                             559.44                  585.90
+top-edge pins, y of the die edge (um)       559.44                  585.90
+notch height (um)                           335.66                  351.54
+==========================================  ======================  ======================
+
+The width, the notch's x span, the pins, their order and their positions
+along each edge are those of release 1.2. The pins on the top edge sit at
+the new height, so the matrix abuts the block 26.46 um higher. Busy still
+rises at edge E + 3 after the strobe that fills the STROBE_SLOTS-th slot,
+and no port, register address, frame code or clock changes. The clock
+arrivals, port timing, supply strap tops and power of release 1.3 follow
+from its own build, and the views of release 1.2 must not be mixed with
+those of release 1.3.

@@ -67,13 +67,13 @@ keep   = ["outline", "pins", "pin_order"]
 reason = "the functional patch adds and sweeps logic, places it with its repair buffers and antenna diodes among the locked base cells, places the fill anew, hangs its flops on existing clock leaves and reroutes the nets whose pins changed; no outline, pin or pin-order change is expected, so nothing is excepted"
 
 # ---------------------------------------------------------------- ECO size
-# 2% of the base's placed cells, fill left out. Run 20's base had 36,659 at
-# 555.66 um, and the bar is 2% of 36,250, so that it holds for the base at
-# 559.44 um if its count is up to 1% lower.
+# 2% of the base's placed cells, fill left out. At STROBE_SLOTS = 8 run
+# 27's base has 40,276 at 589.68 um, and the bar is 2% of 39,850, so that
+# it holds for a rebuilt base whose count is up to 1% lower.
 [[goal]]
 figure = "cells_added"
-max    = 725
+max    = 797
 
 [[goal]]
 figure = "cells_moved"
-max    = 725
+max    = 797
