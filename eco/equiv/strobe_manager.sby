@@ -24,8 +24,10 @@ reach: mode cover
 reach: depth 50
 multiclock on
 
+# At 50 steps smtbmc with Yices took 50 minutes against about 95 for abc
+# bmc3, whose frames grew from 2 to 6 minutes each past step 40.
 [engines]
-bmc: abc bmc3
+bmc: smtbmc yices
 prove: smtbmc yices
 reach: smtbmc yices
 
