@@ -952,7 +952,7 @@ Every harness takes STROBE_SLOTS from the package rdo_config_pkg, as the
 RTL does, so the proofs run at STROBE_SLOTS = 8, which is nine slot
 entries. The two inductions over the slot ring (``strobe_manager_slot_rule``
 and ``frame_builder_slot_release``) take two to three minutes each at nine
-entries, against 15 to 18 s at five, so they run in ``make proofs-slots``,
+entries, against 14 to 18 s at five, so they run in ``make proofs-slots``,
 which ``make signoff`` runs and CI does not. Their bad cases stay in
 ``make proofs-mutants-bad``.
 
@@ -1190,47 +1190,53 @@ words on (section 11.1). With bit 0 inverted (the bad case) a fill loads 1
 and the first write 3, so has_word stays set after the only word of a
 region is taken.
 
-The results at STROBE_SLOTS = 8 are given in the next table. ``make
+The results at STROBE_SLOTS = 8 are given in the next table, from two runs
+pinned to two cores with two jobs. In the first, on commit 9b0d281, ``make
 proofs-mutants proofs-mutants-bad`` ran with the other formal targets of CI
-on commit 9b0d281, pinned to two cores with two jobs, and all of them ended
-in 188 s. ``make -j2 proofs-slots`` ran alone on two cores in 167 s.
-Depths and failure steps count half clk cycles.
+and all of them ended in 188 s, and ``make proofs-slots`` ran alone in
+167 s. The second, from a fresh clone of commit 7a8e98c, ran these three
+targets with ``gating-equiv``, ``gating-equiv-bad`` and ``eco-equiv-bad``
+in 22 min 34 s. Depths and failure steps count half clk cycles.
 
 ===============================  ===============  ======  =====  ==================================
 Proof                            Task             Mode    Depth  Result
 ===============================  ===============  ======  =====  ==================================
 reg_port_retry                   proof            prove   30     PASS in 1 s
-reg_port_retry                   reach            cover   200    reached at step 109 in 9 s
-reg_port_retry                   short_reset      bmc     160    fails at step 97 in 4 s
+reg_port_retry                   reach            cover   200    reached at step 109 in 9 to 10 s
+reg_port_retry                   short_reset      bmc     160    fails at step 97 in 4 to 5 s
 frame_builder_trailer_reset      proof            prove   2      PASS in under 1 s
 frame_builder_trailer_reset      short_reset      bmc     12     fails at step 8 in under 1 s
-region_unit_reset_release        proof            prove   9      PASS in 3 s
-region_unit_reset_release        level_free       bmc     28     fails at step 19 in 3 s
+region_unit_reset_release        proof            prove   9      PASS in 2 to 3 s
+region_unit_reset_release        level_free       bmc     28     fails at step 19 in 3 to 5 s
 region_unit_ready_count          proof            prove   1      PASS in 1 s
 region_unit_ready_count          reach            cover   40     increment from 7 reached at step
                                                                  19 in 3 s, so the bit 3 mutant is
                                                                  not equivalent at 8
-region_unit_ready_count          slots_unbounded  bmc     80     fails at step 23 in 3 s
-strobe_manager_slot_rule         proof            prove   1      PASS in 2 min 45 s (proofs-slots)
-strobe_manager_slot_rule         release_early    bmc     60     fails at step 7 in 3 s
-frame_builder_slot_release       proof            prove   1      PASS in 2 min 0 s (proofs-slots)
-frame_builder_slot_release       write_free       bmc     48     fails at step 33 in 20 s
-region_unit_pending_gate         proof            prove   7      PASS in 8 s
-region_unit_pending_gate         column_one       bmc     32     fails at step 25 in 2 min 0 s
-strobe_manager_count_bit7        proof            prove   1      PASS in 15 s
-strobe_manager_count_bit7        bit_zero         bmc     40     fails at step 9 in 6 s
+region_unit_ready_count          slots_unbounded  bmc     80     fails at step 23 in 3 to 6 s
+strobe_manager_slot_rule         proof            prove   1      PASS in 2 min 41 s to 2 min 45 s
+                                                                 (proofs-slots)
+strobe_manager_slot_rule         release_early    bmc     60     fails at step 7 in 3 to 5 s
+frame_builder_slot_release       proof            prove   1      PASS in 1 min 49 s to 2 min 0 s
+                                                                 (proofs-slots)
+frame_builder_slot_release       write_free       bmc     48     fails at step 33 in 20 to 29 s
+region_unit_pending_gate         proof            prove   7      PASS in 8 to 9 s
+region_unit_pending_gate         column_one       bmc     32     fails at step 25 in 2 min 0 s to
+                                                                 2 min 21 s
+strobe_manager_count_bit7        proof            prove   1      PASS in 15 to 18 s
+strobe_manager_count_bit7        bit_zero         bmc     40     fails at step 9 in 6 to 7 s
 region_unit_write_rule           proof            prove   1      PASS in 1 s
 region_unit_write_rule           eco_proof        prove   1      PASS in 1 s
-region_unit_write_rule           reach            cover   40     reached at step 25 in 6 s
-region_unit_write_rule           eco_reach        cover   40     both reached at step 11 in 2 s
+region_unit_write_rule           reach            cover   40     reached at step 25 in 6 to 7 s
+region_unit_write_rule           eco_reach        cover   40     both reached at step 11 in 2 to 3 s
 region_unit_write_rule           done_early       bmc     40     fails at step 25 in 3 s
-region_unit_write_rule           eco_done_early   bmc     40     fails at step 11 in 3 s
+region_unit_write_rule           eco_done_early   bmc     40     fails at step 11 in 2 to 3 s
 ===============================  ===============  ======  =====  ==================================
 
 At five entries the two slot ring inductions took 14 to 18 s, the bad case
 write_free failed at step 25 in 4 to 5 s and the count proof took 6 s. The
-proofs that do not read the strobe manager give the same results as at
-STROBE_SLOTS = 4.
+proofs of the register port retry, the trailer reset, the reset release,
+the pending gate and the write rule do not depend on STROBE_SLOTS, and
+their depths and failure steps are those at STROBE_SLOTS = 4.
 
 11.3 Equivalence of the Gated Units
 -----------------------------------
@@ -1328,20 +1334,24 @@ buffer's bounded check must fail on the SRAM read address
 
 The checks were run at STROBE_SLOTS = 8 with ``make -j2 GATING_CPUS=8,9
 gating-equiv`` on commit 9b0d281, two checks at a time on two cores, in
-19 min 53 s. Every check passed, as the next table shows. Depths count
-half clk cycles.
+19 min 53 s, and again from a fresh clone of commit 7a8e98c with the
+proofs of section 11.2 on two cores. Every check passed in both runs, as
+the next table shows. Depths count half clk cycles.
 
 ===============  ========  ===================  ===================  ==================
 Unit             Depth     Bounded check        Proof (k-induction,  Cover (reach)
                                                 depth 4)
 ===============  ========  ===================  ===================  ==================
 clock_gate       8         pass in under 1 s    pass in under 1 s
-cluster_builder  24        pass in 23 s         pass in 4 s          step 13 in 2 s
+cluster_builder  24        pass in 23 to 29 s   pass in 4 to 6 s     step 13 in 2 to 3 s
 region_buffer    24        pass in under 1 s    pass in under 1 s
-region_unit      32        pass in 3 min 59 s   pass in 10 s         step 29 in 12 s
-strobe_manager   32        pass in 18 min 51 s  pass in 42 s         step 25 in 11 s
-reg_file         40        pass in 9 s          pass in under 1 s
-rdo_periphery    40        pass in 7 min 24 s   pass in 2 s
+region_unit      32        pass in 3 min 47 s   pass in 7 to 10 s    step 29 in 12 to 13 s
+                           to 3 min 59 s
+strobe_manager   32        pass in 17 min 23 s  pass in 42 to 50 s   step 25 in 8 to 11 s
+                           to 18 min 51 s
+reg_file         40        pass in 8 to 9 s     pass in under 1 s
+rdo_periphery    40        pass in 6 min 26 s   pass in 2 s
+                           to 7 min 24 s
 ===============  ========  ===================  ===================  ==================
 
 The bounded checks of cluster_builder, region_buffer, region_unit and
