@@ -1651,31 +1651,32 @@ check to fail on busy.
 12.7.2 Results
 ~~~~~~~~~~~~~~
 
-The checks were last run on commit 184c768, whose base is the gated RTL of
-commit 5017296 and whose ECO patch is the one carried to it. The region
-unit's bounded check ran alone on one core (``make EQUIV_CPUS=11
-equiv-region_unit-bmc``), the other bounded checks three at a time on three
-cores, and the proofs one at a time. Every check passed, as the next table
-shows. Depths count half clk cycles.
+The checks were run at STROBE_SLOTS = 8 with ``make -j2 eco-equiv`` from a
+fresh clone of commit 7a8e98c, two checks at a time on two cores, in 56 min
+31 s. Every check passed, as the next table shows. Depths count half clk
+cycles.
 
-==============  =====  =======================  ==========================
-Check           Depth  Bounded check            Proof for all cycles
-==============  =====  =======================  ==========================
-region_unit     80     pass in 39 min 48 s      pass in 11 s (k-ind.)
-strobe_manager  40     pass in 11 min 4 s       pass in 13 s (k-ind.)
-reg_file        40     pass in 14 s             pass in under 1 s (k-ind.)
-frame_builder   24     pass in 4 min 33 s       pass in 1 min 45 s (PDR)
-rdo_periphery   40     pass in 7 min 24 s       pass in 3 s (k-ind.)
-region_marker          not run                  pass in 3 s (PDR)
-==============  =====  =======================  ==========================
+==============  =====  =======================  ==========================  =====================
+Check           Depth  Bounded check            Proof for all cycles        Cover (reach)
+==============  =====  =======================  ==========================  =====================
+region_unit     80     pass in 40 min 31 s      pass in 11 s (k-ind.)
+strobe_manager  50     pass in 53 min 38 s      pass in 49 s (k-ind.)       step 23 in 10 s
+reg_file        40     pass in 11 s             pass in 1 s (k-ind.)
+frame_builder   24     pass in 4 min 41 s       pass in 1 min 23 s (PDR)
+rdo_periphery   40     pass in 8 min 50 s       pass in 4 s (k-ind.)
+region_marker          not run                  pass in 2 s (PDR)
+==============  =====  =======================  ==========================  =====================
 
 The frame builder's check is single-clock, so its depth counts clk cycles.
-The bounded checks of the region unit and the strobe manager run on abc
-bmc3, the others on smtbmc with Yices. The bad case failed as required, at
-step 5 on busy_equal, in 7 s. The depths are derived from the RTL as above,
-and no cover run confirms that each event is reached within them. The
-solve time of each step of a bounded check grows with the depth, so the
-region unit's check takes most of the run.
+The region unit's bounded check runs on abc bmc3, the others and the cover
+on smtbmc with Yices. The strobe manager's bounded check was first run on
+abc bmc3 on commit 9b0d281, where it passed at 50 steps in 1 h 38 min,
+with frames of 2 to 6 minutes past step 40. On smtbmc it passed in 49 min
+49 s alone on one core, so it was moved there. The bad case failed as
+required, at step 5 on busy_equal, in 6 s. At five entries the strobe
+manager's bounded check took 11 min 4 s at 40 steps. The solve time of
+each step of a bounded check grows with the depth, so the region unit's
+and the strobe manager's checks take most of the run.
 
 12.8 Layout ECO
 ---------------
