@@ -1327,7 +1327,9 @@ depths do not depend on STROBE_SLOTS and stay as they were.
 tests/cases/gating/read_pointer_on_write.patch to a copy of the tree. The
 patch enables the read pointer's gate on write_enable, and the region
 buffer's bounded check must fail on the SRAM read address
-(read_address_equal).
+(read_address_equal). The same target builds the tree from a copy of rtl/
+patched with tests/cases/gating/config_package_extra.patch, whose package
+declares a second value, and the tree must refuse it.
 
 11.3.2 Results
 ~~~~~~~~~~~~~~
@@ -1646,7 +1648,9 @@ last step is not part of the proofs.
 ``make eco-equiv-bad`` applies tests/cases/eco/busy_mode_inverted.patch to
 a copy of the ECO sources, which gates the almost-full term of busy with
 the mode instead of its inverse, and expects the strobe manager's bounded
-check to fail on busy.
+check to fail on busy. It also builds the tree from an ECO copy patched
+with tests/cases/eco/config_package_changed.patch, which adds a declaration
+to the package, and the tree must refuse it.
 
 12.7.2 Results
 ~~~~~~~~~~~~~~

@@ -10,9 +10,10 @@ EQUIV_CHECK_TASKS := bmc prove
 EQUIV_CHECKS      := $(foreach unit,$(EQUIV_CHECK_UNITS),$(foreach task,$(EQUIV_CHECK_TASKS),equiv-$(unit)-$(task)))
 EQUIV_CHECKS      += equiv-region_marker-prove equiv-strobe_manager-reach
 EQUIV_BAD_CASE    := tests/cases/eco/busy_mode_inverted.patch
+EQUIV_PACKAGE_BAD := tests/cases/eco/config_package_changed.patch
 BASE_MODULES    := clock_gate|cluster_builder|frame_builder|rdo_periphery|reg_file|reg_port|region_arbiter|region_buffer|region_unit|reset_sync|sram_2p_256x16|strobe_manager|sync_2ff
 
-.PHONY: eco-equiv eco-equiv-bad eco-equiv-tree $(EQUIV_CHECKS)
+.PHONY: eco-equiv eco-equiv-bad eco-equiv-tree equiv-package-tree $(EQUIV_CHECKS)
 
 # ---------------------------------------------------------------- check trees
 # Both revisions are read into one design, so the base modules take the
@@ -56,10 +57,23 @@ $(EQUIV_CHECKS): equiv-%: eco-equiv-tree
 eco-equiv: $(EQUIV_CHECKS)
 	@echo "EQUIV PASS: $(words $(EQUIV_CHECKS)) checks"
 
-# ---------------------------------------------------------------- bad case
+# ---------------------------------------------------------------- bad cases
 # The ECO copy with the inverted busy gate must fail the strobe manager's
-# bounded check, on busy.
+# bounded check, on busy. An ECO copy that changes the package of
+# STROBE_SLOTS must stop the tree.
 eco-equiv-bad: eco-sources
+	rm -rf $(EQUIV_DIR)/package_bad
+	mkdir -p $(EQUIV_DIR)/package_bad
+	cp -R $(ECO_SRC)/rtl $(EQUIV_DIR)/package_bad/rtl
+	patch -p1 --batch --forward --no-backup-if-mismatch -s -d $(EQUIV_DIR)/package_bad -i $(CURDIR)/$(EQUIV_PACKAGE_BAD) || \
+	    { echo "EQUIV FAIL: $(EQUIV_PACKAGE_BAD) does not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-package-tree > $(EQUIV_DIR)/package_bad.log 2>&1; then \
+	    echo "EQUIV FAIL: the tree took an ECO copy that changes the package"; exit 1; \
+	elif grep -q "EQUIV FAIL: the ECO copy of rdo_config_pkg.sv differs from rtl/" $(EQUIV_DIR)/package_bad.log; then \
+	    echo "EQUIV PASS: the tree refuses an ECO copy that changes the package"; \
+	else \
+	    echo "EQUIV FAIL: the package case failed for another reason (see $(EQUIV_DIR)/package_bad.log)"; exit 1; \
+	fi
 	$(call equiv_tree,$(EQUIV_DIR)/bad,$(ECO_SRC)/rtl)
 	patch -p2 --batch --forward --no-backup-if-mismatch -s -d $(EQUIV_DIR)/bad -i $(CURDIR)/$(EQUIV_BAD_CASE) || \
 	    { echo "EQUIV FAIL: $(EQUIV_BAD_CASE) does not apply"; exit 1; }
@@ -71,3 +85,6 @@ eco-equiv-bad: eco-sources
 	    else \
 	        echo "EQUIV FAIL: the bad case failed for another reason (see $(EQUIV_DIR)/bad/strobe_manager_bmc/logfile.txt)"; exit 1; \
 	    fi
+
+equiv-package-tree:
+	$(call equiv_tree,$(EQUIV_DIR)/package_bad/tree,$(EQUIV_DIR)/package_bad/rtl)

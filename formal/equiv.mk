@@ -8,6 +8,7 @@ GATING_FROZEN   := 45a8bda
 GATING_CPUS     ?=
 GATING_PIN      := $(if $(GATING_CPUS),taskset -c $(GATING_CPUS))
 GATING_BAD_CASE := tests/cases/gating/read_pointer_on_write.patch
+GATING_PACKAGE_BAD := tests/cases/gating/config_package_extra.patch
 GATING_UNITS    := clock_gate cluster_builder region_buffer region_unit strobe_manager reg_file rdo_periphery
 
 # Each unit has a bounded check (bmc) and an induction proof (prove), and
@@ -23,7 +24,7 @@ GATING_FAST   := gating-clock_gate-bmc gating-clock_gate-prove \
 GATING_SLOW   := gating-strobe_manager-bmc gating-region_unit-bmc gating-rdo_periphery-bmc
 GATING_CHECKS := $(GATING_FAST) $(GATING_SLOW)
 
-.PHONY: gating-equiv gating-equiv-fast gating-equiv-bad gating-equiv-tree $(GATING_CHECKS)
+.PHONY: gating-equiv gating-equiv-fast gating-equiv-bad gating-equiv-tree gating-package-tree $(GATING_CHECKS)
 
 # ---------------------------------------------------------------- check trees
 # The frozen RTL comes from its commit, not from the working tree, and its
@@ -32,14 +33,15 @@ GATING_CHECKS := $(GATING_FAST) $(GATING_SLOW)
 # goes unchecked. The package of STROBE_SLOTS is newer than the frozen RTL
 # and is exempt, provided that it declares nothing else. Both revisions
 # then read the one value, which each harness passes to both copies,
-# because the frozen top has its own default of 4. $(1) is the tree.
+# because the frozen top has its own default of 4. $(1) is the tree, $(2)
+# the RTL folder.
 define gating_tree
 	@git cat-file -e $(GATING_FROZEN)^{commit} 2> /dev/null || \
 	    { echo "GATING FAIL: commit $(GATING_FROZEN) is not in this clone (a shallow clone needs git fetch --unshallow)"; exit 1; }
 	rm -rf $(1)
 	mkdir -p $(1)/frozen
 	git archive $(GATING_FROZEN) rtl | tar -x -C $(1)/frozen
-	@for source in $(GATING_RTL)/*.sv; do \
+	@for source in $(2)/*.sv; do \
 	    unit=$$(basename $$source .sv); \
 	    case " $(GATING_UNITS) " in *" $$unit "*) continue ;; esac; \
 	    if [ $$unit = $(CONFIG_PACKAGE) ]; then \
@@ -56,7 +58,7 @@ define gating_tree
 	    for source in $(1)/frozen/rtl/*.sv; do \
 	        sed -E "s/\<($$modules)\>/base_\1/g" $$source > $(1)/base_$$(basename $$source) || exit 1; \
 	    done
-	cp $(GATING_RTL)/*.sv formal/gating/*.sv formal/gating/*.v formal/gating/*.sby formal/sg13g2_slgcp_1.v formal/rm_ihpsg13_2p_256x16.v $(1)/
+	cp $(2)/*.sv formal/gating/*.sv formal/gating/*.v formal/gating/*.sby formal/sg13g2_slgcp_1.v formal/rm_ihpsg13_2p_256x16.v $(1)/
 endef
 
 # sby returns 0 only for the expected answer, so a failed, undecided or
@@ -74,7 +76,7 @@ define gating_check
 endef
 
 gating-equiv-tree:
-	$(call gating_tree,$(GATING_DIR)/tree)
+	$(call gating_tree,$(GATING_DIR)/tree,$(GATING_RTL))
 
 # ---------------------------------------------------------------- checks
 # make -j2 runs two checks at a time.
@@ -87,11 +89,24 @@ gating-equiv: $(GATING_CHECKS)
 gating-equiv-fast: $(GATING_FAST)
 	@echo "GATING PASS: $(words $(GATING_FAST)) fast checks"
 
-# ---------------------------------------------------------------- bad case
+# ---------------------------------------------------------------- bad cases
 # A copy whose read pointer gate opens on writes must fail the region
-# buffer's bounded check, on the SRAM read address.
+# buffer's bounded check, on the SRAM read address. A copy whose package
+# declares more than STROBE_SLOTS must stop the tree.
 gating-equiv-bad:
-	$(call gating_tree,$(GATING_DIR)/bad)
+	rm -rf $(GATING_DIR)/package_bad
+	mkdir -p $(GATING_DIR)/package_bad
+	cp -R $(GATING_RTL) $(GATING_DIR)/package_bad/rtl
+	patch -p1 --batch --forward --no-backup-if-mismatch -s -d $(GATING_DIR)/package_bad -i $(CURDIR)/$(GATING_PACKAGE_BAD) || \
+	    { echo "GATING FAIL: $(GATING_PACKAGE_BAD) does not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gating-package-tree > $(GATING_DIR)/package_bad.log 2>&1; then \
+	    echo "GATING FAIL: the tree took a package that declares more than STROBE_SLOTS"; exit 1; \
+	elif grep -q "GATING FAIL: .*rdo_config_pkg.sv declares more than STROBE_SLOTS" $(GATING_DIR)/package_bad.log; then \
+	    echo "GATING PASS: the tree refuses a package that declares more than STROBE_SLOTS"; \
+	else \
+	    echo "GATING FAIL: the package case failed for another reason (see $(GATING_DIR)/package_bad.log)"; exit 1; \
+	fi
+	$(call gating_tree,$(GATING_DIR)/bad,$(GATING_RTL))
 	patch -p2 --batch --forward --no-backup-if-mismatch -s -d $(GATING_DIR)/bad -i $(CURDIR)/$(GATING_BAD_CASE) || \
 	    { echo "GATING FAIL: $(GATING_BAD_CASE) does not apply"; exit 1; }
 	@cd $(GATING_DIR)/bad && $(GATING_PIN) sby -f region_buffer.sby bmc > region_buffer_bmc.out 2>&1; \
@@ -104,3 +119,6 @@ gating-equiv-bad:
 	    else \
 	        echo "GATING FAIL: the bad case failed for another reason (see $(GATING_DIR)/bad/region_buffer_bmc/logfile.txt)"; exit 1; \
 	    fi
+
+gating-package-tree:
+	$(call gating_tree,$(GATING_DIR)/package_bad/tree,$(GATING_DIR)/package_bad/rtl)
