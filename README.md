@@ -11,18 +11,31 @@ in the bottom edge kept for the serializer's PLL.
 
 ![Routed layout of release 1.2's base revision (runs 23 and 24, one database)](doc/layout.png)
 
-**Release 1.2 is commit c905f89** (run 24: one literal `make signoff` from
-a fresh clone gave SIGNOFF PASS for both revisions, and `signoff run
---release` passed for both). **Release 1.1 is commit 1b8c9ab** (run 18),
-and **release 1.0 is commit c5345be** (run 15). Each builds from its own
-commit.
+**Release 1.2, commit c905f89, is the signed-off design** (run 24: one
+literal `make signoff` from a fresh clone gave SIGNOFF PASS for both
+revisions, and `signoff run --release` passed for both). **Release 1.1 is
+commit 1b8c9ab** (run 18), and **release 1.0 is commit c5345be** (run 15).
+Each builds from its own commit.
 
-After release 1.2, main adds the proof `region_unit_write_rule` (commit
-fd3ae62, runs/, run 25): a region writes only while it reads a strobe and
-never in the cycle of its done event, proved for every cycle on the region
-of both revisions (specification, section 11.2). It changes no RTL,
-constraint or flow file, so the layout was not rebuilt for it, and every
-design figure below is release 1.2's (run 24).
+**Main is a candidate for release 1.3 at STROBE_SLOTS = 8 and is not signed
+off.** The flow's synthesis of release 1.2's RTL gave 27,250, 30,111 and
+35,809 logic cells at STROBE_SLOTS 4, 8 and 16 (run 26), so 8 is the value
+nearest the planned 31,000 (specification, section 10.1). It is set once,
+in `rtl/rdo_config_pkg.sv`, which the RTL, the makes and every proof
+harness read. The testbench's buffer-full run now reads the slot entry
+count from STATUS and takes every word count of every entry past 128 words
+(design review, DR-20), so `tb/rdo_periphery_tb.sv` differs from its
+locked copy until it is locked again, which `signoff/pending` lists. Every
+bounded depth and cover was derived again for nine entries (DR-21, DR-22),
+and the central fence has a second box over region 2's logic (DR-23).
+
+The first full pass of both revisions at STROBE_SLOTS = 8 (run 27) was
+built at 589.68 um and gives the candidate's figures below. Its cell area
+needs 583.40 um at 52%, so main sets the height of release 1.3 to 155
+rows, 585.90 um (specification, section 10.4). The pass at that height has
+been placed by CI but not routed, so the development build of release 1.3
+is still to be run at 585.90 um. Main also adds the proof
+`region_unit_write_rule` after release 1.2 (commit fd3ae62, run 25).
 
 Release 1.2 gates the clock of the register groups that hold most of the
 time, 338 gates over 3,689 of the 7,545 flops, drops 736 assertion history
