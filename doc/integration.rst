@@ -9,8 +9,8 @@ rdo_periphery: Integration Notes
 1 Placement in the Chip
 =======================
 
-The block is a strip 4608 um wide and 559.44 um high (585.90 um from
-release 1.3, section 11) that abuts the matrix
+The block is a strip 4608 um wide and 559.44 um high (higher from release
+1.3, section 11) that abuts the matrix
 along its top edge. Double column c of the matrix meets the block's pins in
 the 36 um slot from x = 36c to 36c + 36. The serializer, the trigger
 interface, the register port, the clocks, the resets and the test pins meet
@@ -394,9 +394,10 @@ the chip's supply budget may take back.
 
 Release 1.3 moves the block to STROBE_SLOTS = 8 (specification, section
 10.1). It is not signed off yet. Its first full pass (runs/, run 27) was
-built at 589.68 um, and the height of release 1.3 is 585.90 um, which that
-pass's cell area gives by the rule of specification section 10.4. The next
-table lists every change that the chip sees, against release 1.2 (run 24).
+built at 589.68 um, and that pass's cell area gives 585.90 um by the rule
+of specification section 10.4, which the next pass is to take. The next
+table lists every change that the chip sees, against release 1.2 (run 24),
+with both heights.
 
 ==========================================  ======================  ======================
 Item                                        Release 1.2 (run 24)    Release 1.3
@@ -404,14 +405,16 @@ Item                                        Release 1.2 (run 24)    Release 1.3
 strobes held before busy rises              4                       8
 strobes the matrix must buffer              5                       9
 STATUS slots held, largest value            5                       9
-die height (um)                             559.44                  585.90
-top-edge pins, y of the die edge (um)       559.44                  585.90
-notch height (um)                           335.66                  351.54
+die height (um)                             559.44                  589.68 (run 27), 585.90
+                                                                    by the rule
+top-edge pins, y of the die edge (um)       559.44                  the die height
+notch height (um)                           335.66                  353.81 (run 27), 351.54
 ==========================================  ======================  ======================
 
 The width, the notch's x span, the pins, their order and their positions
 along each edge are those of release 1.2. The pins on the top edge sit at
-the new height, so the matrix abuts the block 26.46 um higher. Busy still
+the new height, so the matrix abuts the block 30.24 um higher at 589.68 um,
+or 26.46 um higher at 585.90 um. Busy still
 rises at edge E + 3 after the strobe that fills the STROBE_SLOTS-th slot,
 and no port, register address, frame code or clock changes. The clock
 arrivals, port timing, supply strap tops and power of release 1.3 follow

@@ -45,3 +45,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 26_slots_recount,2026-12-26,87398c1,synth STROBE_SLOTS=4 (release 1.2 RTL; 27250 logic cells),n/a,n/a,n/a,n/a,n/a,568057,n/a
 26_slots_recount,2026-12-26,87398c1,synth STROBE_SLOTS=8 (release 1.2 RTL; 30111 logic cells; nearest 31000),n/a,n/a,n/a,n/a,n/a,608953,n/a
 26_slots_recount,2026-12-26,87398c1,synth STROBE_SLOTS=16 (release 1.2 RTL; 35809 logic cells),n/a,n/a,n/a,n/a,n/a,696816,n/a
+27_slots8_candidate,2026-12-27,b29d35f,place STROBE_SLOTS=8 at 589.68 um (central fence 55.7%; region 2 logic 32.2%; largest legalization move 16.9 um),0.000,0.000,-0.419,n/a,n/a,767322,48.70
+27_slots8_candidate,2026-12-27,b29d35f,global route (0 overflow),0.075,n/a,0.053,0,n/a,n/a,n/a
+27_slots8_candidate,2026-12-27,b29d35f,signoff base --record (FAIL: lock listed; electrical 6 pins over slew limit; check-all OPEN: check-aspect),0.164,0.000,0.023,0,0,836382,51.44

@@ -1,19 +1,19 @@
 name,figure,value
-rdo_periphery,bench_cycles,7491
+rdo_periphery,bench_cycles,7411
 rdo_periphery,bench_output_words_per_cycle,1
-rdo_periphery,cell_area_um2,782592
-rdo_periphery,core_area_um2,2.54253e+06
-rdo_periphery,die_area_um2,2.5779e+06
+rdo_periphery,cell_area_um2,836774
+rdo_periphery,core_area_um2,2.68185e+06
+rdo_periphery,die_area_um2,2.71725e+06
 rdo_periphery,excepted_endpoints,448
 rdo_periphery,exceptions,10
-rdo_periphery,hold_slack_ns,0.025047
+rdo_periphery,hold_slack_ns,0.02282
 rdo_periphery,max_delays_ns,7.518
 rdo_periphery,period_ns,7.518
-rdo_periphery,power_mw,52.0055
-rdo_periphery,setup_slack_ns,0.676298
-rdo_periphery,synth_cells,29101
-rdo_periphery,timed_endpoints,46263
-rdo_periphery,wire_length_um,2.33416e+06
+rdo_periphery,power_mw,52.8281
+rdo_periphery,setup_slack_ns,0.164047
+rdo_periphery,synth_cells,32358
+rdo_periphery,timed_endpoints,48751
+rdo_periphery,wire_length_um,2.74995e+06
 rdo_periphery_eco,bench_cycles,10683
 rdo_periphery_eco,bench_output_words_per_cycle,1
 rdo_periphery_eco,bench_truncation_words_per_cycle,1
