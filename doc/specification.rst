@@ -1007,7 +1007,9 @@ of 20, with one more mutant proved to change no output, and its five
 survivors are the proved rows of the table above (``signoff run
 signoff/rdo_periphery_eco.toml --only bench,coverage,mutants,gatesim``). Its
 word count mutant fails a truncation run that comes before
-``test=bufferfull`` in the draw's order.
+``test=bufferfull`` in the draw's order. At STROBE_SLOTS = 8 the ECO
+revision's draw catches 28 of 30 and 18 of 20, with one more mutant proved
+to change no output and the base's four proved survivors (runs/, run 27).
 
 11.2 Proofs
 -----------

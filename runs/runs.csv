@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 27_slots8_candidate,2026-12-27,b29d35f,place STROBE_SLOTS=8 at 589.68 um (central fence 55.7%; region 2 logic 32.2%; largest legalization move 16.9 um),0.000,0.000,-0.419,n/a,n/a,767322,48.70
 27_slots8_candidate,2026-12-27,b29d35f,global route (0 overflow),0.075,n/a,0.053,0,n/a,n/a,n/a
 27_slots8_candidate,2026-12-27,b29d35f,signoff base --record (FAIL: lock listed; electrical 6 pins over slew limit; check-all OPEN: check-aspect),0.164,0.000,0.023,0,0,836382,51.44
+27_slots8_candidate,2026-12-27,b29d35f,signoff ECO --record (FAIL: lock listed; slack setup -0.636 ns at 4 endpoints; 645 cells added),-0.636,n/a,0.031,0,0,n/a,n/a
