@@ -198,7 +198,9 @@ logic is spread wider than in release 1.2, because the fence's side box
 now takes the room beside the column. The ECO added 645 cells against the
 goal of 797, moved none and removed 139. Every other check passed: the
 draw caught 28 of 30 and 18 of 20 with the base's four proved survivors,
-coverage is 100%, and the workload's power is 54.0 mW.
+coverage is 100%, and the workload's power is 54.0 mW. ``make
+eco-check-all`` ended OPEN on check-aspect alone, with the flow's eight
+final slacks within 5 ps of sign-off's and a utilization of 51.68%.
 
 2.5 Proofs and bench bad cases
 ------------------------------

@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 27_slots8_candidate,2026-12-27,b29d35f,global route (0 overflow),0.075,n/a,0.053,0,n/a,n/a,n/a
 27_slots8_candidate,2026-12-27,b29d35f,signoff base --record (FAIL: lock listed; electrical 6 pins over slew limit; check-all OPEN: check-aspect),0.164,0.000,0.023,0,0,836382,51.44
 27_slots8_candidate,2026-12-27,b29d35f,signoff ECO --record (FAIL: lock listed; slack setup -0.636 ns at 4 endpoints; 645 cells added),-0.636,n/a,0.031,0,0,n/a,n/a
+27_slots8_candidate,2026-12-27,b29d35f,eco-check-all (OPEN: check-aspect; correlation within 5 ps),-0.636,n/a,0.031,0,0,842357,51.68

@@ -30,12 +30,13 @@ bounded depth and cover was derived again for nine entries (DR-21, DR-22),
 and the central fence has a second box over region 2's logic (DR-23).
 
 The first full pass of both revisions at STROBE_SLOTS = 8 (run 27) was
-built at 589.68 um and gives the candidate's figures below. Its cell area
-needs 583.40 um at 52%, so main sets the height of release 1.3 to 155
-rows, 585.90 um (specification, section 10.4). The pass at that height has
-been placed by CI but not routed, so the development build of release 1.3
-is still to be run at 585.90 um. Main also adds the proof
-`region_unit_write_rule` after release 1.2 (commit fd3ae62, run 25).
+built at 589.68 um, main's height, and gives the candidate's figures below.
+Its cell area needs 583.40 um at 52%, so by the rule of specification
+section 10.4 release 1.3 is to be 155 rows, 585.90 um, high. A placement at
+that height failed the placement gate (run 27, section 2.3), so main stays
+at 589.68 um until the placement is mended and the development build is run
+again at 585.90 um. Main also adds the proof `region_unit_write_rule` after
+release 1.2 (commit fd3ae62, run 25).
 
 Release 1.2 gates the clock of the register groups that hold most of the
 time, 338 gates over 3,689 of the 7,545 flops, drops 736 assertion history
@@ -66,45 +67,74 @@ changing the base's function (doc/integration.rst, section 9).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that gave it. Run 24 is the literal
-`make signoff` of release 1.2. Its final databases are byte for byte those
-of run 23, the development build, and every sign-off figure of both is the
-same. Run 18 is the literal `make signoff` of release 1.1, given for
-comparison.
+Each figure names the run in `runs/` that gave it. Run 27 is the first
+full pass of the candidate at STROBE_SLOTS = 8, built at 589.68 um and
+signed off with `--record`. Run 24 is the literal `make signoff` of
+release 1.2, whose final databases are byte for byte those of run 23.
 
-| Target | Required | Base (run 24) | ECO (run 24) | Release 1.1 base (run 18) |
-|---|---|---|---|---|
-| Core clock, setup at slow | 7.518 ns | slack 0.676 ns (func), 19.16 ns (shift) | slack 0.662 ns (func), 19.16 ns (shift) | 0.594 ns, 19.07 ns |
-| Hold in both modes at slow and fast | slack >= 10 ps | 0.025 (func, fast), 0.127 (func, slow), 0.025 (shift, fast), 0.127 (shift, slow) ns | 0.024, 0.124, 0.024, 0.124 ns | 0.027, 0.213, 0.026, 0.147 ns |
-| Clock-gating checks on every gate's enable | met at slow and fast | 338 of 338 gates, setup 1.48 ns, hold 0.223 ns | 338 of 338 gates, setup 1.48 ns, hold 0.226 ns | 10 gates |
-| Flow's final slack against sign-off's | within 5 ps | 0.0 ps in all 8 figures | 0.0 ps in all 8 | 0.0 ps |
-| Register port clock | 50 ns | met | met | met |
-| Port budgets and skew at port registers | locked limits | pass, port skew 0.191 ns | pass, port skew 0.190 ns | 0.255 ns |
-| Clock slew at typical | <= 150 ps | 75 ps | 75 ps | 46 ps |
-| Clock skew at the registers (sign-off) | | 0.317 ns, latency 2.603 ns | 0.315 ns, latency 2.606 ns | 0.358 ns, 2.686 ns |
-| Output throughput | >= 0.99 words per cycle | 1.00 | 1.00 (also 1.00 with truncation on) | 1.00 |
-| Header latency | <= 5 edges after launch | 4 edges | 4 edges | 4 edges |
-| Cell count (logic cells) | about 31,000 | 27,250 at STROBE_SLOTS = 4 | 27,599 | 35,028 |
-| ECO size | <= 725 cells added, <= 725 moved (2% of 36,250, below the base's 36,688) | | 582 added, 0 moved, 155 removed | 622 added of 933 |
-| Outline, pins and pin order | 4608 um wide, 12 to 1 within 10%, locked die area at most 2,786,919 um2 | 4608 x 559.44 um, 8.24 to 1 (aspect missed), pins as in release 1.1 | unchanged from the base | 4608 x 604.80 um, 7.62 to 1 |
-| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 52.00% | 52.19% | 52.4% |
-| Static IR drop | <= 3% per rail | 0.10% | 0.10% | 0.11% |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, no TopMetal2 shape | the same | the same |
-| Notch and die edge | no cells, no Metal1 to Metal3 in the notch, every shape inside the die | clean (`check-topmetal`) | clean | clean |
-| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0, pass |
-| Testbench runs on the RTL, the synthesized and the final netlist | every run passes | 12, 12 and 12 of 12 | 12, 12 and 12 of 12 | 12 of 12 each |
-| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Power on the workload at typical | at most 76.9 mW (10% below release 1.1) | 52.0 mW | 52.7 mW | 85.4 mW |
-| Wire length | | 2.334 m | 2.441 m | 2.672 m |
+| Target | Required | Candidate base (run 27) | Candidate ECO (run 27) | Release 1.2 base (run 24) | Release 1.2 ECO (run 24) |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | FAIL: lock (listed), electrical (6 pins over the slew limit on 2 nets) | FAIL: lock (listed), slack (setup -0.636 ns at 4 endpoints) | PASS | PASS |
+| Core clock, setup at slow | 7.518 ns | slack 0.164 ns (func), 19.08 ns (shift) | slack -0.636 ns (func, region 2 pending to done_fault), 19.08 ns (shift) | 0.676 ns, 19.16 ns | 0.662 ns, 19.16 ns |
+| Hold in both modes at slow and fast | slack >= 10 ps | 0.023 (func, fast), 0.109 (func, slow), 0.023 (shift, fast), 0.109 (shift, slow) ns | 0.031, 0.122, 0.031, 0.122 ns | 0.025, 0.127, 0.025, 0.127 ns | 0.024, 0.124, 0.024, 0.124 ns |
+| Clock-gating checks on every gate's enable | met at slow and fast | 370 of 370 gates, setup 0.523 ns, hold 0.224 ns | 370 of 370 gates, setup 0.466 ns, hold 0.226 ns | 338 of 338, 1.48 ns, 0.223 ns | 338 of 338, 1.48 ns, 0.226 ns |
+| Flow's final slack against sign-off's | within 5 ps | within 5 ps in all 8 figures | within 5 ps in all 8 | 0.0 ps | 0.0 ps |
+| Slew, capacitance and fanout limits | every pin | 6 pins over the slew limit at slow (2.768 ns against 2.507) | met (the ECO buffers the two drivers) | met | met |
+| Port budgets and skew at port registers | locked limits | pass, port skew 0.234 ns | pass, port skew 0.250 ns | 0.191 ns | 0.190 ns |
+| Clock slew at typical | <= 150 ps | 115 ps | 133 ps | 75 ps | 75 ps |
+| Clock skew at the registers (sign-off) | | 0.460 ns, latency 2.807 ns | 0.465 ns, latency 2.821 ns | 0.317 ns, 2.603 ns | 0.315 ns, 2.606 ns |
+| Output throughput | >= 0.99 words per cycle | 1.00 | 1.00 (also 1.00 with truncation on) | 1.00 | 1.00 |
+| Cell count (logic cells) | about 31,000 | 30,111 at STROBE_SLOTS = 8 | 30,281 | 27,250 at 4 | 27,599 |
+| ECO size | <= 797 added, <= 797 moved (2% of 39,850, below run 27's base of 40,276) | | 645 added, 0 moved, 139 removed | | 582 added of 725 |
+| Outline | 4608 um wide, 12 to 1 within 10%, die area at most 2,786,919 um2 | 4608 x 589.68 um, 2,717,245 um2, 7.81 to 1 (aspect missed) | unchanged from the base | 4608 x 559.44 um, 8.24 to 1 | the same |
+| Central fence and region 2's logic, placed density | near 60% or below | 55.7% and 32.2% | | 48.4% (one box) and 57.0% | |
+| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 51.44% | 51.68% | 52.00% | 52.19% |
+| Static IR drop | <= 3% per rail | 0.13% | 0.13% | 0.10% | 0.10% |
+| DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0, pass | 0, pass |
+| Testbench runs on the RTL, the synthesized and the final netlist | every run passes | 12, 12 and 12 of 12 | 12, 12 and 12 of 12 | 12 of 12 each | 12 of 12 each |
+| Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| Power on the workload at typical | at most 76.9 mW (10% below release 1.1) | 52.8 mW | 54.0 mW | 52.0 mW | 52.7 mW |
+| Wire length | | 2.750 m | 2.864 m | 2.334 m | 2.441 m |
+| Project checks (`make check-all`, `eco-check-all`) | pass or listed | OPEN on check-aspect alone | OPEN on check-aspect alone | OPEN on check-aspect | OPEN on check-aspect |
 
 ## Open items
 
-- The aspect ratio is 8.24 to 1, not 12 to 1 within 10%, and check-aspect
-  fails on it in both revisions (listed in `signoff/pending`). At 52%
-  utilization the 782,407 um2 of standard cells need 559.43 um, and
-  384 um leaves 387,356 um2, less than the 479,210 um2 of the scan flops
-  alone (specification, section 10.5).
+- The candidate is not signed off. Run 27 is a development build at
+  589.68 um, one row above the 585.90 um that its own cell area gives by
+  the rule of specification section 10.4. A placement at 585.90 um failed
+  the placement gate: three repair buffers in the SRAM keep-out corner
+  under the fence's side box were legalized 108 to 159 um away, and four
+  central flops at the seam of the column and the side box about 20 um
+  (runs/, run 27, section 2.3). The placement must be mended and both
+  revisions built and signed off again at 585.90 um before the bench is
+  locked again and release 1.3 is made.
+- Run 27's base fails sign-off's slew limit on 6 pins of 2 nets at slow
+  (2.768 ns against 2.507 ns at the loads of _22292_, and 2.540 ns on one
+  net of the frame builder's fill logic). The post-route repair buffers a
+  driver over its capacitance limit but not one over its slew limit. The
+  ECO's timing stage buffers the same two drivers, and the ECO passes the
+  slew limit. A first change that buffered them in the base's post-route
+  repair still left 2.77 ns in the flow's final report, and it was not
+  kept (runs/, run 27, section 2.4).
+- Run 27's ECO misses setup by 0.636 ns at slow on 4 endpoints, on region
+  2's path from the pending-column scan into done_fault. Two base gates of
+  drive 1 that the patch kept now drive the patch cells over long wires,
+  and the ECO's timing stage resizes only patch cells (runs/, run 27,
+  section 2.5).
+- `tb/rdo_periphery_tb.sv` differs from its locked copy (design review,
+  DR-20), so the sign-off command fails its lock check. The difference is
+  listed in `signoff/pending` under `lock:files`, and CI judges it with
+  `checks/lock_listed.py`.
+- The aspect ratio is 7.81 to 1 in run 27 (7.86 to 1 at 585.90 um), not
+  12 to 1 within 10%, and check-aspect fails on it in both revisions
+  (listed in `signoff/pending`). At 52% the 836,382 um2 of standard cells
+  need 583.40 um, and 384 um leaves 387,356 um2, less than the 504,871 um2
+  of the 7,949 scan flops alone (specification, section 10.5).
+- The register file's own default for the width of the slots-held count
+  (`SLOT_COUNT_BITS = 4` in `rtl/reg_file.sv`) does not follow
+  `rdo_config_pkg`. It is right at STROBE_SLOTS = 8, and the top level
+  always passes the value, so no build uses the default.
 - The cause of one exit with status 1 of the ECO's eco_final.tcl stage in
   run 21, whose log was empty, was not found. Its files show no failed run
   of the stage, only a second make started in the same folder, and OpenROAD
@@ -182,31 +212,31 @@ other at -O1, as the sign-off command compiles them
 take as long as before. The simulation options are otherwise those of the
 sign-off command's bench check.
 
-A clean clone of main at fb38961, which adds the proof of the region's
-write rule to release 1.2, passed in 15.1 minutes (905 s) with an empty
-HOME and the locked files beside it, pinned to two cores, while another
-run's solvers were busy on other cores (runs/, run 25). The two
+A clean clone of main at d30fabc, the candidate at STROBE_SLOTS = 8,
+passed in 18.7 minutes (1,122 s) with an empty HOME and the locked files
+beside it, pinned to two cores, while both revisions' sign-off runs and the
+proofs of make signoff held twelve other cores (runs/, run 27). The two
 parallel lines of `make ci` ended as the next table gives, in minutes from
 the start, read from the times at which each target's output was printed
 (the flow's first stages were not timed apart).
 
 | Part of `make ci` | Ended at |
 |---|---|
-| synthesis, floorplan, placement and `flow-check` | 7.3 |
-| early sign-off run on the placed database | 8.5 |
-| function checks of `signoff` (the mutant draw alone 645 s) | 10.9 |
-| model tests, the ECO's model tests, patch and equivalence bad cases, the gating bad case, the four-state check and the layout checks' bad cases | 11.1 |
-| scan stage, `check-scan-stitched` and its capture bad case | 12.0 |
-| mutant proofs and the proofs of the rules that they assume, the write rule among them | 12.4 |
-| `eco-bench` (42 runs) | 14.4 |
-| the proofs' bad cases | 14.5 |
-| fast equivalence checks of the gated units | 15.1 |
+| model tests, the ECO's model tests, patch and equivalence bad cases, the gating bad case, the lock's bad reports, the four-state check and the layout checks' bad cases | 0.4 |
+| synthesis, floorplan, placement and `flow-check` | 10.0 |
+| early sign-off run on the placed database | 11.7 |
+| function checks of `signoff` (the mutant draw alone 737 s) | 12.7 |
+| scan stage, `check-scan-stitched` and its capture bad case | 14.4 |
+| mutant proofs and the proofs of the rules that they assume, the write rule among them | 15.2 |
+| `eco-bench` (42 runs) | 17.5 |
+| the proofs' bad cases | 17.6 |
+| fast equivalence checks of the gated units | 18.7 |
 
 The function checks are the longest target, and the mutant draw is most of
-them. The six tasks of the write rule's proof take 12 s in all (their
-elapsed times in runs/, run 25). Release 1.2's commit c905f89 passed in 15.1
-minutes (903 s) alone on an idle machine, and in 16.1 minutes (968 s)
-beside run 24's make (runs/, run 24).
+them. The two slot-ring inductions take about 3 minutes each at nine
+entries, so they left CI for `make proofs-slots`, which `make signoff`
+runs (specification, section 11.2). Release 1.2's commit c905f89 passed in
+15.1 minutes (903 s) alone on an idle machine (runs/, run 24).
 
 | Target | What it does |
 |---|---|
@@ -217,9 +247,9 @@ beside run 24's make (runs/, run 24).
 | `make check-all` | the project's own checks and their bad cases |
 | `make power-report`, `load-activity` | the workload power of a sign-off power folder (`POWER_DIR`) by group and unit with the flops' clock-pin share, and the fraction of workload cycles in which each register group loads (specification, section 10.10) |
 | `make cell-area` | the final standard-cell area by class and unit, and the height that 52% needs |
-| `make proofs-mutants`, `proofs-mutants-bad` | the SBY proofs of the surviving mutants and of the rules that they assume, the region's write rule on both revisions among them, and their bad cases |
+| `make proofs-mutants`, `proofs-mutants-bad`, `proofs-slots` | the SBY proofs of the surviving mutants and of the rules that they assume, the region's write rule on both revisions among them, and their bad cases; the two slot-ring inductions, about 3 minutes each at nine entries, run in `proofs-slots`, which `make signoff` runs and CI leaves out, and their bad cases stay in CI |
 | `make bench-test-mode-bad` | bench run `test=regreset,seed=11` on the frozen RTL of commit 45a8bda, which must fail on the test-mode register check alone (`make signoff`) |
-| `make bench-count-mutants`, `bench-count-check-bad` | run `test=bufferfull` on 40 copies with bit 7 of one word count inverted, each of which must fail, and the word-count check on five slot entries, which must fail (`make signoff`) |
+| `make bench-count-mutants`, `bench-count-check-bad`, `bench-ready-mutant` | run `test=bufferfull` on a copy for every word count of every slot entry (72 at STROBE_SLOTS = 8) with bit 7 inverted, each of which must fail; the run at STROBE_SLOTS = 9, which must pass, and held to ten strobes, which must fail on the word-count check; and a copy per region with bit 3 of the ready-count increment stuck at 0, each of which must fail (`make signoff`) |
 | `make gating-equiv`, `gating-equiv-fast`, `gating-equiv-bad` | bounded equivalence checks, covers and proofs of every clock-gated unit, the gate wrapper and the top-level wiring against the frozen RTL of commit 45a8bda (about 11 minutes on two cores), the fast ones that CI runs, and their bad case |
 | `make eco-sources` | the ECO revision's sources: the frozen RTL, bench, model and tests with `eco/*.patch` applied, under `build/eco/src/` |
 | `make eco-test-model`, `eco-bench`, `eco-bench-bad` | the ECO's model tests and testbench (every base run with the mode off, the truncation runs with it on), and the bench's bad case, which `make signoff` runs |
@@ -229,7 +259,10 @@ beside run 24's make (runs/, run 24).
 
 Every stage writes its database under `build/rdo_periphery/` (the ECO's
 under `build/rdo_periphery_eco/`) and is redone only when the content of
-its inputs changes. `STROBE_SLOTS`, `DIE_HEIGHT`, `THREADS` (base flow, 8),
+its inputs changes. STROBE_SLOTS is set in `rtl/rdo_config_pkg.sv`. A value
+on the make command line reaches the make's own steps, such as the flow's
+synthesis in a sizing run, but not the RTL's default that the sign-off
+command reads. `DIE_HEIGHT`, `THREADS` (base flow, 8),
 `ECO_THREADS` (ECO flow, 4) and `CI_JOBS` (targets side by side in `make
 ci`, 2) can be set on the make command line. The flows repeat exactly at a
 fixed thread count. Each session of the ECO flow writes its console to its
