@@ -35,8 +35,11 @@ Its cell area needs 583.40 um at 52%, so by the rule of specification
 section 10.4 release 1.3 is to be 155 rows, 585.90 um, high. A placement at
 that height failed the placement gate (run 27, section 2.3), so main stays
 at 589.68 um until the placement is mended and the development build is run
-again at 585.90 um. Main also adds the proof `region_unit_write_rule` after
-release 1.2 (commit fd3ae62, run 25).
+again at 585.90 um. Run 27 is not signed off: besides the listed lock, the
+base fails the slew limit on 6 pins and the ECO misses setup by 0.636 ns
+(open items). The chip-level changes of release 1.3 are listed in the
+integration notes (doc/integration.rst, section 11). Main also adds the
+proof `region_unit_write_rule` after release 1.2 (commit fd3ae62, run 25).
 
 Release 1.2 gates the clock of the register groups that hold most of the
 time, 338 gates over 3,689 of the 7,545 flops, drops 736 assertion history
