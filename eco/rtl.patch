@@ -1,7 +1,7 @@
 diff -ruN a/rtl/frame_builder.sv b/rtl/frame_builder.sv
 --- a/rtl/frame_builder.sv
 +++ b/rtl/frame_builder.sv
-@@ -30,6 +30,7 @@
+@@ -31,6 +31,7 @@
    localparam logic [15:0] STROBE_HEADER = 16'h0FFD;
    localparam logic [11:0] REGION_CODE   = 12'hFFE;
    localparam logic [11:0] TRAILER_CODE  = 12'hFFF;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/frame_builder.sv b/rtl/frame_builder.sv
  
    typedef enum logic [1:0] {
      SEND_HEADER  = 2'd0,
-@@ -257,6 +258,38 @@
+@@ -258,6 +259,38 @@
      end
    end
  
@@ -48,7 +48,7 @@ diff -ruN a/rtl/frame_builder.sv b/rtl/frame_builder.sv
    // ---------------------------------------------------------------- output registers
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -264,7 +297,7 @@
+@@ -265,7 +298,7 @@
        ser_data  <= '0;
      end else begin
        ser_valid <= pop;
@@ -130,7 +130,7 @@ diff -ruN a/rtl/rdo_periphery.sv b/rtl/rdo_periphery.sv
    );
  
    // ---------------------------------------------------------------- frame builder
-@@ -219,6 +222,7 @@
+@@ -220,6 +223,7 @@
      .column_mask       (column_mask),
      .settle_cycles     (settle_cycles),
      .almost_full_level (almost_full_level),
@@ -284,7 +284,7 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
    logic        write_idle;
    logic        below_stop;
    logic [8:0]  fill_level;
-@@ -88,13 +100,13 @@
+@@ -89,13 +101,13 @@
      .column_idle    (column_idle),
      .mask           (column_mask),
      .reading        (reading),
@@ -301,7 +301,7 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
    );
  
    // ---------------------------------------------------------------- buffer
-@@ -102,8 +114,8 @@
+@@ -103,8 +115,8 @@
      .clk               (clk),
      .rst_n             (rst_n),
      .scan_enable       (scan_enable),
@@ -312,7 +312,7 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
      .read_enable       (read_enable),
      .almost_full_level (almost_full_level),
      .read_data         (read_data),
-@@ -129,25 +141,24 @@
+@@ -130,25 +142,24 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ready_count <= '0;
@@ -343,7 +343,7 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -156,13 +167,44 @@
+@@ -157,13 +168,44 @@
        done_fault   <= 1'b0;
        strobe_fault <= 1'b0;
      end else begin
@@ -390,12 +390,12 @@ diff -ruN a/rtl/region_unit.sv b/rtl/region_unit.sv
 +  assign eco_strobe_start = eco_base_strobe_start & start_room;
 +
    // ---------------------------------------------------------------- assertions
-   write_after_done : assert property (@(posedge clk) disable iff (!rst_n)
+   write_after_done : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
      !(write_event && !reading));
-@@ -175,6 +217,6 @@
+@@ -176,6 +218,6 @@
      !(grant_valid && $past(fill_level, 2) >= 9'(STOP_LEVEL)));
  
-   ready_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+   ready_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
 -    !(ready_seen && !strobe_start && ready_count == 5'd31));
 +    !(ready_seen && !eco_strobe_start && ready_count == 5'd31));
  

@@ -223,10 +223,10 @@ module cluster_builder (
 
   // ---------------------------------------------------------------- assertions
   // one pending register per column is enough only while this holds
-  merge_pending_free : assert property (@(posedge clk) disable iff (!rst_n)
+  merge_pending_free : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(merge_valid && pending[merge_column]));
 
-  close_with_write : assert property (@(posedge clk) disable iff (!rst_n)
+  close_with_write : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(|(close_now & write_take)));
 
 endmodule

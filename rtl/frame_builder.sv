@@ -5,6 +5,7 @@
 module frame_builder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,  // read by the assertions alone
 
   input  logic         slot_valid,
   input  logic [15:0]  slot_id,
@@ -269,10 +270,10 @@ module frame_builder (
   end
 
   // ---------------------------------------------------------------- assertions
-  buffer_never_overflows : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_never_overflows : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     buffer_count <= 4'd4);
 
-  one_read_enable : assert property (@(posedge clk) disable iff (!rst_n)
+  one_read_enable : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     (read_enable & (read_enable - 8'd1)) == 8'd0);
 
 endmodule

@@ -161,6 +161,7 @@ module rdo_periphery #(
   frame_builder u_frame_builder (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_enable   (scan_en),
     .slot_valid    (slot_valid),
     .slot_id       (slot_id),
     .slot_done     (slot_done),

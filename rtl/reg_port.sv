@@ -22,57 +22,62 @@ module reg_port (
   input  logic [15:0] xfer_rdata
 );
 
-  // ---------------------------------------------------------------- acknowledge synchronizer
+  // ---------------------------------------------------------------- acknowledge state
+  // The acknowledge state belongs to one access of the clk side. It is
+  // cleared with the register-port reset and also while the clk side is in
+  // reset as seen on reg_clk (core_ready low), so that no acknowledge of an
+  // access cut by rst_n outlives the reset, however few reg_clk edges fall
+  // inside it. The clk side's xfer_ack is cleared by rst_n at once, so once
+  // core_ready rises every acknowledge that reaches ack_seen is that of an
+  // access performed after the reset.
+  logic ack_clear_n;
   logic ack_seen;
+
+  assign ack_clear_n = rst_n & core_ready;
 
   sync_2ff u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (rst_n),
+    .rst_n (ack_clear_n),
     .d     (xfer_ack),
     .q     (ack_seen)
   );
 
   // ---------------------------------------------------------------- handshake
   // The master lowers reg_req only after it has seen reg_ack, so a low
-  // reg_req ends the transfer in every phase. An acknowledge that is still
-  // raised with reg_req high when the clk side enters reset is withdrawn,
-  // and the request stays up for a fresh access. retry then blocks the old
-  // acknowledge until the synchronizer has shown it low.
+  // reg_req ends the transfer in every phase. xfer_req is cleared by the
+  // register-port reset alone: a request that is up when the clk side enters
+  // reset, or raised while it is in reset, stays up and is performed once the
+  // clk side leaves reset, and then acknowledged.
   logic ack_raised;
-  logic retry;
   logic start;
   logic complete;
-  logic voided;
   logic finished;
 
   assign start    = ~xfer_req & ~ack_raised & reg_req & ~ack_seen;
-  assign complete = xfer_req & ~ack_raised & ~retry & ack_seen & core_ready & reg_req;
-  assign voided   = xfer_req & ack_raised & reg_req & ~core_ready;
+  assign complete = xfer_req & ~ack_raised & ack_seen & reg_req;
   assign finished = ~xfer_req & ~ack_seen;
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
-      xfer_req   <= 1'b0;
-      ack_raised <= 1'b0;
-      retry      <= 1'b0;
-    end else begin
-      if (start) begin
-        xfer_req <= 1'b1;
-      end else if (!reg_req) begin
-        xfer_req <= 1'b0;
-      end
-
-      if (complete) begin
-        ack_raised <= 1'b1;
-      end else if (voided || finished) begin
-        ack_raised <= 1'b0;
-      end
-
-      retry <= ack_seen & (retry | ~core_ready);
+      xfer_req <= 1'b0;
+    end else if (start) begin
+      xfer_req <= 1'b1;
+    end else if (!reg_req) begin
+      xfer_req <= 1'b0;
     end
   end
 
-  assign reg_ack = ack_raised & core_ready;
+  always_ff @(posedge reg_clk or negedge ack_clear_n) begin
+    if (!ack_clear_n) begin
+      ack_raised <= 1'b0;
+    end else if (complete) begin
+      ack_raised <= 1'b1;
+    end else if (finished) begin
+      ack_raised <= 1'b0;
+    end
+  end
+
+  assign reg_ack = ack_raised;
 
   // ---------------------------------------------------------------- read data
   always_ff @(posedge reg_clk or negedge rst_n) begin

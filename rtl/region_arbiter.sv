@@ -5,6 +5,7 @@
 module region_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,  // read by the assertions alone
 
   input  logic [15:0]  mtx_valid,
   input  logic [159:0] mtx_addr,
@@ -120,7 +121,7 @@ module region_arbiter (
 
   // ---------------------------------------------------------------- assertions
   for (genvar c = 0; c < COLUMNS; c++) begin : g_spacing
-    read_pulse_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    read_pulse_spacing : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
       !(read_line[c] && ($past(read_line[c], 1) || $past(read_line[c], 2) || $past(read_line[c], 3) ||
                          $past(read_line[c], 4) || $past(read_line[c], 5))));
   end

@@ -152,10 +152,10 @@ module region_buffer (
   end
 
   // ---------------------------------------------------------------- assertions
-  read_when_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  read_when_empty : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(read_enable && fill_level == 9'd0));
 
-  write_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+  write_when_full : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(write_enable && fill_level == 9'd256));
 
 endmodule

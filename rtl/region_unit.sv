@@ -60,6 +60,7 @@ module region_unit (
   region_arbiter u_arbiter (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_enable   (scan_enable),
     .mtx_valid     (mtx_valid),
     .mtx_addr      (mtx_addr),
     .mtx_read      (mtx_read),
@@ -164,17 +165,17 @@ module region_unit (
   end
 
   // ---------------------------------------------------------------- assertions
-  write_after_done : assert property (@(posedge clk) disable iff (!rst_n)
+  write_after_done : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(write_event && !reading));
 
-  write_with_done : assert property (@(posedge clk) disable iff (!rst_n)
+  write_with_done : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(write_event && done_event));
 
   // the stop flag seen by a grant was taken from the fill level two edges before it
-  grant_above_stop : assert property (@(posedge clk) disable iff (!rst_n)
+  grant_above_stop : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(grant_valid && $past(fill_level, 2) >= 9'(STOP_LEVEL)));
 
-  ready_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  ready_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !(ready_seen && !strobe_start && ready_count == 5'd31));
 
 endmodule

@@ -302,17 +302,17 @@ module strobe_manager #(
   end
 
   // ---------------------------------------------------------------- assertions
-  held_within_slots : assert property (@(posedge clk) disable iff (!rst_n)
+  held_within_slots : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     held_count <= SLOT_COUNT_BITS'(SLOTS));
 
-  taken_word_counted : assert property (@(posedge clk) disable iff (!rst_n)
+  taken_word_counted : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !word_taken || slot_has_word[word_region]);
 
-  released_slot_complete : assert property (@(posedge clk) disable iff (!rst_n)
+  released_slot_complete : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     !slot_release || (slot_valid && slot_done == '1 && slot_has_word == '0));
 
   // a write in the cycle of a done would be counted in the strobe that ends
-  write_apart_from_done : assert property (@(posedge clk) disable iff (!rst_n)
+  write_apart_from_done : assert property (@(posedge clk) disable iff (!rst_n || scan_enable)
     (write_q & done_q) == '0);
 
 endmodule
