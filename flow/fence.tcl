@@ -35,6 +35,21 @@ proc near_central_fence {central inst} {
     return 0
 }
 
+# Repair can also leave a cell in the keep-out corner under the side box,
+# which a hard blockage covers and the fence and the SRAMs surround, so
+# that legalization would take it past the side box (108 to 159 um at
+# 585.90 um). Such a cell joins the fence whatever it drives.
+proc in_blockage {inst} {
+    lassign [$inst getLocation] x y
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc feeds_central_only {central inst} {
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -108,6 +123,7 @@ proc join_central_fence {{insts {}}} {
     set block   [ord::get_db_block]
     set central [$block findGroup central]
     set joined  0
+    set cornered 0
     if {![llength $insts]} {
         set insts [$block getInsts]
     }
@@ -120,6 +136,10 @@ proc join_central_fence {{insts {}}} {
         if {[in_central_fence $central $x $y]} {
             $central addInst $inst
             incr joined
+        } elseif {[in_blockage $inst]} {
+            $central addInst $inst
+            move_into_central_fence $central $inst
+            incr cornered
         } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && [near_central_fence $central $inst]} {
             lappend outside $inst
         }
@@ -142,5 +162,5 @@ proc join_central_fence {{insts {}}} {
         }
         set outside $left
     }
-    puts "central fence: $joined cells joined inside it, $adjacent buffers joined by their loads"
+    puts "central fence: $joined cells joined inside it, $cornered from the keep-out corner, $adjacent buffers joined by their loads"
 }

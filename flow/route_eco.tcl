@@ -67,6 +67,54 @@ foreach driver $drivers {
 }
 puts "route_eco: [llength $drivers] drivers buffered"
 
+# ---------------------------------------------------------------- slew
+# A long wire can break a load's slew limit at slow with its driver under
+# the capacitance limit (2.768 ns against 2.507 at two loads of one gate in
+# run 27). Each driver of a net whose slew comes within 3% of a limit gets
+# a buffer beside it in the same way. The buffers are kept from the timing
+# repair below, which may otherwise remove them again.
+set_max_transition [expr {0.97 * 2.5074}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set violators [sta::redirect_string_end]
+set_max_transition 2.5074 [current_design]
+set slew_nets [dict create]
+foreach {line inst_name pin_name} [regexp -all -inline -line {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        error "route_eco: no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        error "route_eco: clock net [$net getName] is near its slew limit"
+    }
+    dict set slew_nets [$net getName] $net
+}
+set slew_buffers {}
+set index 0
+dict for {name net} $slew_nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "route_eco: net $name has no driving cell"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+    lappend slew_buffers eco_slew_buffer_$index
+    puts "route_eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] buffered for slew"
+    incr index
+}
+if {[llength $slew_buffers]} {
+    set_dont_touch [get_cells $slew_buffers]
+}
+puts "route_eco: $index drivers buffered for slew"
+
 # ---------------------------------------------------------------- fanout
 # The Liberty counts an antenna diode's pin as a load (default_fanout_load
 # 1), so the routing stage's diodes can take a driver that repair left at
@@ -134,6 +182,9 @@ puts "route_eco: $index drivers over their fanout limit buffered"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.02
+if {[llength $slew_buffers]} {
+    unset_dont_touch [get_cells $slew_buffers]
+}
 puts "route_eco: after repair, changed nets unannotated"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4

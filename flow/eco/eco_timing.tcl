@@ -63,6 +63,24 @@ set over_limit [slew_drivers $block $reports/eco_timing_slew.rpt]
 set_max_transition 1.0 [current_design]
 set slow_patch [slew_drivers $block $reports/eco_timing_slow.rpt]
 
+# A base gate that the patch keeps can drive patch cells over a long wire
+# with a drive strength of 1 (a NAND4 of 1.08 ns and a NOR2 of 0.85 ns on
+# the worst setup path of run 27), so such a gate is resized as a patch
+# cell is.
+proc drives_patch {inst new_cells} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[dict exists $new_cells [[$other getInst] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # ---------------------------------------------------------------- edits
 set changed {}
 set buffers 0
@@ -77,7 +95,7 @@ dict for {name entry} [dict merge $slow_patch $over_limit] {
             set larger $candidate
         }
     }
-    if {[dict exists $new_cells $name] && $larger ne ""} {
+    if {$larger ne "" && ([dict exists $new_cells $name] || [drives_patch $inst $new_cells])} {
         $inst swapMaster $larger
         lappend changed $inst
         incr resized
