@@ -19,7 +19,7 @@ Port                     Dir  Clock    Budget     Function
 =======================  ===  =======  =========  ======================================
 clk                      in            7.518 ns   core clock
 rst_n                    in            async      core reset, active low
-reg_clk                  in            50 ns      register-port clock
+reg_clk                  in            async      register-port clock, 50 ns or longer
 reg_rst_n                in            async      register-port reset, active low
 mtx_valid[127:0]         in   clk      4.1 ns     double column c shows a hit
 mtx_addr[1279:0]         in   clk      4.1 ns     hit address of column c at [10c+9:10c]
@@ -200,7 +200,8 @@ Address    Name          Access  Reset      Contents
                                             STROBE_SLOTS + 1, 9 at most from 1.3)
 0x0C       STROBE_COUNT  RO      0x0000     accepted strobes, wraps at 2^16
 0x0D       LOST_COUNT    RO      0x0000     lost strobes, stops at 0xFFFF
-0x0E       FRAME_COUNT   RO      0x0000     trailers sent, wraps at 2^16
+0x0E       FRAME_COUNT   RO      0x0000     trailers sent, each counted up to three edges
+                                            before it is on ser_data, wraps at 2^16
 0x10-0x17  FAULT0-7      RO      0x0000     bit c: double column 16r + c is faulty
 =========  ============  ======  =========  ==================================================
 
@@ -269,9 +270,12 @@ so the outcome is the same as one write after the reset.
 If rst_n is asserted while reg_ack is high and reg_req is still high, the
 port cannot tell whether the master has seen reg_ack. reg_ack falls at once,
 the request stays up, and the access is performed again after the reset
-for as long as reg_req stays high, after which reg_ack rises again. A write
-cut so may therefore leave either the register's reset value or the written
-value, and the master must write it again if it needs the value.
+for as long as reg_req stays high, after which reg_ack rises again. If
+reg_req falls in the reg_clk cycle in which the repeated access completes,
+reg_ack still rises once and falls after reg_req is seen low, and the master
+waits for it low as in step 4. A write cut so may therefore leave either the
+register's reset value or the written value, and the master must write it
+again if it needs the value.
 
 7 Requests That Meet
 ====================
@@ -342,8 +346,9 @@ part keeps to the following rules:
 
 1. It ends with the marker only if U + K >= L.
 2. It is the marker alone if U >= L.
-3. It ends with the marker if U + N >= L + 1 and the frame builder reads no
-   word of r while r reads S. It then keeps at most L - U + 2 words.
+3. With U < L, it ends with the marker if U + N >= L + 1 and the frame
+   builder reads no word of r while r reads S. It then keeps at most
+   L - U + 2 words.
 
 Which clusters are kept is free within these rules. A region starts S after
 the advance pulse of S - 1 on mtx_read (all its columns that are neither

@@ -36,12 +36,12 @@ count comes nearest 31,000 (section 10).
 
 The block has two clocks, which are asynchronous to each other.
 
-========  ========  =========  ================================================
-Clock     Port      Period     Registers
-========  ========  =========  ================================================
-clk       clk       7.518 ns   datapath and control, SRAMs, register file
-reg_clk   reg_clk   50 ns      register-port front end only
-========  ========  =========  ================================================
+========  ========  ===============  ================================================
+Clock     Port      Period           Registers
+========  ========  ===============  ================================================
+clk       clk       7.518 ns         datapath and control, SRAMs, register file
+reg_clk   reg_clk   50 ns or longer  register-port front end only
+========  ========  ===============  ================================================
 
 2.2 Modes
 ---------
@@ -71,8 +71,9 @@ Each clock has its own active-low reset. A reset is asserted asynchronously
 and released through a two-stage synchronizer in its own domain. The core
 has one synchronizer for the central units and one in each region, all fed
 from the rst_n pin, so that no reset net spans the die. The reset state of
-the clk domain also reaches reg_clk through a synchronizer, which holds
-reg_ack low while the core is in reset. The minimum lengths and what each
+the clk domain also reaches reg_clk through a synchronizer, which clears
+the front end's acknowledge state and holds reg_ack low while the core is
+in reset. The minimum lengths and what each
 reset does at the ports are given in the interface specification, section 6.
 
 3 Data Path
@@ -217,7 +218,9 @@ after rst_n has ID 0, and IDs count up by one for each accepted strobe and
 wrap at 2^16. An accepted strobe takes the next entry in turn, so the k-th
 strobe accepted since rst_n (counting from 0) uses entry k modulo the entry
 count. The entry does not follow the ID, because 2^16 is not a multiple of
-nine. The entry is freed when its trailer is sent.
+nine. The entry is freed at the edge at which the trailer is pushed into
+the completion buffer, one to four edges before the trailer is on ser_data.
+busy and FRAME_COUNT follow one edge later.
 
 A strobe that finds every slot taken is lost. It is counted in LOST_COUNT,
 and it sets the lost flag, which stays in every trailer and in STATUS until
@@ -231,7 +234,9 @@ stay well formed.
 The matrix needs time after a strobe before its encoders present the new
 hits. The SETTLE register gives that time in clk cycles from the launch
 edge. The strobe manager announces strobe k to the regions as ready so that
-no capture older than edge E_k + SETTLE + 1 is used for strobe k.
+no capture older than edge E_k + SETTLE + 1 is used for strobe k. A strobe
+uses the SETTLE value in force when it takes its slot (edge E + 2), and a
+later write acts only on later strobes.
 
 4.3 Busy
 --------
@@ -272,6 +277,16 @@ domain through a two-stage synchronizer. The clk side performs the access
 once per request, loads read data into its own holding register and
 returns an acknowledge level through a two-stage synchronizer. Every path
 of the crossing is bounded by one clk period.
+
+The request level and the holding registers are cleared by reg_rst_n alone,
+so a request that is up when rst_n is asserted, or raised while it is,
+stays up and is performed once the clk side leaves reset. The acknowledge
+synchronizer and the acknowledge register are also cleared while the clk
+reset state seen on reg_clk shows the core in reset. rst_n clears the clk
+side's acknowledge at once, so every acknowledge that reaches the front end
+after the reset belongs to an access performed after it, whatever the
+reg_clk period and however few reg_clk edges fall inside the reset. In test
+mode that state follows the rst_n pin directly.
 
 8 Special Cases
 ===============
@@ -1539,9 +1554,9 @@ words of S that it keeps before the marker.
    marker cycle shows a fill level of at most U + K.
 2. The part is the marker alone if U >= L, because the flag is set in the
    first cycle of reading.
-3. The part ends with the marker if U + N >= L + 1 and the frame builder
-   reads no word of the region from the start cycle to the end. With
-   U < L, the word that brings the fill level to L is requested in some cycle c and sets
+3. With U < L, the part ends with the marker if U + N >= L + 1 and the
+   frame builder reads no word of the region from the start cycle to the
+   end. The word that brings the fill level to L is requested in some cycle c and sets
    the flag at c + 3, and the next word holds the end off until c + 3 at
    least. The part then keeps at most L - U + 2 words, those requested up
    to c + 2.
