@@ -7,6 +7,7 @@ read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_corner_rc
 source flow/fence.tcl
+source flow/repair.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -468,7 +469,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_setup 0.05
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # The margin keeps the 10 ps of hold slack that sign-off must show once
 # the wires are routed and extracted.

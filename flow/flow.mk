@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------- settings
 # The height is set from a full pass's final cell area at 52% utilization,
 # rounded up to whole rows of 3.78 um (156 rows since release 1.3).
-DIE_HEIGHT   ?= 589.68
+DIE_HEIGHT   ?= 585.90
 THREADS      ?= 8
 
 FLOW_DIR     := build/rdo_periphery
@@ -158,7 +158,7 @@ REG_CLOCK_DELAY_BUFFERS ?= 22
 export REG_CLOCK_DELAY_BUFFERS
 
 $(FLOW_DIR)/stamps/cts: flow-force $(FLOW_DIR)/3_scan.odb
-	$(call stamp,$(FLOW_DIR)/3_scan.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/cts.tcl flow/cts_shift.tcl \
+	$(call stamp,$(FLOW_DIR)/3_scan.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/repair.tcl flow/cts.tcl flow/cts_shift.tcl \
 	    constraints/func.sdc constraints/shift.sdc,DIE_HEIGHT=$(DIE_HEIGHT) REG_CLOCK_DELAY_BUFFERS=$(REG_CLOCK_DELAY_BUFFERS))
 
 # Each mode is repaired under its own constraints, functional first, and
@@ -175,7 +175,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 # ---------------------------------------------------------------- routing
 $(FLOW_DIR)/stamps/route: flow-force $(FLOW_DIR)/4_cts.odb
-	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/route.tcl flow/route_shift.tcl \
+	$(call stamp,$(FLOW_DIR)/4_cts.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/repair.tcl flow/route.tcl flow/route_shift.tcl \
 	    flow/route_detail.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route
@@ -187,7 +187,7 @@ route: $(FLOW_DIR)/5_route.odb
 
 # ---------------------------------------------------------------- last repairs on the routed database
 $(FLOW_DIR)/stamps/route_eco: flow-force $(FLOW_DIR)/5_route.odb
-	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/route_eco_check.tcl flow/route_eco.tcl \
+	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/repair.tcl flow/route_eco_check.tcl flow/route_eco.tcl \
 	    flow/route_eco_shift.tcl flow/route_changed.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/stamps/route_eco

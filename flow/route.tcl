@@ -8,6 +8,7 @@ read_sdc constraints/func.sdc
 source flow/parasitics.tcl
 set_corner_rc
 source flow/fence.tcl
+source flow/repair.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set reports build/rdo_periphery/reports
@@ -76,7 +77,7 @@ report_worst_slack -min -digits 3
 # repaired under its own constraints in route_shift.tcl.
 global_route -start_incremental
 repair_design -cap_margin 30 -slew_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_setup 0.05
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 join_central_fence
 detailed_placement -max_displacement {1000 200}

@@ -18,6 +18,7 @@ read_spef -corner fast build/rdo_periphery/5_2_eco_check_fast.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/fence.tcl
+source flow/repair.tcl
 source flow/route_changed.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block   [ord::get_db_block]
@@ -179,7 +180,7 @@ puts "route_eco: $index drivers over their fanout limit buffered"
 # Setup at slow on maximum wires and hold at fast on minimum wires, with the
 # margins of specification section 10. Shift mode follows in
 # route_eco_shift.tcl under its own constraints.
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_setup 0.02
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.02
 if {[llength $slew_buffers]} {
