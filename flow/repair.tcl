@@ -5,7 +5,9 @@
 # repair_timing can string rebuffer cells one behind another on a path that
 # later becomes critical: sixteen buf_1 cells in series cost 1.9 ns on the
 # frame builder's region count after the tree at 585.90 um. Chains of three
-# or more are removed, and a second pass repairs without new buffers.
+# or more are removed, and a second pass repairs without new buffers. Not
+# after detailed routing, where the incremental router loses the removed
+# buffers' pins (GRT-0703).
 proc repair_setup {margin} {
     repair_timing -setup -setup_margin $margin -repair_tns 100
     set block [ord::get_db_block]

@@ -18,7 +18,6 @@ read_spef -corner fast build/rdo_periphery/5_2_eco_check_fast.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/fence.tcl
-source flow/repair.tcl
 source flow/route_changed.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block   [ord::get_db_block]
@@ -91,7 +90,6 @@ foreach {line inst_name pin_name} [regexp -all -inline -line {^(\S+)/(\S+)\s+[0-
     }
     dict set slew_nets [$net getName] $net
 }
-set slew_buffers {}
 set index 0
 dict for {name net} $slew_nets {
     set driver NULL
@@ -107,12 +105,13 @@ dict for {name net} $slew_nets {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
-    lappend slew_buffers eco_slew_buffer_$index
     puts "route_eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] buffered for slew"
     incr index
 }
+# insert_buffer appends a number to the name that it is given.
+set slew_buffers [get_cells -quiet eco_slew_buffer_*]
 if {[llength $slew_buffers]} {
-    set_dont_touch [get_cells $slew_buffers]
+    set_dont_touch $slew_buffers
 }
 puts "route_eco: $index drivers buffered for slew"
 
@@ -180,11 +179,11 @@ puts "route_eco: $index drivers over their fanout limit buffered"
 # Setup at slow on maximum wires and hold at fast on minimum wires, with the
 # margins of specification section 10. Shift mode follows in
 # route_eco_shift.tcl under its own constraints.
-repair_setup 0.02
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.02
 if {[llength $slew_buffers]} {
-    unset_dont_touch [get_cells $slew_buffers]
+    unset_dont_touch $slew_buffers
 }
 puts "route_eco: after repair, changed nets unannotated"
 report_worst_slack -max -digits 4
