@@ -187,7 +187,7 @@ route: $(FLOW_DIR)/5_route.odb
 
 # ---------------------------------------------------------------- last repairs on the routed database
 $(FLOW_DIR)/stamps/route_eco: flow-force $(FLOW_DIR)/5_route.odb
-	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/repair.tcl flow/route_eco_check.tcl flow/route_eco.tcl \
+	$(call stamp,$(FLOW_DIR)/5_route.odb flow/kit.tcl flow/parasitics.tcl flow/fence.tcl flow/fanout.tcl flow/route_eco_check.tcl flow/route_eco.tcl \
 	    flow/route_eco_shift.tcl flow/route_changed.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/stamps/route_eco

@@ -18,7 +18,7 @@ read_spef -corner fast build/rdo_periphery/5_2_eco_check_fast.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/fence.tcl
-source flow/repair.tcl
+source flow/fanout.tcl
 source flow/route_changed.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block   [ord::get_db_block]
