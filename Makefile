@@ -104,4 +104,4 @@ signoff-eco: eco-final eco-views
 # checks held every slot and the base flow waited behind them.
 signoff-proofs:
 	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad proofs-slots gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad \
-	    bench-test-mode-bad bench-count-mutants bench-count-check-bad bench-ready-mutant eco-bench-bad
+	    bench-test-mode-bad bench-reg-port-bad bench-shift-assert-bad bench-count-mutants bench-count-check-bad bench-ready-mutant eco-bench-bad

@@ -6,6 +6,7 @@
 # with the sign-off command's simulator options.
 BENCH_DIR      := build/bench
 BENCH_FROZEN   := 45a8bda
+BENCH_PREMEND  := 91fa6ce
 BENCH_MUTATION := tests/cases/bench/count_bit7_selected.patch
 BENCH_SLOTS    := tests/cases/bench/nine_strobe_slots.patch
 BENCH_READY    := tests/cases/bench/ready_count_bit3.patch
@@ -21,8 +22,11 @@ BENCH_BUFFER_RUN    := test=bufferfull,seed=6
 BENCH_SHORT_RUN     := $(BENCH_BUFFER_RUN),full_strobes=$(shell expr $(STROBE_SLOTS) + 2)
 BENCH_READY_RUNS    := $(foreach region,0 1 2 3 4 5 6 7,$(BENCH_COUNT_RUN),ready_region=$(region))
 BENCH_READY_NONE    := $(BENCH_COUNT_RUN),ready_region=-1
+BENCH_PORT_RUN      := test=reset,seed=10,verilator+noassert
+BENCH_SHIFT_RUN     := test=reset,seed=10
 
-.PHONY: bench-test-mode-bad bench-count-mutants bench-count-check-bad bench-ready-mutant
+.PHONY: bench-test-mode-bad bench-count-mutants bench-count-check-bad bench-ready-mutant \
+        bench-reg-port-bad bench-shift-assert-bad
 
 # ---------------------------------------------------------------- test mode on the frozen RTL
 # The frozen RTL opens every clock gate with test_mode, so a configuration
@@ -135,3 +139,55 @@ bench-ready-mutant:
 	    fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "BENCH PASS: the ready count mutant fails $(BENCH_COUNT_RUN) in each of regions 0 to 7" || exit 1
+
+# ---------------------------------------------------------------- register port and shift on older RTL
+# $(BENCH_PREMEND)'s rtl/ and design.json with the present bench, copied to
+# $(1) and built into $(2).
+define build_premend
+	@git cat-file -e $(BENCH_PREMEND)^{commit} 2> /dev/null || \
+	    { echo "BENCH FAIL: commit $(BENCH_PREMEND) is not in this clone (a shallow clone needs git fetch --unshallow)"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)
+	git archive $(BENCH_PREMEND) rtl design.json | tar -x -C $(1)
+	cp -R tb $(1)/
+	$(call build_bench,$(1),$(2))
+endef
+
+# That RTL keeps the acknowledge of an access cut by rst_n past the reset. Run
+# test=reset must fail in both register port checks, at reg_clk 100 ns and in
+# test mode, and on nothing else. Assertions are off, so that the shift
+# sequence ahead of them runs through.
+bench-reg-port-bad:
+	$(call build_premend,$(BENCH_DIR)/port-src,$(BENCH_DIR)/port)
+	$(call run_bench,$(BENCH_DIR)/port-src,$(BENCH_DIR)/port,$(BENCH_PORT_RUN))
+	@log=$(BENCH_DIR)/port/run.$(BENCH_PORT_RUN).log; \
+	if ! grep -q '^FAIL' $(BENCH_DIR)/port/results; then \
+	    echo "BENCH FAIL: $(BENCH_PORT_RUN) passed on the RTL of $(BENCH_PREMEND)"; exit 1; \
+	elif ! grep -q '^BENCH FAIL at .*: port at reg_clk 100 ns, ' $$log; then \
+	    echo "BENCH FAIL: $(BENCH_PORT_RUN) did not fail the register port check at reg_clk 100 ns (see $$log)"; exit 1; \
+	elif ! grep -q '^BENCH FAIL at .*: port in test mode, ' $$log; then \
+	    echo "BENCH FAIL: $(BENCH_PORT_RUN) did not fail the register port check in test mode (see $$log)"; exit 1; \
+	elif grep '^BENCH FAIL at' $$log | grep -q -v -e ': port at reg_clk 100 ns, ' -e ': port in test mode, ' || \
+	     grep -q -e '%Error' -e 'Assertion failed' $$log; then \
+	    echo "BENCH FAIL: $(BENCH_PORT_RUN) failed on more than the register port checks (see $$log)"; exit 1; \
+	fi; \
+	echo "BENCH PASS: the RTL of $(BENCH_PREMEND) fails both register port checks alone:"; \
+	sed -n 's/^BENCH FAIL at [^:]*: /  /p' $$log
+
+# With every assertion enabled in shift, read_when_empty fires on that RTL in
+# the shift sequence of run test=reset, which comes before the register port
+# checks. The run must stop on that assertion, with no failure of the bench
+# before it.
+bench-shift-assert-bad:
+	$(call build_premend,$(BENCH_DIR)/shift-src,$(BENCH_DIR)/shift)
+	$(call run_bench,$(BENCH_DIR)/shift-src,$(BENCH_DIR)/shift,$(BENCH_SHIFT_RUN))
+	@log=$(BENCH_DIR)/shift/run.$(BENCH_SHIFT_RUN).log; \
+	if ! grep -q '^FAIL' $(BENCH_DIR)/shift/results; then \
+	    echo "BENCH FAIL: $(BENCH_SHIFT_RUN) passed on the RTL of $(BENCH_PREMEND)"; exit 1; \
+	elif ! grep -q 'Assertion failed in .*\.u_buffer\.read_when_empty' $$log; then \
+	    echo "BENCH FAIL: $(BENCH_SHIFT_RUN) did not fail on read_when_empty (see $$log)"; exit 1; \
+	elif grep -q '^BENCH FAIL' $$log || grep 'Assertion failed' $$log | grep -q -v '\.read_when_empty'; then \
+	    echo "BENCH FAIL: $(BENCH_SHIFT_RUN) failed on more than read_when_empty (see $$log)"; exit 1; \
+	fi; \
+	echo "BENCH PASS: the RTL of $(BENCH_PREMEND) fails the shift sequence on an assertion:"; \
+	grep 'Assertion failed' $$log | sed 's/^/  /'

@@ -39,6 +39,7 @@ module rdo_periphery_tb;
   logic [15:0]   reg_rdata;
   logic          test_mode = 1'b0;
   logic          scan_en   = 1'b0;
+  logic [8:0]    scan_in   = '0;
   logic [8:0]    scan_out;
 
   rdo_periphery dut (
@@ -61,7 +62,7 @@ module rdo_periphery_tb;
     .reg_rdata (reg_rdata),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (9'b0),
+    .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
 
@@ -82,13 +83,15 @@ module rdo_periphery_tb;
   endfunction
 
   // ---------------------------------------------------------------- failures
-  longint cycle    = 0;
-  int     failures = 0;
+  longint cycle      = 0;
+  int     failures   = 0;
+  string  fail_scope = "";
 
+  // a check that sets fail_scope names itself in every failure that it meets
   function automatic void fail(string message);
     failures++;
     if (failures <= 40)
-      $display("BENCH FAIL at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+      $display("BENCH FAIL at %0.1f ns, cycle %0d: %s%s", $realtime, cycle, fail_scope, message);
   endfunction
 
   // ---------------------------------------------------------------- step events
@@ -226,6 +229,11 @@ module rdo_periphery_tb;
   bit          repeat_pending [64];
   logic [15:0] repeat_value   [64];
 
+  // ---------------------------------------------------------------- scan clock hand-over
+  bit scan_clock     = 1'b0;
+  bit clk_parked     = 1'b0;
+  bit reg_clk_parked = 1'b0;
+
   // ---------------------------------------------------------------- edge times and watched column
   real    clk_edge_time = 0.0;
   real    reg_edge_time = 0.0;
@@ -258,9 +266,15 @@ module rdo_periphery_tb;
     run_test();
   end
 
+  // while the scan clock runs, each loop parks with its clock low
   task automatic clock_loop();
     #(clk_period * 0.37);
     forever begin
+      if (scan_clock) begin
+        clk_parked = 1'b1;
+        wait (!scan_clock);
+        clk_parked = 1'b0;
+      end
       clk = 1'b1;
       #(clk_period / 2.0);
       clk = 1'b0;
@@ -272,6 +286,11 @@ module rdo_periphery_tb;
   task automatic reg_clock_loop();
     #(3.31 + 0.77 * real'(seed % 29));
     forever begin
+      if (scan_clock) begin
+        reg_clk_parked = 1'b1;
+        wait (!scan_clock);
+        reg_clk_parked = 1'b0;
+      end
       reg_clk = 1'b1;
       #(reg_period / 2.0);
       reg_clk = 1'b0;
@@ -283,6 +302,8 @@ module rdo_periphery_tb;
     real edge_time;
     forever begin
       @(posedge clk);
+      if (scan_clock)
+        continue;
       rst_at_edge = rst_n;
       edge_time   = $realtime;
       #(clk_drive);
@@ -295,6 +316,8 @@ module rdo_periphery_tb;
   task automatic reg_step_loop();
     forever begin
       @(posedge reg_clk);
+      if (scan_clock)
+        continue;
       rst_at_reg_edge = rst_n;
       reg_rst_at_edge = reg_rst_n;
       reg_edge_time   = $realtime;
@@ -2020,6 +2043,236 @@ module rdo_periphery_tb;
     request_queue.delete();
     if (strobes_in_reset == 0)
       fail("no strobe was sent during reset");
+    drain();
+
+    // shift with the resets released, then the register port across rst_n
+    scan_shift_sequence();
+    port_resets_slow_clock();
+    port_resets_test_mode();
+    for (int i = 0; i < 3; i++)
+      request_strobe(PATTERN_RANDOM, -1, random_range(4, 30));
+  endtask
+
+  // ---------------------------------------------------------------- scan shift with the resets released
+  // The sequence draws its inputs from a seed of its own (plusarg shift_seed), so that it does not
+  // move when the run before it changes. Seed 4 draws 586 cycles, more than the 512 after which a
+  // region's fill level passes 0 (see drive_random_inputs). Nothing is judged from the first scan
+  // edge until both resets are asserted again, because the stitched chains of a netlist shift in
+  // that time.
+  localparam real SCAN_PERIOD     = 40.0;
+  localparam int  SHIFT_SEED      = 4;
+  localparam int  SHIFT_CYCLES_LO = 300;
+  localparam int  SHIFT_CYCLES_HI = 600;
+
+  task automatic scan_shift_sequence();
+    longint unsigned saved_state;
+    int              shift_seed;
+    int              length;
+
+    saved_state = random_state;
+    shift_seed  = SHIFT_SEED;
+    void'($value$plusargs("shift_seed=%d", shift_seed));
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(shift_seed) * 64'h9E37_79B9_7F4A_7C15);
+    repeat (8)
+      void'(random_word());
+    length = random_range(SHIFT_CYCLES_LO, SHIFT_CYCLES_HI);
+
+    // both resets, then shift mode
+    @(clk_stepped);
+    rst_hold            = 0;
+    reg_rst_hold        = 0;
+    rst_assert_time     = $realtime;
+    reg_rst_assert_time = $realtime;
+    rst_n               = 1'b0;
+    reg_rst_n           = 1'b0;
+    wait_cycles(RST_MIN_CYCLES);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+
+    // both clock ports on the scan clock, the resets released in its low phase
+    scan_clock = 1'b1;
+    wait (clk_parked && reg_clk_parked);
+    #(SCAN_PERIOD / 2.0);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    repeat (length) begin
+      clk     = 1'b1;
+      reg_clk = 1'b1;
+      #(SCAN_PERIOD / 4.0);
+      drive_random_inputs();
+      #(SCAN_PERIOD / 4.0);
+      clk     = 1'b0;
+      reg_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+
+    // both resets, the mode back to 0, then the functional clocks
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    #(SCAN_PERIOD / 2.0);
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    strobe    = 1'b0;
+    reg_req   = 1'b0;
+    scan_in   = '0;
+    #(SCAN_PERIOD / 2.0);
+    rst_assert_time     = $realtime;
+    reg_rst_assert_time = $realtime;
+    rst_hold            = RST_MIN_CYCLES;
+    reg_rst_hold        = REG_RST_MIN;
+    clear_epoch();
+    scan_clock = 1'b0;
+    $display("scan shift: %0d cycles of %0.0f ns with both resets released (shift seed %0d)", length,
+             SCAN_PERIOD, shift_seed);
+    random_state = saved_state;
+    wait_rst_release();
+    register_check(ADDR_SETTLE);
+  endtask
+
+  // One column in sixteen shows a hit, so that a region writes seldom. Its fill level, whose
+  // clock gate scan_en holds open, then counts down by one a cycle and passes 0 after 512.
+  function automatic void drive_random_inputs();
+    for (int i = 0; i < 4; i++)
+      mtx_valid[32*i +: 32] = random_word() & random_word() & random_word() & random_word();
+    for (int i = 0; i < 40; i++)
+      mtx_addr[32*i +: 32] = random_word();
+    strobe    = 1'(random_word());
+    reg_req   = 1'(random_word());
+    reg_we    = 1'(random_word());
+    reg_addr  = 6'(random_word());
+    reg_wdata = 16'(random_word());
+    scan_in   = 9'(random_word());
+  endfunction
+
+  // ---------------------------------------------------------------- register port across rst_n
+  // An access with rst_n asserted delay ns after the reg_clk edge at whose step the master raises
+  // reg_req. A delay below reg_drive asserts it before the request.
+  task automatic access_across_rst(bit write, logic [5:0] address, logic [15:0] value, real delay);
+    fork
+      if (write)
+        register_write(address, value);
+      else
+        register_check(address);
+      begin
+        @(posedge reg_clk);
+        #(delay);
+        rst_assert_time = $realtime;
+        rst_hold        = RST_MIN_CYCLES;
+        rst_n           = 1'b0;
+      end
+    join
+    wait_rst_release();
+  endtask
+
+  // A failing point can leave the port stuck, so both resets end the check.
+  task automatic port_check_end(int failures_before);
+    if (failures != failures_before) begin
+      reg_rst_assert_time = $realtime;
+      reg_rst_hold        = REG_RST_MIN;
+      reg_rst_n           = 1'b0;
+      apply_rst(RST_MIN_CYCLES);
+      wait_rst_release();
+      wait_reg_cycles(4);
+    end
+    fail_scope = "";
+  endtask
+
+  // With reg_clk at 100 ns, an rst_n of 8 clk cycles can fall between two reg_clk edges. It is
+  // placed at three offsets in every reg_clk cycle of a write and of a read of SETTLE, two of
+  // them between edges. Each write is read back without a reset, and each cut read must return
+  // what SETTLE holds when reg_ack is seen. The check stops at the first failing point.
+  localparam real SLOW_REG_PERIOD = 100.0;
+
+  task automatic port_resets_slow_clock();
+    real         offsets[3] = '{1.0, 30.0, 65.0};
+    real         nominal;
+    real         start;
+    real         delay;
+    int          span;
+    int          points;
+    int          failures_before;
+    logic [15:0] value;
+
+    nominal    = reg_period;
+    reg_period = SLOW_REG_PERIOD;
+    wait_reg_cycles(2);
+    start = $realtime;
+    register_write(ADDR_SETTLE, 16'h005A);
+    span = int'($ceil(($realtime - start) / reg_period));
+
+    points = 0;
+    failures_before = failures;
+    for (int k = 0; k <= span && failures == failures_before; k++)
+      foreach (offsets[o]) begin
+        delay = k * reg_period + offsets[o];
+        value = 16'(8'h40 + 3 * k + o);
+        fail_scope = $sformatf("port at reg_clk 100 ns, rst_n %0.0f ns into a write of SETTLE: ", delay);
+        access_across_rst(1'b1, ADDR_SETTLE, value, delay);
+        register_check(ADDR_SETTLE);
+        fail_scope = $sformatf("port at reg_clk 100 ns, rst_n %0.0f ns into a read of SETTLE: ", delay);
+        access_across_rst(1'b0, ADDR_SETTLE, '0, delay);
+        points++;
+        if (failures != failures_before)
+          break;
+      end
+    port_check_end(failures_before);
+    $display("port resets: reg_clk at %0.0f ns, rst_n at %0d points of a write and a read over %0d cycles",
+             reg_period, points, span + 1);
+    reg_period = nominal;
+    wait_reg_cycles(2);
+  endtask
+
+  // In test mode the reset synchronizers are bypassed. rst_n of 8.7 clk cycles is placed at each
+  // clk cycle of a write of ALMOST_FULL, and the master then raises a read of SETTLE at once or
+  // stays idle. ALMOST_FULL is read back after the reset.
+  task automatic port_resets_test_mode();
+    int          span;
+    int          points;
+    int          failures_before;
+    longint      start_cycle;
+    string       following;
+    logic [15:0] value;
+
+    set_test_mode(1'b1);
+    start_cycle = cycle;
+    register_write(ADDR_ALMOST_FULL, 16'h0104);
+    span = int'(cycle - start_cycle) + 2;
+
+    points = 0;
+    failures_before = failures;
+    for (int k = 0; k <= span && failures == failures_before; k++)
+      for (int follow = 0; follow < 2; follow++) begin
+        value     = 16'h0100 | 16'(k);
+        following = (follow == 1) ? "a read of SETTLE following" : "no request following";
+        fail_scope = $sformatf("port in test mode, rst_n %0d clk cycles into a write of ALMOST_FULL, %s: ", k,
+                               following);
+        fork
+          begin
+            register_write(ADDR_ALMOST_FULL, value);
+            if (follow == 1)
+              register_check(ADDR_SETTLE);
+          end
+          begin
+            while (!reg_req)
+              @(clk_stepped);
+            wait_cycles(k);
+            #(0.3 * clk_period);
+            rst_assert_time = $realtime;
+            rst_hold        = RST_MIN_CYCLES;
+            rst_n           = 1'b0;
+          end
+        join
+        wait_rst_release();
+        wait_reg_cycles(3);
+        register_check(ADDR_ALMOST_FULL);
+        points++;
+        if (failures != failures_before)
+          break;
+      end
+    port_check_end(failures_before);
+    $display("port resets: test mode, rst_n at %0d points of a write over %0d clk cycles", points, span + 1);
+    set_test_mode(1'b0);
   endtask
 
   // ---------------------------------------------------------------- test: register port resets
