@@ -1011,6 +1011,18 @@ word count mutant fails a truncation run that comes before
 revision's draw catches 28 of 30 and 18 of 20, with one more mutant proved
 to change no output and the base's four proved survivors (runs/, run 27).
 
+Run ``test=reset`` ends with three checks of resets across modes. A scan
+shift sequence (both clock ports on the 40 ns scan clock, test_mode and
+scan_en at 1, both resets released for 586 cycles of random inputs) fails if
+an assertion fires or if operation after both resets differs from the
+scoreboard. Two register port checks cut a write and a read of SETTLE with
+rst_n of 8 clk cycles at 30 points with reg_clk at 100 ns, and a write of
+ALMOST_FULL in test mode at each of its clk cycles, with a read of SETTLE or
+no request after it. They fail unless every access is acknowledged once,
+after the reset, with its own data, and reg_ack never rises without a
+request. The RTL of commit 91fa6ce fails all
+three (``make bench-shift-assert-bad`` and ``make bench-reg-port-bad``).
+
 11.2 Proofs
 -----------
 
