@@ -393,30 +393,34 @@ the chip's supply budget may take back.
 ======================================
 
 Release 1.3 moves the block to STROBE_SLOTS = 8 (specification, section
-10.1). It is not signed off yet. Its first full pass (runs/, run 27) was
-built at 589.68 um, and that pass's cell area gives 585.90 um by the rule
-of specification section 10.4, which the next pass is to take. The next
-table lists every change that the chip sees, against release 1.2 (run 24),
-with both heights.
+10.1) and a height of 585.90 um, which the rule of specification section
+10.4 gives for its cell area (runs/, run 28). It is not signed off yet.
+The next table lists every change that the chip sees, against release 1.2
+(run 24).
 
 ==========================================  ======================  ======================
-Item                                        Release 1.2 (run 24)    Release 1.3
+Item                                        Release 1.2 (run 24)    Release 1.3 (run 28)
 ==========================================  ======================  ======================
 strobes held before busy rises              4                       8
 strobes the matrix must buffer              5                       9
 STATUS slots held, largest value            5                       9
-die height (um)                             559.44                  589.68 (run 27), 585.90
-                                                                    by the rule
-top-edge pins, y of the die edge (um)       559.44                  the die height
-notch height (um)                           335.66                  353.81 (run 27), 351.54
+die height (um)                             559.44                  585.90
+top-edge pins, y of the die edge (um)       559.44                  585.90
+notch height (um)                           335.66                  351.54
 ==========================================  ======================  ======================
 
 The width, the notch's x span, the pins, their order and their positions
 along each edge are those of release 1.2. The pins on the top edge sit at
-the new height, so the matrix abuts the block 30.24 um higher at 589.68 um,
-or 26.46 um higher at 585.90 um. Busy still
+the new height, so the matrix abuts the block 26.46 um higher. Busy still
 rises at edge E + 3 after the strobe that fills the STROBE_SLOTS-th slot,
 and no port, register address, frame code or clock changes. The clock
 arrivals, port timing, supply strap tops and power of release 1.3 follow
 from its own build, and the views of release 1.2 must not be mixed with
 those of release 1.3.
+
+The register port of release 1.3 acknowledges a transfer cut by rst_n once,
+after the reset, at any reg_clk period of 50 ns or longer and in test mode
+(specification, section 7). Earlier releases could keep reg_ack low until
+reg_rst_n when no reg_clk edge fell inside the rst_n pulse, and in test
+mode could raise reg_ack at the release of rst_n without a request, so a
+chip that cuts register transfers with rst_n should take release 1.3.

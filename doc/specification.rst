@@ -463,14 +463,13 @@ at 559.44 um, measured 52.00% with 782,393 um2 of standard cells, whose
 area needs 559.42 um by the same rule (section 10.5), so the height holds.
 
 At STROBE_SLOTS = 8 (section 10.1) the central units grow by about 49,000
-um2 with scan flops, and the plan expected 156 rows, 589.68 um. The first
-full pass at that height (runs/, run 27) has 836,382 um2 of standard cells
-without fill, 53,975 um2 more than run 21, and measures 51.44%. Its area
-needs 583.40 um at 52%, which is rounded up to 155 rows, so the rule sets
-the height of release 1.3 at 585.90 um, with the notch at 60% of it
-(351.54 um) and every pin at its x position and in its order. A placement
-at 585.90 um failed the placement gate (runs/, run 27, section 2.3), so the
-flow stays at 589.68 um, which measured 51.44%, until the next pass.
+um2 with scan flops. The first full pass at 589.68 um (runs/, run 27) had
+836,382 um2 of standard cells without fill, which need 583.40 um at 52%,
+so the rule sets the height of release 1.3 at 155 rows, 585.90 um, with
+the notch at 60% of it (351.54 um) and every pin at its x position and in
+its order. The pass at that height (runs/, run 28) has 838,173 um2 of
+standard cells, whose area needs 584.19 um by the same rule, so the height
+holds.
 
 10.5 Aspect ratio
 -----------------
@@ -481,10 +480,9 @@ check on the final database holds the aspect ratio between 10.8 and 13.2 to
 outline was 7.62 to 1. Release 1.2 is 8.24 to 1 at 559.44 um, which is the
 outcome of the power change of section 10.10 and not an attempt at 12 to
 1. It still fails that check, and the miss is listed in signoff/pending
-under the key check-aspect. At STROBE_SLOTS = 8 the first full pass is
-7.81 to 1 at 589.68 um, and the rule's height of 585.90 um would give 7.86
-to 1. Its 7,949 scan flops alone take 504,871 um2, against the 387,356 um2
-that 384 um leaves at 52% (runs/, run 27).
+under the key check-aspect. At STROBE_SLOTS = 8 the block is 7.86 to 1 at
+585.90 um. Its 7,948 scan flops alone take 504,817 um2, against the
+387,356 um2 that 384 um leaves at 52% (runs/, run 28).
 
 The recovered height is larger than the 14 to 25 um that the gates alone
 were expected to return, because the assertion history registers and the
