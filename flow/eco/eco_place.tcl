@@ -53,10 +53,12 @@ proc join_patch_fence {block base_cells} {
 
 # Every cell of the base is locked while the placer runs, so that only
 # the patch cells move, and is set back to placed afterwards.
-proc place_patch {block base_cells} {
+# A base cell that repair resized may need to move, so it stays unlocked.
+proc place_patch {block base_cells {resized {}}} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $base_cells [$inst getName]] && ![dict exists $resized [$inst getName]] \
+                && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -107,14 +109,14 @@ foreach inst [$block getInsts] {
     dict set base_masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -cap_margin 30 -slew_margin 20
-set resized 0
+set resized [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $base_cells $name] && [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
+        dict set resized $name 1
     }
 }
-puts "eco: repair_design resized $resized base cells"
+puts "eco: repair_design resized [dict size $resized] base cells"
 foreach inst [$block getInsts] {
     if {[dict exists $base_cells [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -145,7 +147,7 @@ foreach inst [$block getInsts] {
         lappend repair_cells [$inst getName]
     }
 }
-place_patch $block $base_cells
+place_patch $block $base_cells $resized
 estimate_parasitics -placement
 puts "eco: after repair"
 report_worst_slack -max -digits 3
