@@ -147,6 +147,12 @@ foreach inst [$block getInsts] {
         lappend repair_cells [$inst getName]
     }
 }
+set base_places [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]]} {
+        dict set base_places [$inst getName] [$inst getLocation]
+    }
+}
 place_patch $block $base_cells $resized
 estimate_parasitics -placement
 puts "eco: after repair"
@@ -163,5 +169,18 @@ puts "eco: fill kept $fill_kept, removed $fill_removed, added $fill_added"
 set handle [open $eco/eco_cells_placed.txt w]
 puts $handle [join $repair_cells "\n"]
 close $handle
+
+# The resized base cells may have moved, so their nets are routed again too.
+set moved {}
+dict for {name location} $base_places {
+    set inst [$block findInst $name]
+    if {[dict exists $resized $name] || [$inst getLocation] ne $location} {
+        lappend moved $name
+    }
+}
+set handle [open $eco/eco_cells_moved.txt w]
+puts $handle [join $moved "\n"]
+close $handle
+puts "eco: [llength $moved] base cells resized or moved"
 puts "eco: [llength $repair_cells] cells added after repair"
 write_db $eco/eco_2_place.odb

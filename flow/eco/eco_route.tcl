@@ -21,7 +21,8 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # ---------------------------------------------------------------- changed nets
 # The nets whose pins changed in the patch, and every net of a patch or
-# repair cell, lose their wires and are routed again.
+# repair cell or of a base cell that repair resized or moved, lose their
+# wires and are routed again.
 set block [ord::get_db_block]
 set changed [dict create]
 set net_list [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : "$eco/eco_nets.txt"}]
@@ -31,8 +32,12 @@ foreach name [split [string trim [read [open $net_list]]] "\n"] {
         dict set changed [$net getName] $net
     }
 }
-set cell_list [expr {[info exists ::env(ECO_ROUTE_CELLS)] ? $::env(ECO_ROUTE_CELLS) : "$eco/eco_cells_placed.txt"}]
-foreach name [split [string trim [read [open $cell_list]]] "\n"] {
+set cell_lists [expr {[info exists ::env(ECO_ROUTE_CELLS)] ? $::env(ECO_ROUTE_CELLS) : "$eco/eco_cells_placed.txt $eco/eco_cells_moved.txt"}]
+set cell_names {}
+foreach cell_list $cell_lists {
+    lappend cell_names {*}[split [string trim [read [open $cell_list]]] "\n"]
+}
+foreach name $cell_names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         continue
