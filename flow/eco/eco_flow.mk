@@ -94,7 +94,7 @@ ECO_TIMING_ROUTE := ECO_ROUTE_IN=$(ECO_FLOW_DIR)/eco_4_edit.odb ECO_ROUTE_NETS=$
                     ECO_ANTENNA_OUT=$(ECO_FLOW_DIR)/eco_4_route.odb
 
 $(ECO_STAMPS)/timing: flow-force $(ECO_FLOW_DIR)/eco_3_route.odb
-	$(call stamp,$(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_extract.tcl flow/eco/eco_timing.tcl flow/eco/eco_route.tcl flow/eco/eco_antennas.tcl $(ECO_TCL))
+	$(call stamp,$(ECO_FLOW_DIR)/eco_3_route.odb flow/eco/eco_extract.tcl flow/eco/eco_timing.tcl flow/fanout.tcl flow/eco/eco_route.tcl flow/eco/eco_antennas.tcl $(ECO_TCL))
 
 $(ECO_FLOW_DIR)/eco_4_route.odb: $(ECO_STAMPS)/timing
 	$(ECO_ENV) $(ECO_SESSION) $(ECO_FLOW_DIR)/eco_3_extract.log $(ECO_OPENROAD) flow/eco/eco_extract.tcl

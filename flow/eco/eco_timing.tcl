@@ -7,6 +7,7 @@ source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/parasitics.tcl
+source flow/fanout.tcl
 set_corner_rc
 set reports $eco/reports
 set block [ord::get_db_block]
@@ -63,16 +64,18 @@ set over_limit [slew_drivers $block $reports/eco_timing_slew.rpt]
 set_max_transition 1.0 [current_design]
 set slow_patch [slew_drivers $block $reports/eco_timing_slow.rpt]
 
-# A base gate that the patch keeps can drive patch cells over a long wire
-# with a drive strength of 1 (a NAND4 of 1.08 ns and a NOR2 of 0.85 ns on
-# the worst setup path of run 27), so such a gate is resized as a patch
-# cell is.
-proc drives_patch {inst new_cells} {
+# A base gate that the patch keeps, or one that a patch cell now drives,
+# can drive a long wire with a drive strength of 1: a NAND4 of 1.25 ns into
+# a patch cell and a NOR2 of 0.84 ns from one into done_fault on the worst
+# setup path at 585.90 um. Such a gate is resized as a patch cell is, or
+# buffered where the library has no larger size (nand4_1, a221oi_1).
+proc touches_patch {inst new_cells} {
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
-        foreach other [[$iterm getNet] getITerms] {
+        foreach other [$net getITerms] {
             if {[dict exists $new_cells [[$other getInst] getName]]} {
                 return 1
             }
@@ -95,12 +98,13 @@ dict for {name entry} [dict merge $slow_patch $over_limit] {
             set larger $candidate
         }
     }
-    if {$larger ne "" && ([dict exists $new_cells $name] || [drives_patch $inst $new_cells])} {
+    set near_patch [expr {[dict exists $new_cells $name] || [touches_patch $inst $new_cells]}]
+    if {$larger ne "" && $near_patch} {
         $inst swapMaster $larger
         lappend changed $inst
         incr resized
         puts "eco: $name $master -> [$larger getName]"
-    } elseif {[dict exists $over_limit $name]} {
+    } elseif {[dict exists $over_limit $name] || $near_patch} {
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -109,8 +113,14 @@ dict for {name entry} [dict merge $slow_patch $over_limit] {
         puts "eco: $name drives [$net getName], buffered"
     }
 }
+
+# ---------------------------------------------------------------- fanout
+# Antenna repair after the ECO's routing can take a base driver over the
+# fanout limit with the diodes of its new loads (9 of 8 at 585.90 um).
+split_fanout eco
+
 foreach inst [$block getInsts] {
-    if {[string match eco_slew_buffer_* [$inst getName]]} {
+    if {[string match eco_slew_buffer_* [$inst getName]] || [string match eco_fanout_buffer_* [$inst getName]]} {
         lappend changed $inst
     }
 }
