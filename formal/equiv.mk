@@ -9,19 +9,22 @@ GATING_CPUS     ?=
 GATING_PIN      := $(if $(GATING_CPUS),taskset -c $(GATING_CPUS))
 GATING_BAD_CASE := tests/cases/gating/read_pointer_on_write.patch
 GATING_PACKAGE_BAD := tests/cases/gating/config_package_extra.patch
-GATING_UNITS    := clock_gate cluster_builder region_buffer region_unit strobe_manager reg_file rdo_periphery
+GATING_UNITS    := clock_gate cluster_builder region_buffer region_unit strobe_manager reg_file frame_builder rdo_periphery
+GATING_WITHIN   := region_arbiter
+GATING_MENDED   := reg_port
 
 # Each unit has a bounded check (bmc) and an induction proof (prove), and
 # the units with the longest event chains a cover (reach) that confirms
 # their bounded depth. The fast checks also run in CI.
 GATING_FAST   := gating-clock_gate-bmc gating-clock_gate-prove \
                  gating-reg_file-bmc gating-reg_file-prove \
+                 gating-frame_builder-prove \
                  gating-region_buffer-bmc gating-region_buffer-prove \
                  gating-cluster_builder-bmc gating-cluster_builder-prove gating-cluster_builder-reach \
                  gating-strobe_manager-prove gating-strobe_manager-reach \
                  gating-region_unit-prove gating-region_unit-reach \
                  gating-rdo_periphery-prove
-GATING_SLOW   := gating-strobe_manager-bmc gating-region_unit-bmc gating-rdo_periphery-bmc
+GATING_SLOW   := gating-strobe_manager-bmc gating-region_unit-bmc gating-rdo_periphery-bmc gating-frame_builder-bmc
 GATING_CHECKS := $(GATING_FAST) $(GATING_SLOW)
 
 .PHONY: gating-equiv gating-equiv-fast gating-equiv-bad gating-equiv-tree gating-package-tree $(GATING_CHECKS)
@@ -30,11 +33,17 @@ GATING_CHECKS := $(GATING_FAST) $(GATING_SLOW)
 # The frozen RTL comes from its commit, not from the working tree, and its
 # modules take the prefix base_ so that both revisions read into one design.
 # Every other file of rtl/ must equal its frozen text, so that no change
-# goes unchecked. The package of STROBE_SLOTS is newer than the frozen RTL
-# and is exempt, provided that it declares nothing else. Both revisions
-# then read the one value, which each harness passes to both copies,
-# because the frozen top has its own default of 4. $(1) is the tree, $(2)
-# the RTL folder.
+# goes unchecked. A unit of GATING_WITHIN is checked inside its parent's
+# check (the arbiter in region_unit's). The package of STROBE_SLOTS is newer
+# than the frozen RTL and is exempt, provided that it declares nothing else.
+# Both revisions then read the one value, which each harness passes to both
+# copies, because the frozen top has its own default of 4. $(1) is the
+# tree, $(2) the RTL folder.
+#
+# The register port differs from the frozen RTL on purpose: it clears its
+# acknowledge while the clk side is in reset, where the frozen port could
+# give a stale one after rst_n. Both sides of the top-level check therefore
+# read the working tree's port, and proof reg_port_ack covers it.
 define gating_tree
 	@git cat-file -e $(GATING_FROZEN)^{commit} 2> /dev/null || \
 	    { echo "GATING FAIL: commit $(GATING_FROZEN) is not in this clone (a shallow clone needs git fetch --unshallow)"; exit 1; }
@@ -43,7 +52,7 @@ define gating_tree
 	git archive $(GATING_FROZEN) rtl | tar -x -C $(1)/frozen
 	@for source in $(2)/*.sv; do \
 	    unit=$$(basename $$source .sv); \
-	    case " $(GATING_UNITS) " in *" $$unit "*) continue ;; esac; \
+	    case " $(GATING_UNITS) $(GATING_WITHIN) $(GATING_MENDED) " in *" $$unit "*) continue ;; esac; \
 	    if [ $$unit = $(CONFIG_PACKAGE) ]; then \
 	        sed -e 's|//.*||; s/[[:space:]]\+/ /g; s/^ //; s/ $$//; /^$$/d' $$source | \
 	            grep -qvxE 'package $(CONFIG_PACKAGE);|localparam int STROBE_SLOTS = [0-9]+;|endpackage' && \
@@ -57,6 +66,9 @@ define gating_tree
 	    test -n "$$modules" || { echo "GATING FAIL: no module in the frozen RTL"; exit 1; }; \
 	    for source in $(1)/frozen/rtl/*.sv; do \
 	        sed -E "s/\<($$modules)\>/base_\1/g" $$source > $(1)/base_$$(basename $$source) || exit 1; \
+	    done; \
+	    for unit in $(GATING_MENDED); do \
+	        sed -E "s/\<($$modules)\>/base_\1/g" $(2)/$$unit.sv > $(1)/base_$$unit.sv || exit 1; \
 	    done
 	cp $(2)/*.sv formal/gating/*.sv formal/gating/*.v formal/gating/*.sby formal/sg13g2_slgcp_1.v formal/rm_ihpsg13_2p_256x16.v $(1)/
 endef

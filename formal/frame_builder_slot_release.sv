@@ -231,6 +231,7 @@ module frame_builder_slot_release #(
   frame_builder u_frame_builder (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_enable   (1'b0),
     .slot_valid    (slot_valid),
     .slot_id       (slot_id),
     .slot_done     (slot_done),

@@ -28,9 +28,11 @@ module equiv_frame_builder (
   outputs_t base_out;
   outputs_t eco_out;
 
+  // scan_en is low in operation
   base_frame_builder u_base (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_enable   (1'b0),
     .slot_valid    (slot_valid),
     .slot_id       (slot_id),
     .slot_done     (slot_done),
@@ -50,6 +52,7 @@ module equiv_frame_builder (
   frame_builder u_eco (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_enable   (1'b0),
     .slot_valid    (slot_valid),
     .slot_id       (slot_id),
     .slot_done     (slot_done),

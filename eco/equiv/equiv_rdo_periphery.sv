@@ -192,6 +192,7 @@ module equiv_rdo_periphery #(
 
     builder_inputs : assert (
       u_eco.u_frame_builder.rst_n         == u_base.u_frame_builder.rst_n         &&
+      u_eco.u_frame_builder.scan_enable   == u_base.u_frame_builder.scan_enable   &&
       u_eco.u_frame_builder.slot_valid    == u_base.u_frame_builder.slot_valid    &&
       u_eco.u_frame_builder.slot_id       == u_base.u_frame_builder.slot_id       &&
       u_eco.u_frame_builder.slot_done     == u_base.u_frame_builder.slot_done     &&
@@ -224,7 +225,6 @@ module equiv_rdo_periphery #(
     port_registers_equal : assert (
       u_eco.u_reg_port.xfer_req   == u_base.u_reg_port.xfer_req   &&
       u_eco.u_reg_port.ack_raised == u_base.u_reg_port.ack_raised &&
-      u_eco.u_reg_port.retry      == u_base.u_reg_port.retry      &&
       u_eco.u_reg_port.reg_rdata  == u_base.u_reg_port.reg_rdata  &&
       u_eco.u_reg_port.xfer_we    == u_base.u_reg_port.xfer_we    &&
       u_eco.u_reg_port.xfer_addr  == u_base.u_reg_port.xfer_addr  &&

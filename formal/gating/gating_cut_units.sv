@@ -202,6 +202,7 @@ endmodule
 module frame_builder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic         slot_valid,
   input  logic [15:0]  slot_id,
   input  logic [7:0]   slot_done,

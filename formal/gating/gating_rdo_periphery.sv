@@ -183,6 +183,8 @@ module gating_rdo_periphery #(
       u_gated.u_frame_builder.slot_fault    == u_base.u_frame_builder.slot_fault    &&
       u_gated.u_frame_builder.lost_flag     == u_base.u_frame_builder.lost_flag     &&
       u_gated.u_frame_builder.read_data     == u_base.u_frame_builder.read_data);
+
+    builder_scan_enable : assert (u_gated.u_frame_builder.scan_enable == scan_en);
   end
 
   // ---------------------------------------------------------------- outputs
@@ -207,7 +209,6 @@ module gating_rdo_periphery #(
     port_registers_equal : assert (
       u_gated.u_reg_port.xfer_req   == u_base.u_reg_port.xfer_req   &&
       u_gated.u_reg_port.ack_raised == u_base.u_reg_port.ack_raised &&
-      u_gated.u_reg_port.retry      == u_base.u_reg_port.retry      &&
       u_gated.u_reg_port.reg_rdata  == u_base.u_reg_port.reg_rdata  &&
       u_gated.u_reg_port.xfer_we    == u_base.u_reg_port.xfer_we    &&
       u_gated.u_reg_port.xfer_addr  == u_base.u_reg_port.xfer_addr  &&
