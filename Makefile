@@ -103,5 +103,5 @@ signoff-eco: eco-final eco-views
 # CI leaves out. Sharing the three jobs of the whole run, the long bounded
 # checks held every slot and the base flow waited behind them.
 signoff-proofs:
-	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad proofs-slots gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad \
+	$(MAKE) --no-print-directory -k -j2 proofs-mutants proofs-mutants-bad proofs-slots proofs-port gating-equiv gating-equiv-bad eco-equiv eco-equiv-bad \
 	    bench-test-mode-bad bench-count-mutants bench-count-check-bad bench-ready-mutant eco-bench-bad

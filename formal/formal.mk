@@ -10,7 +10,7 @@ FORMAL_PIN  := $(if $(FORMAL_CPUS),taskset -c $(FORMAL_CPUS))
 # the package that holds STROBE_SLOTS and nothing else
 CONFIG_PACKAGE := rdo_config_pkg
 
-.PHONY: proofs-mutants proofs-mutants-bad proofs-slots
+.PHONY: proofs-mutants proofs-mutants-bad proofs-slots proofs-port
 
 # sby returns 0 only for the outcome that the task expects, so an undecided
 # proof or a missing tool fails the target.
@@ -93,11 +93,36 @@ define run_write_rule_bad
 	    echo "PROOF region_unit_write_rule $(1) FAIL as expected: $$failed"
 endef
 
+# ---------------------------------------------------------------- register port tree
+# The register port is proved as written, and its bad case is the port of
+# the release before the mend, made from it by a patch that stops the
+# target when it no longer applies.
+PORT_DIR := $(FORMAL_DIR)/port
+
+.PHONY: formal-port-tree
+
+formal-port-tree:
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)
+	cp rtl/*.sv formal/reg_port_ack.sby formal/reg_port_ack.v formal/sg13g2_slgcp_1.v $(PORT_DIR)/
+	cd $(PORT_DIR) && patch --batch -s -o premend_reg_port.sv reg_port.sv $(CURDIR)/formal/reg_port_ack_premend.patch || \
+	    { echo "PROOF FAIL: formal/reg_port_ack_premend.patch does not apply"; exit 1; }
+
+# The port before the mend must fail, and the failed rules and the step are
+# printed. $(1) is the task.
+define run_port_bad
+	@cd $(PORT_DIR) && $(FORMAL_PIN) sby -f reg_port_ack.sby $(1) > /dev/null; status=$$?; \
+	    log=reg_port_ack_$(1)/logfile.txt; \
+	    failed=$$(sed -n 's/.*failed assertion reg_port_ack\.\([a-z_]*\) at .* step \([0-9]*\)$$/\1 at step \2/p' $$log | paste -sd, | sed 's/,/, /g'); \
+	    if [ $$status -ne 0 ] || [ -z "$$failed" ]; then \
+	        echo "PROOF reg_port_ack $(1) FAIL: not caught (see $(PORT_DIR)/$$log)"; exit 1; \
+	    fi; \
+	    echo "PROOF reg_port_ack $(1) FAIL as expected: $$failed"
+endef
+
 # ---------------------------------------------------------------- proofs
 proofs-mutants: formal-mutant-tree formal-write-rule-tree
 	@mkdir -p $(FORMAL_DIR)
-	$(call run_proof,reg_port_retry,proof,PASS)
-	$(call run_proof,reg_port_retry,reach,PASS)
 	$(call run_proof,frame_builder_trailer_reset,proof,PASS)
 	$(call run_proof,region_unit_reset_release,proof,PASS)
 	$(call run_proof,region_unit_ready_count,proof,PASS)
@@ -123,12 +148,21 @@ $(SLOT_PROOFS): proof-%:
 	@mkdir -p $(FORMAL_DIR)
 	$(call run_proof,$*,proof,PASS)
 
+# ---------------------------------------------------------------- register port proof
+# PDR takes minutes on the register port, whose reg_clk has no longest
+# period, so the proof and its cover run in make signoff and not in CI,
+# which keeps the bad cases.
+proofs-port: formal-port-tree
+	$(call run_tree_proof,$(PORT_DIR),reg_port_ack,proof,PASS)
+	$(call run_tree_proof,$(PORT_DIR),reg_port_ack,reach,PASS)
+
 # ---------------------------------------------------------------- bad cases
 # Each proof with one rule of the interface dropped, or against a mutant
 # that shows at the outputs, must fail.
-proofs-mutants-bad: formal-mutant-tree formal-write-rule-tree
+proofs-mutants-bad: formal-mutant-tree formal-write-rule-tree formal-port-tree
 	@mkdir -p $(FORMAL_DIR)
-	$(call run_proof,reg_port_retry,short_reset,FAIL as expected)
+	$(call run_port_bad,premend)
+	$(call run_port_bad,premend_operation)
 	$(call run_proof,frame_builder_trailer_reset,short_reset,FAIL as expected)
 	$(call run_proof,region_unit_reset_release,level_free,FAIL as expected)
 	$(call run_proof,region_unit_ready_count,slots_unbounded,FAIL as expected)
