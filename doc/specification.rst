@@ -891,7 +891,8 @@ SCE of the MASK4 clock gate stuck at 0     MASK4 stops following the write data 
                                                                                      check holds at 0 and sets aside
 stage1_q of region 1's reset               none in operation, region 1 leaves        proof ``region_unit_reset_release``
 synchronizer never reset                   reset one edge early
-u_reg_port.retry stuck at 0                none in operation                         proof ``reg_port_retry``
+u_reg_port.retry stuck at 0, in the port   none in operation                         proof ``reg_port_retry`` on that
+before its mend (section 11.2)                                                       port
 u_frame_builder.trailer_sent never reset   none in operation                         proof ``frame_builder_trailer_reset``
 bit 3 of the ready_count increment of      at STROBE_SLOTS = 8 nine strobes can be   bench run ``test=bufferfull``, in
 region 4 stuck at 0                        held while region 4 reads the oldest, so  which every region trails by eight
@@ -900,7 +901,7 @@ region 4 stuck at 0                        held while region 4 reads the oldest,
                                            waits on it with busy high                ``region_unit_ready_count`` and
                                                                                      ``strobe_manager_slot_rule``
 u_reg_port.xfer_req inverted in the        reg_ack rises without a request after     bench run ``test=regreset``,
-voided term                                an rst_n that cut an acknowledge          seed 11
+voided term, in the port before its mend   an rst_n that cut an acknowledge          seed 11
 pending gate of column 0 in region 6       none, the closed cluster is written       proof ``region_unit_pending_gate``
 enabled on NOT close_now                   in the cycle after its close
 bit 7 inverted at every load of one        has_word stays set after the last word    bench run ``test=bufferfull``,
@@ -992,6 +993,10 @@ of 20, with one more mutant proved to change no output (runs/, run 27).
 The four survivors are the pending gate, reset synchronizer, register port
 and trailer rows of the table above, each proved.
 
+The mended register port of commit 8edd873 (section 11.2) has neither
+retry nor the voided term, so the two register port rows name logic that
+it no longer holds. The sign-off draw has not been run on the mended RTL.
+
 The same check on the ECO revision draws two mutants of its new logic in
 region_unit that the first ECO testbench missed: the start gate's term NOT
 (truncation_mode AND almost_full) stuck at 0 in region 5, and the end
@@ -1015,8 +1020,10 @@ to change no output and the base's four proved survivors (runs/, run 27).
 -----------
 
 Each proof runs SymbiYosys with smtbmc and Yices, by k-induction, on one
-RTL unit or on the strobe manager and the frame builder wired as at the top
-level. It takes the interface's rules, and the rules of the neighbouring
+RTL unit, on the register port with the register file, or on the strobe
+manager and the frame builder wired as at the top level. The register port
+proof runs PDR (abc pdr) instead, for the reason given below. Each proof
+takes the interface's rules, and the rules of the neighbouring
 units that this specification states, as assumptions. A proof against a
 mutant reads the unit as written beside a copy with the mutation patched in
 (``formal/*.patch``) and its modules renamed, and compares the two. Each
@@ -1030,8 +1037,11 @@ RTL does, so the proofs run at STROBE_SLOTS = 8, which is nine slot
 entries. The two inductions over the slot ring (``strobe_manager_slot_rule``
 and ``frame_builder_slot_release``) take two to three minutes each at nine
 entries, against 14 to 18 s at five, so they run in ``make proofs-slots``,
-which ``make signoff`` runs and CI does not. Their bad cases stay in
-``make proofs-mutants-bad``.
+which ``make signoff`` runs and CI does not. The register port proof and
+its cover take about two minutes each, and PDR's time moved between 1 and
+13 minutes as the harness was written, so they run in ``make
+proofs-port``, which ``make signoff`` also runs. The bad cases of all three
+stay in ``make proofs-mutants-bad``.
 
 Every proof drives clk from the solver's global clock with multiclock on,
 so a step is half a clk cycle, clk rises in every other step and the other
@@ -1044,9 +1054,10 @@ steps.
 ===============================  =====================================  ======================================
 Proof                            Rules assumed                          Bad case
 ===============================  =====================================  ======================================
-reg_port_retry                   six or seven clk edges per reg_clk     rst_n of one clk edge
-                                 cycle, reset lengths of section 6 of
-                                 the interface, four-phase master
+reg_port_ack                     six clk edges or more per reg_clk      the port before its mend, in
+                                 cycle, reset lengths of section 6 of   either mode and in operation alone
+                                 the interface at any time, test_mode
+                                 held, four-phase master
 frame_builder_trailer_reset      rst_n low for at least 8 clk edges     rst_n between two clk edges
 region_unit_reset_release        ready, read enable and masks at 0      ALMOST_FULL free during the release
                                  and ALMOST_FULL at 0x0C0 for the
@@ -1072,15 +1083,88 @@ region_unit_write_rule           rst_n low in the first clk cycle; in   in each 
                                  at every clk edge
 ===============================  =====================================  ======================================
 
-``reg_port_retry`` shows that retry never holds back an acknowledge in
-operation. A stale acknowledge leaves the front end's synchronizer two
-reg_clk edges after rst_n falls, and the clk reset state reaches reg_clk
-two edges after rst_n rises. Because rst_n lasts longer than one reg_clk
-cycle, the stale acknowledge is gone before core_ready returns. retry only
-matters where core_ready can return sooner, as with a shorter rst_n (the
-bad case) or in test mode, where that synchronizer is bypassed. A cover
-task shows that an acknowledge cut by rst_n and a later completed access
-are reached.
+``reg_port_ack`` runs on the register port as written and the register
+file, wired to the three reset synchronizers as at the top level. The port
+clears its acknowledge state (ack_raised and the acknowledge synchronizer)
+while the clk side is in reset as seen on reg_clk (core_ready low), and the
+proof shows that this holds the handshake at every reg_clk period. reg_clk
+is a free input whose cycles hold six clk edges or more and have no upper
+bound, so a whole rst_n pulse can fall between two reg_clk edges. rst_n and
+reg_rst_n fall at any step and last at least 8 clk edges and 3 reg_clk
+edges. test_mode takes either value at power-up and holds it. The master launches
+at reg_clk edges and keeps the four-phase rules listed in the table of
+assumed rules below. The status inputs of the register file are free in
+every step, so every read returns a free word. The proof shows five rules
+in every step:
+
+* reg_ack is 0 while either reset is asserted.
+* reg_ack rises only at a reg_clk edge that samples reg_req high, for a
+  request whose acknowledge the master has not seen since the request rose
+  and since the last reset of either domain.
+* reg_ack rises only after an access of the clk side that comes after the
+  request rose and after the last release of either reset, and that carries
+  the request's address, direction and write data. A master that still
+  holds reg_req after it has seen reg_ack may change them, and any such
+  access then counts.
+* While reg_ack is high after a read, reg_rdata equals the word that the
+  register file loaded at that access.
+* A request that the master holds is acknowledged at the latest at the sixth
+  reg_clk edge that samples it high with both resets released.
+
+The bound of six edges is that of a reg_rst_n in operation. The port's
+reset synchronizer releases it at the second edge, the third starts the
+transfer, and the clk side performs the access and raises xfer_ack within
+three clk edges, fewer than a reg_clk cycle holds. The fourth and fifth
+edges carry xfer_ack through the acknowledge synchronizer, and the sixth
+raises reg_ack. An edge in the step of a release samples the reset still
+asserted and is not counted. After rst_n alone the transfer is still held
+when core_ready returns at the second edge, and in test mode the
+synchronizers are bypassed, so neither case is slower. The cover task
+(reach) reaches an acknowledge at the sixth edge at step 97 (ack_at_bound),
+so the bound is tight. It also reaches a read acknowledged again after an
+rst_n that cut its acknowledge while the master held reg_req, with no
+reg_clk edge inside that rst_n, at step 119 in test mode and at step 163 in
+operation.
+
+A state between two reg_clk edges can last for any number of steps, so no
+bounded depth covers every reg_clk period, and k-induction fails at every
+depth up to 40 without invariants written for it. PDR finds an inductive
+invariant of its own and proves the rules for traces of any length.
+
+A master may drop a request that a falling reg_rst_n cut. Where it drops
+one at the very edge at which the port starts it, and raises the next
+request at the edge that clears the transfer, the acknowledge of the
+dropped access is still in the first synchronizer stage. It reaches
+ack_seen at the edge that starts the new transfer, and the port raises
+reg_ack one edge after that start instead of three. The acknowledge is
+still right, because the clk side performs the new access within three
+clk edges of the start and a reg_clk cycle holds at least six, so this
+case rests on the reg_clk period of the interface, section 1. The cover
+task reaches it at step 109 (ack_one_edge_after_start), and the proof
+covers it.
+
+The bad cases run the same proof on the port of commit 91fa6ce, made by
+formal/reg_port_ack_premend.patch, and PDR finds a failing trace in each.
+Task ``premend`` leaves test_mode free, and its trace has it at 1. The clk
+side performs a read, and rst_n falls at the reg_clk edge at which the first
+synchronizer stage takes its acknowledge. The old acknowledge synchronizer
+belongs to the register-port reset alone, so the acknowledge reaches
+ack_seen at the one edge inside rst_n. In test mode core_ready follows rst_n
+and retry was never set, so the first edge after rst_n completes the held
+request on that acknowledge, in the cycle in which the clk side performs
+the read again, and reg_rdata takes the word read before the reset
+(ack_of_access at step 87). Task ``premend_operation`` holds test_mode at 0
+and lets the master drop no request before it has seen reg_ack. The master
+sees reg_ack at the reg_clk edge at which rst_n falls and lowers reg_req,
+and no edge falls inside rst_n. The first edge after rst_n finds reg_req
+low, so the voided term does not clear ack_raised, and when core_ready
+returns at the second edge reg_ack rises again with no request held and no
+access since the reset (ack_on_request and ack_of_access at step 153).
+
+The proof models each synchronizer as two ideal flops, so a metastable
+first stage, which can add a cycle of its clock, is not modelled. A change
+of test_mode while rst_n is asserted, which section 8 of the interface
+allows, is not covered, nor is scan shift.
 
 ``frame_builder_trailer_reset`` compares FRAME_COUNT with a copy whose
 trailer flag has no reset. Because rst_n spans at least one clk edge, at
@@ -1193,9 +1277,23 @@ Rule assumed                             Assumed by                      Guarant
 rst_n low at the start: in the first     every proof                     the interface specification,
 step or clk cycle, or for 8 clk edges                                    section 6
 and more
-six or seven clk edges per reg_clk       reg_port_retry                  the interface specification,
-cycle, reset lengths, four-phase                                         sections 5 and 6
-master
+a reg_clk cycle holds six clk edges or   reg_port_ack                    the interface specification, section
+more, with no longest period                                             1: reg_clk 50 ns against clk 7.518
+                                                                         ns, 6.65 clk cycles
+reg_rst_n low for 3 reg_clk edges and    reg_port_ack                    the interface specification,
+more, and either reset asserted at any                                   section 6
+step
+test_mode held from power-up             reg_port_ack                    the interface specification, section
+                                                                         1 (static); section 8 also lets it
+                                                                         change while rst_n is asserted, which
+                                                                         is not covered
+reg_req raised once reg_ack is seen      reg_port_ack                    the interface specification, section
+low, and held with its address,                                          5.1
+direction and data until reg_ack is
+seen high
+a request cut by a falling reg_rst_n     reg_port_ack                    the interface specification, sections
+may be dropped, and one raised while                                     6.2 and 7
+reg_rst_n is asserted is held
 a region writes only while it reads a    the two rows on writes below    ``region_unit_write_rule``, from
 strobe, and never with its done event                                    reset alone, in both revisions
 a region ends only announced strobes     strobe_manager_slot_rule,       ``region_unit_ready_count``: the done
@@ -1273,61 +1371,82 @@ proofs-mutants proofs-mutants-bad`` ran with the other formal targets of CI
 and all of them ended in 188 s, and ``make proofs-slots`` ran alone in
 167 s. The second, from a fresh clone of commit 7a8e98c, ran these three
 targets with ``gating-equiv``, ``gating-equiv-bad`` and ``eco-equiv-bad``
-in 22 min 34 s. Depths and failure steps count half clk cycles.
+in 22 min 34 s. The register port rows come from runs on the mended port of
+commit 8edd873, not pinned, on a shared machine. There ``make -j2
+proofs-mutants proofs-mutants-bad`` ran with the other formal targets of CI
+and all of them ended in 3 min 14 s, ``make -j2 proofs-slots`` took 2 min
+30 s and ``make proofs-port`` 3 min 16 s on one job. Every other proof
+passed, and every other bad case failed at the step that the table gives.
+Depths and failure steps count half clk cycles.
 
-===============================  ===============  ======  =====  ==================================
-Proof                            Task             Mode    Depth  Result
-===============================  ===============  ======  =====  ==================================
-reg_port_retry                   proof            prove   30     PASS in 1 s
-reg_port_retry                   reach            cover   200    reached at step 109 in 9 to 10 s
-reg_port_retry                   short_reset      bmc     160    fails at step 97 in 4 to 5 s
-frame_builder_trailer_reset      proof            prove   2      PASS in under 1 s
-frame_builder_trailer_reset      short_reset      bmc     12     fails at step 8 in under 1 s
-region_unit_reset_release        proof            prove   9      PASS in 2 to 3 s
-region_unit_reset_release        level_free       bmc     28     fails at step 19 in 3 to 5 s
-region_unit_ready_count          proof            prove   1      PASS in 1 s
-region_unit_ready_count          reach            cover   40     increment from 7 reached at step
-                                                                 19 in 3 s, so the bit 3 mutant is
-                                                                 not equivalent at 8
-region_unit_ready_count          slots_unbounded  bmc     80     fails at step 23 in 3 to 6 s
-strobe_manager_slot_rule         proof            prove   1      PASS in 2 min 41 s to 2 min 45 s
-                                                                 (proofs-slots)
-strobe_manager_slot_rule         release_early    bmc     60     fails at step 7 in 3 to 5 s
-frame_builder_slot_release       proof            prove   1      PASS in 1 min 49 s to 2 min 0 s
-                                                                 (proofs-slots)
-frame_builder_slot_release       write_free       bmc     48     fails at step 33 in 20 to 29 s
-region_unit_pending_gate         proof            prove   7      PASS in 8 to 9 s
-region_unit_pending_gate         column_one       bmc     32     fails at step 25 in 2 min 0 s to
-                                                                 2 min 21 s
-strobe_manager_count_bit7        proof            prove   1      PASS in 15 to 18 s
-strobe_manager_count_bit7        bit_zero         bmc     40     fails at step 9 in 6 to 7 s
-region_unit_write_rule           proof            prove   1      PASS in 1 s
-region_unit_write_rule           eco_proof        prove   1      PASS in 1 s
-region_unit_write_rule           reach            cover   40     reached at step 25 in 6 to 7 s
-region_unit_write_rule           eco_reach        cover   40     both reached at step 11 in 2 to 3 s
-region_unit_write_rule           done_early       bmc     40     fails at step 25 in 3 s
-region_unit_write_rule           eco_done_early   bmc     40     fails at step 11 in 2 to 3 s
-===============================  ===============  ======  =====  ==================================
+===============================  =================  ======  =====  ==================================
+Proof                            Task               Mode    Depth  Result
+===============================  =================  ======  =====  ==================================
+reg_port_ack                     proof              PDR            PASS in 1 min 46 s to 2 min 19 s
+                                                                   (proofs-port)
+reg_port_ack                     reach              cover   180    four covers reached at steps 97,
+                                                                   109, 119 and 163 in 1 min 27 s to
+                                                                   1 min 28 s (proofs-port)
+reg_port_ack                     premend            PDR            fails at step 87 in 6 s
+reg_port_ack                     premend_operation  PDR            fails at step 153 in 7 s
+frame_builder_trailer_reset      proof              prove   2      PASS in under 1 s
+frame_builder_trailer_reset      short_reset        bmc     12     fails at step 8 in under 1 s
+region_unit_reset_release        proof              prove   9      PASS in 2 to 3 s
+region_unit_reset_release        level_free         bmc     28     fails at step 19 in 3 to 5 s
+region_unit_ready_count          proof              prove   1      PASS in 1 s
+region_unit_ready_count          reach              cover   40     increment from 7 reached at step
+                                                                   19 in 3 s, so the bit 3 mutant is
+                                                                   not equivalent at 8
+region_unit_ready_count          slots_unbounded    bmc     80     fails at step 23 in 3 to 6 s
+strobe_manager_slot_rule         proof              prove   1      PASS in 2 min 41 s to 2 min 45 s
+                                                                   (proofs-slots)
+strobe_manager_slot_rule         release_early      bmc     60     fails at step 7 in 3 to 5 s
+frame_builder_slot_release       proof              prove   1      PASS in 1 min 49 s to 2 min 0 s
+                                                                   (proofs-slots)
+frame_builder_slot_release       write_free         bmc     48     fails at step 33 in 20 to 29 s
+region_unit_pending_gate         proof              prove   7      PASS in 8 to 9 s
+region_unit_pending_gate         column_one         bmc     32     fails at step 25 in 2 min 0 s to
+                                                                   2 min 21 s
+strobe_manager_count_bit7        proof              prove   1      PASS in 15 to 18 s
+strobe_manager_count_bit7        bit_zero           bmc     40     fails at step 9 in 6 to 7 s
+region_unit_write_rule           proof              prove   1      PASS in 1 s
+region_unit_write_rule           eco_proof          prove   1      PASS in 1 s
+region_unit_write_rule           reach              cover   40     reached at step 25 in 6 to 7 s
+region_unit_write_rule           eco_reach          cover   40     both reached at step 11 in 2 to 3 s
+region_unit_write_rule           done_early         bmc     40     fails at step 25 in 3 s
+region_unit_write_rule           eco_done_early     bmc     40     fails at step 11 in 2 to 3 s
+===============================  =================  ======  =====  ==================================
 
 At five entries the two slot ring inductions took 14 to 18 s, the bad case
 write_free failed at step 25 in 4 to 5 s and the count proof took 6 s. The
-proofs of the register port retry, the trailer reset, the reset release,
+proofs of the register port, the trailer reset, the reset release,
 the pending gate and the write rule do not depend on STROBE_SLOTS, and
 their depths and failure steps are those at STROBE_SLOTS = 4.
 
 11.3 Equivalence of the Gated Units
 -----------------------------------
 
-Each unit that release 1.2 changes, and the clock_gate wrapper, is checked
-against the frozen RTL of commit 45a8bda by a bounded sequential
-equivalence check, as the reference document "Language-driven Validation
-of Pipelined Processors using Satisfiability Solvers" describes in section
-4.2, and proved for every cycle by k-induction. ``make gating-equiv``
+Each unit that release 1.2 changes, the clock_gate wrapper and the frame
+builder are checked against the frozen RTL of commit 45a8bda by a bounded
+sequential equivalence check, as the reference document "Language-driven
+Validation of Pipelined Processors using Satisfiability Solvers" describes
+in section 4.2, and proved for every cycle by k-induction. ``make gating-equiv``
 (formal/equiv.mk) reads the frozen RTL from that commit with ``git
 archive``, gives its modules the prefix base\_ and reads both revisions
 into one miter for each unit. The target fails when the commit is not in
 the clone (a shallow clone), and when a file of rtl/ other than the checked
 units differs from its frozen text.
+
+The frame builder and the region arbiter have since gained an input
+(scan_enable) that only their assertions read. The frame builder has a
+check of its own, and the arbiter is checked inside region_unit's check,
+which reads it. The register port differs from the frozen RTL on purpose.
+It clears its acknowledge state while the clk side is in reset, so that no
+acknowledge of an access cut by rst_n outlives the reset, which the frozen
+port could not ensure at a slow reg_clk or in test mode (section 11.2). It
+is exempt from the comparison, and both copies of the top-level check read
+the port of rtl/, so that check compares everything around one port.
+``reg_port_ack`` covers the port itself.
 
 The package rdo_config_pkg, which holds STROBE_SLOTS, is newer than the
 frozen RTL. It is exempt from that comparison for as long as it declares
@@ -1361,10 +1480,10 @@ The top-level check replaces region_unit, strobe_manager and frame_builder
 in both copies with port shells whose outputs are free, as in section
 12.7. The outputs of each gated shell are assumed equal to those of its
 frozen partner, which the unit checks justify, and its inputs are asserted
-equal. The check therefore covers the wiring, the reset synchronizers, the
-register port and the register file. It also asserts that each unit's
-scan_enable and the register file's test_mode follow their pins, which in
-functional mode shows only that they are 0.
+equal. The check therefore covers the wiring, the reset synchronizers and
+the register file, around the one register port. It also asserts that each
+unit's scan_enable and the register file's test_mode follow their pins,
+which in functional mode shows only that they are 0.
 
 11.3.1 Checks
 ~~~~~~~~~~~~~
@@ -1391,6 +1510,8 @@ strobe_manager   32 steps  a write counted in entry 0, read back, the entry
                            25, reach)
 reg_file         40 steps  a write and a read-back through the request
                            synchronizer, twice
+frame_builder    48 steps  two frames of one region word, which wrap the
+                           eight-entry output buffer by edge 23 (step 45)
 rdo_periphery    40 steps  a register write and read-back across both
                            synchronizers after both resets
 ===============  ========  ===================================================
@@ -1429,17 +1550,27 @@ region_unit      32        pass in 3 min 47 s   pass in 7 to 10 s    step 29 in 
 strobe_manager   32        pass in 17 min 23 s  pass in 42 to 50 s   step 25 in 8 to 11 s
                            to 18 min 51 s
 reg_file         40        pass in 8 to 9 s     pass in under 1 s
+frame_builder    48        pass in 30 s         pass in 1 s
 rdo_periphery    40        pass in 6 min 26 s   pass in 2 s
                            to 7 min 24 s
 ===============  ========  ===================  ===================  ==================
 
-The bounded checks of cluster_builder, region_buffer, region_unit and
-strobe_manager run on abc bmc3, the others and every proof and cover on
-smtbmc with Yices. The wrapper's proof has depth 2. The bad case fails as
-required, at step 3 on read_address_equal, in under 1 s. The checks that
-CI runs (``make gating-equiv-fast``, every proof and cover and the bounded
-checks of clock_gate, cluster_builder, region_buffer and reg_file) took
-59 s with two jobs on two cores.
+The frame builder row comes from a third run, on the mended register port
+of commit 8edd873, with ``make -j2 gating-equiv``, not pinned, on a shared
+machine. All 19 checks passed in 21 min 23 s, the slow ones in 3 min 42 s
+(region_unit), 6 min 33 s (rdo_periphery) and 20 min 23 s
+(strobe_manager), and every cover at the step given.
+
+The bounded checks of cluster_builder, region_buffer, region_unit,
+strobe_manager and frame_builder run on abc bmc3, the others and every
+proof and cover on smtbmc with Yices. The wrapper's proof has depth 2. The
+bad case fails as required, at step 3 on read_address_equal, in under 1 s.
+The checks that CI runs (``make gating-equiv-fast``, every proof and cover
+and the bounded checks of clock_gate, cluster_builder, region_buffer and
+reg_file) took 59 s with two jobs on two cores. On the mended port they
+took 62 s with ``gating-equiv-bad``, ``eco-equiv-bad`` and
+``eco-sources-bad`` beside them. The frame builder's bounded check took 30
+to 87 s, so it runs in ``make gating-equiv`` alone.
 
 At five entries the strobe manager's bounded check took 2 min 29 s at 24
 steps, its proof 11 s and its cover 3 s, and the whole run 10 min 37 s.
@@ -1657,9 +1788,11 @@ with multiclock on and reads each clock gate as the kit cell, a latch and
 an AND, kept as a latch as in section 11.3. The region unit, strobe manager
 and region_marker checks take clk from the solver's global clock, and the
 register file and top-level checks leave their clocks free, so a step is
-half a clock cycle in each. The region unit and strobe manager checks hold
-scan_enable at 0. The register file and top-level checks leave scan_en and
-test_mode free, because both copies carry the same gates.
+half a clock cycle in each. The region unit, strobe manager and frame
+builder checks hold scan_enable at 0. The register file and top-level
+checks leave scan_en and test_mode free, because both copies carry the same
+gates, and the top-level check asserts that each unit's scan_enable is
+alike in both copies.
 
 12.7.1 Checks
 ~~~~~~~~~~~~~

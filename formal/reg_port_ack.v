@@ -7,7 +7,8 @@ module reg_port_ack #(
   parameter REG_RST_MIN_EDGES = 3,
   parameter CLK_EDGES_MIN     = 6,
   parameter ACK_EDGES_MAX     = 6,
-  parameter TEST_MODE_FREE    = 1
+  parameter TEST_MODE_FREE    = 1,
+  parameter MASTER_DROPS      = 1
 ) (
   input         reg_clk,
   input         rst_n,
@@ -137,11 +138,11 @@ module reg_port_ack #(
   // raises reg_req once it has seen reg_ack low, and holds the request with
   // its address, direction and data until it has seen reg_ack high. It may
   // drop a request that reg_rst_n cut by falling, and holds one raised while
-  // reg_rst_n is asserted, which the port serves after the reset. A reset of
-  // either domain takes away an acknowledge that the master has seen while
-  // it still holds reg_req, and the port then serves the request again:
-  // after rst_n the access that it holds, after reg_rst_n the request that
-  // the master drives from the reset on.
+  // reg_rst_n is asserted, which the port serves after the reset. A master
+  // that still holds reg_req after it has seen reg_ack may change the
+  // address and data, and a reset of either domain then takes the
+  // acknowledge away and the port serves the request again, so either reset
+  // clears ack_high_seen, and any later access counts for that request.
   reg        ack_low_seen  = 1'b1;
   reg        ack_high_seen = 1'b0;
   reg        fields_free   = 1'b0;
@@ -161,8 +162,9 @@ module reg_port_ack #(
     if (request_rise)
       assume (ack_low_seen || !past_reg_ack);
     if (request_fall)
-      assume (ack_high_seen || ack_seen_now || cut_by_reset || (!reg_rst_n && past_reg_rst));
-    if (reg_req && !request_rise && !fields_free && !ack_seen_now && reg_rst_n)
+      assume (ack_high_seen || ack_seen_now
+              || (MASTER_DROPS && (cut_by_reset || (!reg_rst_n && past_reg_rst))));
+    if (reg_req && !request_rise && !fields_free && !ack_seen_now)
       assume (reg_we == request_we && reg_addr == request_addr && reg_wdata == request_data);
   end
 
@@ -181,16 +183,14 @@ module reg_port_ack #(
       else if (ack_seen_now)
         ack_high_seen <= 1'b1;
 
-      if (!reg_rst_n)
-        fields_free <= 1'b0;
-      else if (ack_seen_now)
+      if (ack_seen_now)
         fields_free <= 1'b1;
 
       if (!reg_rst_n && past_reg_rst)
         cut_by_reset <= 1'b1;
     end
 
-    if (request_rise || (reg_req && !reg_rst_n)) begin
+    if (request_rise) begin
       requested    <= 1'b1;
       request_we   <= reg_we;
       request_addr <= reg_addr;
@@ -269,21 +269,25 @@ module reg_port_ack #(
   // An access of the clk side is the clk edge at which xfer_ack rises. The
   // holding registers load only in the step in which xfer_req rises, which
   // access_apart_from_start keeps away from an access, so the access reads
-  // them as they stand. It counts for the request when it carries the
-  // request's address, direction and write data and comes after the
-  // request's rise and the last release of either reset.
+  // them as they stand. It counts for the request when it comes after the
+  // request's rise and the last release of either reset, and carries the
+  // request's address, direction and write data while the master holds
+  // them.
   reg        performed = 1'b0;
+  reg        read_done = 1'b0;
   reg [15:0] read_word = 16'd0;
 
   wire access       = xfer_ack && !past_xfer_ack;
-  wire access_match = xfer_we == request_we && xfer_addr == request_addr
-                      && (!request_we || xfer_wdata == request_data);
+  wire access_match = fields_free
+                      || (xfer_we == request_we && xfer_addr == request_addr
+                          && (!request_we || xfer_wdata == request_data));
 
   always @($global_clock) begin
     if (!rst_n || !reg_rst_n || request_rise) begin
       performed <= 1'b0;
     end else if (access && requested && access_match) begin
       performed <= 1'b1;
+      read_done <= !xfer_we;
       read_word <= xfer_rdata;
     end
   end
@@ -326,6 +330,17 @@ module reg_port_ack #(
     end
   end
 
+  // ---------------------------------------------------------------- edges since the start
+  // A transfer's own acknowledge needs three reg_clk edges after its start.
+  reg [1:0] start_edges = 2'd0;
+
+  always @($global_clock) begin
+    if (xfer_req && !past_xfer_req)
+      start_edges <= 2'd0;
+    else if (reg_edge && start_edges != 2'd3)
+      start_edges <= start_edges + 2'd1;
+  end
+
   // ---------------------------------------------------------------- rules
   wire ack_rise = reg_ack && !past_reg_ack;
 
@@ -337,7 +352,7 @@ module reg_port_ack #(
       ack_of_access  : assert (performed);
     end
 
-    if (reg_ack && !request_we)
+    if (reg_ack && read_done)
       rdata_of_access : assert (reg_rdata == read_word);
 
     ack_in_time : assert (wait_edges < ACK_EDGES_MAX);
@@ -350,6 +365,7 @@ module reg_port_ack #(
       read_after_quiet_cut : cover (quiet_cut && !request_we && !test_mode);
       test_read_after_quiet_cut : cover (quiet_cut && !request_we && test_mode);
       ack_at_bound : cover (wait_edges == ACK_EDGES_MAX - 1);
+      ack_one_edge_after_start : cover (start_edges == 2'd0 && xfer_req);
     end
   end
 
