@@ -1038,8 +1038,8 @@ entries. The two inductions over the slot ring (``strobe_manager_slot_rule``
 and ``frame_builder_slot_release``) take two to three minutes each at nine
 entries, against 14 to 18 s at five, so they run in ``make proofs-slots``,
 which ``make signoff`` runs and CI does not. The register port proof and
-its cover take about two minutes each, and PDR's time moved between 1 and
-13 minutes as the harness was written, so they run in ``make
+its cover take over a minute each, and PDR's time moved between 1 and 13
+minutes as the harness was written, so they run in ``make
 proofs-port``, which ``make signoff`` also runs. The bad cases of all three
 stay in ``make proofs-mutants-bad``.
 
@@ -1057,7 +1057,8 @@ Proof                            Rules assumed                          Bad case
 reg_port_ack                     six clk edges or more per reg_clk      the port before its mend, in
                                  cycle, reset lengths of section 6 of   either mode and in operation alone
                                  the interface at any time, test_mode
-                                 held, four-phase master
+                                 changed only in rst_n, four-phase
+                                 master
 frame_builder_trailer_reset      rst_n low for at least 8 clk edges     rst_n between two clk edges
 region_unit_reset_release        ready, read enable and masks at 0      ALMOST_FULL free during the release
                                  and ALMOST_FULL at 0x0C0 for the
@@ -1091,7 +1092,8 @@ proof shows that this holds the handshake at every reg_clk period. reg_clk
 is a free input whose cycles hold six clk edges or more and have no upper
 bound, so a whole rst_n pulse can fall between two reg_clk edges. rst_n and
 reg_rst_n fall at any step and last at least 8 clk edges and 3 reg_clk
-edges. test_mode takes either value at power-up and holds it. The master launches
+edges. test_mode takes either value and changes only while rst_n is
+asserted or in the step of its release. The master launches
 at reg_clk edges and keeps the four-phase rules listed in the table of
 assumed rules below. The status inputs of the register file are free in
 every step, so every read returns a free word. The proof shows five rules
@@ -1123,7 +1125,7 @@ synchronizers are bypassed, so neither case is slower. The cover task
 (reach) reaches an acknowledge at the sixth edge at step 97 (ack_at_bound),
 so the bound is tight. It also reaches a read acknowledged again after an
 rst_n that cut its acknowledge while the master held reg_req, with no
-reg_clk edge inside that rst_n, at step 119 in test mode and at step 163 in
+reg_clk edge inside that rst_n, at step 119 in test mode and at step 139 in
 operation.
 
 A state between two reg_clk edges can last for any number of steps, so no
@@ -1145,26 +1147,25 @@ covers it.
 
 The bad cases run the same proof on the port of commit 91fa6ce, made by
 formal/reg_port_ack_premend.patch, and PDR finds a failing trace in each.
-Task ``premend`` leaves test_mode free, and its trace has it at 1. The clk
-side performs a read, and rst_n falls at the reg_clk edge at which the first
-synchronizer stage takes its acknowledge. The old acknowledge synchronizer
-belongs to the register-port reset alone, so the acknowledge reaches
-ack_seen at the one edge inside rst_n. In test mode core_ready follows rst_n
-and retry was never set, so the first edge after rst_n completes the held
-request on that acknowledge, in the cycle in which the clk side performs
-the read again, and reg_rdata takes the word read before the reset
-(ack_of_access at step 87). Task ``premend_operation`` holds test_mode at 0
-and lets the master drop no request before it has seen reg_ack. The master
-sees reg_ack at the reg_clk edge at which rst_n falls and lowers reg_req,
-and no edge falls inside rst_n. The first edge after rst_n finds reg_req
-low, so the voided term does not clear ack_raised, and when core_ready
-returns at the second edge reg_ack rises again with no request held and no
-access since the reset (ack_on_request and ack_of_access at step 153).
+Task ``premend`` leaves test_mode free, and its trace ends in test mode.
+The old port completes a read at the reg_clk edge at which rst_n falls, and
+its reg_ack, which is ack_raised AND core_ready, hides it. The master drops
+the request at that edge, which a reg_rst_n had cut earlier. No reg_clk
+edge falls inside rst_n, so nothing clears ack_raised, and because
+core_ready follows rst_n in test mode, reg_ack rises with rst_n, between
+reg_clk edges, with no request held and no access since the reset
+(ack_on_request and ack_of_access at step 138). Task ``premend_operation``
+holds test_mode at 0 and lets the master drop no request before it has
+seen reg_ack. The master sees reg_ack at the reg_clk edge at which rst_n
+falls and lowers reg_req, and no edge falls inside rst_n. The first edge
+after rst_n finds reg_req low, so the voided term does not clear
+ack_raised, and when core_ready returns at the second edge reg_ack rises
+again with no request held and no access since the reset (ack_on_request
+and ack_of_access at step 151).
 
 The proof models each synchronizer as two ideal flops, so a metastable
-first stage, which can add a cycle of its clock, is not modelled. A change
-of test_mode while rst_n is asserted, which section 8 of the interface
-allows, is not covered, nor is scan shift.
+first stage, which can add a cycle of its clock, is not modelled. scan_en
+is held at 0, so scan shift is not covered.
 
 ``frame_builder_trailer_reset`` compares FRAME_COUNT with a copy whose
 trailer flag has no reset. Because rst_n spans at least one clk edge, at
@@ -1283,10 +1284,8 @@ more, with no longest period                                             1: reg_
 reg_rst_n low for 3 reg_clk edges and    reg_port_ack                    the interface specification,
 more, and either reset asserted at any                                   section 6
 step
-test_mode held from power-up             reg_port_ack                    the interface specification, section
-                                                                         1 (static); section 8 also lets it
-                                                                         change while rst_n is asserted, which
-                                                                         is not covered
+test_mode changes only while rst_n is    reg_port_ack                    the interface specification,
+asserted                                                                 section 8
 reg_req raised once reg_ack is seen      reg_port_ack                    the interface specification, section
 low, and held with its address,                                          5.1
 direction and data until reg_ack is
@@ -1375,20 +1374,19 @@ in 22 min 34 s. The register port rows come from runs on the mended port of
 commit 8edd873, not pinned, on a shared machine. There ``make -j2
 proofs-mutants proofs-mutants-bad`` ran with the other formal targets of CI
 and all of them ended in 3 min 14 s, ``make -j2 proofs-slots`` took 2 min
-30 s and ``make proofs-port`` 3 min 16 s on one job. Every other proof
+30 s and ``make proofs-port`` 2 min 24 s on one job. Every other proof
 passed, and every other bad case failed at the step that the table gives.
 Depths and failure steps count half clk cycles.
 
 ===============================  =================  ======  =====  ==================================
 Proof                            Task               Mode    Depth  Result
 ===============================  =================  ======  =====  ==================================
-reg_port_ack                     proof              PDR            PASS in 1 min 46 s to 2 min 19 s
-                                                                   (proofs-port)
+reg_port_ack                     proof              PDR            PASS in 1 min 12 s (proofs-port)
 reg_port_ack                     reach              cover   180    four covers reached at steps 97,
-                                                                   109, 119 and 163 in 1 min 27 s to
-                                                                   1 min 28 s (proofs-port)
-reg_port_ack                     premend            PDR            fails at step 87 in 6 s
-reg_port_ack                     premend_operation  PDR            fails at step 153 in 7 s
+                                                                   109, 119 and 139 in 1 min 10 s
+                                                                   (proofs-port)
+reg_port_ack                     premend            PDR            fails at step 138 in 5 s
+reg_port_ack                     premend_operation  PDR            fails at step 151 in 6 s
 frame_builder_trailer_reset      proof              prove   2      PASS in under 1 s
 frame_builder_trailer_reset      short_reset        bmc     12     fails at step 8 in under 1 s
 region_unit_reset_release        proof              prove   9      PASS in 2 to 3 s

@@ -71,11 +71,12 @@ module reg_port_ack #(
   wire reg_edge = reg_clk && !past_reg_clk;
 
   // ---------------------------------------------------------------- power-up and test mode
-  // test_mode is static: either value, held from power-up on.
+  // test_mode takes either value and changes only while rst_n is asserted,
+  // or in the step of its release.
   always @* begin
     if (first_step)
       assume (!reg_clk && !rst_n && !reg_rst_n && !reg_req);
-    else
+    else if (rst_n && past_rst_n)
       assume (test_mode == past_test_mode);
     if (!TEST_MODE_FREE)
       assume (!test_mode);

@@ -250,7 +250,7 @@ runs (specification, section 11.2). Release 1.2's commit c905f89 passed in
 | `make check-all` | the project's own checks and their bad cases |
 | `make power-report`, `load-activity` | the workload power of a sign-off power folder (`POWER_DIR`) by group and unit with the flops' clock-pin share, and the fraction of workload cycles in which each register group loads (specification, section 10.10) |
 | `make cell-area` | the final standard-cell area by class and unit, and the height that 52% needs |
-| `make proofs-mutants`, `proofs-mutants-bad`, `proofs-slots`, `proofs-port` | the SBY proofs of the surviving mutants and of the rules that they assume, the region's write rule on both revisions among them, and their bad cases; the two slot-ring inductions, about 3 minutes each at nine entries, run in `proofs-slots`, and the register port's PDR proof and cover, about 3 minutes, in `proofs-port`; `make signoff` runs both and CI leaves them out, and their bad cases stay in CI |
+| `make proofs-mutants`, `proofs-mutants-bad`, `proofs-slots`, `proofs-port` | the SBY proofs of the surviving mutants and of the rules that they assume, the region's write rule on both revisions among them, and their bad cases; the two slot-ring inductions, about 3 minutes each at nine entries, run in `proofs-slots`, and the register port's PDR proof and cover, 2 to 3 minutes, in `proofs-port`; `make signoff` runs both and CI leaves them out, and their bad cases stay in CI |
 | `make bench-test-mode-bad` | bench run `test=regreset,seed=11` on the frozen RTL of commit 45a8bda, which must fail on the test-mode register check alone (`make signoff`) |
 | `make bench-count-mutants`, `bench-count-check-bad`, `bench-ready-mutant` | run `test=bufferfull` on a copy for every word count of every slot entry (72 at STROBE_SLOTS = 8) with bit 7 inverted, each of which must fail; the run at STROBE_SLOTS = 9, which must pass, and held to ten strobes, which must fail on the word-count check; and a copy per region with bit 3 of the ready-count increment stuck at 0, each of which must fail (`make signoff`) |
 | `make gating-equiv`, `gating-equiv-fast`, `gating-equiv-bad` | bounded equivalence checks, covers and proofs of every clock-gated unit, the gate wrapper and the top-level wiring against the frozen RTL of commit 45a8bda (about 11 minutes on two cores), the fast ones that CI runs, and their bad case |
