@@ -1146,22 +1146,35 @@ task reaches it at step 109 (ack_one_edge_after_start), and the proof
 covers it.
 
 The bad cases run the same proof on the port of commit 91fa6ce, made by
-formal/reg_port_ack_premend.patch, and PDR finds a failing trace in each.
-Task ``premend`` leaves test_mode free, and its trace ends in test mode.
-The old port completes a read at the reg_clk edge at which rst_n falls, and
-its reg_ack, which is ack_raised AND core_ready, hides it. The master drops
-the request at that edge, which a reg_rst_n had cut earlier. No reg_clk
-edge falls inside rst_n, so nothing clears ack_raised, and because
-core_ready follows rst_n in test mode, reg_ack rises with rst_n, between
-reg_clk edges, with no request held and no access since the reset
-(ack_on_request and ack_of_access at step 138). Task ``premend_operation``
-holds test_mode at 0 and lets the master drop no request before it has
-seen reg_ack. The master sees reg_ack at the reg_clk edge at which rst_n
-falls and lowers reg_req, and no edge falls inside rst_n. The first edge
-after rst_n finds reg_req low, so the voided term does not clear
-ack_raised, and when core_ready returns at the second edge reg_ack rises
-again with no request held and no access since the reset (ack_on_request
-and ack_of_access at step 151).
+formal/reg_port_ack_premend.patch. Task ``premend`` leaves test_mode free,
+and task ``premend_operation`` holds it at 0 and lets the master drop no
+request before it has seen reg_ack. PDR's time limits follow the load of
+the machine, so the trace that it returns, and its step, vary between runs.
+Every run so far has failed in one of three ways, each an acknowledge that
+outlives the rst_n that cut it:
+
+* In test mode the old port completes a read at the reg_clk edge at which
+  rst_n falls, and its reg_ack, which is ack_raised AND core_ready, hides
+  it. The master drops the request at that edge, which a reg_rst_n had cut
+  earlier. No reg_clk edge falls inside rst_n, so nothing clears
+  ack_raised, and because core_ready follows rst_n in test mode, reg_ack
+  rises with rst_n, between reg_clk edges, with no request held and no
+  access since the reset (``premend``, ack_on_request and ack_of_access at
+  step 138 or 156).
+* In operation the master sees reg_ack at the reg_clk edge at which rst_n
+  falls and lowers reg_req, and no edge falls inside rst_n. The first edge
+  after rst_n finds reg_req low, so the voided term does not clear
+  ack_raised, and when core_ready returns at the second edge reg_ack rises
+  again with no request held (``premend_operation``, ack_on_request and
+  ack_of_access at step 151).
+* In operation rst_n falls at the reg_clk edge at which the first
+  synchronizer stage takes the acknowledge of a read, no further edge falls
+  inside it, and the master holds reg_req. The old acknowledge synchronizer
+  belongs to the register-port reset alone and keeps the acknowledge. The
+  second edge after rst_n sets retry while core_ready is still low, the
+  clk side has performed the read again by then and keeps ack_seen high,
+  so retry never clears and reg_ack never rises again
+  (``premend_operation``, ack_in_time at step 168).
 
 The proof models each synchronizer as two ideal flops, so a metastable
 first stage, which can add a cycle of its clock, is not modelled. scan_en
@@ -1385,8 +1398,10 @@ reg_port_ack                     proof              PDR            PASS in 1 min
 reg_port_ack                     reach              cover   180    four covers reached at steps 97,
                                                                    109, 119 and 139 in 1 min 10 s
                                                                    (proofs-port)
-reg_port_ack                     premend            PDR            fails at step 138 in 5 s
-reg_port_ack                     premend_operation  PDR            fails at step 151 in 6 s
+reg_port_ack                     premend            PDR            fails at step 138 or 156 in 3 to
+                                                                   5 s
+reg_port_ack                     premend_operation  PDR            fails at step 151 or 168 in 5 to
+                                                                   6 s
 frame_builder_trailer_reset      proof              prove   2      PASS in under 1 s
 frame_builder_trailer_reset      short_reset        bmc     12     fails at step 8 in under 1 s
 region_unit_reset_release        proof              prove   9      PASS in 2 to 3 s
