@@ -1299,10 +1299,10 @@ more, and either reset asserted at any                                   section
 step
 test_mode changes only while rst_n is    reg_port_ack                    the interface specification,
 asserted                                                                 section 8
-reg_req raised once reg_ack is seen      reg_port_ack                    the interface specification, section
-low, and held with its address,                                          5.1
-direction and data until reg_ack is
-seen high
+reg_req launched at reg_clk edges,       reg_port_ack                    the interface specification, section
+raised once reg_ack is seen low, and                                     5.1
+held with its address, direction and
+data until reg_ack is seen high
 a request cut by a falling reg_rst_n     reg_port_ack                    the interface specification, sections
 may be dropped, and one raised while                                     6.2 and 7
 reg_rst_n is asserted is held
@@ -1893,6 +1893,14 @@ frame_builder   24     pass in 4 min 41 s       pass in 1 min 23 s (PDR)
 rdo_periphery   40     pass in 8 min 50 s       pass in 4 s (k-ind.)
 region_marker          not run                  pass in 2 s (PDR)
 ==============  =====  =======================  ==========================  =====================
+
+The checks were run again on the mended register port of commit 8edd873,
+with the frame builder's scan_enable held at 0 and compared at the top
+level, by ``make -j2 eco-equiv``, not pinned, on a shared machine. All 12
+passed in 63 min 25 s: the region unit's bounded check in 48 min 6 s, the
+strobe manager's in 56 min 25 s, the frame builder's in 3 min 42 s and its
+proof in 2 min 21 s, the top level's in 8 min 29 s, and the cover at step
+23.
 
 The frame builder's check is single-clock, so its depth counts clk cycles.
 The region unit's bounded check runs on abc bmc3, the others and the cover
