@@ -1001,14 +1001,12 @@ mutated region, and the unmutated copy passes (``make bench-ready-mutant``).
 Runs ``test=slots``, ``test=backtoback`` and ``test=workload`` also fail on
 the copy in region 4.
 
-On the RTL at STROBE_SLOTS = 8 the sign-off draw catches 28 of 30 and 18
-of 20, with one more mutant proved to change no output (runs/, run 27).
-The four survivors are the pending gate, reset synchronizer, register port
-and trailer rows of the table above, each proved.
-
-The mended register port of commit 8edd873 (section 11.2) has neither
-retry nor the voided term, so the two register port rows name logic that
-it no longer holds. The sign-off draw has not been run on the mended RTL.
+On the RTL at STROBE_SLOTS = 8 with the mended register port (section 7)
+the sign-off draw catches 28 of 30 and 19 of 20, with one more mutant
+proved to change no output (runs/, run 28). The three survivors are the
+pending gate, reset synchronizer and trailer rows of the table above, each
+proved. The two register port rows are of the port before its mend, which
+has neither retry nor the voided term.
 
 The same check on the ECO revision draws two mutants of its new logic in
 region_unit that the first ECO testbench missed: the start gate's term NOT
@@ -1317,8 +1315,8 @@ rst_n low at the start: in the first     every proof                     the int
 step or clk cycle, or for 8 clk edges                                    section 6
 and more
 a reg_clk cycle holds six clk edges or   reg_port_ack                    the interface specification, section
-more, with no longest period                                             1: reg_clk 50 ns against clk 7.518
-                                                                         ns, 6.65 clk cycles
+more, with no longest period                                             1: reg_clk 50 ns or longer against
+                                                                         clk 7.518 ns, 6.65 clk cycles or more
 reg_rst_n low for 3 reg_clk edges and    reg_port_ack                    the interface specification,
 more, and either reset asserted at any                                   section 6
 step
