@@ -50,3 +50,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pc
 27_slots8_candidate,2026-12-27,b29d35f,signoff base --record (FAIL: lock listed; electrical 6 pins over slew limit; check-all OPEN: check-aspect),0.164,0.000,0.023,0,0,836382,51.44
 27_slots8_candidate,2026-12-27,b29d35f,signoff ECO --record (FAIL: lock listed; slack setup -0.636 ns at 4 endpoints; 645 cells added),-0.636,n/a,0.031,0,0,n/a,n/a
 27_slots8_candidate,2026-12-27,b29d35f,eco-check-all (OPEN: check-aspect; correlation within 5 ps),-0.636,n/a,0.031,0,0,842357,51.68
+28_port_mend_585,2026-12-27,163369b,place (585.90 um; placed setup at slow),-0.135,-0.882,n/a,n/a,n/a,n/a,n/a
+28_port_mend_585,2026-12-27,163369b,cts (24 rebuffer cells in chains removed),-0.161,n/a,0.042,n/a,n/a,n/a,n/a
+28_port_mend_585,2026-12-27,163369b,global route after repair,0.032,n/a,0.056,0,n/a,n/a,n/a
+28_port_mend_585,2026-12-27,a57f14e,signoff base --record (PASS; check-all OPEN: check-aspect),0.164,0.000,0.021,0,0,838173,51.85
+28_port_mend_585,2026-12-27,8ac54e9,signoff ECO --record (PASS; 607 cells added, 13 moved; eco-check-all OPEN: check-aspect),0.096,0.000,0.022,0,0,843636,52.06

@@ -17,29 +17,24 @@ revisions, and `signoff run --release` passed for both). **Release 1.1 is
 commit 1b8c9ab** (run 18), and **release 1.0 is commit c5345be** (run 15).
 Each builds from its own commit.
 
-**Main is a candidate for release 1.3 at STROBE_SLOTS = 8 and is not signed
-off.** The flow's synthesis of release 1.2's RTL gave 27,250, 30,111 and
-35,809 logic cells at STROBE_SLOTS 4, 8 and 16 (run 26), so 8 is the value
-nearest the planned 31,000 (specification, section 10.1). It is set once,
-in `rtl/rdo_config_pkg.sv`, which the RTL, the makes and every proof
-harness read. The testbench's buffer-full run now reads the slot entry
-count from STATUS and takes every word count of every entry past 128 words
-(design review, DR-20), so `tb/rdo_periphery_tb.sv` differs from its
-locked copy until it is locked again, which `signoff/pending` lists. Every
-bounded depth and cover was derived again for nine entries (DR-21, DR-22),
-and the central fence has a second box over region 2's logic (DR-23).
-
-The first full pass of both revisions at STROBE_SLOTS = 8 (run 27) was
-built at 589.68 um, main's height, and gives the candidate's figures below.
-Its cell area needs 583.40 um at 52%, so by the rule of specification
-section 10.4 release 1.3 is to be 155 rows, 585.90 um, high. A placement at
-that height failed the placement gate (run 27, section 2.3), so main stays
-at 589.68 um until the placement is mended and the development build is run
-again at 585.90 um. Run 27 is not signed off: besides the listed lock, the
-base fails the slew limit on 6 pins and the ECO misses setup by 0.636 ns
-(open items). The chip-level changes of release 1.3 are listed in the
-integration notes (doc/integration.rst, section 11). Main also adds the
-proof `region_unit_write_rule` after release 1.2 (commit fd3ae62, run 25).
+**Main is the candidate for release 1.3 and is not yet a release.** It
+moves the block to STROBE_SLOTS = 8, the value whose cell count is nearest
+the planned 31,000 (run 26, specification section 10.1), set once in
+`rtl/rdo_config_pkg.sv`, which the RTL, the makes and every proof harness
+read. The die is 585.90 um high, the 155 rows that the rule of
+specification section 10.4 gives for the cell area, and the central fence
+has a second box over region 2's logic (design review, DR-23). Main also
+mends the register port: its acknowledge state is cleared while the clk
+side is in reset, so that a transfer cut by rst_n is acknowledged once,
+after the reset, at any reg_clk period of 50 ns or longer and in test mode
+(specification, section 7). Every RTL assertion is disabled while scan_en
+is 1. Both revisions were rebuilt from synthesis on main and signed off
+with `--record` in run 28: SIGNOFF PASS for the base and for the ECO, and
+`make check-all` and `make eco-check-all` OPEN on check-aspect alone. The
+testbench is no longer a locked file and is to be locked again from this
+version, after which the literal `make signoff` and the release runs make
+release 1.3. The chip-level changes of release 1.3 are listed in the
+integration notes (doc/integration.rst, section 11).
 
 Release 1.2 gates the clock of the register groups that hold most of the
 time, 338 gates over 3,689 of the 7,545 flops, drops 736 assertion history
@@ -59,7 +54,9 @@ The block has two revisions with the same outline, pins and pin order:
 - The base revision (`signoff/rdo_periphery.toml`). Its RTL is that frozen
   at commit 45a8bda with clock gates in the cluster builders, region
   buffers and strobe manager, each unit proved equal to the frozen one
-  cycle for cycle in functional mode (`make gating-equiv`).
+  cycle for cycle in functional mode (`make gating-equiv`), and with the
+  register port mended, which the top-level check reads on both sides
+  (specification, section 11.3).
 - The ECO revision (`signoff/rdo_periphery_eco.toml`), which adds the
   truncation mode of specification section 12 as a functional ECO on the
   base's routed database. With CONTROL bit 0 at 0 it behaves as the base,
@@ -70,70 +67,67 @@ changing the base's function (doc/integration.rst, section 9).
 
 ## Targets and results
 
-Each figure names the run in `runs/` that gave it. Run 27 is the first
-full pass of the candidate at STROBE_SLOTS = 8, built at 589.68 um and
-signed off with `--record`. Run 24 is the literal `make signoff` of
-release 1.2, whose final databases are byte for byte those of run 23.
+Each figure names the run in `runs/` that gave it. Run 28 built both
+revisions of the candidate from synthesis at 585.90 um and signed each off
+with `--record`. Run 24 is the literal `make signoff` of release 1.2, whose
+final databases are byte for byte those of run 23.
 
-| Target | Required | Candidate base (run 27) | Candidate ECO (run 27) | Release 1.2 base (run 24) | Release 1.2 ECO (run 24) |
+| Target | Required | Candidate base (run 28) | Candidate ECO (run 28) | Release 1.2 base (run 24) | Release 1.2 ECO (run 24) |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL: lock (listed), electrical (6 pins over the slew limit on 2 nets) | FAIL: lock (listed), slack (setup -0.636 ns at 4 endpoints) | PASS | PASS |
-| Core clock, setup at slow | 7.518 ns | slack 0.164 ns (func), 19.08 ns (shift) | slack -0.636 ns (func, region 2 pending to done_fault), 19.08 ns (shift) | 0.676 ns, 19.16 ns | 0.662 ns, 19.16 ns |
-| Hold in both modes at slow and fast | slack >= 10 ps | 0.023 (func, fast), 0.109 (func, slow), 0.023 (shift, fast), 0.109 (shift, slow) ns | 0.031, 0.122, 0.031, 0.122 ns | 0.025, 0.127, 0.025, 0.127 ns | 0.024, 0.124, 0.024, 0.124 ns |
-| Clock-gating checks on every gate's enable | met at slow and fast | 370 of 370 gates, setup 0.523 ns, hold 0.224 ns | 370 of 370 gates, setup 0.466 ns, hold 0.226 ns | 338 of 338, 1.48 ns, 0.223 ns | 338 of 338, 1.48 ns, 0.226 ns |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Core clock, setup at slow | 7.518 ns | slack 0.164 ns (func), 22.49 ns (shift) | 0.096 ns, 22.52 ns | 0.676 ns, 19.16 ns | 0.662 ns, 19.16 ns |
+| Hold in both modes at slow and fast | slack >= 10 ps | 0.021 (func, fast), 0.109 (func, slow), 0.021 (shift, fast), 0.109 (shift, slow) ns | 0.022, 0.114, 0.022, 0.114 ns | 0.025, 0.127, 0.025, 0.127 ns | 0.024, 0.124, 0.024, 0.124 ns |
+| Clock-gating checks on every gate's enable | met at slow and fast | 370 of 370 gates, setup 0.542 ns, hold 0.237 ns | 370 of 370, 0.526 ns, 0.237 ns | 338 of 338, 1.48 ns, 0.223 ns | 338 of 338, 1.48 ns, 0.226 ns |
 | Flow's final slack against sign-off's | within 5 ps | within 5 ps in all 8 figures | within 5 ps in all 8 | 0.0 ps | 0.0 ps |
-| Slew, capacitance and fanout limits | every pin | 6 pins over the slew limit at slow (2.768 ns against 2.507) | met (the ECO buffers the two drivers) | met | met |
-| Port budgets and skew at port registers | locked limits | pass, port skew 0.234 ns | pass, port skew 0.250 ns | 0.191 ns | 0.190 ns |
-| Clock slew at typical | <= 150 ps | 115 ps | 133 ps | 75 ps | 75 ps |
-| Clock skew at the registers (sign-off) | | 0.460 ns, latency 2.807 ns | 0.465 ns, latency 2.821 ns | 0.317 ns, 2.603 ns | 0.315 ns, 2.606 ns |
+| Slew, capacitance and fanout limits | every pin | met | met | met | met |
+| Port budgets and skew at port registers | locked limits | pass, port skew 0.199 ns | pass, port skew 0.186 ns | 0.191 ns | 0.190 ns |
+| Clock slew at typical | <= 150 ps | 99 ps | 100 ps | 75 ps | 75 ps |
+| Clock skew at the registers (sign-off) | | 0.350 ns, latency 2.805 ns | 0.337 ns, latency 2.811 ns | 0.317 ns, 2.603 ns | 0.315 ns, 2.606 ns |
 | Output throughput | >= 0.99 words per cycle | 1.00 | 1.00 (also 1.00 with truncation on) | 1.00 | 1.00 |
-| Cell count (logic cells) | about 31,000 | 30,111 at STROBE_SLOTS = 8 | 30,281 | 27,250 at 4 | 27,599 |
-| ECO size | <= 797 added, <= 797 moved (2% of 39,850, below run 27's base of 40,276) | | 645 added, 0 moved, 139 removed | | 582 added of 725 |
-| Outline | 4608 um wide, 12 to 1 within 10%, die area at most 2,786,919 um2 | 4608 x 589.68 um, 2,717,245 um2, 7.81 to 1 (aspect missed) | unchanged from the base | 4608 x 559.44 um, 8.24 to 1 | the same |
-| Central fence and region 2's logic, placed density | near 60% or below | 55.7% and 32.2% | | 48.4% (one box) and 57.0% | |
-| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 51.44% | 51.68% | 52.00% | 52.19% |
-| Static IR drop | <= 3% per rail | 0.13% | 0.13% | 0.10% | 0.10% |
+| Cell count (logic cells) | about 31,000 | 30,092 at STROBE_SLOTS = 8 | 30,287 | 27,250 at 4 | 27,599 |
+| ECO size | <= 797 added, <= 797 moved (2% of 39,850, below run 27's base of 40,276) | | 607 added, 13 moved, 128 removed, 22 resized | | 582 added of 725 |
+| Outline | 4608 um wide, 12 to 1 within 10%, die area at most 2,786,919 um2 | 4608 x 585.90 um, 2,699,827 um2, 7.86 to 1 (aspect missed) | unchanged from the base | 4608 x 559.44 um, 8.24 to 1 | the same |
+| Central fence and region 2's logic, placed density | near 60% or below | 56.2% and 31.1% | | 48.4% (one box) and 57.0% | |
+| Utilization (cells and SRAMs over the core outside the notch) | 51 to 53% | 51.85% | 52.06% | 52.00% | 52.19% |
+| Static IR drop | <= 3% per rail | 0.11% | 0.11% | 0.10% | 0.10% |
 | DRC (main and extra rules), LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0, pass | 0, pass |
 | Testbench runs on the RTL, the synthesized and the final netlist | every run passes | 12, 12 and 12 of 12 | 12, 12 and 12 of 12 | 12 of 12 each | 12 of 12 each |
 | Coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| Power on the workload at typical | at most 76.9 mW (10% below release 1.1) | 52.8 mW | 54.0 mW | 52.0 mW | 52.7 mW |
-| Wire length | | 2.750 m | 2.864 m | 2.334 m | 2.441 m |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| Power on the workload at typical | at most 76.9 mW (10% below release 1.1) | 53.1 mW | 54.3 mW | 52.0 mW | 52.7 mW |
+| Wire length | | 2.775 m | 2.892 m | 2.334 m | 2.441 m |
 | Project checks (`make check-all`, `eco-check-all`) | pass or listed | OPEN on check-aspect alone | OPEN on check-aspect alone | OPEN on check-aspect | OPEN on check-aspect |
 
 ## Open items
 
-- The candidate is not signed off. Run 27 is a development build at
-  589.68 um, one row above the 585.90 um that its own cell area gives by
-  the rule of specification section 10.4. A placement at 585.90 um failed
-  the placement gate: three repair buffers in the SRAM keep-out corner
-  under the fence's side box were legalized 108 to 159 um away, and four
-  central flops at the seam of the column and the side box about 20 um
-  (runs/, run 27, section 2.3). The placement must be mended and both
-  revisions built and signed off again at 585.90 um before the bench is
-  locked again and release 1.3 is made.
-- Run 27's base fails sign-off's slew limit on 6 pins of 2 nets at slow
-  (2.768 ns against 2.507 ns at the loads of _22292_, and 2.540 ns on one
-  net of the frame builder's fill logic). The post-route repair buffers a
-  driver over its capacitance limit but not one over its slew limit. The
-  ECO's timing stage buffers the same two drivers, and the ECO passes the
-  slew limit. A first change that buffered them in the base's post-route
-  repair still left 2.77 ns in the flow's final report, and it was not
-  kept (runs/, run 27, section 2.4).
-- Run 27's ECO misses setup by 0.636 ns at slow on 4 endpoints, on region
-  2's path from the pending-column scan into done_fault. Two base gates of
-  drive 1 that the patch kept now drive the patch cells over long wires,
-  and the ECO's timing stage resizes only patch cells (runs/, run 27,
-  section 2.5).
-- `tb/rdo_periphery_tb.sv` differs from its locked copy (design review,
-  DR-20), so the sign-off command fails its lock check. The difference is
-  listed in `signoff/pending` under `lock:files`, and CI judges it with
-  `checks/lock_listed.py`.
-- The aspect ratio is 7.81 to 1 in run 27 (7.86 to 1 at 585.90 um), not
-  12 to 1 within 10%, and check-aspect fails on it in both revisions
-  (listed in `signoff/pending`). At 52% the 836,382 um2 of standard cells
-  need 583.40 um, and 384 um leaves 387,356 um2, less than the 504,871 um2
-  of the 7,949 scan flops alone (specification, section 10.5).
+- Release 1.3 is not made yet. The testbench is to be locked again from
+  this version, and then the literal `make signoff` and the sign-off
+  command's release runs are to be made on the locked files.
+- The aspect ratio is 7.86 to 1 at 585.90 um (run 28), not 12 to 1 within
+  10%, and check-aspect fails on it in both revisions (listed in
+  `signoff/pending`). At 52% the 838,173 um2 of standard cells need
+  584.19 um, and 384 um leaves 387,356 um2, less than the 504,817 um2 of
+  the 7,948 scan flops alone (specification, section 10.5).
+- The testbench's scan shift sequence shows a hit in one column of sixteen
+  with a seed of its own, because plain random inputs fired the old RTL's
+  assertion read_when_empty in none of 580 sequences. It fires on the old
+  RTL every time, but it shows that one mechanism only. Its register port
+  check at reg_clk 100 ns catches the old port's lock-up only where rst_n
+  falls within 3.6 ns after a reg_clk edge, which its point at 1 ns hits
+  for every seed tried but which depends on the clk phase, and each sweep
+  reports only its first failing point (runs/, run 28, section 2.6).
+- The register port proof models each synchronizer as two ideal flops, so
+  metastability is not modelled, and it does not cover scan shift. A master
+  that keeps reg_req high after it has seen reg_ack and then meets a reset
+  may have changed its address and data, for which the interface names no
+  repeated access, and the proof accepts any access then. A request that a
+  falling reg_rst_n cut and that the master drops at the very edge at
+  which the port starts it leaves its acknowledge in the synchronizer, and
+  the next request is acknowledged one edge after its start. The answer is
+  still right, because a reg_clk cycle holds six clk edges or more, and the
+  proof covers the case (specification, section 11.2). No check flags a
+  harness that leaves the new scan_enable input of the frame builder or the
+  region arbiter unconnected.
 - The register file's own default for the width of the slots-held count
   (`SLOT_COUNT_BITS = 4` in `rtl/reg_file.sv`) does not follow
   `rdo_config_pkg`. It is right at STROBE_SLOTS = 8, and the top level
@@ -170,8 +164,8 @@ release 1.2, whose final databases are byte for byte those of run 23.
   covers that case on the netlist (`check-scan-capture-bad`).
 - The equivalence harnesses of the gated units and of the ECO share about
   60 lines of unit port shells and miters (formal/gating and eco/equiv).
-- Three gate-level runs of the bench take more than the 40 s that the
-  design file gives a run at RTL: regreset on the base's final netlist
+- Three gate-level runs of the bench took more than the 40 s that the
+  design file gives a run at RTL in run 24: regreset on the base's final netlist
   (about 50 s), and regreset (55 s) and the truncation mode run with
   truncation_id_codes (93 s) on the ECO's. The sign-off command gives a
   gate-level run 20 minutes, so they pass.
@@ -215,31 +209,33 @@ other at -O1, as the sign-off command compiles them
 take as long as before. The simulation options are otherwise those of the
 sign-off command's bench check.
 
-A clean clone of main at d30fabc, the candidate at STROBE_SLOTS = 8,
-passed in 18.7 minutes (1,122 s) with an empty HOME and the locked files
-beside it, pinned to two cores, while both revisions' sign-off runs and the
-proofs of make signoff held twelve other cores (runs/, run 27). The two
-parallel lines of `make ci` ended as the next table gives, in minutes from
-the start, read from the times at which each target's output was printed
-(the flow's first stages were not timed apart).
+A clean clone of main at 394ca99, whose later commits change only
+README, doc/ and runs/, passed in 21.5 minutes (1,292 s) with an empty
+HOME and the locked files beside it, pinned to two cores, while the ECO's
+sign-off run and the proofs of make signoff held ten other cores (runs/,
+run 28). The two parallel lines of `make ci` ended as the next table
+gives, in minutes from the start, read from the times at which each
+target's output was printed (the flow's first stages were not timed
+apart).
 
 | Part of `make ci` | Ended at |
 |---|---|
-| model tests, the ECO's model tests, patch and equivalence bad cases, the gating bad case, the lock's bad reports, the four-state check and the layout checks' bad cases | 0.4 |
-| synthesis, floorplan, placement and `flow-check` | 10.0 |
-| early sign-off run on the placed database | 11.7 |
-| function checks of `signoff` (the mutant draw alone 737 s) | 12.7 |
-| scan stage, `check-scan-stitched` and its capture bad case | 14.4 |
-| mutant proofs and the proofs of the rules that they assume, the write rule among them | 15.2 |
-| `eco-bench` (42 runs) | 17.5 |
-| the proofs' bad cases | 17.6 |
-| fast equivalence checks of the gated units | 18.7 |
+| model tests, the ECO's model tests, patch and equivalence bad cases, the gating bad case, the lock's bad reports, the four-state check and the layout checks' bad cases | 0.3 |
+| synthesis, floorplan, placement and `flow-check` | 12.3 |
+| function checks of `signoff` (the mutant draw alone 758 s) | 13.0 |
+| early sign-off run on the placed database | 14.1 |
+| mutant proofs and the proofs of the rules that they assume, the write rule among them | 14.5 |
+| scan stage, `check-scan-stitched` and its capture bad case | 16.8 |
+| `eco-bench` (42 runs) | 19.2 |
+| the proofs' bad cases, the register port's among them | 20.9 |
+| fast equivalence checks of the gated units and the frame builder | 21.4 |
 
 The function checks are the longest target, and the mutant draw is most of
-them. The two slot-ring inductions take about 3 minutes each at nine
-entries, so they left CI for `make proofs-slots`, which `make signoff`
-runs (specification, section 11.2). Release 1.2's commit c905f89 passed in
-15.1 minutes (903 s) alone on an idle machine (runs/, run 24).
+them. The two slot-ring inductions (about 3 minutes each at nine entries)
+and the register port's PDR proof (1 to 3 minutes) run in `make signoff`
+rather than CI, and their bad cases stay in CI (specification, section
+11.2). Release 1.2's commit c905f89 passed in 15.1 minutes (903 s) alone
+on an idle machine (runs/, run 24).
 
 | Target | What it does |
 |---|---|
@@ -252,8 +248,9 @@ runs (specification, section 11.2). Release 1.2's commit c905f89 passed in
 | `make cell-area` | the final standard-cell area by class and unit, and the height that 52% needs |
 | `make proofs-mutants`, `proofs-mutants-bad`, `proofs-slots`, `proofs-port` | the SBY proofs of the surviving mutants and of the rules that they assume, the region's write rule on both revisions among them, and their bad cases; the two slot-ring inductions, about 3 minutes each at nine entries, run in `proofs-slots`, and the register port's PDR proof and cover, 2 to 3 minutes, in `proofs-port`; `make signoff` runs both and CI leaves them out, and their bad cases stay in CI |
 | `make bench-test-mode-bad` | bench run `test=regreset,seed=11` on the frozen RTL of commit 45a8bda, which must fail on the test-mode register check alone (`make signoff`) |
+| `make bench-reg-port-bad`, `bench-shift-assert-bad` | bench run `test=reset,seed=10` on the RTL of commit 91fa6ce, before the register port's mend: with assertions off it must fail on the two register port checks alone, and with them on on the assertion read_when_empty in the shift sequence alone (`make signoff`) |
 | `make bench-count-mutants`, `bench-count-check-bad`, `bench-ready-mutant` | run `test=bufferfull` on a copy for every word count of every slot entry (72 at STROBE_SLOTS = 8) with bit 7 inverted, each of which must fail; the run at STROBE_SLOTS = 9, which must pass, and held to ten strobes, which must fail on the word-count check; and a copy per region with bit 3 of the ready-count increment stuck at 0, each of which must fail (`make signoff`) |
-| `make gating-equiv`, `gating-equiv-fast`, `gating-equiv-bad` | bounded equivalence checks, covers and proofs of every clock-gated unit, the gate wrapper and the top-level wiring against the frozen RTL of commit 45a8bda (about 11 minutes on two cores), the fast ones that CI runs, and their bad case |
+| `make gating-equiv`, `gating-equiv-fast`, `gating-equiv-bad` | bounded equivalence checks, covers and proofs of every clock-gated unit, the frame builder, the gate wrapper and the top-level wiring against the frozen RTL of commit 45a8bda, with the mended register port on both sides of the top-level check (about 21 minutes on two cores), the fast ones that CI runs, and their bad case |
 | `make eco-sources` | the ECO revision's sources: the frozen RTL, bench, model and tests with `eco/*.patch` applied, under `build/eco/src/` |
 | `make eco-test-model`, `eco-bench`, `eco-bench-bad` | the ECO's model tests and testbench (every base run with the mode off, the truncation runs with it on), and the bench's bad case, which `make signoff` runs |
 | `make eco-equiv`, `eco-equiv-bad` | bounded equivalence checks and proofs of every changed unit against the base RTL with the mode at 0 (the region unit's bounded check alone takes about 40 minutes), and their bad case |
