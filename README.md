@@ -27,8 +27,9 @@ has a second box over region 2's logic (design review, DR-23). Main also
 mends the register port: its acknowledge state is cleared while the clk
 side is in reset, so that a transfer cut by rst_n is acknowledged once,
 after the reset, at any reg_clk period of 50 ns or longer and in test mode
-(specification, section 7). Every RTL assertion is disabled while scan_en
-is 1. Both revisions were rebuilt from synthesis on main and signed off
+(specification, section 7). Every earlier release carries the fault that
+this mends (integration notes, section 11). Every RTL assertion is
+disabled while scan_en is 1. Both revisions were rebuilt from synthesis on main and signed off
 with `--record` in run 28: SIGNOFF PASS for the base and for the ECO, and
 `make check-all` and `make eco-check-all` OPEN on check-aspect alone. The
 testbench is no longer a locked file and is to be locked again from this
