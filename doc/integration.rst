@@ -107,9 +107,10 @@ fast (specification, section 10.8). The reg_clk tree carries a delay chain
 at its pin, so its registers reach the latency of the clk registers and the
 two clocks can share the scan clock in shift mode.
 
-The tree now holds 338 clock gates, which clock 3,689 of the 7,497 clk
-registers. Each gate hangs on a gate tree beside the tap of its span, and
-its registers on leaves below it. The gated registers are counted in the
+The tree of run 21 holds 338 clock gates, which clock 3,689 of the 7,497
+clk registers, and that of release 1.3 holds 370 (section 11). Each gate
+hangs on a gate tree beside the tap of its span, and its registers on
+leaves below it. The gated registers are counted in the
 mean of the table like any other, and in run 21 they arrive at 2.585 ns on
 average at slow against 2.621 ns for the others. A gate's own clock pin is
 reached before its registers, by 0.41 to 0.48 ns at slow (0.43 ns on
@@ -210,8 +211,8 @@ matrix. Software must then reset the readout with rst_n.
 
 Scan shift runs at 25 MHz on both clock ports with test_mode and scan_en at
 1. Chains 0 to 7 hold clk registers and chain 8 holds reg_clk registers.
-In test mode the reset pins act directly on the registers. The 338 clock
-gates open only with scan_en, so in a capture cycle (scan_en at 0,
+In test mode the reset pins act directly on the registers. Every clock
+gate opens only with scan_en, so in a capture cycle (scan_en at 0,
 test_mode at 1) each gate follows its functional enable, and the pattern
 generator must model the gates as latch-based gates with that enable. A
 configuration register then keeps its value unless the capture writes it.
@@ -407,6 +408,7 @@ STATUS slots held, largest value            5                       9
 die height (um)                             559.44                  585.90
 top-edge pins, y of the die edge (um)       559.44                  585.90
 notch height (um)                           335.66                  351.54
+clock gates in the tree                     338                     370
 ==========================================  ======================  ======================
 
 The width, the notch's x span, the pins, their order and their positions

@@ -278,8 +278,8 @@ once per request, loads read data into its own holding register and
 returns an acknowledge level through a two-stage synchronizer. Every path
 of the crossing is bounded by one clk period.
 
-The request level and the holding registers are cleared by reg_rst_n alone,
-so a request that is up when rst_n is asserted, or raised while it is,
+The request level is cleared by reg_rst_n alone, and the holding registers
+by neither reset, so a request that is up when rst_n is asserted, or raised while it is,
 stays up and is performed once the clk side leaves reset. The acknowledge
 synchronizer and the acknowledge register are also cleared while the clk
 reset state seen on reg_clk shows the core in reset. rst_n clears the clk
@@ -880,32 +880,19 @@ both modes.
 ----------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in the
-control logic. On the frozen RTL five of them survived the testbench
-(runs/, run 08). Each is answered by a testbench run or by a proof
-(``make proofs-mutants``), as the next table shows. With the reads in test
-mode the testbench catches 29 of 30 and 17 of 20 (runs/, run 09), and the
-four survivors left are the four that are proved.
-
-On the gated RTL of release 1.2 the testbench catches 28 of 30 and 17 of
-20, and one more mutant over all modules is proved to change no output and
-is replaced (runs/, run 23, in the sign-off of both revisions). The five
-survivors are the proved rows of the next table. Before the bench's test-mode check followed the
-gates of release 1.2, a draw had to leave run ``test=regreset`` out and
-caught 27 of 30 and 16 of 20. The register port mutant and the word count
-mutant survived it, and runs ``test=regreset`` and ``test=bufferfull``
-now catch them.
+control logic. On the RTL at STROBE_SLOTS = 8 with the register port of
+section 7 the testbench catches 28 of 30 and 19 of 20, and one more mutant
+over all modules is proved to change no output and is replaced (runs/,
+run 28, in the sign-off of both revisions). The three survivors are each
+proved to change no output (``make proofs-mutants``). The next table gives
+them and the two caught mutants whose answer is a run made for them, with
+what answers each. Earlier draws are in the run records.
 
 =========================================  ========================================  ==================================
 Mutant                                     Change at the ports                       Answered by
 =========================================  ========================================  ==================================
-SCE of the MASK4 clock gate stuck at 0     MASK4 stops following the write data      bench run ``test=regreset``,
-(frozen RTL)                               in test mode                              reads in test mode; in release
-                                                                                     1.2 SCE is scan_en, which the
-                                                                                     check holds at 0 and sets aside
 stage1_q of region 1's reset               none in operation, region 1 leaves        proof ``region_unit_reset_release``
 synchronizer never reset                   reset one edge early
-u_reg_port.retry stuck at 0, in the port   none in operation                         proof ``reg_port_retry`` on that
-before its mend (section 11.2)                                                       port
 u_frame_builder.trailer_sent never reset   none in operation                         proof ``frame_builder_trailer_reset``
 bit 3 of the ready_count increment of      at STROBE_SLOTS = 8 nine strobes can be   bench run ``test=bufferfull``, in
 region 4 stuck at 0                        held while region 4 reads the oldest, so  which every region trails by eight
@@ -913,8 +900,6 @@ region 4 stuck at 0                        held while region 4 reads the oldest,
                                            eight strobes and the frame builder       the count never exceeds 5, proofs
                                            waits on it with busy high                ``region_unit_ready_count`` and
                                                                                      ``strobe_manager_slot_rule``
-u_reg_port.xfer_req inverted in the        reg_ack rises without a request after     bench run ``test=regreset``,
-voided term, in the port before its mend   an rst_n that cut an acknowledge          seed 11
 pending gate of column 0 in region 6       none, the closed cluster is written       proof ``region_unit_pending_gate``
 enabled on NOT close_now                   in the cycle after its close
 bit 7 inverted at every load of one        has_word stays set after the last word    bench run ``test=bufferfull``,
@@ -923,10 +908,6 @@ word count of the strobe manager           once that count has reached 128      
                                                                                      ``strobe_manager_count_bit7``
                                                                                      below 128
 =========================================  ========================================  ==================================
-
-A hand-made copy of the register port mutant fails run ``test=regreset``
-with seed 11 at cycle 63,889 on reg_ack rising without a request, well
-before that run's test-mode check.
 
 The pending gate mutant loads column 0's pending cluster at every edge but
 the close edge. At a close the open cluster has not changed for at least a
@@ -1000,13 +981,6 @@ in each region, fail run ``test=bufferfull`` with frame 7 waiting on the
 mutated region, and the unmutated copy passes (``make bench-ready-mutant``).
 Runs ``test=slots``, ``test=backtoback`` and ``test=workload`` also fail on
 the copy in region 4.
-
-On the RTL at STROBE_SLOTS = 8 with the mended register port (section 7)
-the sign-off draw catches 28 of 30 and 19 of 20, with one more mutant
-proved to change no output (runs/, run 28). The three survivors are the
-pending gate, reset synchronizer and trailer rows of the table above, each
-proved. The two register port rows are of the port before its mend, which
-has neither retry nor the voided term.
 
 The same check on the ECO revision draws two mutants of its new logic in
 region_unit that the first ECO testbench missed: the start gate's term NOT

@@ -32,8 +32,8 @@ this mends (integration notes, section 11). Every RTL assertion is
 disabled while scan_en is 1. Both revisions were rebuilt from synthesis on main and signed off
 with `--record` in run 28: SIGNOFF PASS for the base and for the ECO, and
 `make check-all` and `make eco-check-all` OPEN on check-aspect alone. The
-testbench is no longer a locked file and is to be locked again from this
-version, after which the literal `make signoff` and the release runs make
+testbench `tb/rdo_periphery_tb.sv` is locked at its text on main, and the
+literal `make signoff` and the release runs on the locked files make
 release 1.3. The chip-level changes of release 1.3 are listed in the
 integration notes (doc/integration.rst, section 11).
 
@@ -101,9 +101,9 @@ final databases are byte for byte those of run 23.
 
 ## Open items
 
-- Release 1.3 is not made yet. The testbench is to be locked again from
-  this version, and then the literal `make signoff` and the sign-off
-  command's release runs are to be made on the locked files.
+- Release 1.3 is not made yet. The testbench is locked; the literal
+  `make signoff` and the sign-off command's release runs are to be made on
+  the locked files.
 - The aspect ratio is 7.86 to 1 at 585.90 um (run 28), not 12 to 1 within
   10%, and check-aspect fails on it in both revisions (listed in
   `signoff/pending`). At 52% the 838,173 um2 of standard cells need
